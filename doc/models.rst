@@ -1,0 +1,467 @@
+==========================
+Chindwin-HCU Murphi models
+==========================
+
+A slice of the HCU merges updates into a coalescing cache of partial sums and
+adds evicted sums into its SRAMs through one read-modify-write pipeline a bank.
+Evictions in flight race new hits of the same bin, a flush must count exactly
+the updates accepted before its command, and BIST must find every macro idle.
+These rules are checked in two Murphi models, written before the RTL and run
+with Rumur. The message model follows every message between the spine, the
+cache, the pipelines and the SRAMs of one slice in any order. The pipeline
+model follows the cache and one bank's pipeline cycle by cycle, with the
+stalls and the forwarding of the *Chindwin-HCU specification* and nothing more.
+Both run at the smallest size at which requests collide. ``make model`` builds
+and runs them, together with the faulty variants of Section 5, outside CI.
+
+
+1. Message model
+================
+
+1.1 Contents
+------------
+
+The model (``model/hcu_messages.m``) holds the spine, the update link, the
+cache, one pipeline a bank, the SRAMs with their collars and the readout path
+of one slice. Every step of every part is a rule that can fire at any time, so
+every order of arrival is explored. A reset can occur in any state and returns
+the model to its start. The messages are listed below.
+
+=============================== ==================== ========================================
+Message                         From, to             Expected only when
+=============================== ==================== ========================================
+update group (1 or 2 bins)      spine, slice         the slice runs normally
+flush or BIST command           spine, slice         the slice runs normally
+eviction (bin and sum)          cache, pipeline      the bank has room (2 operations)
+read, write                     pipeline, SRAM       the collars are off
+clear after reset               collars, SRAM        the pipelines and the cache are empty
+readout word                    slice, spine         a flush runs, in increasing word order
+clear, flush or BIST done       slice, spine         the spine waits for that event
+=============================== ==================== ========================================
+
+A message that arrives in any other state stops the check with an error. The
+cache merges a group only with two free entries, and an entry is retired at a
+sum of 2. Any valid entry can be evicted at any time, which covers every
+victim choice and every reserve. The SRAM answers reads and writes of a bank in
+turn. An operation takes the newest word of an older operation of its row in
+place of its read data, and an operation stays available for that until no
+younger one of its row waits, which is the forwarding that the pipeline model
+proves at cycle level. A flush reads the words in increasing word order, one
+operation a word through the bank's pipeline, and holds a readout slot for each
+word in flight. After reset, and at the end of BIST, the collars write zero to
+every word.
+
+1.2 Size
+--------
+
+The constants at the head of the model set the size below.
+
+================================= =====================================
+Item                              Size
+================================= =====================================
+banks, rows, halves               2, 2, 2 (4 words, 8 bins)
+cache entries, group size         3, 2
+update link (queue and registers) 2 messages
+operations a bank                 2
+readout slots                     2
+counter maximum, retire sum       2, 2
+updates accepted between clears   3
+================================= =====================================
+
+1.3 Checks
+----------
+
+The model checks the properties below.
+
+* No count is lost or doubled. For every bin, the accepted total (saturated at
+  the counter maximum) equals the SRAM value plus the counts still on the link,
+  in the cache and in operations not yet written.
+* When the drain ends, every SRAM value equals the accepted total, and each
+  readout word carries exactly that value. The flush therefore counts exactly
+  the updates accepted before its command.
+* Readout words reach the spine in increasing word order, and done follows the
+  last of them.
+* No operation ever uses a stale or unknown (poison) word.
+* At most one entry that can still match holds a bin.
+* No state is stuck, and from every state the unit can return to normal
+  operation with an open link (``liveness``), so flush and BIST always complete.
+* Seven cover properties must be reached, among them a read that passed an
+  older write of its row, a flush behind a group on the link, a BIST start
+  with operations in flight and an update behind a readout clear of its row.
+
+1.4 Left out
+------------
+
+The model has one slice, so the spine's readout merge across four slices is not
+checked. Credits are replaced by the depth of the update link and of the
+readout queue. Timing, the victim order and the reserve are left to the
+pipeline model. The combine stage is not modelled, and the bins of a group are
+distinct. Register reads, ignored commands, error bits,
+event counters and BIST fail bits are left to the testbench. The march is one
+step.
+
+
+2. Pipeline model
+=================
+
+2.1 Contents
+------------
+
+The model (``model/hcu_pipeline.m``) is one rule a clock cycle. The rule
+computes every register from the registered state of the cycle before, with
+the environment's choice of the group offered, a command and the readout
+port's ready. The cache holds entries of a bin, a valid bit, a retired bit and
+a partial sum, ordered by an age matrix. A group of up to two distinct bins
+loads the combine register, counts as accepted, and merges at the merge stage
+only when at least two entries are free in that cycle. Each item adds to the
+matching entry or takes a free one. An entry that reaches the retire sum stops
+matching.
+
+Victims are chosen one cycle ahead from registered state, retired entries first
+and then the least recently updated, and leave in the next cycle. Evictions run
+when fewer than the reserve of entries are free, when a retired entry waits,
+and always during a drain, up to two a cycle in different banks. The bank
+modelled holds 4 bins, and one bin of another bank stands for the second
+eviction of a cycle. An entry chosen for eviction stops matching in the cycle in
+which it leaves, and an item of its bin in that cycle takes a new entry.
+
+The pipeline stages are those of the specification, listed below.
+
+===== ===============================================================
+Stage Register loaded at the end of the stage
+===== ===============================================================
+c0    SRAM read address, the SRAM reads at this edge
+c1    read data
+c2    whole new word, from the read data or from c3, c4 or c5
+c3    write address, data and mask, the SRAM writes at this edge
+c4    row and word of the write just made
+c5    row and word one cycle older
+===== ===============================================================
+
+A read of the row that is written on the same edge returns poison. Forwarding
+in c2 takes the word of the youngest older operation of its row in c3, c4 or
+c5. An update writes its half, a readout clear writes both halves.
+
+After reset the SRAMs hold poison, and the collars write zero to every row
+before the link opens. A flush marker follows the last group through the
+combine register. The cache then drains two entries a cycle, and once c0 to c3
+are empty each row is read, sent to the readout queue and written zero in
+increasing order. The link reopens in the cycle after the last readout
+operation is issued, the earliest that the unit allows. BIST drains the same
+way, waits for c0 to c5 to be empty, and zeroes every row in one step.
+
+2.2 Size
+--------
+
+The constants at the head of the model set the size below.
+
+================================= =====================================
+Item                              Size
+================================= =====================================
+entries, group size, reserve      4, 2, 2
+rows, halves of the bank          2, 2
+bins of another bank              1
+counter maximum, retire sum       2, 2
+updates accepted between clears   4
+readout queue                     1 word
+forwarding window                 c3 to c5
+================================= =====================================
+
+2.3 Checks
+----------
+
+The model checks the properties below.
+
+* No count is lost or doubled. For every bin of the bank, the accepted total
+  (saturated) equals the word after every older operation (c3 or the SRAM)
+  plus the counts in the combine register, the cache and c0 to c2. During the
+  readout, an unread row must still hold its value at the drain. The other
+  bank's bin is checked against the evictions that it received.
+* No operation in c2 uses poison or a word other than the one left by every
+  older operation. No poison is ever written to the SRAM.
+* Readout words leave in increasing row order with the counts accepted before
+  the flush. Counts accepted after the flush start from zero.
+* Two evictions of one cycle never go to one bank, and a miss always finds a
+  free entry.
+* At most one entry that can still match holds a bin.
+* No state is stuck, and from every state the link can reopen with the combine
+  register empty (``liveness``).
+* Nine cover properties must be reached, among them a read that returns poison
+  and is replaced, forwarding from c5, both halves of one word in flight, a
+  merge that waits for free entries, two evictions in one cycle, a hit racing a
+  leaving entry, a retired entry beside a new entry of its bin and a saturated
+  counter.
+
+2.4 Left out
+------------
+
+The model has one bank and only one bin of another. The readout queue holds one
+word, so two readout operations are never in the pipeline together. They name
+different rows and cannot forward to each other. A run with a queue of two
+words, made outside ``make model`` with the same commands on a copy of the
+model, found no error in 268,975 states (92 s). The combine stage, the input
+queue and its credits are replaced by the environment's offer into the combine
+register. Items add 1, and the widths, the retire sum of 2^19 and the counter
+maximum of 2^32 - 1 are scaled down to the sizes of Section 2.2. The clear after
+reset and the march are one step each.
+
+
+3. Results
+==========
+
+3.1 Runs
+--------
+
+The figures below were measured with ``make model`` on the development machine
+(Rumur 2025.02.02, two verifier threads, ``cc -O2 -mcx16``). Each time includes
+the liveness proof. The whole target takes 3 minutes, of which the C
+compilation of the nine verifiers is about 90 seconds.
+
+========================= ============ ============ ========== ======= ========
+Model                     State (bits) States       Rules      Time    Result
+========================= ============ ============ ========== ======= ========
+``hcu_messages``          233          346,523      1,527,848  40 s    no error
+``hcu_pipeline``          270          111,149      373,826    33 s    no error
+========================= ============ ============ ========== ======= ========
+
+A second run of the target gave the same state counts in 35 s and 28 s. Every
+faulty variant of Section 5 stops on its own error within one second. With two
+threads the first error found, its state count and its trace can change from
+run to run.
+
+3.2 Eviction reserve
+--------------------
+
+The reserve was varied in the pipeline model with every other constant as in
+Section 2.2. Reserves 1 and 2 are run by ``make model``. Reserves 0, 3 and 4
+were run with the same rumur and cc commands on a copy of the model with
+``RESERVE`` changed. The results are listed below.
+
+======= ============================================= =========
+Reserve Result                                        States
+======= ============================================= =========
+0       deadlock, evictions never start               303
+1       deadlock, a group waits with one entry free   423
+2       no error                                      111,149
+3       no error                                      243,333
+4       no error                                      705,583
+======= ============================================= =========
+
+The smallest reserve at which nothing deadlocks and no count is lost is 2,
+the group size. A group waits for as many free entries as the group size, even
+when every item hits. With a reserve below the group size the cache can stop
+with fewer free entries than a group needs and no eviction pending. At full
+size the bound is 4, and the reserve of 6 set in the specification for the hot
+rate meets it.
+
+3.3 Forwarding window
+---------------------
+
+The last stage searched by forwarding was varied as listed below.
+
+=========== ==================================================== ==========
+Window      Result                                               Variant
+=========== ==================================================== ==========
+c3 to c5    no error                                             model
+c3, c4      poison used, operations three cycles apart           Section 5.1
+c3          stale word used, operations two cycles apart         Section 5.2
+=========== ==================================================== ==========
+
+
+4. Decisions
+============
+
+The models fixed the rules below, which the specification and the RTL must
+keep.
+
+==== ============================================================================
+#    Decision
+==== ============================================================================
+D1   The free-entry test is made at the merge stage on the registered count of
+     invalid entries. Entries leaving in that cycle are not free yet.
+D2   The reserve is at least the group size (4 at full size), because a group of
+     hits also waits for four free entries.
+D3   The victim choice skips the entries chosen in the cycle before, which are
+     still valid while they leave.
+D4   An entry chosen for eviction still matches in the cycle of its choice, and
+     that cycle's add leaves with it. In the cycle in which it leaves it does not
+     match, and an item of its bin takes a new entry.
+D5   The second victim of a cycle is the first in priority order among the
+     entries of the other banks.
+D6   A retired entry is evicted whether or not the reserve is reached, ahead of
+     the least recently updated entries.
+D7   Forwarding covers c3 to c5 on the row, youngest first, with the whole word.
+     An update writes its half with the mask, a readout clear both halves.
+D8   The readout clear is an operation of the bank pipeline and forwards like an
+     update. An update that follows it on the same row starts from zero.
+D9   The flush readout starts when the cache is empty and c0 to c3 are empty. An
+     operation is issued only with a readout slot held for its word, because the
+     pipeline cannot stall.
+D10  The command reaches the slice behind the last group of its flush. It passes
+     as many register stages as the update path, and the slice merges every
+     group received before it.
+D11  The collars switch to BIST only when the cache and c0 to c5 of every bank
+     are empty.
+D12  The clear after reset runs through the collars while the cache and the
+     pipelines are empty, and the spine sends no group or command until the
+     slice reports it done.
+D13  Readout words enter the readout queue in increasing word order. The counts
+     do not depend on an empty pipeline when the link reopens after a flush,
+     because a readout clear forwards its zero word like an update.
+==== ============================================================================
+
+The models themselves rest on these choices. An update counts as accepted when
+it enters the link (message model) or the combine register (pipeline model).
+Each model bounds the updates accepted between two clears, which keeps the
+state space finite and small. Counts saturate at 2, which is reached by three
+updates of one bin.
+
+
+5. Counterexamples
+==================
+
+Each variant below changes one constant of a model. ``make model`` runs it and
+requires its error, so the check is seen to fail on every run. Each case is
+also a directed test for the testbench (run ``collide``, ``flush`` or
+``bist``). The tables use the pipeline model's bins, where bin ``b`` lies in row
+``b / 2``, half ``b % 2`` of the bank, and bin 4 is in another bank.
+
+5.1 Forwarding window ending at c4
+----------------------------------
+
+With ``FORWARD_LAST`` at 4 (``pipeline_window_c4``), operation A (row 0,
+half 0, +2 from a retired entry) and operation C (row 0, half 1, +1) enter c0
+three cycles apart, with B (row 1) between them. The cycles are listed below.
+
+===== ===== ===== ===== ===== ===== ===== ========================================
+Cycle c0    c1    c2    c3    c4    c5    Event
+===== ===== ===== ===== ===== ===== ===== ========================================
+0     A                                   A reads row 0
+1     B     A
+2           B     A                       A makes {2, 0}
+3     C           B     A                 row 0 written and read, C gets X
+4           C           B     A
+5                 C           B     A     C must take {2, 0} from c5
+===== ===== ===== ===== ===== ===== ===== ========================================
+
+A window that ends at c4 uses X and the check stops with ``poison read used``.
+The fix is the window of c3 to c5, with which C writes {2, 1}. The bench
+test sends both bins of one word into one bank's pipeline three cycles apart,
+and the same bin twice at that distance.
+
+5.2 Forwarding window ending at c3
+----------------------------------
+
+With ``FORWARD_LAST`` at 3 (``pipeline_window_c3``), A (row 0, half 0, +2)
+enters c0 in cycle 0 and C (row 0, half 1, +1) in cycle 2. C's read at the end
+of cycle 2 precedes A's write at the end of cycle 3 and returns the old word
+{0, 0}. In cycle 4 A is in c4, outside the window, and C's whole word becomes
+{0, 1}, without A's add. C writes only half 1, but a later operation of row 0
+that takes C's word writes half 0 back without A's add, and an operation on A's
+own bin at this distance overwrites it at once. The check stops with
+``stale word used``. The fix is the same window, and the bench test is the same
+at a distance of two cycles.
+
+5.3 Reserve below the group size
+--------------------------------
+
+With ``RESERVE`` at 1 (``pipeline_reserve_1``), the cycles below lead to a
+stop.
+
+=========== ============================ ====================================
+Cycle       Combine register             Cache at the start of the cycle
+=========== ============================ ====================================
+0           {1, 2} loaded                4 free
+1           {1, 2} merges, {0} loaded    4 free
+2           {0} merges, {0} loaded       2 free
+3 and on    {0} waits                    1 free, not below the reserve
+=========== ============================ ====================================
+
+The group of one hit waits for two free entries, and no eviction starts because
+one free entry is not below the reserve. Rumur reports ``deadlock``. The fix is
+a reserve of at least the group size (D2). The bench test fills the cache
+until evictions stop, then sends a group of four hits and a group of four
+misses, each of which must merge within a few cycles.
+
+5.4 Free-entry test before the merge stage
+------------------------------------------
+
+With ``TEST_AT_COMBINE`` set and 5 updates allowed
+(``pipeline_test_at_combine``), a group is loaded into the combine register
+only when the registered count shows two free entries, and merges in the next
+cycle without a test. The cycles are listed below.
+
+===== ============================ ====================================
+Cycle Combine register             Cache at the start of the cycle
+===== ============================ ====================================
+0     {0, 2} loaded                4 free
+1     {0, 2} merges, {1, 3} loaded 4 free, test passes
+2     {1, 3} merges, {4} loaded    2 free, test passes
+3     {4} merges                   0 free, the count of bin 4 is lost
+===== ============================ ====================================
+
+The check stops with ``count lost, no free entry``. The fix is the test at the
+merge stage (D1). The bench test sends back-to-back groups of four new bins
+while the cache has exactly eight free entries.
+
+5.5 Hit on a leaving entry
+--------------------------
+
+With ``LEAVER_MATCHES`` set (``pipeline_leaver_matches``), an entry still
+matches in the cycle in which it leaves. The cycles are listed below.
+
+===== ============================ ============================================
+Cycle Combine register             Cache at the start of the cycle
+===== ============================ ============================================
+0     {0, 2} loaded                4 free
+1     {0, 2} merges, {1} loaded    4 free
+2     {1} merges, {2} loaded       2 free
+3     {2} waits                    1 free, below the reserve, bin 0 chosen
+4     {2} waits                    1 free, bin 0 leaves, bin 2 chosen
+5     {2} merges                   2 free, bin 2 leaves with its sum of 1
+===== ============================ ============================================
+
+The add of cycle 5 lands in the leaving entry and is freed with it. The check
+stops with ``invariant "counts match" failed``. The fix is D4, with which the
+item takes a new entry. The bench test makes a group wait for free entries and
+then merge in the cycle in which its bin's entry leaves.
+
+5.6 Command ahead of a group
+----------------------------
+
+With ``MARKER_IN_BAND`` cleared (``messages_command_out_of_band``), the flush
+command travels apart from the update link. The spine accepts a group of bins
+0 and 2 and then acknowledges a flush. The command reaches the slice first, the
+slice starts its drain, and the group arrives after it. The check stops with
+``group arrives outside normal operation``, or with ``drained count wrong``
+when the readout starts first. In the RTL the group would merge
+after the drain and miss the readout. The fix is D10. The bench test writes the
+flush command in the cycle of a lane beat and in the cycle after it, and checks
+that every update accepted up to the acknowledge is in the readout.
+
+5.7 Collars switched before the pipelines drain
+-----------------------------------------------
+
+With ``BIST_WAITS_PIPE`` cleared (``messages_bist_early``), the collars switch
+as soon as the cache is empty. The spine accepts a group of bins 0 and 1 and
+acknowledges a BIST start. The slice merges the group, takes the command and
+evicts both entries into the pipeline of bank 0. The collars switch with both
+operations still in that pipeline, and the march ends before they write. The
+bins are then not zero after BIST, or an operation reaches a macro held by its
+collar. The check stops with ``invariant "counts match" failed`` or with a
+functional read or write during BIST. The fix is D11. The bench test starts BIST in
+the cycle after a group is accepted and reads all bins out afterwards.
+
+
+6. Running the models
+=====================
+
+``make model`` translates each model and variant with ``rumur --threads 2
+--deadlock-detection stuttering`` into ``build/model/``, compiles it with
+``cc -O2 -mcx16 ... -lpthread`` and runs it under ``timeout 300``. A model
+passes with ``No error found``, which requires every cover to be reached and the
+liveness proof to succeed. A variant passes only when it stops on the error
+given in Section 5. A missing tool, a crash or a run longer than five minutes
+fails the target. Each run's output stays in ``build/model/NAME.log``, with
+the error trace at its end. The fields of empty entries, stages and slots are
+undefined in both models, so that idle states compare equal.
