@@ -341,7 +341,6 @@ Port            Dir    Width  Function
 ``rdo_valid``   out    1      readout word valid, for one cycle a word
 ``rdo_data``    out    64     readout word
 ``rdo_credit``  in     1      the spine removed one word of this slice
-``test_mode``   in     1      test mode
 ``scan_en``     in     1      scan shift enable
 ``scan_in``     in     12     scan chain inputs
 ``scan_out``    out    12     scan chain outputs

@@ -1,0 +1,74 @@
+{
+  "top": "hcu_slice",
+  "files": [
+    "rtl/hcu_pkg.sv",
+    "rtl/hcu_sram_bank.sv",
+    "rtl/hcu_rmw_pipe.sv",
+    "rtl/hcu_bist_march.sv",
+    "rtl/hcu_slice_control.sv",
+    "rtl/hcu_readout_queue.sv",
+    "rtl/hcu_slice_input.sv",
+    "rtl/hcu_slice_combine.sv",
+    "rtl/hcu_slice_cache.sv",
+    "rtl/hcu_slice_front.sv",
+    "rtl/hcu_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hcu_tb",
+    "files": [
+      "rtl/hcu_clock_gate.sv",
+      "rtl/hcu_reset_sync.sv",
+      "rtl/hcu_lane_intake.sv",
+      "rtl/hcu_crossbar.sv",
+      "rtl/hcu_readout_merge.sv",
+      "rtl/hcu_registers.sv",
+      "rtl/hcu_sequencer.sv",
+      "rtl/hcu_color_station.sv",
+      "rtl/hcu.sv",
+      "tb/hcu_model.sv",
+      "tb/hcu_traffic.sv",
+      "tb/fakeregfile_128x64.sv",
+      "tb/hcu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "instance": "dut.u_slice_nw",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/hcu_model.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/hcu_slice/setup.tcl",
+    "sdc": [
+      "constraints/hcu_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

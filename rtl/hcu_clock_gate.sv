@@ -1,0 +1,19 @@
+// ============================================================================
+// hcu_clock_gate.sv : integrated clock gate wrapper
+// ============================================================================
+
+module hcu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_R u_icg (
+    .GCLK (gated_clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .CLK  (clk)
+  );
+
+endmodule
