@@ -56,6 +56,7 @@
       "+test=bist",
       "+test=bist_fault +sram_fault=u_slice_ne.u_bank_2",
       "+test=bist_coupling +sram_fault=u_slice_sw.u_bank_1 +sram_fault_kind=coupling",
+      "+test=bist_coupling_down +sram_fault=u_slice_nw.u_bank_3 +sram_fault_kind=coupling_down",
       "+test=reset",
       "+test=registers"
     ]

@@ -48,7 +48,18 @@
     "seconds": 20,
     "instance": "dut.u_slice_nw",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=collide",
+      "+test=collide +seed=2",
+      "+test=flush",
+      "+test=flush +seed=2",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_slice_ne.u_bank_2",
+      "+test=bist_coupling +sram_fault=u_slice_sw.u_bank_1 +sram_fault_kind=coupling",
+      "+test=bist_coupling_down +sram_fault=u_slice_nw.u_bank_3 +sram_fault_kind=coupling_down",
+      "+test=reset",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,44 @@
+# ==============================================================================
+#  pdn.tcl  hcu power grid, M8/M9 mesh down to the slices
+# ==============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+#  Core grid
+# ------------------------------------------------------------------------------
+
+# The mesh is fed over its M9 straps, as inside the GPU. M1, M2 and M5 serve
+# the spine's rows, and M6 and M7 cross the slices.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 2.0
+
+# Vias above M6 get a wider cut pitch, since pdngen's default arrays break
+# the kit's V6 and V8 spacing rules.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ------------------------------------------------------------------------------
+#  Slices
+# ------------------------------------------------------------------------------
+
+# The slices' supply pins are their M5 straps, reached from the M6 straps.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells hcu_slice
+add_pdn_connect -grid slices -layers {M5 M6}
+
+pdngen
+
+keep_supply_pins $supply_pin_layer
