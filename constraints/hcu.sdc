@@ -3,8 +3,8 @@
 # ============================================================================
 
 # SIGNOFF_MODE is func, bist or shift. The flow sets it to flow (or leaves it
-# unset): the functional clock with scan_en and test_mode left free,
-# so that shift paths get hold repair too.
+# unset): the functional clock with test_mode low and scan_en free, so that
+# shift paths get hold repair too.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set mode $::env(SIGNOFF_MODE)
@@ -61,6 +61,12 @@ switch $mode {
         set_case_analysis 1 [get_ports test_mode]
         set_case_analysis 1 [get_ports scan_en]
     }
+    flow {
+        # Placement and repair: test_mode is held low as in operation, because
+        # its bypass paths to the gated outputs exist only at the shift period.
+        # scan_en stays free so that the scan paths get hold repair.
+        set_case_analysis 0 [get_ports test_mode]
+    }
 }
 
 # ============================================================================
@@ -116,9 +122,16 @@ set_input_delay  {*}$outside -min 0            $test_inputs
 set_output_delay {*}$outside -max $test_budget $test_outputs
 set_output_delay {*}$outside -min 0            $test_outputs
 
+# scan_en switches only in shift, at the shift period. In the flow's mode it is
+# free at the functional period, so its setup budget there is set to zero to
+# keep the buffer tree from being sized for 850 MHz.
+if {$mode eq "flow"} {
+    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}
+
 # ---------------------------------------------------------------- reset, west
 set reset [get_ports rst_n]
-if {$mode in {func bist}} {
+if {$mode in {func bist flow}} {
     # rst_n is asynchronous. It clears the synchronizer and, through it, the
     # gated lane_ready, rdo_valid and reg_ack, so its paths are bounded by one
     # period counted from the port, whatever the tree's latency.
@@ -128,7 +141,7 @@ if {$mode in {func bist}} {
     set_false_path -hold -from $reset
 } else {
     # With test_mode high the synchronizer is bypassed, so rst_n is a
-    # synchronous input on the test budget. The flow times it so as well.
+    # synchronous input on the test budget.
     set_input_delay {*}$outside -max $test_budget $reset
     set_input_delay {*}$outside -min 0            $reset
 }

@@ -130,3 +130,10 @@ set_input_delay  {*}$outside -max $test_budget $test_inputs
 set_input_delay  {*}$outside -min 0            $test_inputs
 set_output_delay {*}$outside -max $test_budget $test_outputs
 set_output_delay {*}$outside -min 0            $test_outputs
+
+# scan_en switches only in shift, at the shift period. In the flow's mode it is
+# free at the functional period, so its setup budget there is set to zero to
+# keep the buffer tree from being sized for 850 MHz.
+if {$mode eq "flow"} {
+    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}

@@ -15,9 +15,10 @@ carries 4 fF, in all modes.
 Each level has one constraint file, ``constraints/hcu.sdc`` and
 ``constraints/hcu_slice.sdc``. The variable ``SIGNOFF_MODE`` selects the mode.
 The flow sets it to ``flow`` (or leaves it unset), which gives the functional
-clock with ``scan_en``, ``test_mode`` (top) and the collar select (slice)
-left free, so that
-shift paths are repaired together with functional ones.
+clock with ``test_mode`` (top) held low, and ``scan_en`` and the collar select
+(slice) left free, so that shift paths are repaired together with functional
+ones. In ``flow`` the setup budget of ``scan_en`` is zero, because it switches
+only at the shift period, and ``rst_n`` is bounded as in ``func``.
 
 
 1. Modes
@@ -90,8 +91,7 @@ bounded by ``set_max_delay`` of one period (1,176 ps) with
 ``set_false_path -hold``. A release that meets the clock edge is settled by the
 synchronizer's second stage. In ``shift``, ``test_mode`` bypasses the
 synchronizer, and ``rst_n`` is a synchronous input on the shift budget of
-4,000 ps. The flow times it as a synchronous input on the register port's
-470 ps, so that its paths through the bypass get hold repair.
+4,000 ps.
 
 
 3. Slice ports

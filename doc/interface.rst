@@ -138,6 +138,7 @@ idle when no request is being served.
   Back-to-back requests are therefore served every three cycles.
 * A write takes effect in the acknowledge cycle. A read taken after the
   acknowledge cycle of a write returns the written state.
+* A read returns the state of the cycle after the cycle in which it was taken.
 
 4.2 Register map
 ----------------
@@ -193,10 +194,12 @@ The five counters are 32 bits wide and wrap. They are zero after reset and after
 beat. An item is the sum of the lanes of one group of up to four lanes, delivered
 to a slice in one cycle, that name the same bin. ``HITS`` and ``MISSES`` count
 items, and ``EVICTIONS`` counts cache entries written into the bins, including
-those of a flush or a BIST start. An event is included in a read taken eight or
-more cycles after the event. Once a flush is complete, ``MISSES`` equals
-``EVICTIONS`` for the events since the counters were last zero, and
-``HITS + MISSES`` lies between ``ACCEPTED / 4`` and ``ACCEPTED``. The hit fraction
+those of a flush or a BIST start. ``STALLS`` also counts the cycles of the
+clear after reset. An event is included in a read taken eight or more cycles
+after the event. When the counters were zeroed with the caches empty (after
+reset, or after a flush with no update accepted since), ``MISSES`` equals
+``EVICTIONS`` once a later flush is complete, and ``HITS + MISSES`` lies
+between ``ACCEPTED / 4`` and ``ACCEPTED``. The hit fraction
 of a workload is ``HITS / (HITS + MISSES)``.
 
 
@@ -226,7 +229,8 @@ A write with ``CONTROL.BIST_START`` set starts a BIST if no flush and no BIST is
 running. Let the write be acknowledged in cycle ``A``.
 
 * ``lane_ready`` is low from cycle ``A + 1``. ``STATUS.BUSY`` is set and
-  ``STATUS.BIST_DONE`` is cleared in cycle ``A``. ``BIST_FAIL`` is cleared.
+  ``STATUS.BIST_DONE`` is cleared in cycle ``A``. ``BIST_FAIL`` reads zero
+  from cycle ``A + 1`` until cycle ``D``.
 * The unit drains every accepted update into the bins and then runs March C- on
   all 16 macros together. The march overwrites every bin, so every count held
   before or accepted up to cycle ``A`` is discarded.
@@ -352,8 +356,11 @@ The slice obeys these rules.
   7 after reset, spends one for every group it sends with ``upd_valid``
   non-zero, and regains one for every cycle with ``upd_credit`` high. The slice
   raises ``upd_credit`` once for every group that leaves its queue.
-* The spine sends ``cmd_valid`` only in a cycle after the last group that belongs
-  to the command, and only while the slice runs no command.
+* The spine sends ``cmd_valid`` only after the last group that belongs to the
+  command has left its pin register, through a register stage of the same
+  depth, so the command reaches the slice behind that group. It sends
+  ``cmd_valid`` only while the slice runs no command, and sends no group to a
+  slice between its ``cmd_valid`` and its ``cmd_done``.
 * After a flush command the slice merges every group received before it, writes
   every cache entry back, and then sends its 512 words in increasing ``j``, each
   read and cleared, one word in a cycle with ``rdo_valid`` high. The slice holds

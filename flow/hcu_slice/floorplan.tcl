@@ -68,7 +68,7 @@ foreach name $srams offset $offsets orient {MY R0 MY R0} {
 set pin_groups {
     update  {upd_*}
     control {rst_n cmd_* bist_fail* evt_*}
-    test    {test_mode scan_*}
+    test    {scan_*}
     readout {rdo_*}
 }
 

@@ -81,6 +81,9 @@ puts [exec cat $build/reports/3_place.rpt]
 utl::teeStringBegin
 check_setup -unconstrained_endpoints -verbose
 set messages [utl::teeStringEnd]
+set report [open $build/reports/3_place_check_setup.rpt w]
+puts -nonewline $report $messages
+close $report
 if {[regexp -nocase {unconstrained endpoint} $messages]} {
     error "place: unconstrained endpoints"
 }
