@@ -64,7 +64,7 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 #  Partition hcu_slice
 # ------------------------------------------------------------------------------
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-groute
 
 slice-synth: $(FILE_LIST)
 	$(call stage,hcu_slice,1_synth,1_synth.v,$(YOSYS) -c flow/scripts/synth.tcl,\
@@ -80,6 +80,12 @@ slice-place: slice-floorplan
 	    $(SLICE)/2_floorplan.odb flow/scripts/place.tcl $(COMMON) $(SDC_DIR)/hcu_slice.sdc \
 	    flow/hcu_slice/setup.tcl)
 	$(call picture,hcu_slice,$(KIT_LEFS))
+
+# Global route of the placed slice, to judge congestion before the tree.
+slice-groute: slice-place
+	$(call stage,hcu_slice,5_groute,5_groute.odb,$(OPENROAD) flow/scripts/groute.tcl,\
+	    $(SLICE)/3_place.odb flow/scripts/groute.tcl $(COMMON) $(SDC_DIR)/hcu_slice.sdc \
+	    flow/hcu_slice/setup.tcl)
 
 # Each corner's timing model comes from a session of its own.
 slice-abstract: slice-place
@@ -118,7 +124,7 @@ top-place: top-floorplan
 
 synth: slice-synth top-synth
 floorplan: slice-floorplan top-floorplan
-place: slice-place top-place
+place: slice-place slice-groute top-place
 
 check-floorplan: place
 	LEVEL=hcu_slice $(OPENROAD) scripts/check_floorplan.tcl

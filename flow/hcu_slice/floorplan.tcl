@@ -14,14 +14,20 @@
 set area [design_area]
 set core_target [expr {([dict get $area cell_area] * $area_growth + [dict get $area macro_area]) / $utilization}]
 
+# A routing corridor between the core's north edge and the die's takes the
+# nets that cross the SRAM row. The SRAMs block M2 to M4 over their whole
+# height, so without it the bank channels are reached only from the south.
+set north_corridor 4.32
+
 set raw_height  [expr {sqrt($core_target / $aspect_ratio)}]
 set core_height [expr {ceil(($raw_height + $core_margin) / 2.16) * 2.16 - $core_margin}]
+set core_top    [expr {$core_margin + $core_height}]
 set die_width   [expr {ceil($core_target / $core_height / 0.432) * 0.432}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+set die_height  [expr {$core_top + $core_margin + $north_corridor}]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]]
+    -core_area [list 0 $core_margin $die_width $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # ------------------------------------------------------------------------------
@@ -46,7 +52,7 @@ set master [[ord::get_db] findMaster $macro_master]
 set sram_width  [ord::dbu_to_microns [$master getWidth]]
 set sram_height [ord::dbu_to_microns [$master getHeight]]
 
-set sram_y     [expr {$die_height - $core_margin - $sram_height}]
+set sram_y     [expr {$core_top - $sram_height}]
 set east_x     [expr {floor(($die_width - $sram_width) / 0.054) * 0.054}]
 set channel    [expr {round($bank_channel / 0.054) * 0.054}]
 
@@ -94,7 +100,7 @@ foreach port [get_ports *] {
 place_pin -pin_name clk -layer $pin_layer -location [list 0 [expr {$die_height / 2}]] -force_to_die_boundary
 
 set edge_low  [expr {$core_margin + 1.0}]
-set edge_high [expr {$die_height - $core_margin - 1.0}]
+set edge_high [expr {$core_top - 1.0}]
 set step      [expr {($edge_high - $edge_low) / [llength $grouped]}]
 set low       $edge_low
 dict for {group names} $members {
