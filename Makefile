@@ -64,7 +64,7 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 #  Partition hcu_slice
 # ------------------------------------------------------------------------------
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-groute
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-groute slice-cts slice-route
 
 slice-synth: $(FILE_LIST)
 	$(call stage,hcu_slice,1_synth,1_synth.v,$(YOSYS) -c flow/scripts/synth.tcl,\
@@ -85,6 +85,17 @@ slice-place: slice-floorplan
 slice-groute: slice-place
 	$(call stage,hcu_slice,5_groute,5_groute.odb,$(OPENROAD) flow/scripts/groute.tcl,\
 	    $(SLICE)/3_place.odb flow/scripts/groute.tcl $(COMMON) $(SDC_DIR)/hcu_slice.sdc \
+	    flow/hcu_slice/setup.tcl)
+
+# Clock tree with setup and hold repair at SS and FF, then routing.
+slice-cts: slice-place
+	$(call stage,hcu_slice,4_cts,4_cts.odb,$(OPENROAD) flow/scripts/cts.tcl,\
+	    $(SLICE)/3_place.odb flow/scripts/cts.tcl $(COMMON) $(SDC_DIR)/hcu_slice.sdc \
+	    flow/hcu_slice/setup.tcl flow/hcu_slice/cts.tcl)
+
+slice-route: slice-cts
+	$(call stage,hcu_slice,5_route,5_route.odb,$(OPENROAD) flow/scripts/route.tcl,\
+	    $(SLICE)/4_cts.odb flow/scripts/route.tcl $(COMMON) $(SDC_DIR)/hcu_slice.sdc \
 	    flow/hcu_slice/setup.tcl)
 
 # Each corner's timing model comes from a session of its own.

@@ -1,0 +1,141 @@
+# ==============================================================================
+#  route.tcl  Global and detailed routing stage
+# ==============================================================================
+
+source flow/common/session.tcl
+
+set timing_corners {SS FF}
+read_db $build/4_cts.odb
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+    foreach lib [concat [cell_libs $corner] [list $macro_lib]] {
+        read_liberty -corner $corner $lib
+    }
+}
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+global_connect
+
+proc report_corners {report label} {
+    set file [open $::build/reports/$report.rpt a]
+    foreach corner $::timing_corners {
+        set setup [sta::time_ui_sta [sta::worst_slack -corner $corner -max]]
+        set tns   [sta::time_ui_sta [sta::total_negative_slack -corner $corner -max]]
+        set hold  [sta::time_ui_sta [sta::worst_slack -corner $corner -min]]
+        puts $file [format "%-30s %.3f" setup_wns_${label}_${corner}_ns [expr {$setup * 1e9}]]
+        puts $file [format "%-30s %.3f" setup_tns_${label}_${corner}_ns [expr {$tns * 1e9}]]
+        puts $file [format "%-30s %.3f" hold_wns_${label}_${corner}_ns [expr {$hold * 1e9}]]
+    }
+    close $file
+}
+
+# ------------------------------------------------------------------------------
+#  Global routing
+# ------------------------------------------------------------------------------
+
+# As the platform's FASTROUTE_TCL, a quarter of the tracks is kept free on
+# every layer for the detailed router's pin access.
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+
+# Congestion is let through, so the report and the database show where it
+# lies. The stage stops on it before detailed routing.
+utl::teeStringBegin
+global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $build/reports/5_1_groute_congestion.rpt \
+    -allow_congestion \
+    -verbose
+set messages [utl::teeStringEnd]
+
+# Overflow per layer, from the router's final congestion table
+report_stage 5_1_groute
+set file [open $build/reports/5_1_groute.rpt a]
+set table [string range $messages [string last "Final congestion report:" $messages] end]
+set overflow -1
+foreach line [split $table \n] {
+    if {[regexp {^(M\d+|Total)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line \
+            -> layer resource demand usage horizontal vertical total]} {
+        puts $file [format "%-30s %s" usage_${layer}_pct $usage]
+        puts $file [format "%-30s %d" overflow_$layer $total]
+        if {$layer eq "Total"} {
+            set overflow $total
+        }
+    }
+}
+close $file
+if {$overflow < 0} {
+    error "route: no congestion table in the global router's output"
+}
+
+estimate_parasitics -global_routing
+report_corners 5_1_groute groute
+
+if {$overflow > 0} {
+    write_db $build/5_1_groute.odb
+    puts [exec cat $build/reports/5_1_groute.rpt]
+    error "route: $overflow overflows, see $build/reports/5_1_groute_congestion.rpt"
+}
+puts [exec cat $build/reports/5_1_groute.rpt]
+
+# ------------------------------------------------------------------------------
+#  Detailed routing
+# ------------------------------------------------------------------------------
+
+utl::teeStringBegin
+detailed_route \
+    -output_drc $build/reports/5_route_drc.rpt \
+    -bottom_routing_layer $min_layer \
+    -top_routing_layer $max_layer \
+    -drc_report_iter_step 5 \
+    -verbose 1
+set messages [utl::teeStringEnd]
+
+# The database is written before extraction, which drops the router's
+# patches.
+write_db $build/5_route.odb
+
+# ------------------------------------------------------------------------------
+#  Reports
+# ------------------------------------------------------------------------------
+
+report_stage 5_route
+set file [open $build/reports/5_route.rpt a]
+set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
+puts $file [format "%-30s %s" router_violations $violations]
+set length [lindex [regexp -all -inline {Total wire length = ([\d.]+) um} $messages] end]
+puts $file [format "%-30s %s" wire_length_um $length]
+set vias [lindex [regexp -all -inline {Total number of vias = (\d+)} $messages] end]
+puts $file [format "%-30s %s" vias $vias]
+close $file
+
+estimate_parasitics -global_routing
+report_corners 5_route estimate
+
+# The platform gives one set of extraction rules, used at both corners.
+if {[catch {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build/5_route.spef
+    foreach corner $timing_corners {
+        read_spef -corner $corner $build/5_route.spef
+    }
+} message]} {
+    puts "route: extraction failed, slack stays estimated: $message"
+} else {
+    report_corners 5_route extracted
+}
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $build/reports/5_route_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $build/reports/5_route_hold.rpt
+report_clock_skew -setup -digits 1 > $build/reports/5_route_clock.rpt
+report_clock_skew -hold -digits 1 >> $build/reports/5_route_clock.rpt
+report_clock_latency -digits 1 >> $build/reports/5_route_clock.rpt
+
+puts [exec cat $build/reports/5_route.rpt]
+if {$violations eq "" || $violations > 0} {
+    error "route: [expr {$violations eq "" ? "no" : $violations}] router violations, see $build/reports/5_route_drc.rpt"
+}

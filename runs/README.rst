@@ -1,0 +1,28 @@
+====
+Runs
+====
+
+Every run that decided something is listed below, newest last, with a record of
+its own where one was written. Timing is at SS (0.63 V, 100 C) with 5% OCV and
+35 ps setup uncertainty. Placement and global-route figures use ideal clocks and
+estimated wires, so hold, DRC and extracted timing are not measured yet. Area
+is the standard-cell area without taps. Commits name the flow that made the run.
+
+======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
+Run                      Level     Stage        WNS (ns)  TNS (ns)  Hold   Overflow  DRC   Area (um2) Record
+======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
+first placement          hcu_slice placement    +0.027    0         n/r    n/r       n/r   3,371      trial_placement.rst
+first placement          hcu       placement    -0.223    -9.76     n/r    n/r       n/r   3,828      trial_placement.rst
+test_mode held in flow   hcu       placement    +0.095    0         n/r    n/r       n/r   3,828      trial_placement.rst
+global route as placed   hcu_slice global route -0.006    -0.067    n/r    396       n/r   3,371      slice_global_route_trial.rst
+corridor over SRAM row   hcu_slice global route 0.000     0         n/r    0         n/r   3,367      slice_global_route_trial.rst
+clock tree trial         hcu_slice clock tree   +0.004    0         +0.005 n/r       n/r   3,570      slice_route_trial.rst
+route after tree trial   hcu_slice global route -0.036    -1.472    -0.006 430       n/r   3,570      slice_route_trial.rst
+======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
+
+``n/r`` marks a figure that the stage does not reach. Hold is the worse of SS
+and FF. The clock tree trial started from the placement before the corridor,
+so its global route overflowed at the same place as the first trial. The first top placement's
+WNS is in the flow's own mode, which then left ``test_mode`` free; its ``func``
+WNS was +0.112 ns. The cache depth was set from the first synthesis
+(``slice_sizing.rst``).
