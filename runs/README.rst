@@ -18,11 +18,13 @@ global route as placed   hcu_slice global route -0.006    -0.067    n/r    396  
 corridor over SRAM row   hcu_slice global route 0.000     0         n/r    0         n/r   3,367      slice_global_route_trial.rst
 clock tree trial         hcu_slice clock tree   +0.004    0         +0.005 n/r       n/r   3,570      slice_route_trial.rst
 route after tree trial   hcu_slice global route -0.036    -1.472    -0.006 430       n/r   3,570      slice_route_trial.rst
+placement with corridor  hcu_slice placement    +0.032    0         n/r    n/r       n/r   3,367      trial_placement.rst
+placement with corridor  hcu       placement    -0.011    -0.406    n/r    n/r       n/r   3,839      trial_placement.rst
 ======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
 
 ``n/r`` marks a figure that the stage does not reach. Hold is the worse of SS
 and FF. The clock tree trial started from the placement before the corridor,
-so its global route overflowed at the same place as the first trial. The first top placement's
-WNS is in the flow's own mode, which then left ``test_mode`` free; its ``func``
-WNS was +0.112 ns. The cache depth was set from the first synthesis
+so its global route overflowed at the same place as the first trial. Top WNS is in the flow's own
+mode. The first top placement then left ``test_mode`` free, and its ``func``
+WNS was +0.112 ns. The last top placement's ``func`` WNS is +0.107 ns. The cache depth was set from the first synthesis
 (``slice_sizing.rst``).

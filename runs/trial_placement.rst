@@ -26,15 +26,18 @@ collars, the macro-side registers and hold padding, and the adders sit in the
 band south of the row. Routing of the channels is judged in the global-route
 trial.
 
-========================= ========================
-Figure                    Placed slice
-========================= ========================
-placed cells              22,107
-SLVT share                3.9%
-cell area                 3,371 um2
-utilization               48.6% (53% target after growth)
-WNS / TNS at SS           +0.027 ns / 0
-========================= ========================
+========================= ======================== ========================
+Figure                    First run                With corridor
+========================= ======================== ========================
+die                       95.04 x 100.44 um        95.04 x 104.76 um
+placed cells              22,107                   22,066
+SLVT share                3.9%                     3.9%
+cell area                 3,371 um2                3,367 um2
+utilization               48.6%                    48.6%
+WNS / TNS at SS           +0.027 ns / 0            +0.032 ns / 0
+========================= ======================== ========================
+
+The core is sized for 53% on the routed database, after 15% growth.
 
 Top
 ===
@@ -60,18 +63,29 @@ spare. The flow's mode now holds ``test_mode`` low, bounds ``rst_n`` as in
 ``func``, and gives ``scan_en`` no setup budget at the functional period, while
 leaving it free for hold repair.
 
-==================== ================= =================
-Top                  Before            After
-==================== ================= =================
-WNS / TNS, flow mode -0.223 / -9.76 ns +0.095 / 0 ns
-WNS / TNS, func      +0.112 / 0 ns     +0.095 / 0 ns
-placed cells         24,768            24,711
-SLVT share           7.5%              6.9%
-==================== ================= =================
+============================ ================= ================= =================
+Top                          First run         test_mode held    With corridor
+============================ ================= ================= =================
+WNS / TNS, flow mode         -0.223 / -9.76 ns +0.095 / 0 ns     -0.011 / -0.41 ns
+WNS / TNS, func              +0.112 / 0 ns     +0.095 / 0 ns     +0.107 / 0 ns
+placed cells                 24,768            24,711            24,821
+SLVT share                   7.5%              6.9%              6.9%
+die                          247.5 x 206.3 um  247.5 x 206.3 um  257.9 x 214.9 um
+============================ ================= ================= =================
+
+The last run follows the slice's routing corridor (see the global-route record),
+which makes the slice 104.76 um tall, the top 214.9 um tall and, at the die ratio
+of 1.2, the spine 67.8 um wide. Its flow-mode miss of 11 ps is on ``scan_en``,
+which repair buffered as a chain of twelve ``BUFx2`` to the color station's scan
+flops. That path switches only at the 10 ns shift period, and ``func`` holds
+``scan_en`` low. A buffer tree for ``scan_en`` is left for the clock tree stage
+of the top.
 
 Not checked
 ===========
 
-Hold was not repaired or timed, and no clock tree was built. Routing
-congestion is judged separately. Both levels are within the 5% of the period
-that the trial asked for, with ideal clocks.
+Hold was not repaired or timed, and no clock tree was built at the top.
+Routing congestion is judged separately. Both levels are within 5% of the
+period (0.06 ns) that the trial asked for, with ideal clocks: the slice at
++0.032 ns after the corridor, the top at +0.107 ns in ``func`` and -0.011 ns in
+the flow's mode.
