@@ -53,7 +53,8 @@ that covers each are listed below.
      - high
      - No read meets a write of its own address on one edge. The schedule of
        S3 writes every address before the next read, which removes the case.
-     - bench runs ``bist`` and ``bist_fault``, on RTL and on netlists
+     - bench runs ``bist`` and ``bist_fault`` on RTL; the netlist runs come
+       with gate-level simulation
    * - R4
      - BIST start left the lane link open. About 12,800 updates arrive during
        the march, their evictions reach macros held by the collars, and the
@@ -102,8 +103,9 @@ that covers each are listed below.
      - The row lies along the north edge at the east end. A channel holds only
        the collars, the macro-side registers and hold padding, and its width
        comes from trial placement. Adders and forwarding sit south of the row.
-     - trial placement of ``hcu_slice`` in runs/, with its congestion map and
-       layout picture
+     - trial placement and global-route trial of ``hcu_slice`` in runs/, with
+       the layout picture and congestion map. The routing trial added a 5.4 um
+       corridor over the SRAM row, after 396 overflows beside ``u_bank_0``
    * - R10
      - The cell ceiling of twice the estimate, with the size check's factor of
        1.5, lets a slice of 69,000 cells pass.
@@ -111,7 +113,7 @@ that covers each are listed below.
      - Not changed. The ceiling only catches a runaway synthesis. The size is
        held by ``CACHE_ENTRIES``, set from the first synthesis nearest 23,000
        placed cells, and by the outline goal added at RTL freeze.
-     - cell count of the first synthesis in runs/
+     - cell counts of the first synthesis in runs/, which set 16 entries
    * - S1
      - The bins had no defined value after reset, and nothing cleared the
        SRAMs. A reset in mid-traffic left part of a count in the bins.
@@ -125,14 +127,15 @@ that covers each are listed below.
      - medium
      - Mode ``bist`` holds no value on the collar select, and both collar
        inputs and the select are timed.
-     - timing sign-off in mode ``bist``
+     - timing sign-off in mode ``bist`` (not yet run, it needs the routed
+       database)
    * - S3
      - The overlapped march reads address a + 1 on the edge that writes a. A
        0-to-1 coupling fault from row a into row a + 1 then escapes.
      - medium
      - In the four read-write elements each address is written before the next
-       is read, two cycles an address, about 1,290 cycles in all.
-     - bench run ``bist_coupling``
+       is read, two cycles an address, 1,294 cycles in the ``bist`` run.
+     - bench runs ``bist_coupling`` (upward) and ``bist_coupling_down``
    * - S4
      - The test for four free entries was made before combine. A group could
        reach the merge with fewer free entries than its new items need, and a
