@@ -127,8 +127,8 @@ that covers each are listed below.
      - medium
      - Mode ``bist`` holds no value on the collar select, and both collar
        inputs and the select are timed.
-     - timing sign-off in mode ``bist`` (not yet run, it needs the routed
-       database)
+     - the placed slice's report of the select's paths in ``bist`` in runs/
+       (+0.427 ns); timing sign-off in mode ``bist`` once routed
    * - S3
      - The overlapped march reads address a + 1 on the edge that writes a. A
        0-to-1 coupling fault from row a into row a + 1 then escapes.
