@@ -5,7 +5,7 @@
 SIGNOFF     ?= signoff
 CI_OUT      ?= build/ci
 CI_THREADS  ?= 4
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,mutants,goals
 
 CI_STEPS = function slice-function \
            slice-flow slice-flow-reports slice-early slice-floorplan slice-floorplan-bad \

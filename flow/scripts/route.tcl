@@ -86,8 +86,6 @@ puts [exec cat $build/reports/5_1_groute.rpt]
 utl::teeStringBegin
 detailed_route \
     -output_drc $build/reports/5_route_drc.rpt \
-    -bottom_routing_layer $min_layer \
-    -top_routing_layer $max_layer \
     -drc_report_iter_step 5 \
     -verbose 1
 set messages [utl::teeStringEnd]
