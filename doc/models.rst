@@ -221,10 +221,12 @@ compilation of the nine verifiers is about 90 seconds.
 Model                     State (bits) States       Rules      Time    Result
 ========================= ============ ============ ========== ======= ========
 ``hcu_messages``          233          346,523      1,527,848  40 s    no error
-``hcu_pipeline``          270          111,149      373,826    33 s    no error
+``hcu_pipeline``          270          85,727       301,595    16 s    no error
 ========================= ============ ============ ========== ======= ========
 
-A second run of the target gave the same state counts in 35 s and 28 s. Every
+The pipeline model's figures are from its present rule for retired entries
+(D6). With the earlier rule, which evicted a retired entry whatever the
+reserve, it had 111,149 states and also found no error. Every
 faulty variant of Section 5 stops on its own error within one second. With two
 threads the first error found, its state count and its trace can change from
 run to run.
@@ -235,14 +237,14 @@ run to run.
 The reserve was varied in the pipeline model with every other constant as in
 Section 2.2. Reserves 1 and 2 are run by ``make model``. Reserves 0, 3 and 4
 were run with the same rumur and cc commands on a copy of the model with
-``RESERVE`` changed. The results are listed below.
+``RESERVE`` changed, under the earlier rule for retired entries (D6). The results are listed below.
 
 ======= ============================================= =========
 Reserve Result                                        States
 ======= ============================================= =========
 0       deadlock, evictions never start               303
-1       deadlock, a group waits with one entry free   423
-2       no error                                      111,149
+1       deadlock, a group waits with one entry free   387
+2       no error                                      85,727
 3       no error                                      243,333
 4       no error                                      705,583
 ======= ============================================= =========
@@ -288,8 +290,9 @@ D4   An entry chosen for eviction still matches in the cycle of its choice, and
      match, and an item of its bin takes a new entry.
 D5   The second victim of a cycle is the first in priority order among the
      entries of the other banks.
-D6   A retired entry is evicted whether or not the reserve is reached, ahead of
-     the least recently updated entries.
+D6   Evictions run during a drain or below the reserve. A retired entry then
+     goes ahead of the least recently updated entries. A retired entry is not
+     evicted on its own, as in the RTL, and waits without matching.
 D7   Forwarding covers c3 to c5 on the row, youngest first, with the whole word.
      An update writes its half with the mask, a readout clear both halves.
 D8   The readout clear is an operation of the bank pipeline and forwards like an
@@ -326,6 +329,25 @@ also a directed test for the testbench (run ``collide``, ``flush`` or
 ``bist``). The tables use the pipeline model's bins, where bin ``b`` lies in row
 ``b / 2``, half ``b % 2`` of the bank, and bin 4 is in another bank.
 
+The bench tests drive the ports alone, so the eviction spacing of Sections 5.1
+and 5.2 and the race of Section 5.5 were confirmed with a probe of the cache
+in runs outside the bench.
+Each test was also run once on a copy of the RTL with the fault of its section
+put in by hand, with the results listed below.
+
+======= ============================================== ======================================
+Section Fault in the copy of the RTL                   Result of the bench test
+======= ============================================== ======================================
+5.1     forwarding from c3 and c4 only                 readout wrong after the 3-cycle drain
+5.2     forwarding from c3 only                        readout wrong after the 2-cycle drain
+5.3     eviction reserve of 3, below the group size    group of hits never merges
+5.4     merge gate always open                         the next flush never ends
+5.5     a leaving entry still matches                  readout wrong after the sequence
+5.6     command sent before the spine is empty         readout lacks the beat
+5.7     march started with the pipelines busy          passes (Section 5.7)
+5.7     command sent before the spine is empty         bins not zero after BIST
+======= ============================================== ======================================
+
 5.1 Forwarding window ending at c4
 ----------------------------------
 
@@ -345,9 +367,17 @@ Cycle c0    c1    c2    c3    c4    c5    Event
 ===== ===== ===== ===== ===== ===== ===== ========================================
 
 A window that ends at c4 uses X and the check stops with ``poison read used``.
-The fix is the window of c3 to c5, with which C writes {2, 1}. The bench
-test sends both bins of one word into one bank's pipeline three cycles apart,
-and the same bin twice at that distance.
+The fix is the window of c3 to c5, with which C writes {2, 1}.
+
+The bench test is in run ``collide``. A drain evicts the entries of one bank
+one a cycle, retired entries first and then the least recently updated, and
+serves two banks side by side. With the caches empty, every slice is given
+half 0 of a word, two fillers of other rows of its bank and then half 1. A
+second bank of the slice is given a bin that retires after three items of
+0x3FFFC, two fillers and a new item of that bin, which takes a second entry. A
+flush then sends both halves of the word, and both entries of the one bin,
+into their bank's pipeline three cycles apart, and the readout is checked
+against the reference model.
 
 5.2 Forwarding window ending at c3
 ----------------------------------
@@ -359,8 +389,9 @@ of cycle 2 precedes A's write at the end of cycle 3 and returns the old word
 {0, 1}, without A's add. C writes only half 1, but a later operation of row 0
 that takes C's word writes half 0 back without A's add, and an operation on A's
 own bin at this distance overwrites it at once. The check stops with
-``stale word used``. The fix is the same window, and the bench test is the same
-at a distance of two cycles.
+``stale word used``. The fix is the same window. The bench test is that of
+Section 5.1 with one filler in each bank, in the same run, so the operations
+enter the pipeline two cycles apart.
 
 5.3 Reserve below the group size
 --------------------------------
@@ -379,9 +410,13 @@ Cycle       Combine register             Cache at the start of the cycle
 
 The group of one hit waits for two free entries, and no eviction starts because
 one free entry is not below the reserve. Rumur reports ``deadlock``. The fix is
-a reserve of at least the group size (D2). The bench test fills the cache
-until evictions stop, then sends a group of four hits and a group of four
-misses, each of which must merge within a few cycles.
+a reserve of at least the group size (D2). The bench test, in run
+``collide``, sends six groups of four new bins of bank 0 to every slice after
+a flush and reads ``EVICTIONS`` until it stops changing. The entries of one
+bank leave one a cycle, so the free count stops at the reserve exactly. The
+test then repeats the last group, four hits in every slice, and sends a group
+of four new bins. Thirty cycles after each group, ``HITS`` and then ``MISSES``
+must have grown by exactly 16, so both groups merged and were counted.
 
 5.4 Free-entry test before the merge stage
 ------------------------------------------
@@ -401,8 +436,11 @@ Cycle Combine register             Cache at the start of the cycle
 ===== ============================ ====================================
 
 The check stops with ``count lost, no free entry``. The fix is the test at the
-merge stage (D1). The bench test sends back-to-back groups of four new bins
-while the cache has exactly eight free entries.
+merge stage (D1). The bench test, in run ``collide``, sends two groups of four
+new bins of bank 0 to every slice after a flush. ``MISSES`` and ``EVICTIONS``
+then show that every cache holds exactly eight entries. Five groups follow
+back to back, the first two and the last two of new bins of bank 0, and the
+readout of the flush after them is checked against the reference model.
 
 5.5 Hit on a leaving entry
 --------------------------
@@ -423,8 +461,13 @@ Cycle Combine register             Cache at the start of the cycle
 
 The add of cycle 5 lands in the leaving entry and is freed with it. The check
 stops with ``invariant "counts match" failed``. The fix is D4, with which the
-item takes a new entry. The bench test makes a group wait for free entries and
-then merge in the cycle in which its bin's entry leaves.
+item takes a new entry. The bench test is the third of the five groups of
+Section 5.4, which repeats the bins of the second group at the same lanes. It
+waits for free entries while the entries of bank 0 leave one a cycle in age
+order, and that order makes it merge in the cycle in which the entry of its
+first bin leaves. The probe showed the merge in that cycle in every slice for
+both seeds of the run. No port shows the cycle, so the test is best effort,
+and a change of the victim order or of the merge gate can move the race.
 
 5.6 Command ahead of a group
 ----------------------------
@@ -435,9 +478,12 @@ command travels apart from the update link. The spine accepts a group of bins
 slice starts its drain, and the group arrives after it. The check stops with
 ``group arrives outside normal operation``, or with ``drained count wrong``
 when the readout starts first. In the RTL the group would merge
-after the drain and miss the readout. The fix is D10. The bench test writes the
-flush command in the cycle of a lane beat and in the cycle after it, and checks
-that every update accepted up to the acknowledge is in the readout.
+after the drain and miss the readout. The fix is D10. The bench test is in run
+``flush``, for both seeds. After an idle flush, the only beat before the next
+flush, one new bin for every slice, is accepted in its acknowledge cycle. The
+only beat before the flush after that, two bins of one bank for every slice,
+is accepted in the cycle before the acknowledge. Every update accepted up to
+the acknowledge must be in the readout.
 
 5.7 Collars switched before the pipelines drain
 -----------------------------------------------
@@ -449,8 +495,17 @@ evicts both entries into the pipeline of bank 0. The collars switch with both
 operations still in that pipeline, and the march ends before they write. The
 bins are then not zero after BIST, or an operation reaches a macro held by its
 collar. The check stops with ``invariant "counts match" failed`` or with a
-functional read or write during BIST. The fix is D11. The bench test starts BIST in
-the cycle after a group is accepted and reads all bins out afterwards.
+functional read or write during BIST. The fix is D11. The bench test is in run
+``bist``. The only beat since the last flush, both bins of one word for every
+slice, is accepted in the cycle before the acknowledge of a BIST start, and a
+flush after the BIST reads every bin out, which must be zero. The same is done
+before it with one new bin for every slice in the acknowledge cycle.
+
+The fault of this section cannot be seen at the ports of the RTL. The collars
+take the macros away from the pipelines, so late operations neither read nor
+write a macro, and the first march element writes every word. A march started
+with the pipelines busy therefore still leaves every bin zero and passes the
+test. The test fails when the command overtakes its group, as in Section 5.6.
 
 
 6. Running the models

@@ -456,14 +456,15 @@ begin
   -- Victims for the next cycle, from registered state
   -- ------------------------------------------------------------------
 
-  -- Retired entries go first, then the least recently updated. Entries
-  -- leaving in this cycle are still valid here and must be skipped.
+  -- Evictions run during a drain or below the reserve, retired entries
+  -- first, then the least recently updated. Entries leaving in this cycle
+  -- are still valid here and must be skipped.
   has_first := false;
   for e : Entry do
-    if cache[e].valid & !cache[e].chosen & (draining | free < RESERVE | cache[e].retired) then
+    if cache[e].valid & !cache[e].chosen & (draining | free < RESERVE) then
       if forall f : Entry do
            (f = e | !cache[f].valid | cache[f].chosen
-            | !(draining | free < RESERVE | cache[f].retired)
+            | !(draining | free < RESERVE)
             | (cache[e].retired & !cache[f].retired)
             | (cache[e].retired = cache[f].retired & age[e][f]))
          end then
@@ -477,11 +478,11 @@ begin
     first_bank := own_bank(cache[victim].bin);
     for e : Entry do
       if cache[e].valid & !cache[e].chosen & own_bank(cache[e].bin) != first_bank
-         & (draining | free < RESERVE | cache[e].retired) then
+         & (draining | free < RESERVE) then
         if forall f : Entry do
              (f = e | !cache[f].valid | cache[f].chosen
               | own_bank(cache[f].bin) = first_bank
-              | !(draining | free < RESERVE | cache[f].retired)
+              | !(draining | free < RESERVE)
               | (cache[e].retired & !cache[f].retired)
               | (cache[e].retired = cache[f].retired & age[e][f]))
            end then
