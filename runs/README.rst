@@ -20,10 +20,13 @@ clock tree trial         hcu_slice clock tree   +0.004    0         +0.005 n/r  
 route after tree trial   hcu_slice global route -0.036    -1.472    -0.006 430       n/r   3,570      slice_route_trial.rst
 placement with corridor  hcu_slice placement    +0.032    0         n/r    n/r       n/r   3,367      trial_placement.rst
 placement with corridor  hcu       placement    -0.011    -0.406    n/r    n/r       n/r   3,839      trial_placement.rst
+tree with corridor       hcu_slice clock tree   +0.008    0         +0.005 n/r       n/r   3,568      slice_route_trial.rst
+routed with corridor     hcu_slice detailed rt. 0.000     0         -0.020 0         0     3,568      slice_route_trial.rst
 ======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
 
 ``n/r`` marks a figure that the stage does not reach. Hold is the worse of SS
-and FF. The clock tree trial started from the placement before the corridor,
+and FF. The routed slice's figures are extracted; its DRC count is the
+router's own. The clock tree trial started from the placement before the corridor,
 so its global route overflowed at the same place as the first trial. Top WNS is in the flow's own
 mode. The first top placement then left ``test_mode`` free, and its ``func``
 WNS was +0.112 ns. The last top placement's ``func`` WNS is +0.107 ns. The cache depth was set from the first synthesis

@@ -134,3 +134,46 @@ dummy loads were switched off, since with both corners loaded it found no master
 for its inverter (CTS-0118). ``insert_buffer`` stopped with EST-0104 after the
 clock pins were reconnected, so the SRAM clock buffers are made in the database
 directly.
+
+
+6. Second run, with the routing corridor
+========================================
+
+After the corridor over the SRAM row was added to the slice's floorplan, the
+two stages ran through the Makefile (``make slice-route THREADS=8``) on the new
+placement. Detailed routing first stopped at once on a deprecated option::
+
+    [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The layers were already set by ``set_routing_layers``, so the option was
+removed. The second attempt routed globally without overflow and converged in
+four iterations of the detailed router::
+
+    [INFO DRT-0199]   Number of violations = 8493.
+    [INFO DRT-0199]   Number of violations = 1533.
+    [INFO DRT-0199]   Number of violations = 1082.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The figures of this run are listed below. Extracted figures use the platform's
+``rcx_patterns.rules``. The tree stage took 132 s and the routing stage 1,158 s.
+
+============================ ============== ================ ==============
+Figure                       After the tree After global     After detailed
+                                            route            route, extracted
+============================ ============== ================ ==============
+Setup WNS / TNS at SS        +0.008 / 0 ns  -0.028 / -0.78   0.000 / 0 ns
+Hold WNS at SS               +0.019 ns      +0.019 ns        +0.022 ns
+Setup WNS at FF              +0.250 ns      +0.275 ns        +0.273 ns
+Hold WNS at FF               +0.005 ns      -0.016 ns        -0.020 ns
+Insertion delay, SS / FF     0.215 / 0.122  n/r              n/r
+Hold buffers                 1,290 (2.6%)   same             same
+Overflow                     n/r            0                n/r
+Router violations            n/r            n/r              0
+Wire length                  n/r            n/r              176,299 um
+Utilization                  50.7%          50.7%            50.7%
+============================ ============== ================ ==============
+
+Hold at FF misses by 20 ps after extraction, and no repair followed routing.
+That is the first ECO of the routed slice. Fill, the GDS and sign-off were not
+run on it.
