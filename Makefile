@@ -19,7 +19,7 @@ SLICE        = build/hcu_slice
 TOP          = build/hcu
 CORNERS      = SS TT FF
 
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := layout
 
 # ------------------------------------------------------------------------------
 #  Stage runner
@@ -56,6 +56,18 @@ define picture
 	    build/$(1)/3_place.def flow/scripts/picture.py)
 endef
 
+# $(call gds,LEVEL,LEFS,BLOCK_GDS)
+# Empty layouts are allowed for the SRAM model alone, which the kit ships
+# without GDS.
+define gds
+	$(call stage,$(1),7_gds,6_final.gds,$(KLAYOUT) -zz \
+	    -rd design=build/$(1)/6_final.def -rd top=$(1) -rd out=build/$(1)/6_final.gds \
+	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(2)" \
+	    -rd gds="$(KIT_GDS) $(3)" -rd allow_empty=fakeregfile_128x64 -r flow/scripts/gds.py,\
+	    build/$(1)/6_final.def flow/scripts/gds.py $(3))
+endef
+
+KIT_GDS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
            $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -64,7 +76,8 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 #  Partition hcu_slice
 # ------------------------------------------------------------------------------
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-groute slice-cts slice-route
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-groute slice-cts slice-route \
+        slice-final slice-gds slice
 
 slice-synth: $(FILE_LIST)
 	$(call stage,hcu_slice,1_synth,1_synth.v,$(YOSYS) -c flow/scripts/synth.tcl,\
@@ -98,17 +111,31 @@ slice-route: slice-cts
 	    $(SLICE)/4_cts.odb flow/scripts/route.tcl $(COMMON) $(SDC_DIR)/hcu_slice.sdc \
 	    flow/hcu_slice/setup.tcl)
 
-# Each corner's timing model comes from a session of its own.
-slice-abstract: slice-place
-	$(call stage,hcu_slice,3_abstract,hcu_slice.lef,\
+# Hold ECO on the extracted wires, fill, and the final database, DEF,
+# netlist and parasitics.
+slice-final: slice-route
+	$(call stage,hcu_slice,6_final,6_final.odb,$(OPENROAD) flow/scripts/final.tcl,\
+	    $(SLICE)/5_route.odb $(SLICE)/5_route.spef flow/scripts/final.tcl $(COMMON) \
+	    $(SDC_DIR)/hcu_slice.sdc flow/hcu_slice/setup.tcl flow/hcu_slice/final.tcl)
+
+slice-gds: slice-final
+	$(call gds,hcu_slice,$(KIT_LEFS),)
+
+# Each corner's timing model comes from a session of its own, on the final
+# database and its extracted parasitics.
+slice-abstract: slice-final
+	$(call stage,hcu_slice,6_abstract,hcu_slice.lef,\
 	    for corner in $(CORNERS); do CORNER=$$corner $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done,\
-	    $(SLICE)/3_place.odb flow/scripts/abstract.tcl $(COMMON) $(SDC_DIR)/hcu_slice.sdc flow/hcu_slice/setup.tcl)
+	    $(SLICE)/6_final.odb $(SLICE)/6_final.spef flow/scripts/abstract.tcl $(COMMON) \
+	    $(SDC_DIR)/hcu_slice.sdc flow/hcu_slice/setup.tcl)
+
+slice: slice-gds slice-abstract
 
 # ------------------------------------------------------------------------------
 #  Top level hcu
 # ------------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top
 
 SLICE_VIEWS = $(SLICE)/hcu_slice.lef $(foreach corner,$(CORNERS),$(SLICE)/hcu_slice_$(corner).lib)
 
@@ -127,15 +154,39 @@ top-place: top-floorplan
 	    flow/hcu/setup.tcl)
 	$(call picture,hcu,$(KIT_LEFS) $(SLICE)/hcu_slice.lef)
 
+# The tree balances the spine's registers against the slices' clock pins,
+# whose views carry the routed slice's insertion delay.
+top-cts: top-place
+	$(call stage,hcu,4_cts,4_cts.odb,$(OPENROAD) flow/scripts/cts.tcl,\
+	    $(TOP)/3_place.odb $(SLICE_VIEWS) flow/scripts/cts.tcl $(COMMON) $(SDC_DIR)/hcu.sdc \
+	    flow/hcu/setup.tcl flow/hcu/cts.tcl)
+
+top-route: top-cts
+	$(call stage,hcu,5_route,5_route.odb,$(OPENROAD) flow/scripts/route.tcl,\
+	    $(TOP)/4_cts.odb $(SLICE_VIEWS) flow/scripts/route.tcl $(COMMON) $(SDC_DIR)/hcu.sdc \
+	    flow/hcu/setup.tcl)
+
+top-final: top-route
+	$(call stage,hcu,6_final,6_final.odb,$(OPENROAD) flow/scripts/final.tcl,\
+	    $(TOP)/5_route.odb $(TOP)/5_route.spef $(SLICE_VIEWS) flow/scripts/final.tcl $(COMMON) \
+	    $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl)
+
+# The slices' own layout is merged under their abstract.
+top-gds: top-final slice-gds
+	$(call gds,hcu,$(KIT_LEFS) $(SLICE)/hcu_slice.lef,$(SLICE)/6_final.gds)
+
+top: top-gds
+
 # ------------------------------------------------------------------------------
 #  Both levels
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad clean-flow
+.PHONY: synth floorplan place layout check-floorplan check-floorplan-bad clean-flow
 
 synth: slice-synth top-synth
 floorplan: slice-floorplan top-floorplan
 place: slice-place slice-groute top-place
+layout: slice top
 
 check-floorplan: place
 	LEVEL=hcu_slice $(OPENROAD) scripts/check_floorplan.tcl
@@ -153,9 +204,38 @@ check-floorplan-bad:
 	    tail -n 20 $(SLICE)/check_floorplan_bad.log; echo "check_floorplan did not run"; exit 1; \
 	fi
 
+# ------------------------------------------------------------------------------
+#  Sign-off
+# ------------------------------------------------------------------------------
+
+# Both levels to GDS, the sign-off command on each, then the project's own
+# checks. Every step runs, and the summary fails if any did. SIGNOFF OPEN
+# exits 0, since its misses stand in signoff/pending.
+SIGNOFF_STEPS = signoff-slice signoff-top flat-timing scan-sim-unit scan-sim-bad reset-sim reset-sim-bad \
+                targets targets-bad
+
+.PHONY: signoff signoff-slice signoff-top
+
+signoff: layout
+	@mkdir -p build/logs; rm -f build/signoff.summary
+	@for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > build/logs/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+	    echo "$$result $$step" | tee -a build/signoff.summary; \
+	done
+	@! grep -q '^FAIL' build/signoff.summary
+
+signoff-slice: slice
+	signoff run signoff/hcu_slice.toml
+
+signoff-top: top
+	signoff run signoff/hcu.toml
+
 clean-flow:
 	rm -rf $(SLICE) $(TOP)
 
 -include model/model.mk
 -include tb/bench.mk
 -include tests/tests.mk
+-include tests/reset/reset.mk
+-include tests/scan/scan.mk
+-include scripts/targets/targets.mk

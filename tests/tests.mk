@@ -5,10 +5,10 @@
 SIGNOFF     ?= signoff
 CI_OUT      ?= build/ci
 CI_THREADS  ?= 4
-CI_FUNCTION ?= lock,design,bench,mutants,goals
+CI_FUNCTION ?= lock,design,bench,coverage,mutants,goals
 
-CI_STEPS = function slice-function \
-           slice-flow slice-flow-reports slice-early slice-floorplan slice-floorplan-bad \
+CI_STEPS = function slice-function reset-sim reset-sim-bad \
+           slice-flow slice-flow-reports slice-early slice-scan slice-floorplan slice-floorplan-bad \
            top-synth top-early
 
 .PHONY: ci ci-function ci-slice ci-top
@@ -50,6 +50,8 @@ ci:
 ci-function:
 	$(call ci_step,function,$(SIGNOFF) run signoff/hcu.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff_function)
 	$(call ci_step,slice-function,$(SIGNOFF) run signoff/hcu_slice.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff_slice_function)
+	$(call ci_step,reset-sim,$(MAKE) --no-print-directory reset-sim)
+	$(call ci_step,reset-sim-bad,$(MAKE) --no-print-directory reset-sim-bad)
 
 # ------------------------------------------------------------------------------
 #  Slice through placement
@@ -85,6 +87,10 @@ ci-slice:
 	$(call ci_step,slice-flow,$(MAKE) --no-print-directory slice-place THREADS=$(CI_THREADS))
 	$(call ci_step,slice-flow-reports,$(call flow_reports,hcu_slice))
 	$(call ci_step,slice-early,$(SIGNOFF) run signoff/hcu_slice.toml --early build/hcu_slice/3_place.odb)
+	$(call ci_step,slice-scan,mkdir -p build/scan_sim && \
+	    DATABASE=build/hcu_slice/3_place.odb NETLIST=build/scan_sim/hcu_slice_place.v \
+	    $(OPENROAD) -threads 1 tests/scan/write_netlist.tcl && \
+	    $(MAKE) --no-print-directory scan-sim-slice scan-sim-bad SCAN_SLICE_NETLIST=build/scan_sim/hcu_slice_place.v)
 	$(call ci_step,slice-floorplan,LEVEL=hcu_slice $(OPENROAD) scripts/check_floorplan.tcl)
 	$(call ci_step,slice-floorplan-bad,$(MAKE) --no-print-directory check-floorplan-bad)
 

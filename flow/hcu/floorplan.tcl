@@ -106,8 +106,32 @@ proc port_names {patterns} {
     return [lsort -dictionary $names]
 }
 
-# Every second track of a layer between two coordinates (um)
-proc track_slots {name low high} {
+# Supply straps of the top's grid, which pdn.tcl draws. A pin on a track
+# under a strap could leave the edge only by a via at once, so those tracks
+# take no pin.
+set strap_rules [dict create \
+    M5 {width 0.12  spacing 0.072 pitch 5.4  offset 0.3} \
+    M6 {width 0.288 spacing 0.096 pitch 5.4  offset 0.5} \
+    M7 {width 0.544 spacing 0.192 pitch 10.8 offset 1.0} \
+    M8 {width 1.6   spacing 0.8   pitch 21.6 offset 2.0} \
+    M9 {width 1.6   spacing 0.8   pitch 21.6 offset 2.0}]
+set strap_clearance 0.1
+
+proc under_strap {name position} {
+    if {![dict exists $::strap_rules $name]} {
+        return 0
+    }
+    dict with ::strap_rules $name {
+        set phase [expr {fmod($position - $offset + $::strap_clearance, $pitch)}]
+        if {$phase < 0} {
+            set phase [expr {$phase + $pitch}]
+        }
+        return [expr {$phase < 2 * $width + $spacing + 2 * $::strap_clearance}]
+    }
+}
+
+# Every step-th free track of a layer between two coordinates (um)
+proc track_slots {name low high {step 2}} {
     set layer [[ord::get_db_tech] findLayer $name]
     set grid [[ord::get_db_block] findTrackGrid $layer]
     set tracks [expr {[$layer getDirection] eq "VERTICAL" ? [$grid getGridX] : [$grid getGridY]}]
@@ -115,7 +139,10 @@ proc track_slots {name low high} {
     set count 0
     foreach track $tracks {
         set position [ord::dbu_to_microns $track]
-        if {$position >= $low && $position <= $high && [incr count] % 2} {
+        if {$position < $low || $position > $high || [under_strap $name $position]} {
+            continue
+        }
+        if {[incr count] % $step == 1 || $step == 1} {
             lappend slots [list $position $name]
         }
     }
@@ -167,5 +194,7 @@ place_pin_row $north $edge_slots $centre north
 set middle [expr {$die_height / 2}]
 place_pin -pin_name clk   -layer M6 -location [list 0 $middle] -force_to_die_boundary
 place_pin -pin_name rst_n -layer M6 -location [list 0 [expr {$middle - 0.512}]] -force_to_die_boundary
-place_pin_row $register [track_slots M6 1.0 [expr {$middle - 1.0}]] [expr {$middle - 1.0}] west
-place_pin_row $test [track_slots M6 [expr {$middle + 0.5}] [expr {$die_height - 1.0}]] [expr {$middle + 0.5}] west
+# The west pins cross the slices on M6 to the spine, so they take every
+# fourth free track.
+place_pin_row $register [track_slots M6 1.0 [expr {$middle - 1.0}] 4] [expr {$middle - 1.0}] west
+place_pin_row $test [track_slots M6 [expr {$middle + 0.5}] [expr {$die_height - 1.0}] 4] [expr {$middle + 0.5}] west

@@ -13,6 +13,9 @@ foreach corner $timing_corners {
     foreach lib [concat [cell_libs $corner] [list $macro_lib]] {
         read_liberty -corner $corner $lib
     }
+    foreach block $hardened_blocks {
+        read_liberty -corner $corner build/$block/${block}_$corner.lib
+    }
 }
 read_constraints
 

@@ -1,0 +1,179 @@
+# ==============================================================================
+#  final.tcl  Hold ECO on the routed database, fill and hand-off files
+# ==============================================================================
+
+source flow/common/session.tcl
+source flow/$level/final.tcl
+
+set timing_corners {SS FF}
+read_db $build/5_route.odb
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+    foreach lib [concat [cell_libs $corner] [list $macro_lib]] {
+        read_liberty -corner $corner $lib
+    }
+    foreach block $hardened_blocks {
+        read_liberty -corner $corner build/$block/${block}_$corner.lib
+    }
+}
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+
+proc report_corners {report label} {
+    set file [open $::build/reports/$report.rpt a]
+    foreach corner $::timing_corners {
+        set setup [sta::time_ui_sta [sta::worst_slack -corner $corner -max]]
+        set tns   [sta::time_ui_sta [sta::total_negative_slack -corner $corner -max]]
+        set hold  [sta::time_ui_sta [sta::worst_slack -corner $corner -min]]
+        puts $file [format "%-30s %.3f" setup_wns_${label}_${corner}_ns [expr {$setup * 1e9}]]
+        puts $file [format "%-30s %.3f" setup_tns_${label}_${corner}_ns [expr {$tns * 1e9}]]
+        puts $file [format "%-30s %.3f" hold_wns_${label}_${corner}_ns [expr {$hold * 1e9}]]
+    }
+    close $file
+}
+
+# The route stage's extraction gives the slack that the ECO starts from.
+foreach corner $timing_corners {
+    read_spef -corner $corner $build/5_route.spef
+}
+file delete $build/reports/6_0_routed.rpt
+report_corners 6_0_routed routed
+
+# ------------------------------------------------------------------------------
+#  Timing ECO
+# ------------------------------------------------------------------------------
+
+# Setup and then hold are repaired on the extracted wires, each with a
+# margin for the wires that the ECO routes anew and, for hold, for flat
+# timing of the unit. Nets that the repair touches are estimated again from
+# placement.
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [$inst getMaster]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $final_setup_margin_ps -repair_tns 100
+set after_setup {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set after_setup [$inst getName] 1
+}
+repair_timing -hold -hold_margin $final_hold_margin_ps -setup_margin 0
+
+set changed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+puts "final: [llength $changed] cells added or resized by the ECO"
+
+# Only new and resized cells move in legalisation.
+detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# Nets on changed cells lose their old wires and are routed again. The
+# router's incremental pass routes the whole block again, so it runs only
+# when the repair changed something.
+set rerouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+}
+puts "final: $rerouted nets rerouted"
+global_route -end_incremental
+
+set messages "Number of violations = 0"
+if {[llength $changed] > 0} {
+    utl::teeStringBegin
+    detailed_route \
+        -output_drc $build/reports/6_final_drc.rpt \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    set messages [utl::teeStringEnd]
+    write_db $build/6_1_eco.odb
+}
+report_stage 6_final
+
+# ------------------------------------------------------------------------------
+#  Fill
+# ------------------------------------------------------------------------------
+
+# Fillers carry only the rails, so they are placed after routing.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# ------------------------------------------------------------------------------
+#  Reports
+# ------------------------------------------------------------------------------
+
+set setup_count 0
+set hold_count 0
+set hold_area 0.0
+foreach inst $changed {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        continue
+    }
+    if {[dict exists $after_setup $name]} {
+        incr setup_count
+        continue
+    }
+    set master [$inst getMaster]
+    incr hold_count
+    set hold_area [expr {$hold_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set file [open $build/reports/6_final.rpt a]
+set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
+puts $file [format "%-30s %s" eco_setup_new_cells $setup_count]
+puts $file [format "%-30s %s" eco_hold_buffers $hold_count]
+puts $file [format "%-30s %.1f" eco_hold_buffer_area_um2 $hold_area]
+puts $file [format "%-30s %s" eco_rerouted_nets $rerouted]
+puts $file [format "%-30s %s" router_violations $violations]
+close $file
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner $timing_corners {
+    read_spef -corner $corner $build/6_final.spef
+}
+report_corners 6_final extracted
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $build/reports/6_final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $build/reports/6_final_hold.rpt
+
+# Sign-off's functional mode holds the test controls low.
+read_constraints func
+set_wire_rc -clock -layer M5
+report_corners 6_final func
+
+puts [exec cat $build/reports/6_final.rpt]
+if {$violations eq "" || $violations > 0} {
+    error "final: [expr {$violations eq "" ? "no" : $violations}] router violations, see $build/reports/6_final_drc.rpt"
+}

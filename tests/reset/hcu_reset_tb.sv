@@ -1,0 +1,465 @@
+// ============================================================================
+// hcu_reset_tb.sv : four-state reset testbench of the whole unit
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module hcu_reset_tb;
+
+  import hcu_pkg::*;
+
+  localparam real PERIOD         = 1.176;
+  localparam int  POWER_CYCLES   = 4;
+  localparam int  RESET_CYCLES   = 10;
+  localparam int  CLEAR_LIMIT    = 200;
+  localparam int  ACCESS_LIMIT   = 20;
+  localparam int  FLUSH_LIMIT    = 3000;
+  localparam int  TAIL_CYCLES    = 100;
+  localparam int  CYCLE_LIMIT    = 4000;
+  localparam int  POKE_BEATS     = 4;
+  localparam int  MACROS         = SLICES * BANKS;
+
+  // ==========================================================================
+  // Ports and unit
+  // ==========================================================================
+  logic                      clk = 1'b0;
+  logic                      rst_n = 1'b1;
+
+  logic [LANES-1:0]          lane_valid = '0;
+  logic [LANES*BIN_BITS-1:0] lane_bin = '0;
+  logic [LANES*INC_BITS-1:0] lane_inc = '0;
+  wire                       lane_ready;
+
+  logic                      color_in_valid = 1'b0;
+  logic [287:0]              color_in_data = '0;
+  wire                       color_out_valid;
+  wire  [287:0]              color_out_data;
+
+  wire                       rdo_valid;
+  wire  [WORD_BITS-1:0]      rdo_data;
+  wire                       rdo_last;
+  logic                      rdo_ready = 1'b1;
+
+  logic                      reg_req = 1'b0;
+  logic                      reg_write = 1'b0;
+  logic [7:0]                reg_addr = '0;
+  logic [31:0]               reg_wdata = '0;
+  wire                       reg_ack;
+  wire  [31:0]               reg_rdata;
+
+  logic                      test_mode = 1'b0;
+  logic                      scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0]    scan_in = '0;
+  wire  [SCAN_CHAINS-1:0]    scan_out;
+
+  hcu dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .lane_valid      (lane_valid),
+    .lane_bin        (lane_bin),
+    .lane_inc        (lane_inc),
+    .lane_ready      (lane_ready),
+    .color_in_valid  (color_in_valid),
+    .color_in_data   (color_in_data),
+    .color_out_valid (color_out_valid),
+    .color_out_data  (color_out_data),
+    .rdo_valid       (rdo_valid),
+    .rdo_data        (rdo_data),
+    .rdo_last        (rdo_last),
+    .rdo_ready       (rdo_ready),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Clock and cycle count
+  // ==========================================================================
+  // Inputs change on the falling edge and every check samples 3/8 of a period
+  // later, just before the rising edge that ends the cycle.
+  always #(PERIOD / 2) clk = ~clk;
+
+  int cycle = -1;
+  int assert_cycle = -1;
+  int release_cycle = -1;
+  int clear_cycle = -1;
+  int ack_cycle = -1;
+  int errors = 0;
+
+  task automatic error(string message);
+    errors += 1;
+    if (errors <= 20)
+      $display("RESET SIM ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic next_cycle();
+    @(negedge clk);
+  endtask
+
+  // ==========================================================================
+  // Color bus stimulus
+  // ==========================================================================
+  // A known pattern runs from time zero through reset to the end, valid high
+  // in about three cycles of four.
+  logic [31:0] color_seed = 32'h1d87_2b41;
+
+  always @(negedge clk) begin
+    color_seed     = {color_seed[30:0], color_seed[31] ^ color_seed[21] ^ color_seed[1] ^ color_seed[0]};
+    color_in_valid = color_seed[3] | color_seed[9];
+    color_in_data  = {9{color_seed ^ 32'(cycle)}};
+  end
+
+  // ==========================================================================
+  // Known-value checks
+  // ==========================================================================
+  localparam int LANE_READY      = 0;
+  localparam int RDO_VALID       = 1;
+  localparam int RDO_LAST        = 2;
+  localparam int REG_ACK         = 3;
+  localparam int REG_RDATA       = 4;
+  localparam int COLOR_OUT_VALID = 5;
+  localparam int RDO_DATA        = 6;
+  localparam int COLOR_OUT_DATA  = 7;
+  localparam int CHECKS          = 8;
+
+  string check_name  [CHECKS];
+  int    check_from  [CHECKS];
+  int    check_count [CHECKS];
+  int    x_count     [CHECKS];
+  int    x_first     [CHECKS];
+
+  initial begin
+    check_name[LANE_READY]      = "lane_ready";
+    check_name[RDO_VALID]       = "rdo_valid";
+    check_name[RDO_LAST]        = "rdo_last";
+    check_name[REG_ACK]         = "reg_ack";
+    check_name[REG_RDATA]       = "reg_rdata";
+    check_name[COLOR_OUT_VALID] = "color_out_valid";
+    check_name[RDO_DATA]        = "rdo_data";
+    check_name[COLOR_OUT_DATA]  = "color_out_data";
+    for (int k = 0; k < CHECKS; k++) begin
+      check_from[k]  = -1;
+      check_count[k] = 0;
+      x_count[k]     = 0;
+      x_first[k]     = -1;
+    end
+  end
+
+  task automatic check_known(int index, bit unknown);
+    if (check_from[index] < 0)
+      check_from[index] = cycle;
+    check_count[index] += 1;
+    if (unknown) begin
+      if (x_count[index] == 0)
+        x_first[index] = cycle;
+      x_count[index] += 1;
+      if (x_count[index] <= 3)
+        $display("RESET SIM ERROR cycle %0d: %s is unknown", cycle, check_name[index]);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- sampler
+  logic         color_valid_seen [2];
+  logic [287:0] color_data_seen  [2];
+  int           beats_seen = 0;
+  bit           last_seen = 0;
+  logic [31:0]  expected_bin [1 << BIN_BITS];
+
+  initial begin
+    for (int b = 0; b < (1 << BIN_BITS); b++)
+      expected_bin[b] = '0;
+  end
+
+  always @(negedge clk) begin
+    #(PERIOD * 3 / 8);
+    cycle += 1;
+
+    // Outputs held low by reset
+    if (rst_n === 1'b0) begin
+      if (assert_cycle < 0)
+        assert_cycle = cycle;
+      if (lane_ready !== 1'b0) error("lane_ready not low while rst_n is low");
+      if (rdo_valid !== 1'b0)  error("rdo_valid not low while rst_n is low");
+      if (reg_ack !== 1'b0)    error("reg_ack not low while rst_n is low");
+      if (reg_rdata !== '0)    error("reg_rdata not zero while rst_n is low");
+    end
+
+    // Every control output known from the first cycle after release
+    if (release_cycle >= 0) begin
+      check_known(LANE_READY, $isunknown(lane_ready));
+      check_known(RDO_VALID,  $isunknown(rdo_valid));
+      check_known(RDO_LAST,   $isunknown(rdo_last));
+      check_known(REG_ACK,    $isunknown(reg_ack));
+      check_known(REG_RDATA,  $isunknown(reg_rdata));
+      if (rdo_valid === 1'b1)
+        check_known(RDO_DATA, $isunknown(rdo_data));
+      if (reg_ack === 1'b0 && reg_rdata !== '0)
+        error("reg_rdata not zero while reg_ack is low");
+      if (reg_ack === 1'b1 && ack_cycle < 0)
+        ack_cycle = cycle;
+    end
+
+    // Color stations have no reset and are checked from the third cycle
+    if (cycle >= 2) begin
+      check_known(COLOR_OUT_VALID, $isunknown(color_out_valid));
+      if (color_out_valid !== color_valid_seen[1])
+        error($sformatf("color_out_valid %b, color_in_valid two cycles earlier %b",
+                        color_out_valid, color_valid_seen[1]));
+      if (color_out_valid === 1'b1) begin
+        check_known(COLOR_OUT_DATA, $isunknown(color_out_data));
+        if (color_out_data !== color_data_seen[1])
+          error("color_out_data differs from color_in_data two cycles earlier");
+      end
+    end
+    color_valid_seen[1] = color_valid_seen[0];
+    color_data_seen[1]  = color_data_seen[0];
+    color_valid_seen[0] = color_in_valid;
+    color_data_seen[0]  = color_in_data;
+
+    // Readout beats
+    if (rdo_valid === 1'b1 && rdo_ready === 1'b1) begin
+      if (last_seen)
+        error("readout beat after the last beat");
+      if (rdo_data !== {expected_bin[2*beats_seen+1], expected_bin[2*beats_seen]})
+        error($sformatf("beat %0d carries %h, expected %h", beats_seen, rdo_data,
+                        {expected_bin[2*beats_seen+1], expected_bin[2*beats_seen]}));
+      if (rdo_last !== (beats_seen == BEATS - 1))
+        error($sformatf("rdo_last %b on beat %0d", rdo_last, beats_seen));
+      last_seen = rdo_last === 1'b1;
+      beats_seen += 1;
+    end
+
+    if (cycle >= CYCLE_LIMIT) begin
+      error("cycle limit reached");
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Macro contents
+  // ==========================================================================
+  // The macro copy that this bench compiles starts every word and the read
+  // port at X, as the macro powers up. known_words counts the words that are
+  // known, zero_words those that are zero.
+  int known_words;
+  int zero_words;
+  int known_outputs;
+
+  `define COUNT_MACRO(SLICE, BANK) \
+    for (int row = 0; row < ROWS; row++) begin \
+      if (!$isunknown(dut.SLICE.BANK.u_macro.memory[row])) known_words += 1; \
+      if (dut.SLICE.BANK.u_macro.memory[row] === '0) zero_words += 1; \
+    end \
+    if (!$isunknown(dut.SLICE.BANK.u_macro.rdata_out)) known_outputs += 1;
+
+  `define COUNT_SLICE(SLICE) \
+    `COUNT_MACRO(SLICE, u_bank_0) \
+    `COUNT_MACRO(SLICE, u_bank_1) \
+    `COUNT_MACRO(SLICE, u_bank_2) \
+    `COUNT_MACRO(SLICE, u_bank_3)
+
+  task automatic count_macro_words();
+    known_words   = 0;
+    zero_words    = 0;
+    known_outputs = 0;
+    `COUNT_SLICE(u_slice_nw)
+    `COUNT_SLICE(u_slice_ne)
+    `COUNT_SLICE(u_slice_sw)
+    `COUNT_SLICE(u_slice_se)
+  endtask
+
+  `undef COUNT_SLICE
+  `undef COUNT_MACRO
+
+  // ==========================================================================
+  // Host
+  // ==========================================================================
+  task automatic access_register(bit write, bit [7:0] address, bit [31:0] data, int limit,
+                                 output logic [31:0] rdata);
+    int waited;
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    waited    = 0;
+    do begin
+      next_cycle();
+      waited += 1;
+      if (waited > limit) begin
+        error($sformatf("no reg_ack within %0d cycles of a request to 0x%02h", limit, address));
+        finish_run();
+      end
+    end while (reg_ack !== 1'b1);
+    rdata = reg_rdata;
+    next_cycle();
+    reg_req   = 1'b0;
+    reg_write = 1'b0;
+    reg_addr  = '0;
+    reg_wdata = '0;
+  endtask
+
+  task automatic read_expect(bit [7:0] address, bit [31:0] expected);
+    logic [31:0] rdata;
+    access_register(1'b0, address, '0, ACCESS_LIMIT, rdata);
+    if (rdata !== expected)
+      error($sformatf("register 0x%02h reads %h, expected %h", address, rdata, expected));
+  endtask
+
+  // One beat of 16 lanes, held until lane_ready is high in its cycle. Lanes
+  // 0 and 1 name one bin, so one slice combines a pair in every beat.
+  task automatic send_beat(int beat);
+    int waited;
+    int bin;
+    for (int lane = 0; lane < LANES; lane++) begin
+      bin = (beat * 613 + (lane == 1 ? 0 : lane) * 257 + 5) % 4096;
+      lane_bin[BIN_BITS*lane +: BIN_BITS] = BIN_BITS'(bin);
+      lane_inc[INC_BITS*lane +: INC_BITS] = INC_BITS'(beat * 100 + lane + 1);
+    end
+    lane_valid = '1;
+    waited = 0;
+    while (lane_ready !== 1'b1) begin
+      next_cycle();
+      waited += 1;
+      if (waited > ACCESS_LIMIT) begin
+        error($sformatf("lane_ready low for %0d cycles with a beat waiting", ACCESS_LIMIT));
+        finish_run();
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      bin = lane_bin[BIN_BITS*lane +: BIN_BITS];
+      expected_bin[bin] += lane_inc[INC_BITS*lane +: INC_BITS];
+    end
+    next_cycle();
+    lane_valid = '0;
+    lane_bin   = '0;
+    lane_inc   = '0;
+  endtask
+
+  // ==========================================================================
+  // Report
+  // ==========================================================================
+  function automatic string cycle_text(int value);
+    string text;
+    text = "-";
+    if (value >= 0)
+      text = $sformatf("%0d", value);
+    return text;
+  endfunction
+
+  task automatic finish_run();
+    int unknown_outputs;
+    unknown_outputs = 0;
+    $display("");
+    $display("reset asserted in cycle %s, released in cycle %s", cycle_text(assert_cycle),
+             cycle_text(release_cycle));
+    $display("lane_ready high in cycle %s, first reg_ack in cycle %s", cycle_text(clear_cycle),
+             cycle_text(ack_cycle));
+    $display("%-16s %-6s %-7s %-8s %s", "output", "from", "cycles", "unknown", "first unknown");
+    for (int k = 0; k < CHECKS; k++)
+      $display("%-16s %-6s %-7d %-8d %s", check_name[k], cycle_text(check_from[k]), check_count[k],
+               x_count[k], cycle_text(x_first[k]));
+    $display("readout beats %0d, errors %0d", beats_seen, errors);
+    for (int k = 0; k < CHECKS; k++) begin
+      if (x_count[k] > 0) begin
+        unknown_outputs += 1;
+        $display("RESET SIM FAIL %s unknown in %0d of %0d cycles, first in cycle %0d",
+                 check_name[k], x_count[k], check_count[k], x_first[k]);
+      end
+    end
+    if (check_count[LANE_READY] == 0 || check_count[RDO_DATA] == 0 || check_count[COLOR_OUT_DATA] == 0)
+      error("a check never ran");
+    if (errors == 0 && unknown_outputs == 0)
+      $display("RESET SIM PASS");
+    else
+      $display("RESET SIM FAIL");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  initial begin
+    logic [31:0] rdata;
+    int          waited;
+
+    // Power-up, every flop and macro word unknown
+    next_cycle();
+    count_macro_words();
+    if (known_words != 0 || known_outputs != 0)
+      error($sformatf("%0d macro words and %0d read ports known before reset", known_words, known_outputs));
+    repeat (POWER_CYCLES) next_cycle();
+
+    // Reset pulse, asserted and released between clock edges
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) next_cycle();
+    rst_n = 1'b1;
+    release_cycle = cycle + 1;
+
+    // A read of ID held from the first cycle after release is taken when
+    // the clear is complete. lane_ready must stay low until then.
+    fork
+      access_register(1'b0, REG_ID, '0, CLEAR_LIMIT + ACCESS_LIMIT, rdata);
+      begin
+        waited = 0;
+        while (lane_ready !== 1'b1) begin
+          next_cycle();
+          waited += 1;
+          if (waited > CLEAR_LIMIT) begin
+            error($sformatf("lane_ready low %0d cycles after release", CLEAR_LIMIT));
+            finish_run();
+          end
+        end
+        clear_cycle = cycle + 1;
+        count_macro_words();
+        if (zero_words != MACROS * ROWS)
+          error($sformatf("%0d of %0d macro words zero after the clear", zero_words, MACROS * ROWS));
+      end
+    join
+    if (rdata !== HCU_ID)
+      error($sformatf("ID reads %h after the clear", rdata));
+
+    // Register poke
+    read_expect(REG_STATUS, '0);
+    read_expect(REG_BIST_FAIL, '0);
+    read_expect(REG_ACCEPTED, '0);
+
+    // Lane updates
+    for (int beat = 0; beat < POKE_BEATS; beat++)
+      send_beat(beat);
+    repeat (10) next_cycle();
+    read_expect(REG_ACCEPTED, 32'(POKE_BEATS * LANES));
+
+    // Flush with readout backpressure in one cycle of five
+    fork
+      access_register(1'b1, REG_CONTROL, 32'(1 << CTRL_FLUSH), ACCESS_LIMIT, rdata);
+      begin
+        waited = 0;
+        while (!last_seen) begin
+          next_cycle();
+          rdo_ready = (cycle % 5) != 0;
+          waited += 1;
+          if (waited > FLUSH_LIMIT) begin
+            error($sformatf("flush not complete in %0d cycles", FLUSH_LIMIT));
+            finish_run();
+          end
+        end
+        rdo_ready = 1'b1;
+      end
+    join
+    if (beats_seen != BEATS)
+      error($sformatf("%0d readout beats, expected %0d", beats_seen, BEATS));
+    repeat (4) next_cycle();
+    read_expect(REG_STATUS, 32'(1 << STAT_FLUSH_DONE));
+
+    repeat (TAIL_CYCLES) next_cycle();
+    finish_run();
+  end
+
+endmodule
