@@ -60,11 +60,11 @@ endef
 # Empty layouts are allowed for the SRAM model alone, which the kit ships
 # without GDS.
 define gds
-	$(call stage,$(1),7_gds,6_final.gds,$(KLAYOUT) -zz \
-	    -rd design=build/$(1)/6_final.def -rd top=$(1) -rd out=build/$(1)/6_final.gds \
+	$(call stage,$(1),8_gds,7_final.gds,$(KLAYOUT) -zz \
+	    -rd design=build/$(1)/7_final.def -rd top=$(1) -rd out=build/$(1)/7_final.gds \
 	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(2)" \
 	    -rd gds="$(KIT_GDS) $(3)" -rd allow_empty=fakeregfile_128x64 -r flow/scripts/gds.py,\
-	    build/$(1)/6_final.def flow/scripts/gds.py $(3))
+	    build/$(1)/7_final.def flow/scripts/gds.py $(3))
 endef
 
 KIT_GDS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -77,7 +77,7 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # ------------------------------------------------------------------------------
 
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-groute slice-cts slice-route \
-        slice-final slice-gds slice
+        slice-final slice-swap slice-gds slice
 
 slice-synth: $(FILE_LIST)
 	$(call stage,hcu_slice,1_synth,1_synth.v,$(YOSYS) -c flow/scripts/synth.tcl,\
@@ -118,15 +118,22 @@ slice-final: slice-route
 	    $(SLICE)/5_route.odb $(SLICE)/5_route.spef flow/scripts/final.tcl $(COMMON) \
 	    $(SDC_DIR)/hcu_slice.sdc flow/hcu_slice/setup.tcl flow/hcu_slice/final.tcl)
 
-slice-gds: slice-final
+# The last setup misses are taken by Vt swaps, which keep the wires.
+slice-swap: slice-final
+	$(call stage,hcu_slice,7_final,7_final.odb,$(OPENROAD) flow/scripts/swap.tcl && $(OPENROAD) flow/scripts/swap_apply.tcl,\
+	    $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.spef flow/scripts/swap.tcl \
+	    flow/scripts/swap_apply.tcl $(COMMON) \
+	    $(SDC_DIR)/hcu_slice.sdc flow/hcu_slice/setup.tcl flow/hcu_slice/final.tcl)
+
+slice-gds: slice-swap
 	$(call gds,hcu_slice,$(KIT_LEFS),)
 
 # Each corner's timing model comes from a session of its own, on the final
 # database and its extracted parasitics.
-slice-abstract: slice-final
-	$(call stage,hcu_slice,6_abstract,hcu_slice.lef,\
+slice-abstract: slice-swap
+	$(call stage,hcu_slice,7_abstract,hcu_slice.lef,\
 	    for corner in $(CORNERS); do CORNER=$$corner $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done,\
-	    $(SLICE)/6_final.odb $(SLICE)/6_final.spef flow/scripts/abstract.tcl $(COMMON) \
+	    $(SLICE)/7_final.odb $(SLICE)/7_final.spef flow/scripts/abstract.tcl $(COMMON) \
 	    $(SDC_DIR)/hcu_slice.sdc flow/hcu_slice/setup.tcl)
 
 slice: slice-gds slice-abstract
@@ -135,7 +142,7 @@ slice: slice-gds slice-abstract
 #  Top level hcu
 # ------------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-swap top-gds top
 
 SLICE_VIEWS = $(SLICE)/hcu_slice.lef $(foreach corner,$(CORNERS),$(SLICE)/hcu_slice_$(corner).lib)
 
@@ -172,8 +179,14 @@ top-final: top-route
 	    $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl)
 
 # The slices' own layout is merged under their abstract.
-top-gds: top-final slice-gds
-	$(call gds,hcu,$(KIT_LEFS) $(SLICE)/hcu_slice.lef,$(SLICE)/6_final.gds)
+top-swap: top-final
+	$(call stage,hcu,7_final,7_final.odb,$(OPENROAD) flow/scripts/swap.tcl && $(OPENROAD) flow/scripts/swap_apply.tcl,\
+	    $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef $(SLICE_VIEWS) flow/scripts/swap.tcl \
+	    flow/scripts/swap_apply.tcl $(COMMON) \
+	    $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl)
+
+top-gds: top-swap slice-gds
+	$(call gds,hcu,$(KIT_LEFS) $(SLICE)/hcu_slice.lef,$(SLICE)/7_final.gds)
 
 top: top-gds
 
@@ -229,6 +242,41 @@ signoff-slice: slice
 
 signoff-top: top
 	signoff run signoff/hcu.toml
+
+# ------------------------------------------------------------------------------
+#  Flat timing
+# ------------------------------------------------------------------------------
+
+# Both levels' final netlists from sign-off, linked at the top, with each
+# slice copy's extracted parasitics read under its instance. Every mode at
+# SS and FF runs in a session of its own.
+FLAT_DIR    ?= build/flat
+FLAT_SLICE  ?= build/signoff/hcu_slice
+FLAT_TOP    ?= build/signoff/hcu
+FLAT_RUNS    = $(foreach corner,SS FF,$(foreach mode,func bist shift,$(corner)_$(mode)))
+STA         ?= sta
+
+.PHONY: flat-timing
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR); rm -f $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.log
+	@for corner in SS FF; do \
+	    for mode in func bist shift; do \
+	        CORNER=$$corner MODE=$$mode REPORT=$(FLAT_DIR)/$${corner}_$$mode.rpt \
+	        SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v SLICE_SPEF=$(FLAT_SLICE)/parasitics/$$corner.spef \
+	        TOP_NETLIST=$(FLAT_TOP)/layout/final.v TOP_SPEF=$(FLAT_TOP)/parasitics/$$corner.spef \
+	        timeout 3600 $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${corner}_$$mode.log 2>&1 & \
+	    done; wait; \
+	done
+	@status=0; for run in $(FLAT_RUNS); do \
+	    if ! grep -q '^port_hold_wns_ps' $(FLAT_DIR)/$$run.rpt 2>/dev/null; then \
+	        echo "flat timing $$run did not finish, see $(FLAT_DIR)/$$run.log"; status=1; continue; \
+	    fi; \
+	    setup=$$(awk '$$1 == "setup_wns_ps" {print $$2}' $(FLAT_DIR)/$$run.rpt); \
+	    hold=$$(awk '$$1 == "hold_wns_ps" {print $$2}' $(FLAT_DIR)/$$run.rpt); \
+	    echo "$$run setup $$setup ps hold $$hold ps"; \
+	    if awk -v s=$$setup -v h=$$hold 'BEGIN {exit !(s < 0 || h < 0)}'; then status=1; fi; \
+	done; exit $$status
 
 clean-flow:
 	rm -rf $(SLICE) $(TOP)

@@ -488,14 +488,23 @@ or M7, because the slices block M1 to M5.
 ====== ====== ==================================================================
 Edge   Pins   Placement
 ====== ====== ==================================================================
-south  754    lanes and ``color_in``, centred on the spine, about 49 um wide
-north  356    ``color_out`` and readout, over the spine
-west   199    register port, test, ``clk`` and ``rst_n``, about 26 um on M6,
-              centred on the centre line
+south  754    lanes and ``color_in`` on M7, centred on the spine, about 112 um
+              wide
+north  356    ``color_out`` and readout on M7, centred on the spine
+west   199    register port south of the centre line and test north of it, on
+              M6, about 61 um in all, with ``clk`` and ``rst_n`` at the centre
 ====== ====== ==================================================================
 
-The south span takes every second track of M5 and M7 over the spine (656 pins)
-and the remaining 98 pins on M7 either side. Color station A sits in the south
+Edge pins take every second free M7 track on the south and north edges and
+every fourth free M6 track on the west edge. A track is not free where the top's
+supply straps of the same layer run, since a pin under a strap can leave the
+edge only by a via at once. In a first top trial with west pins under M6
+straps, the global route overflowed 347 times at the west edge. With the west
+pins off the straps, a second trial still overflowed 212 times, 193 of them in
+the spine at the south edge, where the lane pins also took every second M5 track
+and crowded into about 40 um. The global placer
+keeps out of the spine's rows along the south and north edges over 4.32 um, so
+that the lane and readout wires can fan out. Color station A sits in the south
 third of the spine and station B in the north third.
 
 10.5 Layers

@@ -7,8 +7,8 @@ design  = "designs/hcu.json"
 
 [files]
 synth = "build/hcu/1_synth.v"
-odb   = "build/hcu/6_final.odb"
-gds   = "build/hcu/6_final.gds"
+odb   = "build/hcu/7_final.odb"
+gds   = "build/hcu/7_final.gds"
 
 # ============================================================================
 # Modes
@@ -90,7 +90,7 @@ model = ["tb/fakeregfile_128x64.sv"]
 [[macro]]
 name = "hcu_slice"
 lef  = "build/hcu_slice/hcu_slice.lef"
-gds  = "build/hcu_slice/6_final.gds"
+gds  = "build/hcu_slice/7_final.gds"
 lib  = { slow = "build/hcu_slice/hcu_slice_SS.lib", typical = "build/hcu_slice/hcu_slice_TT.lib", fast = "build/hcu_slice/hcu_slice_FF.lib" }
 
 # ============================================================================

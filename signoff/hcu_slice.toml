@@ -7,8 +7,8 @@ design  = "designs/hcu_slice.json"
 
 [files]
 synth = "build/hcu_slice/1_synth.v"
-odb   = "build/hcu_slice/6_final.odb"
-gds   = "build/hcu_slice/6_final.gds"
+odb   = "build/hcu_slice/7_final.odb"
+gds   = "build/hcu_slice/7_final.gds"
 
 # ============================================================================
 # Modes

@@ -86,13 +86,22 @@ foreach row [[ord::get_db_block] getRows] {
 create_blockage -region [list 0 $slice_height $spine_x $north_y]
 create_blockage -region [list $east_x $slice_height $die_width $north_y]
 
+# The global placer keeps out of the spine's rows along the south and north
+# edges, so that the lane and readout wires can fan out from their pins. A
+# partial blockage there instead failed the detailed placer's row check on
+# the endcaps (DPL-0004).
+set edge_band 4.32
+create_blockage -region [list $spine_x 0 $east_x $edge_band] -soft
+create_blockage -region [list $spine_x [expr {$die_height - $edge_band}] $east_x $die_height] -soft
+
 # ------------------------------------------------------------------------------
 #  Ports
 # ------------------------------------------------------------------------------
 
 # Lanes and color_in enter south, readout and color_out leave north, each
-# edge's pins centred on the spine. They take every second track of M7, and
-# of M5 as well over the spine, where no slice blocks it. Register and test
+# edge's pins centred on the spine on every second track of M7. With M5
+# slots over the spine as well, about 750 lane and color pins crowded into
+# 40 um and overflowed the global route at the south edge. Register and test
 # ports are on the west edge on M6, around clk and rst_n on the centre line.
 # Pins are set one by one, because the pin placer takes the whole of an edge
 # beside a slice as blocked.
@@ -182,10 +191,8 @@ foreach port [get_ports *] {
     }
 }
 
-set spine_low  [expr {$spine_x + [lindex $macro_halo 0]}]
-set spine_high [expr {$east_x - [lindex $macro_halo 0]}]
 set centre     [expr {$spine_x + $spine_width / 2}]
-set edge_slots [concat [track_slots M7 1.0 [expr {$die_width - 1.0}]] [track_slots M5 $spine_low $spine_high]]
+set edge_slots [track_slots M7 1.0 [expr {$die_width - 1.0}]]
 place_pin_row $south $edge_slots $centre south
 place_pin_row $north $edge_slots $centre north
 

@@ -5,7 +5,7 @@
 source flow/common/session.tcl
 
 set corner $::env(CORNER)
-read_db $build/6_final.odb
+read_db $build/7_final.odb
 read_timing_views $corner
 
 # write_timing_model counts an input's driving cell into every arc, which
@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 read_constraints
 set_drive 0 [all_inputs]
 
-read_spef $build/6_final.spef
+read_spef $build/7_final.spef
 write_timing_model -library_name ${top}_$corner -cell_name $top $build/${top}_$corner.lib
 
 if {$corner eq "SS"} {

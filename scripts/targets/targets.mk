@@ -3,8 +3,8 @@
 # ==============================================================================
 
 TARGETS_DIR         ?= build/targets
-TARGETS_SLICE_STAGE ?= 6_final
-TARGETS_TOP_STAGE   ?= 6_final
+TARGETS_SLICE_STAGE ?= 7_final
+TARGETS_TOP_STAGE   ?= 7_final
 TARGETS_SIGNOFF     ?= build/signoff
 TARGETS_OPENROAD     = $(OPENROAD) -threads 1
 TARGETS_BAD          = tests/cases/targets_bad

@@ -3,9 +3,9 @@
 # ==============================================================================
 
 SCAN_DIR           ?= build/scan_sim
-SCAN_SLICE_NETLIST ?= build/hcu_slice/6_final.v
+SCAN_SLICE_NETLIST ?= build/hcu_slice/7_final.v
 SCAN_SLICE_CHAINS  ?= build/hcu_slice/scan_chains.txt
-SCAN_TOP_NETLIST   ?= build/hcu/6_final.v
+SCAN_TOP_NETLIST   ?= build/hcu/7_final.v
 SCAN_TOP_CHAINS    ?= build/hcu/scan_chains.txt
 SCAN_SIM           ?= icarus
 SCAN_JOBS          ?= 4

@@ -1,0 +1,114 @@
+# ==============================================================================
+#  swap_apply.tcl  Apply Vt swaps to the final DEF
+# ==============================================================================
+
+source flow/common/session.tcl
+
+set timing_corners {SS FF}
+
+# ------------------------------------------------------------------------------
+#  DEF edit
+# ------------------------------------------------------------------------------
+
+set swaps {}
+set file [open $build/7_swaps.txt]
+foreach line [split [read $file] \n] {
+    if {[llength $line] == 3} {
+        lassign $line name old new
+        dict set swaps $name [list $old $new]
+    } elseif {[string trim $line] ne ""} {
+        error "swap: unparsed line '$line'"
+    }
+}
+close $file
+
+set input [open $build/6_final.def]
+set output [open $build/7_final.def w]
+set in_components 0
+set done 0
+while {[gets $input line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+        set in_components 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+        set in_components 0
+    } elseif {$in_components && [regexp {^(\s*-\s+)(\S+)(\s+)(\S+)(.*)$} $line -> lead name gap master rest]} {
+        if {[dict exists $swaps $name]} {
+            lassign [dict get $swaps $name] old new
+            if {$master ne $old} {
+                error "swap: $name is $master in the DEF, not $old"
+            }
+            set line "$lead$name$gap$new$rest"
+            incr done
+        }
+    }
+    puts $output $line
+}
+close $input
+close $output
+if {$done != [dict size $swaps]} {
+    error "swap: [dict size $swaps] swaps listed, $done made in the DEF"
+}
+puts "swap: $done cells swapped in the DEF"
+
+# ------------------------------------------------------------------------------
+#  Database
+# ------------------------------------------------------------------------------
+
+read_physical_views
+read_def $build/7_final.def
+write_db $build/7_final.odb
+write_verilog $build/7_final.v
+file copy -force $build/6_final.spef $build/7_final.spef
+
+# ------------------------------------------------------------------------------
+#  Reports
+# ------------------------------------------------------------------------------
+
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+    foreach lib [concat [cell_libs $corner] [list $macro_lib]] {
+        read_liberty -corner $corner $lib
+    }
+    foreach block $hardened_blocks {
+        read_liberty -corner $corner build/$block/${block}_$corner.lib
+    }
+}
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+foreach corner $timing_corners {
+    read_spef -corner $corner $build/7_final.spef
+}
+
+set file [open $build/reports/7_final.rpt a]
+puts $file [format "%-30s %d" vt_swaps $done]
+foreach mode {flow func} {
+    read_constraints $mode
+    set_wire_rc -clock -layer M5
+    foreach corner $timing_corners {
+        set setup [sta::time_ui_sta [sta::worst_slack -corner $corner -max]]
+        set tns   [sta::time_ui_sta [sta::total_negative_slack -corner $corner -max]]
+        set hold  [sta::time_ui_sta [sta::worst_slack -corner $corner -min]]
+        puts $file [format "%-30s %.3f" setup_wns_${mode}_${corner}_ns [expr {$setup * 1e9}]]
+        puts $file [format "%-30s %.3f" setup_tns_${mode}_${corner}_ns [expr {$tns * 1e9}]]
+        puts $file [format "%-30s %.3f" hold_wns_${mode}_${corner}_ns [expr {$hold * 1e9}]]
+    }
+}
+close $file
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $build/reports/7_final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $build/reports/7_final_hold.rpt
+
+# Every net that had wires in the final database must still have them.
+set open {}
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        lappend open [$net getName]
+    }
+}
+if {[llength $open] > 0} {
+    error "swap: [llength $open] nets without wires: [lrange $open 0 9]"
+}
+puts [exec cat $build/reports/7_final.rpt]
