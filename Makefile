@@ -109,7 +109,7 @@ slice-cts: slice-place
 slice-route: slice-cts
 	$(call stage,hcu_slice,5_route,5_route.odb,$(OPENROAD) flow/scripts/route.tcl,\
 	    $(SLICE)/4_cts.odb flow/scripts/route.tcl $(COMMON) $(SDC_DIR)/hcu_slice.sdc \
-	    flow/hcu_slice/setup.tcl)
+	    flow/hcu_slice/setup.tcl flow/hcu_slice/route.tcl)
 
 # Hold ECO on the extracted wires, fill, and the final database, DEF,
 # netlist and parasitics.
@@ -142,7 +142,7 @@ slice: slice-gds slice-abstract
 #  Top level hcu
 # ------------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-swap top-gds top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-swap top-gds top-abstract top
 
 SLICE_VIEWS = $(SLICE)/hcu_slice.lef $(foreach corner,$(CORNERS),$(SLICE)/hcu_slice_$(corner).lib)
 
@@ -171,7 +171,7 @@ top-cts: top-place
 top-route: top-cts
 	$(call stage,hcu,5_route,5_route.odb,$(OPENROAD) flow/scripts/route.tcl,\
 	    $(TOP)/4_cts.odb $(SLICE_VIEWS) flow/scripts/route.tcl $(COMMON) $(SDC_DIR)/hcu.sdc \
-	    flow/hcu/setup.tcl)
+	    flow/hcu/setup.tcl flow/hcu/route.tcl)
 
 top-final: top-route
 	$(call stage,hcu,6_final,6_final.odb,$(OPENROAD) flow/scripts/final.tcl,\
@@ -188,7 +188,13 @@ top-swap: top-final
 top-gds: top-swap slice-gds
 	$(call gds,hcu,$(KIT_LEFS) $(SLICE)/hcu_slice.lef,$(SLICE)/7_final.gds)
 
-top: top-gds
+top-abstract: top-swap
+	$(call stage,hcu,7_abstract,hcu.lef,\
+	    for corner in $(CORNERS); do CORNER=$$corner $(OPENROAD) flow/scripts/abstract.tcl || exit 1; done,\
+	    $(TOP)/7_final.odb $(TOP)/7_final.spef $(SLICE_VIEWS) flow/scripts/abstract.tcl $(COMMON) \
+	    $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl)
+
+top: top-gds top-abstract
 
 # ------------------------------------------------------------------------------
 #  Both levels
@@ -242,6 +248,22 @@ signoff-slice: slice
 
 signoff-top: top
 	signoff run signoff/hcu.toml
+
+# ------------------------------------------------------------------------------
+#  Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF = build/handoff
+
+.PHONY: handoff
+
+handoff: layout
+	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/hcu $(HANDOFF)/hcu_slice
+	cp $(TOP)/7_final.gds $(TOP)/7_final.v $(TOP)/7_final.spef $(TOP)/7_final.def $(HANDOFF)/hcu/
+	cp $(TOP)/hcu.lef $(foreach corner,$(CORNERS),$(TOP)/hcu_$(corner).lib) $(SDC_DIR)/hcu.sdc $(HANDOFF)/hcu/
+	cp $(SLICE)/7_final.gds $(SLICE)/7_final.v $(SLICE)/7_final.spef $(SLICE)/hcu_slice.lef $(HANDOFF)/hcu_slice/
+	cp $(foreach corner,$(CORNERS),$(SLICE)/hcu_slice_$(corner).lib) $(SDC_DIR)/hcu_slice.sdc $(HANDOFF)/hcu_slice/
+	@cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > manifest.txt && cat manifest.txt
 
 # ------------------------------------------------------------------------------
 #  Flat timing

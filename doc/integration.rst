@@ -23,8 +23,11 @@ LEF abstract   ``hcu``, ``hcu_slice`` outline, pins, blockages, supply pins
 Liberty model  ``hcu``, ``hcu_slice`` port timing, one file per corner
 netlist        ``hcu``, ``hcu_slice`` Verilog, scan stitched
 SPEF           ``hcu``, ``hcu_slice`` extracted parasitics, one file per corner
-SDC            ``hcu``                one file per mode
+SDC            ``hcu``, ``hcu_slice`` one file, the mode set by ``SIGNOFF_MODE``
 ============== ====================== ==========================================
+
+``make handoff`` builds both levels and collects these views in
+``build/handoff``, with a manifest of their checksums.
 
 The Liberty models are written with no driving cell on ``clk``, and each in a
 session with one corner loaded. The chip's own clock driver is added by the

@@ -22,6 +22,10 @@ placement with corridor  hcu_slice placement    +0.032    0         n/r    n/r  
 placement with corridor  hcu       placement    -0.011    -0.406    n/r    n/r       n/r   3,839      trial_placement.rst
 tree with corridor       hcu_slice clock tree   +0.008    0         +0.005 n/r       n/r   3,568      slice_route_trial.rst
 routed with corridor     hcu_slice detailed rt. 0.000     0         -0.020 0         0     3,568      slice_route_trial.rst
+ECO, reroute and fill    hcu_slice final        -0.002    -0.011    +0.006 0         0     3,606      slice_final.rst
+Vt swap                  hcu_slice final        +0.009    0         +0.006 0         0     3,606      slice_final.rst
+west pins under straps   hcu       global route n/r       n/r       n/r    347       n/r   4,286      top_route.rst
+west pins off straps     hcu       global route -0.094    n/r       -0.060 212       n/r   4,290      top_route.rst
 ======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
 
 ``n/r`` marks a figure that the stage does not reach. Hold is the worse of SS

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common/session.tcl
+source flow/$level/route.tcl
 
 set timing_corners {SS FF}
 read_db $build/4_cts.odb
@@ -46,7 +47,7 @@ set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 # lies. The stage stops on it before detailed routing.
 utl::teeStringBegin
 global_route \
-    -congestion_iterations 50 \
+    -congestion_iterations $congestion_iterations \
     -congestion_report_file $build/reports/5_1_groute_congestion.rpt \
     -allow_congestion \
     -verbose
@@ -75,7 +76,7 @@ if {$overflow < 0} {
 estimate_parasitics -global_routing
 report_corners 5_1_groute groute
 
-if {$overflow > 0} {
+if {$overflow > $overflow_limit} {
     write_db $build/5_1_groute.odb
     puts [exec cat $build/reports/5_1_groute.rpt]
     error "route: $overflow overflows, see $build/reports/5_1_groute_congestion.rpt"
