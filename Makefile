@@ -230,7 +230,7 @@ check-floorplan-bad:
 # Both levels to GDS, the sign-off command on each, then the project's own
 # checks. Every step runs, and the summary fails if any did. SIGNOFF OPEN
 # exits 0, since its misses stand in signoff/pending.
-SIGNOFF_STEPS = signoff-slice signoff-top flat-timing scan-sim-unit scan-sim-bad reset-sim reset-sim-bad \
+SIGNOFF_STEPS = signoff-slice signoff-top flat-timing flat-timing-bad scan-sim-unit scan-sim-bad reset-sim reset-sim-bad \
                 targets targets-bad
 
 .PHONY: signoff signoff-slice signoff-top
@@ -278,7 +278,7 @@ FLAT_TOP    ?= build/signoff/hcu
 FLAT_RUNS    = $(foreach corner,SS FF,$(foreach mode,func bist shift,$(corner)_$(mode)))
 STA         ?= sta
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-bad
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR); rm -f $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.log
@@ -299,6 +299,20 @@ flat-timing:
 	    echo "$$run setup $$setup ps hold $$hold ps"; \
 	    if awk -v s=$$setup -v h=$$hold 'BEGIN {exit !(s < 0 || h < 0)}'; then status=1; fi; \
 	done; exit $$status
+
+# The bad case tightens the clock to 0.9 ns, so the flat run must report a
+# setup miss, and the target passes only on that verdict.
+flat-timing-bad:
+	@mkdir -p $(FLAT_DIR)/bad; rm -f $(FLAT_DIR)/bad/*
+	@CORNER=SS MODE=func REPORT=$(FLAT_DIR)/bad/SS_func.rpt EXTRA_SDC=tests/cases/flat_bad/tight_clock.sdc \
+	    SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v SLICE_SPEF=$(FLAT_SLICE)/parasitics/SS.spef \
+	    TOP_NETLIST=$(FLAT_TOP)/layout/final.v TOP_SPEF=$(FLAT_TOP)/parasitics/SS.spef \
+	    timeout 3600 $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/bad/SS_func.log 2>&1 || true
+	@setup=$$(awk '$$1 == "setup_wns_ps" {print $$2}' $(FLAT_DIR)/bad/SS_func.rpt 2>/dev/null); \
+	if [ -z "$$setup" ]; then echo "flat-timing-bad did not run, see $(FLAT_DIR)/bad/SS_func.log"; exit 1; fi; \
+	if awk -v s=$$setup 'BEGIN {exit !(s < 0)}'; then \
+	    echo "flat timing failed the tightened clock (setup $$setup ps), as it must"; \
+	else echo "flat timing passed a clock of 0.9 ns (setup $$setup ps)"; exit 1; fi
 
 clean-flow:
 	rm -rf $(SLICE) $(TOP)

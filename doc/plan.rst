@@ -488,24 +488,34 @@ or M7, because the slices block M1 to M5.
 ====== ====== ==================================================================
 Edge   Pins   Placement
 ====== ====== ==================================================================
-south  754    lanes and ``color_in`` on M7, centred on the spine, about 112 um
-              wide
-north  356    ``color_out`` and readout on M7, centred on the spine
+south  754    lanes and ``color_in`` on M7 over the spine, about 56 um wide
+north  356    ``color_out`` and readout on M7 over the spine
 west   199    register port south of the centre line and test north of it, on
               M6, about 61 um in all, with ``clk`` and ``rst_n`` at the centre
 ====== ====== ==================================================================
 
-Edge pins take every second free M7 track on the south and north edges and
-every fourth free M6 track on the west edge. A track is not free where the top's
-supply straps of the same layer run, since a pin under a strap can leave the
-edge only by a via at once. In a first top trial with west pins under M6
-straps, the global route overflowed 347 times at the west edge. With the west
-pins off the straps, a second trial still overflowed 212 times, 193 of them in
-the spine at the south edge, where the lane pins also took every second M5 track
-and crowded into about 40 um. The global placer
-keeps out of the spine's rows along the south and north edges over 4.32 um, so
-that the lane and readout wires can fan out. Color station A sits in the south
-third of the spine and station B in the north third.
+South and north pins take every free M7 track over the spine, and west pins
+every fourth free M6 track. A track is not free where the top's supply straps
+of the same layer run, since a pin under a strap can leave the edge only by a
+via at once. The global routes of four top trials led to this placement, as
+listed below.
+
+=============================================== =========== ====================
+Edge pins                                       Overflow    Where
+=============================================== =========== ====================
+west under M6 straps, every second M6 track     347         west edge
+west off straps, south on M5 and M7 over spine  212         spine, south edge
+south on every second M7 track, 112 um wide     405         M6 over the slices,
+                                                            south edge
+south on every M7 track over the spine          12          spread
+=============================================== =========== ====================
+
+The lane and color pins that lay over the slices had to turn onto M6 along the
+south edge to reach the spine, where the slices leave only M6 and M7 for the
+top. The global placer keeps out of the spine's rows along the south and north
+edges over 4.32 um, so that the lane and readout wires can fan out. Color
+station A sits in the south third of the spine and station B in the north
+third.
 
 10.5 Layers
 -----------

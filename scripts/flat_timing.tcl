@@ -35,6 +35,11 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc constraints/hcu.sdc
 
+# A test case may add constraints of its own.
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+    read_sdc $::env(EXTRA_SDC)
+}
+
 # The slice's own SDC holds its collar select register in func mode, which
 # the top's SDC cannot name inside a block.
 if {$mode eq "func"} {

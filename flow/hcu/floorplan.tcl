@@ -98,11 +98,9 @@ create_blockage -region [list $spine_x [expr {$die_height - $edge_band}] $east_x
 #  Ports
 # ------------------------------------------------------------------------------
 
-# Lanes and color_in enter south, readout and color_out leave north, each
-# edge's pins centred on the spine on every second track of M7. With M5
-# slots over the spine as well, about 750 lane and color pins crowded into
-# 40 um and overflowed the global route at the south edge. Register and test
-# ports are on the west edge on M6, around clk and rst_n on the centre line.
+# Lanes and color_in enter south, readout and color_out leave north, on
+# every free M7 track over the spine. Register and test ports are on the
+# west edge on M6, around clk and rst_n on the centre line.
 # Pins are set one by one, because the pin placer takes the whole of an edge
 # beside a slice as blocked.
 proc port_names {patterns} {
@@ -192,7 +190,7 @@ foreach port [get_ports *] {
 }
 
 set centre     [expr {$spine_x + $spine_width / 2}]
-set edge_slots [track_slots M7 1.0 [expr {$die_width - 1.0}]]
+set edge_slots [track_slots M7 [expr {$spine_x + 1.0}] [expr {$east_x - 1.0}] 1]
 place_pin_row $south $edge_slots $centre south
 place_pin_row $north $edge_slots $centre north
 
