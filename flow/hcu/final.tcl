@@ -2,14 +2,12 @@
 #  final.tcl  hcu finish settings
 # ==============================================================================
 
-# The hold ECO on the extracted wires keeps 10 ps over the SDC: 4 to 6 ps
-# that flat timing of the unit reads worse than a block alone, and the rest
-# for wires that the ECO routes anew.
-set final_hold_margin_ps 10
+# The route stage repairs the top on its global route with margin, so the
+# ECO on the extracted wires takes only what still misses the SDC, and its
+# reroute runs only then.
+set final_hold_margin_ps  0
+set final_setup_margin_ps 0
 
-# Setup keeps 5 ps, since the router's second pass moves wires that the
-# repair saw as extracted.
-set final_setup_margin_ps 5
 # Fillers come in every flavour, since a gap takes the implant of the cells
 # beside it.
 set fill_cells {}

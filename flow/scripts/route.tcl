@@ -76,6 +76,20 @@ if {$overflow < 0} {
 estimate_parasitics -global_routing
 report_corners 5_1_groute groute
 
+# Repair on the global route's wires, where a level asks for it, so that the
+# finish stage's ECO finds little to do and its reroute can be skipped.
+if {$groute_repair} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $groute_setup_margin_ps -repair_tns 100
+    repair_timing -hold -hold_margin $groute_hold_margin_ps
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    global_connect
+    estimate_parasitics -global_routing
+    report_corners 5_1_groute repaired
+}
+
 if {$overflow > $overflow_limit} {
     write_db $build/5_1_groute.odb
     puts [exec cat $build/reports/5_1_groute.rpt]
