@@ -67,6 +67,14 @@ define gds
 	    build/$(1)/7_final.def flow/scripts/gds.py $(3))
 endef
 
+# $(call gds_picture,LEVEL)
+define gds_picture
+	$(call stage,$(1),9_picture,$(1)_final.png,$(KLAYOUT) -zz \
+	    -rd gds=build/$(1)/7_final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    -rd out=build/$(1)/$(1)_final.png -rd size=640 -r flow/scripts/picture_gds.py,\
+	    build/$(1)/7_final.gds flow/scripts/picture_gds.py)
+endef
+
 KIT_GDS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -127,6 +135,7 @@ slice-swap: slice-final
 
 slice-gds: slice-swap
 	$(call gds,hcu_slice,$(KIT_LEFS),)
+	$(call gds_picture,hcu_slice)
 
 # Each corner's timing model comes from a session of its own, on the final
 # database and its extracted parasitics.
@@ -187,6 +196,7 @@ top-swap: top-final
 
 top-gds: top-swap slice-gds
 	$(call gds,hcu,$(KIT_LEFS) $(SLICE)/hcu_slice.lef,$(SLICE)/7_final.gds)
+	$(call gds_picture,hcu)
 
 top-abstract: top-swap
 	$(call stage,hcu,7_abstract,hcu.lef,\
