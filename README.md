@@ -9,78 +9,90 @@ intake, 16-to-4 crossbar, readout merge, registers, color stations) and four
 copies of the hardened partition `hcu_slice`, each with a 16-entry coalescing
 cache, four read-modify-write pipelines and four 128x64 SRAMs with BIST collars.
 
-![hcu placed](runs/hcu_place.png)
+![hcu_slice routed](runs/hcu_slice_final.png)
 
-The unit after placement (flow of commit 6ce5dad): four slices, the west pair
-mirrored, around the spine column.
+The routed slice (flow of commit 7182d4e), metals M2 to M5, with its four SRAMs
+in a row along the north edge.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at
-1.176 ns, and the slice has a first clock tree and a detailed route with no
-router violation. The top's tree and routing, the GDS and the full sign-off
-run are the next work, and every check that needs them stands in
-`signoff/pending`.
+`hcu_slice` is **signed off**: `signoff run signoff/hcu_slice.toml` ends with
+SIGNOFF PASS in func, bist and shift at SS, TT and FF (flow of commit 7182d4e,
+runs/signoff_slice.rst). The top `hcu` is **not signed off**: its first full
+pass through routing, GDS and sign-off is the current work, and every check
+that needs it stands in `signoff/pending`. Flat timing of the unit needs the
+top's sign-off netlist and SPEF and has not run yet.
+
+RTL freeze: the RTL of commit 3618736 is frozen (`rtl/` has not changed
+since). From here on, an RTL change needs a reason from a report, a review or
+a failing test, named in its commit message.
 
 The table below gives each target of the requirements against the figure
-measured so far. Placement figures come from the flow of commit 6ce5dad, the
-routed slice from commit cb4d053, and the function figures from the RTL and
-bench of commit 042c783. Figures from
-placement use ideal clocks and estimated wires, and figures that rest on the
-SRAM's typical-only view are estimates.
+measured so far. Slice figures come from its sign-off run on the flow of commit
+7182d4e, function figures from the RTL of commit 3618736 with the bench of
+commit 2f4e4f8, and top figures from the flow of commit 4be9862. Figures that
+rest on the SRAM's typical-only view are estimates.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| clock, func and bist | 1.176 ns at SS with OCV | placed: WNS +0.032 ns (slice), +0.107 ns (top, func); slice routed and extracted: setup 0.000 ns, hold at FF -0.020 ns before any ECO | runs/trial_placement.rst, runs/slice_route_trial.rst |
-| scan shift | 10 ns | constrained, not yet timed | |
+| clock, func and bist | 1.176 ns at SS with OCV | slice signed off: setup +8.7 ps at SS, hold +5.7 ps at FF; top after its tree: +22 ps (func); flat timing not run | runs/signoff_slice.rst |
+| scan shift | 10 ns | slice: setup +5.39 ns at SS; all 60 chains shift in netlist simulation | runs/signoff_slice.rst, runs/scan_shift.rst |
 | hot rate | 16 updates a cycle | 16.000 (RTL) | bench run `workload` |
-| random rate | at least 6 updates a cycle | 7.62 (RTL) | bench run `random` |
-| BIST on all 16 macros | at most 3,000 cycles | 1,294 (RTL); netlist not yet run | bench run `bist` |
-| corrupted macro flagged alone | one bit of `BIST_FAIL` | stuck-at and two coupling faults, each flagged alone (RTL) | bench runs `bist_fault`, `bist_coupling`, `bist_coupling_down` |
-| scan chain length | at most 400 flops | slice 328, top 372 | build/*/scan_chains.txt |
-| SLVT share | at most 35% of cells | slice 3.9%, top 6.9% (placed) | runs/trial_placement.rst |
-| slice utilization | 53% on the routed database | 50.7% routed (48.6% placed) | runs/slice_route_trial.rst |
-| plain channel | at most 12 um | 5.4 um | runs/trial_placement.rst |
-| routing layers | slice M1 to M5, top to M7, M8 and M9 power | slice routed on M2 to M5; top not yet routed | runs/slice_route_trial.rst |
-| static IR drop | 3% per rail (slice 1%, top 2%) | not yet run | |
-| hold buffers | under 10% of cell area | slice 2.6%; top not yet built | runs/slice_route_trial.rst |
-| size | about 107,000 cells | 113,085 placed (slice 22,066, spine 24,821) | runs/slice_sizing.rst |
+| random rate | at least 6 updates a cycle | 7.62 | bench run `random` |
+| BIST on all 16 macros | at most 3,000 cycles | 1,294 (RTL); the run passes on the slice netlists in gate simulation | bench run `bist` |
+| corrupted macro flagged alone | one bit of `BIST_FAIL` | stuck-at and two coupling faults, each flagged alone, RTL and netlist | bench runs `bist_fault`, `bist_coupling`, `bist_coupling_down` |
+| scan chain length | at most 400 flops | slice 328, top 372, all inside one level | runs/targets.rst |
+| SLVT share | at most 35% of cells | slice 3.5%, top 5.7% | runs/targets.rst |
+| slice utilization | 53% on the routed database | **51.2%** (miss) | runs/targets.rst |
+| plain channel | at most 12 um | 5.4 um | runs/targets.rst |
+| routing layers | slice M1 to M5, top to M7, M8 and M9 power | slice M2 to M5 (signed off); top being routed | runs/signoff_slice.rst |
+| static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.55%; top not yet run | runs/signoff_slice.rst |
+| hold buffers | under 10% of cell area | slice 3.7%, top 7.3% after its tree | runs/targets.rst |
+| size | about 107,000 cells | **127,715** after the top's tree (+19%, miss) | runs/targets.rst |
 | mutants | 85% of 30, 70% of 20 control | top 100% and 90%, slice 96.7% and 100% | runs/function_checks.rst |
 | coverage | 90% lines and branches | top 99.5% and 98.6%, slice 99.3% and 98.4% | runs/function_checks.rst |
+| reset, four-state | no unknown control output | none in 2,864 cycles (RTL) | runs/reset_sim.rst |
 
 Open items, each also in `signoff/pending` or the run records:
 
-- Clock trees, routing, GDS, views and the full sign-off of both levels in
-  every mode, flat timing across both levels, and RTL freeze.
-- The spine is 24,821 placed cells against an estimate of 15,000, mostly the
-  16-to-4 crossbar (runs/slice_sizing.rst).
+- The top's route, GDS and full sign-off, and flat timing of the unit.
+- The slice's utilization is 51.2% against 53% (`targets:slice_utilization`).
+- The unit is 127,715 placed cells against about 107,000. The spine alone is
+  about 29,800 cells against an estimate of 15,000, mostly the 16-to-4 crossbar
+  and 4,300 hold buffers, many of them on the lane and color inputs.
+- The top's tree clocks its gated branches up to 300 ps before its free
+  registers at SS, and hold repair pays for it.
 - Three mutants at the top and one in the slice survive, each a change that no
   specified behaviour shows (runs/function_checks.rst).
-- The routed slice misses hold at FF by 20 ps and its utilization is 50.7%
-  against 53%; the top has no clock tree yet.
-- The scan shift simulation, the four-state reset simulation and the project's
-  scripts for the targets that `signoff` does not measure are not written yet.
+- The four-state reset simulation runs on RTL, which is X-optimistic, and from
+  power-up only (runs/reset_sim.rst).
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
-Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, KLayout, and the ASAP7
-platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, read where it
-lies. `make model` needs Debian's `rumur`.
+Yosys with `read_slang`, OpenROAD, OpenSTA (`sta`), Verilator, Icarus Verilog,
+KLayout, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME/platforms/asap7`, read where it lies. `make model` needs Debian's
+`rumur`.
 
 ## Use
 
 | Command | What it does |
 | --- | --- |
+| `make` | builds both levels to GDS and views (`make slice`, `make top`) |
+| `make signoff` | builds both levels, runs `signoff` on each, flat timing, scan shift, reset and target checks with their bad cases |
+| `make handoff` | collects GDS, LEF, Liberty, netlists, SPEF and SDC in `build/handoff` |
+| `make flat-timing` | times the assembled unit flat in `sta`, every mode at SS and FF |
+| `make scan-sim` | shifts a pattern through every chain of the netlists at 100 MHz |
+| `make reset-sim` | four-state reset simulation of the unit in Icarus |
+| `make targets` | the checks of the targets that `signoff` does not judge |
 | `make bench` | builds the testbench with Verilator and runs every run |
 | `make model` | checks the two Murphi models (outside CI) |
-| `make place` | synthesizes, places and globally routes the slice, writes its views, then places the top |
-| `make slice-route` | builds the slice's clock tree and routes it |
-| `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
-| `make ci` | the test command of CI (`.ci/run`): lock, design, bench and mutants of both levels, the slice flow with its log checks, `signoff run --early` on both levels and the floorplan check |
+| `make ci` | the test command of CI (`.ci/run`): function checks and coverage of both levels, reset simulation, the slice flow through placement with its log checks and scan shift, `signoff run --early` on both levels and the floorplan check |
 
 `build/` holds every result and is rebuilt by `make`. A stage reruns when the
-content of its inputs changes.
+content of its inputs changes, and its thread count (`THREADS`, 8) is part of
+that content, since routing repeats exactly only at a fixed count.
 
 ## Documents
 
