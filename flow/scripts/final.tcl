@@ -97,7 +97,7 @@ foreach inst $changed {
     }
 }
 puts "final: $rerouted nets rerouted"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 set messages "Number of violations = 0"
 if {[llength $changed] > 0} {

@@ -84,7 +84,7 @@ if {$groute_repair} {
     repair_timing -hold -hold_margin $groute_hold_margin_ps
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     global_connect
     estimate_parasitics -global_routing
     report_corners 5_1_groute repaired
