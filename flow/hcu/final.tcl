@@ -2,9 +2,10 @@
 #  final.tcl  hcu finish settings
 # ==============================================================================
 
-# The route stage repairs the top on its global route with margin, so the
-# ECO on the extracted wires takes only what still misses the SDC, and its
-# reroute runs only then.
+# The top's global route keeps a dozen overflows at the south edge, which
+# stop an incremental global route, so this pass leaves its ECO out and its
+# remaining misses stand open. The margins serve the Vt swap stage.
+set final_eco             0
 set final_hold_margin_ps  0
 set final_setup_margin_ps 0
 

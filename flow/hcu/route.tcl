@@ -8,9 +8,6 @@
 set congestion_iterations  10
 set overflow_limit         100
 
-# Setup and hold are repaired on the global route, hold with 15 ps over the
-# SDC for the detailed router's changes, so that the finish stage can keep
-# its reroute for the last misses.
-set groute_repair          1
-set groute_setup_margin_ps 5
-set groute_hold_margin_ps  15
+# Repair on the global route stops at the incremental route's end on the
+# same overflows (GRT-0232), so the tree stage's repair stands.
+set groute_repair          0

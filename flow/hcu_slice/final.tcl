@@ -5,6 +5,7 @@
 # The hold ECO on the extracted wires keeps 10 ps over the SDC: 4 to 6 ps
 # that flat timing of the unit reads worse than a block alone, and the rest
 # for wires that the ECO routes anew.
+set final_eco            1
 set final_hold_margin_ps 10
 
 # Setup keeps 5 ps, since the router's second pass moves wires that the

@@ -53,61 +53,65 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [$inst getMaster]
 }
 
-global_route -start_incremental
-repair_timing -setup -setup_margin $final_setup_margin_ps -repair_tns 100
+# A level whose global route keeps overflows cannot close an incremental
+# global route (GRT-0232), so its ECO is left to a later round.
 set after_setup {}
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set after_setup [$inst getName] 1
-}
-repair_timing -hold -hold_margin $final_hold_margin_ps -setup_margin 0
-
 set changed {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
-        lappend changed $inst
-    }
-}
-puts "final: [llength $changed] cells added or resized by the ECO"
-
-# Only new and resized cells move in legalisation.
-detailed_placement
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-
-# Nets on changed cells lose their old wires and are routed again. The
-# router's incremental pass routes the whole block again, so it runs only
-# when the repair changed something.
 set rerouted 0
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
+set messages "Number of violations = 0"
+if {$final_eco} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $final_setup_margin_ps -repair_tns 100
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set after_setup [$inst getName] 1
+    }
+    repair_timing -hold -hold_margin $final_hold_margin_ps -setup_margin 0
+
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed $inst
         }
     }
-}
-puts "final: $rerouted nets rerouted"
-global_route -end_incremental -allow_congestion
+    puts "final: [llength $changed] cells added or resized by the ECO"
 
-set messages "Number of violations = 0"
-if {[llength $changed] > 0} {
-    utl::teeStringBegin
-    detailed_route \
-        -output_drc $build/reports/6_final_drc.rpt \
-        -drc_report_iter_step 5 \
-        -verbose 1
-    set messages [utl::teeStringEnd]
-    write_db $build/6_1_eco.odb
+    # Only new and resized cells move in legalisation.
+    detailed_placement
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+
+    # Nets on changed cells lose their old wires and are routed again. The
+    # router's incremental pass routes the whole block again, so it runs only
+    # when the repair changed something.
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
+    }
+    puts "final: $rerouted nets rerouted"
+    global_route -end_incremental -allow_congestion
+
+    if {[llength $changed] > 0} {
+        utl::teeStringBegin
+        detailed_route \
+            -output_drc $build/reports/6_final_drc.rpt \
+            -drc_report_iter_step 5 \
+            -verbose 1
+        set messages [utl::teeStringEnd]
+        write_db $build/6_1_eco.odb
+    }
 }
 report_stage 6_final
 
