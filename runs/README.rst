@@ -26,6 +26,8 @@ ECO, reroute and fill    hcu_slice final        -0.002    -0.011    +0.006 0    
 Vt swap                  hcu_slice final        +0.009    0         +0.006 0         0     3,606      slice_final.rst
 west pins under straps   hcu       global route n/r       n/r       n/r    347       n/r   4,286      top_route.rst
 west pins off straps     hcu       global route -0.094    n/r       -0.060 212       n/r   4,290      top_route.rst
+south pins over slices   hcu       global route -0.024    -0.088    -0.019 405       n/r   4,285      top_route.rst
+south pins over spine    hcu       global route -0.031    -0.123    -0.022 12        n/r   4,281      top_route.rst
 ======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
 
 ``n/r`` marks a figure that the stage does not reach. Hold is the worse of SS

@@ -1,0 +1,68 @@
+=============================
+Run record: routing the top
+=============================
+
+The top ``hcu`` was placed around the final slice's abstract and views, given
+its clock tree, and routed on M2 to M7 with M8 and M9 for power. Four global
+routes decided the placement of its edge pins, and two repair schemes were
+tried and dropped. Figures are from the flow's reports at 8 threads, or 7 for
+the trials, in the flow's own mode, where ``scan_en`` is free.
+
+
+1. Edge pins
+============
+
+The first trial put the register and test pins on every second M6 track of
+the west edge, and some of those tracks lay under the top's own M6 supply
+straps. A pin there can leave the edge only by a via at once, and the global
+route overflowed 347 times within 3 um of the west edge::
+
+    violation type: Horizontal congestion
+        srcs: net:scan_out[12] net:scan_out[13] net:scan_out[16] ...
+        comment: capacity:3 usage:9 overflow:6
+        bbox = (0.5700, 117.9900) - (1.1400, 118.5600) on Layer -
+
+Pins now skip every track under a strap of their layer, and the west pins take
+every fourth free M6 track. The second trial overflowed 212 times, 193 of them
+in the spine at the south edge, where the lane and color pins took every
+second M5 and M7 track over the spine and crowded into about 40 um. On every
+second M7 track alone they spread over 112 um, and the wires of the pins over
+the slices then ran on M6 along the south edge (405 overflows, 332 on M6).
+On every free M7 track over the spine the overflow fell to 12.
+
+=============================================== ========= =====================
+Edge pins                                       Overflow  Where
+=============================================== ========= =====================
+west under M6 straps                            347       west edge
+west off straps, south on M5 and M7             212       spine, south edge
+south on every second M7 track, 112 um          405       M6 over the slices
+south on every M7 track over the spine          12        spine, M5 and M7
+=============================================== ========= =====================
+
+About 2,200 of the cells in the 4.32 um band along the south edge of the spine
+are hold buffers (1,567) and input buffers (679) of the lane and color inputs.
+Their registers are clocked after the mean arrival that the port budgets count
+from, so every input with a minimum delay of 0 needs about two hold buffers.
+A soft blockage over the band keeps only the global placer out of it.
+
+
+2. Repair on the routed top
+===========================
+
+Repair on the global route (setup 5 ps, hold 15 ps) ended at the close of its
+incremental global route with ``GRT-0232 Routing congestion too high``, also
+with ``-allow_congestion``. The finish stage's ECO ends the same way, so this
+pass routes the top after its tree's repair alone, leaves the ECO out and
+keeps only the Vt swaps, which need no new route. Whatever still misses stands
+open in ``signoff/pending``.
+
+
+3. Clock tree
+=============
+
+The tree builder puts the four slice clock pins and the 21 clock gates on its
+macro tree and the 1,521 free registers on a register tree. At SS the gated
+branches reach their registers from 240 ps, the free registers at up to
+570 ps, and the slices' pins at about 258 ps, which their 153 to 171 ps of
+internal insertion delay brings to about 420 ps. The tree stage's hold repair
+added 4,276 buffers, 7.3% of the top's cell area.
