@@ -60,19 +60,19 @@ Each level's drop against its own share (1% and 2%) is sign-off's ``ir`` check.
 ==========
 
 The report below is from ``make targets TARGETS_TOP_STAGE=4_cts``, on the
-slice's final database (router violations 0) and the top's database after its
-clock tree::
+slice's final database (``7_final``) and the top's database after its clock
+tree, since the top's detailed route had not finished::
 
     FAIL hcu_slice:utilization        51.2%, target 53% (52.5 to 53.5)
-    PASS hcu_slice:slvt_share         3.5% (862 of 24466 cells), at most 35% of cells
+    PASS hcu_slice:slvt_share         3.5% (864 of 24466 cells), at most 35% of cells
     PASS hcu_slice:hold_buffer_share  3.68% (1822 buffers, 132.8 of 3606.4 um2), under 10% of cell area
     PASS hcu_slice:scan_chains        12 chains, longest 328, at most 400, 3928 of 3928 scan flops linked as listed
-    PASS hcu:slvt_share               5.7% (1707 of 29851 cells), at most 35% of cells
-    PASS hcu:hold_buffer_share        7.47% (4394 buffers, 320.3 of 4290.1 um2), under 10% of cell area
+    PASS hcu:slvt_share               5.7% (1710 of 29748 cells), at most 35% of cells
+    PASS hcu:hold_buffer_share        7.28% (4276 buffers, 311.7 of 4281.2 um2), under 10% of cell area
     PASS hcu:scan_chains              12 chains, longest 372, at most 400, 4463 of 4463 scan flops linked as listed, 48 block chains closed
     PASS hcu:channel_west             5.40 um, at most 12 um
     PASS hcu:channel_east             5.40 um, at most 12 um
-    PASS unit:placed_cells            127715 cells (+19.4%, top 29851 + 4 x 24466), 16 SRAMs, about 107000 (85600 to 128400) and 16 SRAMs
+    FAIL unit:placed_cells            127612 cells (+19.3%, top 29748 + 4 x 24466), 16 SRAMs, about 107000 (96300 to 117700) and 16 SRAMs
     FAIL unit:ir_drop                 not measured: no sign-off report at build/signoff/hcu/report.json
 
 Sign-off's run on the same final slice gave ``placed_cells`` 24,466,
@@ -85,22 +85,21 @@ The figures of each level before and after its last stage are listed below.
 =========================== ============== ============== ============== ==============
 Figure                      Slice routed   Slice final    Top placed     Top tree
 =========================== ============== ============== ============== ==============
-cells                       23,934         24,466         24,851         29,851
-cell area (um2)             3,567.7        3,606.4        3,838.1        4,290.1
+cells                       23,934         24,466         24,814         29,748
+cell area (um2)             3,567.7        3,606.4        3,838.8        4,281.2
 utilization                 50.7%          51.2%          n/a            n/a
-SLVT share                  3.6%           3.5%           6.8%           5.7%
-hold buffers                1,290          1,822          0              4,394
-hold buffer share           2.64%          3.68%          0.00%          7.47%
+SLVT share                  3.6%           3.5%           6.9%           5.7%
+hold buffers                1,290          1,822          0              4,276
+hold buffer share           2.64%          3.68%          0.00%          7.28%
 longest chain               328            328            372            372
-unit cells                  n/a            n/a            122,715        127,715
+unit cells                  n/a            n/a            122,678        127,612
 =========================== ============== ============== ============== ==============
 
 The slice misses its utilization target by 1.8 points. Its core was sized for
 15% growth over the synthesized cell area, and the cells grew 7% from placement
-to the final database (3,367 to 3,606 um2). The top's tree stage added 4,394
-hold buffers, which take 7.47% of its cell area before routing and its hold ECO.
-The unit's count of 127,715 lies 19.4% over the estimate, outside the band, and
-will rise with the top's routing.
+to the final database (3,367 to 3,606 um2). The top's tree stage added 4,276
+hold buffers, which take 7.28% of its cell area.
+The unit's count of 127,612 lies 19.3% over the estimate, outside the band.
 
 
 3. Bad inputs
