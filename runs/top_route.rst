@@ -66,3 +66,13 @@ branches reach their registers from 240 ps, the free registers at up to
 570 ps, and the slices' pins at about 258 ps, which their 153 to 171 ps of
 internal insertion delay brings to about 420 ps. The tree stage's hold repair
 added 4,276 buffers, 7.3% of the top's cell area.
+
+
+4. Detailed route
+=================
+
+The first detailed route of the top, with the 12 overflows let through, left
+21,326 markers after its first iteration, 7,101 after the second and 6,522
+after the third, about ten minutes an iteration at 8 threads. The slice's
+route had 1,689 after its second. The cause is not yet read from the router's
+marker report, which it writes every fifth iteration.

@@ -19,11 +19,12 @@ in a row along the north edge.
 `hcu_slice` is **signed off**: `signoff run signoff/hcu_slice.toml` ends with
 SIGNOFF PASS in func, bist and shift at SS, TT and FF (flow of commit 7182d4e,
 runs/signoff_slice.rst). The top `hcu` is **not signed off**. It is placed
-around the final slice, has its clock tree, and its global route ends with 12
-overflows at the spine's south edge (runs/top_route.rst). Its detailed route,
-GDS and sign-off run are open, and every check that needs them stands in
-`signoff/pending`. Flat timing of the unit needs the top's sign-off netlist
-and SPEF and has not run yet.
+around the final slice and has its clock tree, and its global route ends with
+12 overflows at the spine's south edge (runs/top_route.rst). Its first detailed
+route had 6,522 router markers left after three iterations when this README
+was written, so the top's GDS, views and sign-off run are open, and every check
+that needs them stands in `signoff/pending`. Flat timing of the unit
+(`make flat-timing`) needs the top's sign-off netlist and SPEF and has not run.
 
 RTL freeze: the RTL of commit 3618736 is frozen (`rtl/` has not changed
 since). From here on, an RTL change needs a reason from a report, a review or
