@@ -28,6 +28,8 @@ west pins under straps   hcu       global route n/r       n/r       n/r    347  
 west pins off straps     hcu       global route -0.094    n/r       -0.060 212       n/r   4,290      top_route.rst
 south pins over slices   hcu       global route -0.024    -0.088    -0.019 405       n/r   4,285      top_route.rst
 south pins over spine    hcu       global route -0.031    -0.123    -0.022 12        n/r   4,281      top_route.rst
+routed, no ECO           hcu       detailed rt. -0.023    -0.036    -0.032 12        0     4,281      top_route.rst
+Vt swap                  hcu       final        +0.004    0         -0.032 12        0     4,281      top_route.rst
 ======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
 
 ``n/r`` marks a figure that the stage does not reach. Hold is the worse of SS

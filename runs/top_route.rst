@@ -68,11 +68,33 @@ internal insertion delay brings to about 420 ps. The tree stage's hold repair
 added 4,276 buffers, 7.3% of the top's cell area.
 
 
-4. Detailed route
-=================
+4. Detailed route and finish
+============================
 
-The first detailed route of the top, with the 12 overflows let through, left
-21,326 markers after its first iteration, 7,101 after the second and 6,522
-after the third, about ten minutes an iteration at 8 threads. The slice's
-route had 1,689 after its second. The cause is not yet read from the router's
-marker report, which it writes every fifth iteration.
+The first detailed route of the top, with the 12 overflows let through,
+converged to no marker in seven iterations and 66 minutes at 8 threads. The
+markers left after each iteration are listed below.
+
+========= ======= ======= ======= ======= ======= ======= =======
+Iteration 1       2       3       4       5       6       7
+========= ======= ======= ======= ======= ======= ======= =======
+Markers   21,326  7,101   6,522   345     61      26      0
+========= ======= ======= ======= ======= ======= ======= =======
+
+The 61 markers left after the fifth iteration were spacing, short and
+end-of-line markers on M2 to M4 around (136, 58) um, in the spine. The route
+gives 534,457 um of wire and 490,815 vias.
+
+The finish stage filled the top without its ECO, and the Vt-swap stage took the
+last setup misses with four swaps. The top's slack in sign-off's func mode,
+extracted, is listed below.
+
+=========================== =========== =========== =========== ===========
+Step                        Setup SS    Hold SS     Setup FF    Hold FF
+=========================== =========== =========== =========== ===========
+routed (``6_final``)        -0.023      -0.014      +0.289      -0.032
+after Vt swap (``7_final``) +0.004      -0.014      +0.289      -0.032
+=========================== =========== =========== =========== ===========
+
+Hold misses by 32 ps at FF and stays open, since the ECO that would repair it
+stops at its incremental global route on the south-edge overflows.
