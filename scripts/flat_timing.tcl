@@ -91,28 +91,24 @@ foreach min_max {max min} {
 #  Clock arrival at the registers
 # ------------------------------------------------------------------------------
 
-# Insertion delay is the latest arrival at each register's clock pin,
-# grouped by level.
+# Insertion delay is the capture clock's latency at each register that
+# ends a setup path, grouped by level.
 set arrivals [dict create top {}]
 foreach slice $slices {
     dict set arrivals $slice {}
 }
-foreach pin [all_registers -clock_pins] {
-    set name [get_full_name $pin]
+foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    if {[$end is_unconstrained] || ![$end is_check]} {
+        continue
+    }
+    set name [get_full_name [[$end vertex] pin]]
     set group top
     foreach slice $slices {
         if {[string match $slice/* $name]} {
             set group $slice
         }
     }
-    set worst 0.0
-    foreach vertex [$pin vertices] {
-        set path [sta::vertex_worst_arrival_path $vertex max]
-        if {$path ne "NULL"} {
-            set worst [expr {max($worst, [$path arrival])}]
-        }
-    }
-    dict lappend arrivals $group $worst
+    dict lappend arrivals $group [$end target_clk_delay]
 }
 dict for {group values} $arrivals {
     if {[llength $values] == 0} {
@@ -122,7 +118,7 @@ dict for {group values} $arrivals {
     foreach value $values {
         set sum [expr {$sum + $value}]
     }
-    figure insertion_${group}_registers [llength $values]
+    figure insertion_${group}_endpoints [llength $values]
     figure insertion_${group}_mean_ps [ps [expr {$sum / [llength $values]}]]
     figure insertion_${group}_min_ps  [ps [tcl::mathfunc::min {*}$values]]
     figure insertion_${group}_max_ps  [ps [tcl::mathfunc::max {*}$values]]
@@ -133,8 +129,8 @@ dict for {group values} $arrivals {
 # ------------------------------------------------------------------------------
 
 # Paths through the slices' data pins, one for each endpoint. Skew is the
-# capture clock's arrival less the launch clock's, so a positive figure
-# helps setup and costs hold.
+# capture clock's arrival less the launch clock's (crpr aside), so a positive
+# figure helps setup and costs hold.
 set boundary {}
 foreach slice $slices {
     foreach pin [get_pins $slice/*] {
@@ -153,7 +149,7 @@ foreach min_max {max min} {
         if {[$end is_unconstrained]} {
             continue
         }
-        lappend skews [expr {[$end target_clk_delay] - [$end source_clk_latency]}]
+        lappend skews [$end clk_skew]
         set worst_slack [expr {min($worst_slack, [$end slack])}]
     }
     if {[llength $skews] == 0} {

@@ -57,6 +57,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $final_setup_margin_ps -repair_tns 100
 
+# The repair also sizes cells up, which would change their footprint, so
+# only changes of flavour are kept.
 set file [open $build/7_swaps.txt w]
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -64,8 +66,16 @@ foreach inst [[ord::get_db_block] getInsts] {
         error "swap: the repair added $name, which has no wires"
     }
     set old [dict get $masters $name]
-    if {$old ne [$inst getMaster]} {
-        puts $file "$name [$old getName] [[$inst getMaster] getName]"
+    set new [$inst getMaster]
+    if {$old eq $new} {
+        continue
+    }
+    regsub {_ASAP7_75t_[A-Z]+$} [$old getName] {} old_base
+    regsub {_ASAP7_75t_[A-Z]+$} [$new getName] {} new_base
+    if {$old_base eq $new_base && [$old getWidth] == [$new getWidth]} {
+        puts $file "$name [$old getName] [$new getName]"
+    } else {
+        puts "swap: $name [$old getName] -> [$new getName] is not a change of flavour, left out"
     }
 }
 close $file
