@@ -173,7 +173,9 @@ Bit Name                 Action
 === ==================== ========================================================
 
 The ``STATUS`` bits are listed below. Writing 1 to a sticky bit clears it. If a
-sticky bit is set and cleared in the same cycle, it is set.
+sticky bit is set and cleared in the same cycle, it is set. Write data bits
+that no table names (bits 3 to 31 of ``CONTROL``, bits 0, 3 and 6 to 31 of
+``STATUS``) are ignored.
 
 === ==================== ======== ================================================
 Bit Name                 Kind     Meaning

@@ -103,6 +103,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched by location after global placement. The scan ports stand in the RTL with their outputs tied low."
 
+[[allow]]
+what   = "unread_input"
+names  = [
+    "reg_wdata[3]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]",
+    "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]",
+    "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]",
+    "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
+    "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"
+]
+reason = "Only CONTROL bits 0 to 2 and STATUS bits 1, 2, 4 and 5 can be written (interface specification, Section 4.2). The other write data bits are ignored and have no register behind them."
+
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]

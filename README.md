@@ -9,22 +9,27 @@ intake, 16-to-4 crossbar, readout merge, registers, color stations) and four
 copies of the hardened partition `hcu_slice`, each with a 16-entry coalescing
 cache, four read-modify-write pipelines and four 128x64 SRAMs with BIST collars.
 
-![hcu_slice routed](runs/hcu_slice_final.png)
+![hcu routed](runs/hcu_final.png)
 
-The routed slice (flow of commit 7182d4e), metals M2 to M5, with its four SRAMs
-in a row along the north edge.
+The assembled unit (flow of commit d3382fb), metals M2 to M7: four slices
+with their SRAM rows along their north edges, the west pair mirrored, around
+the spine column.
 
 ## Status
 
 `hcu_slice` is **signed off**: `signoff run signoff/hcu_slice.toml` ends with
 SIGNOFF PASS in func, bist and shift at SS, TT and FF (flow of commit 7182d4e,
-runs/signoff_slice.rst). The top `hcu` is **not signed off**. It is placed
-around the final slice and has its clock tree, and its global route ends with
-12 overflows at the spine's south edge (runs/top_route.rst). Its first detailed
-route had 6,522 router markers left after three iterations when this README
-was written, so the top's GDS, views and sign-off run are open, and every check
-that needs them stands in `signoff/pending`. Flat timing of the unit
-(`make flat-timing`) needs the top's sign-off netlist and SPEF and has not run.
+runs/signoff_slice.rst).
+
+The top `hcu` and the unit are **not signed off**. The first full pass has
+routed the top to GDS (no router marker, runs/top_route.rst) and run its full
+sign-off and flat timing of the unit. Setup is met in every mode, both in the
+top's own run and flat (+4.8 ps at SS). Hold misses by up to 32 ps at FF,
+because the top's finish ECO stops at its incremental global route on a dozen
+overflows at the spine's south edge. The top also misses the slew limit at 142
+pins, a clock slew limit at one register and its 2% share of the IR drop
+(2.11%). Each miss stands in `signoff/pending` with its figure, and flat timing
+is in runs/flat_timing.rst.
 
 RTL freeze: the RTL of commit 3618736 is frozen (`rtl/` has not changed
 since). From here on, an RTL change needs a reason from a report, a review or
@@ -33,13 +38,14 @@ a failing test, named in its commit message.
 The table below gives each target of the requirements against the figure
 measured so far. Slice figures come from its sign-off run on the flow of commit
 7182d4e, function figures from the RTL of commit 3618736 with the bench of
-commit 2f4e4f8, and top figures from the flow of commit 4be9862. Figures that
-rest on the SRAM's typical-only view are estimates.
+commit 2f4e4f8, and top and flat figures from the top's first full sign-off
+run and flat timing on the flow of commit d3382fb. Figures that rest on the
+SRAM's typical-only view are estimates.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| clock, func and bist | 1.176 ns at SS with OCV | slice signed off: setup +8.7 ps at SS, hold +5.7 ps at FF; top after its tree: +22 ps (func); flat timing not run | runs/signoff_slice.rst |
-| scan shift | 10 ns | slice: setup +5.39 ns at SS; all 60 chains shift in netlist simulation | runs/signoff_slice.rst, runs/scan_shift.rst |
+| clock, func and bist | 1.176 ns at SS with OCV | slice signed off: setup +8.7 ps at SS, hold +5.7 ps at FF; flat unit: setup +4.8 ps at SS, **hold -31.1 ps at FF** (top paths) | runs/signoff_slice.rst, runs/flat_timing.rst |
+| scan shift | 10 ns | flat: setup +4.85 ns at SS, **hold -34.4 ps** (rst_n removal at SS); all 60 chains shift in netlist simulation | runs/flat_timing.rst, runs/scan_shift.rst |
 | hot rate | 16 updates a cycle | 16.000 (RTL) | bench run `workload` |
 | random rate | at least 6 updates a cycle | 7.62 | bench run `random` |
 | BIST on all 16 macros | at most 3,000 cycles | 1,294 (RTL); the run passes on the slice netlists in gate simulation | bench run `bist` |
@@ -48,21 +54,26 @@ rest on the SRAM's typical-only view are estimates.
 | SLVT share | at most 35% of cells | slice 3.5%, top 5.7% | runs/targets.rst |
 | slice utilization | 53% on the routed database | **51.2%** (miss) | runs/targets.rst |
 | plain channel | at most 12 um | 5.4 um | runs/targets.rst |
-| routing layers | slice M1 to M5, top to M7, M8 and M9 power | slice M2 to M5 (signed off); top being routed | runs/signoff_slice.rst |
-| static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.55%; top not yet run | runs/signoff_slice.rst |
-| hold buffers | under 10% of cell area | slice 3.7%, top 7.3% after its tree | runs/targets.rst |
-| size | about 107,000 cells | **127,715** after the top's tree (+19%, miss) | runs/targets.rst |
+| routing layers | slice M1 to M5, top to M7, M8 and M9 power | slice M2 to M5, top M2 to M7 with M8 and M9 straps, no router marker | runs/signoff_slice.rst, runs/top_route.rst |
+| static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.55%, **top 2.11%** | runs/signoff_slice.rst, signoff/pending |
+| hold buffers | under 10% of cell area | slice 3.7%, top 7.3% | runs/targets.rst |
+| size | about 107,000 cells | **127,612** placed (+19%, miss) | runs/targets.rst |
 | mutants | 85% of 30, 70% of 20 control | top 100% and 90%, slice 96.7% and 100% | runs/function_checks.rst |
 | coverage | 90% lines and branches | top 99.5% and 98.6%, slice 99.3% and 98.4% | runs/function_checks.rst |
 | reset, four-state | no unknown control output | none in 2,864 cycles (RTL) | runs/reset_sim.rst |
 
 Open items, each also in `signoff/pending` or the run records:
 
-- The top's route, GDS and full sign-off, and flat timing of the unit.
+- Top hold (-32 ps at FF), slew at 142 pins, one clock pin's slew at TT, and
+  IR drop (2.11% against 2%). The top's ECO needs a way past the incremental
+  global route's stop on the south-edge overflows (GRT-0232).
+- The top's DRC result of its second full run, and its `levels` and `record`
+  checks, which follow once the rest passes.
 - The slice's utilization is 51.2% against 53% (`targets:slice_utilization`).
-- The unit is 127,715 placed cells against about 107,000. The spine alone is
-  about 29,800 cells against an estimate of 15,000, mostly the 16-to-4 crossbar
-  and 4,300 hold buffers, many of them on the lane and color inputs.
+- The unit is 127,612 placed cells against about 107,000
+  (`targets:unit_cells`). The spine alone is about 29,800 cells against an
+  estimate of 15,000, mostly the 16-to-4 crossbar and 4,276 hold buffers, about
+  1,570 of them on the lane and color inputs.
 - The top's tree clocks its gated branches up to 300 ps before its free
   registers at SS, and hold repair pays for it.
 - Three mutants at the top and one in the slice survive, each a change that no
