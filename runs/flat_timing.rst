@@ -7,9 +7,10 @@ levels (``build/signoff/*/layout/final.v``), read the top's extracted SPEF and
 each slice copy's SPEF under its instance, and timed the unit in ``sta`` with
 ``constraints/hcu.sdc`` in each mode, one session a mode and corner
 (``scripts/flat_timing.tcl``). In func mode the four collar select registers
-are held as the slice's own SDC holds them. The run used the top of the first
-full pass, before its Vt-swap stage kept only changes of flavour, and the
-signed-off slice.
+are held as the slice's own SDC holds them. The run used the final top of the
+first full pass (flow of commit 25f3d1e) and the signed-off slice. A run on the
+top before its Vt-swap stage kept only changes of flavour gave the same
+figures.
 
 
 1. Slack
@@ -62,9 +63,17 @@ The slices' registers are clocked about 40 ps before the top's on average at
 SS, and every path through the slice pins meets setup and hold.
 
 
-3. Not checked
+3. Bad case
+===========
+
+``make flat-timing-bad`` reads ``tests/cases/flat_bad/tight_clock.sdc`` after
+the unit's SDC, which sets the clock to 0.9 ns, and passes only if the flat run
+reports a setup miss::
+
+    flat timing failed the tightened clock (setup -271.2 ps), as it must
+
+
+4. Not checked
 ==============
 
-The run does not include the top's last Vt-swap fix, and paths that touch the
-SRAMs rest on their typical-only view. ``make flat-timing-bad``, which tightens
-the clock to 0.9 ns and must see a setup miss, was not run in this pass.
+Paths that touch the SRAMs rest on their typical-only view.
