@@ -1,0 +1,91 @@
+==============================
+Run record: sign-off of hcu
+==============================
+
+``signoff run signoff/hcu.toml`` ran on the final top of the first full pass
+(``7_final.odb`` and ``7_final.gds`` of ``make top``, flow of commit 25f3d1e)
+with the signed-off slice as a hardened block. Every function, logic,
+placement, routing, LVS and power check passed. Setup passed at every corner
+and mode. The open items are listed below with the command's figures.
+
+=========== ===================================================================
+Check       Miss
+=========== ===================================================================
+slack       hold -32 ps at FF (495 of 9,444 endpoints), -25 ps at TT, -14 ps
+            at SS, in every mode, worst ``u_crossbar.slot_pending[0]_reg``
+            to ``u_crossbar.slot_slice[17]_reg/SI``
+electrical  142 pins over the 0.32 ns slew limit at SS (worst 0.459 ns at
+            ``_21386_/C2``), 51 at TT, 47 at FF
+clocks      112 ps of clock slew at TT against 60 ps at one register
+            (``beat_slice[22]_reg/CLK``)
+ir          2.11% on VDD and 2.06% on VSS against the top's share of 2%,
+            worst inside ``u_slice_ne`` and ``u_slice_nw``
+=========== ===================================================================
+
+The hold misses are the top's own and need the ECO that this pass left out
+(runs/top_route.rst). The slew misses have no repair after the tree stage for
+the same reason. The IR figure is fed over the top's twelve M9 pin shapes of
+each rail, and the worst point lies in the north slices, far from them.
+
+The first full run of the same pass, before the Vt-swap stage kept only changes
+of flavour, also failed placement (an overlap), routing and LVS (a short on M1)
+and parasitics (a net without wires), all at one buffer that the swap pass had
+sized up in place, and listed 27 write data bits of the register port as
+unread inputs. Those bits are now listed under ``[[allow]]`` with the
+interface specification's rule that ignores them.
+
+The command's lines of the second run were as follows::
+
+    signoff 1.6d: hcu (block, asap7); logs in /var/cache/hcu/build/signoff/hcu
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  placement    4 of 4 items passed, 58 s
+    PASS  design       14 of 14 items passed, 74 s
+    PASS  structure    7 of 7 items passed, 97 s
+    PASS  bench        15 of 15 items passed, 161 s
+    PASS  equiv        6 of 6 items passed, 166 s
+    PASS  grid         7 of 7 items passed, 179 s
+    PASS  macros       7 of 7 items passed, 194 s
+    PASS  coverage     3 of 3 items passed, 203 s
+    PASS  parasitics   3 of 3 items passed, 245 s
+    OPEN  electrical   10 of 19 items passed, 250 s
+            fail slew/func/SS: 142 pins over; worst _21386_/C2 0.4594 ns (at most 0.32), _21280_/B1 0.4591 ns (at most 0.32) [open: 142 pins over the 0.32 ns slew limit at SS (worst 0.459 ns); no repair runs after the tree o
+            fail slew/func/TT: 51 pins over; worst _21386_/C2 0.4478 ns (at most 0.32), _21280_/B1 0.4474 ns (at most 0.32) [open: 142 pins over the 0.32 ns slew limit at SS (worst 0.459 ns); no repair runs after the tree on
+            fail slew/func/FF: 47 pins over; worst _21386_/C2 0.4498 ns (at most 0.32), _21280_/B1 0.4495 ns (at most 0.32) [open: 142 pins over the 0.32 ns slew limit at SS (worst 0.459 ns); no repair runs after the tree on
+            fail slew/bist/SS: 142 pins over; worst _21386_/C2 0.4594 ns (at most 0.32), _21280_/B1 0.4591 ns (at most 0.32) [open: 142 pins over the 0.32 ns slew limit at SS (worst 0.459 ns); no repair runs after the tree o
+            fail slew/bist/TT: 51 pins over; worst _21386_/C2 0.4478 ns (at most 0.32), _21280_/B1 0.4474 ns (at most 0.32) [open: 142 pins over the 0.32 ns slew limit at SS (worst 0.459 ns); no repair runs after the tree on
+            fail slew/bist/FF: 47 pins over; worst _21386_/C2 0.4498 ns (at most 0.32), _21280_/B1 0.4495 ns (at most 0.32) [open: 142 pins over the 0.32 ns slew limit at SS (worst 0.459 ns); no repair runs after the tree on
+            fail slew/shift/SS: 142 pins over; worst _21386_/C2 0.4594 ns (at most 0.32), _21280_/B1 0.4591 ns (at most 0.32) [open: 142 pins over the 0.32 ns slew limit at SS (worst 0.459 ns); no repair runs after the tree 
+            fail slew/shift/TT: 51 pins over; worst _21386_/C2 0.4478 ns (at most 0.32), _21280_/B1 0.4474 ns (at most 0.32) [open: 142 pins over the 0.32 ns slew limit at SS (worst 0.459 ns); no repair runs after the tree o
+            fail slew/shift/FF: 47 pins over; worst _21386_/C2 0.4498 ns (at most 0.32), _21280_/B1 0.4495 ns (at most 0.32) [open: 142 pins over the 0.32 ns slew limit at SS (worst 0.459 ns); no repair runs after the tree o
+    OPEN  slack        48 of 57 items passed, 261 s
+            fail hold/func/SS: -0.013622 ns (at least 0), beat_inc[93]_reg/QN to u_crossbar.slot_inc[101]_reg/SI; 26 of 9444 endpoints miss, by 0.1693 ns in all [open: hold misses at every corner, -32 ps at FF (495 endpoints
+            fail hold/func/TT: -0.025425 ns (at least 0), u_crossbar.slot_pending[0]_reg/QN to u_crossbar.slot_slice[17]_reg/SI; 114 of 9444 endpoints miss, by 0.8184 ns in all [open: hold misses at every corner, -32 ps at F
+            fail hold/func/FF: -0.032053 ns (at least 0), u_crossbar.slot_pending[0]_reg/QN to u_crossbar.slot_slice[17]_reg/SI; 495 of 9444 endpoints miss, by 3.214 ns in all [open: hold misses at every corner, -32 ps at FF
+            fail hold/bist/SS: -0.013622 ns (at least 0), beat_inc[93]_reg/QN to u_crossbar.slot_inc[101]_reg/SI; 26 of 9444 endpoints miss, by 0.1693 ns in all [open: hold misses at every corner, -32 ps at FF (495 endpoints
+            fail hold/bist/TT: -0.025425 ns (at least 0), u_crossbar.slot_pending[0]_reg/QN to u_crossbar.slot_slice[17]_reg/SI; 114 of 9444 endpoints miss, by 0.8184 ns in all [open: hold misses at every corner, -32 ps at F
+            fail hold/bist/FF: -0.032053 ns (at least 0), u_crossbar.slot_pending[0]_reg/QN to u_crossbar.slot_slice[17]_reg/SI; 495 of 9444 endpoints miss, by 3.214 ns in all [open: hold misses at every corner, -32 ps at FF
+            fail hold/shift/SS: -0.013622 ns (at least 0), beat_inc[93]_reg/QN to u_crossbar.slot_inc[101]_reg/SI; 26 of 9444 endpoints miss, by 0.1693 ns in all [open: hold misses at every corner, -32 ps at FF (495 endpoint
+            fail hold/shift/TT: -0.025425 ns (at least 0), u_crossbar.slot_pending[0]_reg/QN to u_crossbar.slot_slice[17]_reg/SI; 114 of 9444 endpoints miss, by 0.8184 ns in all [open: hold misses at every corner, -32 ps at 
+            fail hold/shift/FF: -0.032053 ns (at least 0), u_crossbar.slot_pending[0]_reg/QN to u_crossbar.slot_slice[17]_reg/SI; 495 of 9444 endpoints miss, by 3.214 ns in all [open: hold misses at every corner, -32 ps at F
+    PASS  corners      14 of 14 items passed, 262 s
+    PASS  crossings    6 of 6 items passed, 264 s
+    PASS  gatesim      24 of 24 items passed, 372 s
+    PASS  rtl          6 of 6 items passed, 400 s
+    PASS  power        3 of 3 items passed, 701 s
+    PASS  routing      6 of 6 items passed, 726 s
+    PASS  mutants      2 of 2 items passed, 887 s
+    OPEN  ir           0 of 2 items passed, 895 s
+            fail drop/VDD: 2.1104 % (at most 2), 14.8 mV at u_slice_ne (209.256, 162.54) [open: static drop 2.11% on VDD and 2.06% on VSS against the top share of 2%, worst inside u_slice_ne and u_slice_nw, fed over the M9 p
+            fail drop/VSS: 2.0557 % (at most 2), 14.4 mV at u_slice_nw (48.84, 162.54) [open: static drop 2.11% on VDD and 2.06% on VSS against the top share of 2%, worst inside u_slice_ne and u_slice_nw, fed over the M9 pin
+    PASS  exceptions   3 of 3 items passed, 908 s
+    OPEN  clocks       12 of 15 items passed, 908 s
+            fail slew/func/TT: 111.94 ps (at most 60), beat_slice[22]_reg/CLK; 1 of 4465 pins over [open: clock slew 112 ps against 60 ps at TT at one register (beat_slice[22]_reg/CLK)]
+            fail slew/bist/TT: 111.94 ps (at most 60), beat_slice[22]_reg/CLK; 1 of 4465 pins over [open: clock slew 112 ps against 60 ps at TT at one register (beat_slice[22]_reg/CLK)]
+            fail slew/shift/TT: 111.94 ps (at most 60), beat_slice[22]_reg/CLK; 1 of 4465 pins over [open: clock slew 112 ps against 60 ps at TT at one register (beat_slice[22]_reg/CLK)]
+    PASS  constrained  26 of 26 items passed, 909 s
+    PASS  sdc          29 of 29 items passed, 925 s
+    PASS  lvs          7 of 7 items passed, 1041 s
