@@ -30,11 +30,17 @@ south pins over slices   hcu       global route -0.024    -0.088    -0.019 405  
 south pins over spine    hcu       global route -0.031    -0.123    -0.022 12        n/r   4,281      top_route.rst
 routed, no ECO           hcu       detailed rt. -0.023    -0.036    -0.032 12        0     4,281      top_route.rst
 Vt swap                  hcu       final        +0.004    0         -0.032 12        0     4,281      top_route.rst
+sign-off                 hcu_slice final        +0.009    0         +0.006 0         0     3,606      signoff_slice.rst
+sign-off                 hcu       final        +0.004    0         -0.032 12        n/r   4,281      signoff_top.rst
+flat timing              unit      final        +0.005    0         -0.031 n/r       n/r   n/r        flat_timing.rst
 ======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
 
 ``n/r`` marks a figure that the stage does not reach. Hold is the worse of SS
-and FF. The routed slice's figures are extracted; its DRC count is the
-router's own. The clock tree trial started from the placement before the corridor,
+and FF. Routed and final figures are extracted, and from the finish stage on
+they are in sign-off's func mode. DRC counts are the router's own, except on
+the sign-off rows, where the slice's is the kit deck's. The top's deck result
+was not in when this table was written. The sign-off rows' slack is the
+command's own. The clock tree trial started from the placement before the corridor,
 so its global route overflowed at the same place as the first trial. Top WNS is in the flow's own
 mode. The first top placement then left ``test_mode`` free, and its ``func``
 WNS was +0.112 ns. The last top placement's ``func`` WNS is +0.107 ns. The cache depth was set from the first synthesis
