@@ -59,26 +59,26 @@ Each level's drop against its own share (1% and 2%) is sign-off's ``ir`` check.
 2. Results
 ==========
 
-The report below is from ``make targets TARGETS_TOP_STAGE=4_cts``, on the
-slice's final database (``7_final``) and the top's database after its clock
-tree, since the top's detailed route had not finished::
+The report below is from ``make targets`` on both levels' final databases
+(``7_final``) and both sign-off reports::
 
     FAIL hcu_slice:utilization        51.2%, target 53% (52.5 to 53.5)
     PASS hcu_slice:slvt_share         3.5% (864 of 24466 cells), at most 35% of cells
     PASS hcu_slice:hold_buffer_share  3.68% (1822 buffers, 132.8 of 3606.4 um2), under 10% of cell area
     PASS hcu_slice:scan_chains        12 chains, longest 328, at most 400, 3928 of 3928 scan flops linked as listed
-    PASS hcu:slvt_share               5.7% (1710 of 29748 cells), at most 35% of cells
+    PASS hcu:slvt_share               5.8% (1713 of 29748 cells), at most 35% of cells
     PASS hcu:hold_buffer_share        7.28% (4276 buffers, 311.7 of 4281.2 um2), under 10% of cell area
     PASS hcu:scan_chains              12 chains, longest 372, at most 400, 4463 of 4463 scan flops linked as listed, 48 block chains closed
     PASS hcu:channel_west             5.40 um, at most 12 um
     PASS hcu:channel_east             5.40 um, at most 12 um
     FAIL unit:placed_cells            127612 cells (+19.3%, top 29748 + 4 x 24466), 16 SRAMs, about 107000 (96300 to 117700) and 16 SRAMs
-    FAIL unit:ir_drop                 not measured: no sign-off report at build/signoff/hcu/report.json
+    PASS unit:ir_drop                 2.66% (slice 0.55% of its 1%, top 2.11% of its 2%), at most 3% per rail
 
 Sign-off's run on the same final slice gave ``placed_cells`` 24,466,
 ``cell_area_um2`` 3,606.4 and ``utilisation_pct`` 51.16, equal to the figures
-above. Its ``ir`` check gave 0.55% on VDD and 0.54% on VSS, within the slice's
-1%. The top has no sign-off report yet, so the unit's drop is not measured.
+above. The unit's static drop adds the two levels' worst rails, 0.55% in the
+slice and 2.11% in the top, to 2.66% against 3%. The top alone misses its 2%
+share, which sign-off's own ``ir`` check judges and ``signoff/pending`` lists.
 
 The figures of each level before and after its last stage are listed below.
 

@@ -11,7 +11,7 @@ cache, four read-modify-write pipelines and four 128x64 SRAMs with BIST collars.
 
 ![hcu routed](runs/hcu_final.png)
 
-The assembled unit (flow of commit d3382fb), metals M2 to M7: four slices
+The assembled unit (flow of commit 25f3d1e), metals M2 to M7: four slices
 with their SRAM rows along their north edges, the west pair mirrored, around
 the spine column.
 
@@ -23,13 +23,15 @@ runs/signoff_slice.rst).
 
 The top `hcu` and the unit are **not signed off**. The first full pass has
 routed the top to GDS (no router marker, runs/top_route.rst) and run its full
-sign-off and flat timing of the unit. Setup is met in every mode, both in the
-top's own run and flat (+4.8 ps at SS). Hold misses by up to 32 ps at FF,
-because the top's finish ECO stops at its incremental global route on a dozen
-overflows at the spine's south edge. The top also misses the slew limit at 142
-pins, a clock slew limit at one register and its 2% share of the IR drop
-(2.11%). Each miss stands in `signoff/pending` with its figure, and flat timing
-is in runs/flat_timing.rst.
+sign-off (runs/signoff_top.rst) and flat timing of the unit
+(runs/flat_timing.rst). With the current `signoff/pending` its verdict is
+SIGNOFF OPEN: 23 checks pass, DRC, LVS and levels among them, and setup is met
+in every mode, both in the top's own run (+3.5 ps at SS) and flat (+4.8 ps).
+Hold misses by up to 32 ps at FF, because the top's finish ECO stops at its
+incremental global route on a dozen overflows at the spine's south edge. The
+top also misses the slew limit at 142 pins, a clock slew limit at one register
+and its 2% share of the IR drop (2.11%). Each miss stands in `signoff/pending`
+with its figure.
 
 RTL freeze: the RTL of commit 3618736 is frozen (`rtl/` has not changed
 since). From here on, an RTL change needs a reason from a report, a review or
@@ -38,8 +40,8 @@ a failing test, named in its commit message.
 The table below gives each target of the requirements against the figure
 measured so far. Slice figures come from its sign-off run on the flow of commit
 7182d4e, function figures from the RTL of commit 3618736 with the bench of
-commit 2f4e4f8, and top and flat figures from the top's first full sign-off
-run and flat timing on the flow of commit d3382fb. Figures that rest on the
+commit 2f4e4f8, and top and flat figures from the top's full sign-off run and
+flat timing on the flow of commit 25f3d1e. Figures that rest on the
 SRAM's typical-only view are estimates.
 
 | Target | Limit | Measured | Where |
@@ -55,7 +57,7 @@ SRAM's typical-only view are estimates.
 | slice utilization | 53% on the routed database | **51.2%** (miss) | runs/targets.rst |
 | plain channel | at most 12 um | 5.4 um | runs/targets.rst |
 | routing layers | slice M1 to M5, top to M7, M8 and M9 power | slice M2 to M5, top M2 to M7 with M8 and M9 straps, no router marker | runs/signoff_slice.rst, runs/top_route.rst |
-| static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.55%, **top 2.11%** | runs/signoff_slice.rst, signoff/pending |
+| static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.55%, **top 2.11%**, unit 2.66% | runs/signoff_top.rst, runs/targets.rst |
 | hold buffers | under 10% of cell area | slice 3.7%, top 7.3% | runs/targets.rst |
 | size | about 107,000 cells | **127,612** placed (+19%, miss) | runs/targets.rst |
 | mutants | 85% of 30, 70% of 20 control | top 100% and 90%, slice 96.7% and 100% | runs/function_checks.rst |
@@ -67,8 +69,7 @@ Open items, each also in `signoff/pending` or the run records:
 - Top hold (-32 ps at FF), slew at 142 pins, one clock pin's slew at TT, and
   IR drop (2.11% against 2%). The top's ECO needs a way past the incremental
   global route's stop on the south-edge overflows (GRT-0232).
-- The top's DRC result of its second full run, and its `levels` and `record`
-  checks, which follow once the rest passes.
+- The top's `record` check, which follows once the rest passes.
 - The slice's utilization is 51.2% against 53% (`targets:slice_utilization`).
 - The unit is 127,612 placed cells against about 107,000
   (`targets:unit_cells`). The spine alone is about 29,800 cells against an
