@@ -26,13 +26,17 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
 
 The unit is built from the partitions below. Cell counts are placed cells.
 
-============= ========= ============ ================= ======
-Partition     Instances Estimate     Cells (placed)    SRAMs
-============= ========= ============ ================= ======
-spine (hcu)   1         15,000       24,821            0
-``hcu_slice`` 4         23,000       22,066            4
-unit          1         107,000      113,085           16
-============= ========= ============ ================= ======
+============= ========= ============ ============ ============ ======
+Partition     Instances Estimate     Placed       Final        SRAMs
+============= ========= ============ ============ ============ ======
+spine (hcu)   1         15,000       24,821       29,748       0
+``hcu_slice`` 4         23,000       22,066       24,466       4
+unit          1         107,000      113,085      127,612      16
+============= ========= ============ ============ ============ ======
+
+Final counts are of the routed databases, fill and taps aside. The growth
+from placement is the clock trees and hold repair, about 4,300 buffers in the
+spine and 1,800 in each slice.
 
 The cache depth ``CACHE_ENTRIES`` moves the slice size most. It starts at 16
 and may be set from 8 to 32. It is set to 16 from the first
