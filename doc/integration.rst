@@ -113,7 +113,8 @@ after it.
 5. Power
 ========
 
-The unit's supply pins are its M9 straps, which feed a mesh on M8 and M9. The
+The unit's supply pins are its M9 straps, 1.6 um wide and 10.8 um apart from
+one rail to the next, which feed a mesh on M8 and M9. The
 static IR limit of 3% per rail is measured from those straps and is shared as
 1% inside each slice and 2% at the top. The drop of the chip's own grid comes on
 top of it. Each SRAM is counted at 1.5 mW, 24 mW for the unit. The power of the

@@ -344,6 +344,16 @@ Clock gates are ``ICGx*`` cells behind a wrapper. Their test enable is
 ``scan_en | test_mode``, which lets every flop shift. The 288 data bits of each
 color station are gated by its valid bit.
 
+The top's tree builder puts the slices' clock pins and the 21 clock gates on
+one tree and the free registers on another, and it balances each gate as a
+sink without the tree behind it. The registers behind the readout gates then
+came about 28 ps after the free registers. Once the tree is built, each gate
+takes its clock from the buffer further up the tree that brings the mean
+arrival of its registers nearest to that of the free registers, and buffers
+left without loads are removed. On the routed top the lane and crossbar gates
+still come later than the tree stage estimates, so hold is repaired again on
+the global route and on the extracted wires.
+
 The unit is timed in three modes. Mode ``func`` is operation at 850 MHz, mode
 ``bist`` is the march at 850 MHz, and mode ``shift`` is scan shift at 100 MHz.
 Their case analysis is listed in the *Chindwin-HCU port budgets*, Section 1.
@@ -533,8 +543,11 @@ and crosses the slices on M6 and M7 only. M8 and M9 carry power.
 
 A slice has M1 rails and straps up to M5. Its M5 straps run over the SRAMs and
 connect their M4 supply pins, and they are its supply pins. The top has a mesh
-on M8 and M9, fed over its M9 straps as inside the GPU, and reaches the slices'
-M5 pins through M6 and M7 straps.
+on M8 and M9 at a pitch of 10.8 um, fed over its M9 straps as inside the GPU,
+and reaches the slices' M5 pins through M6 and M7 straps. Over the slices the
+M6 straps have half the core's pitch, 2.7 um between a rail's straps, because
+the static analysis draws each slice's current at its centre row, where each
+M5 pin then reaches a via within 2.7 um.
 
 The static IR limit of 3% per rail is shared between the levels because their
 drops add. A slice may drop 1% inside itself and the top 2%. Each SRAM counts

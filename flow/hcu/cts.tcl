@@ -13,3 +13,8 @@ set macro_clock_buffer  [cell_name BUFx12]
 
 set hold_margin_ps 6
 set setup_tns_pct  100
+
+# Gates take their clock from higher up the tree where their registers come
+# late, so that the lane and crossbar inputs need no hold buffers.
+set balance_clock_gates 1
+set clock_port          clk

@@ -2,12 +2,16 @@
 #  final.tcl  hcu finish settings
 # ==============================================================================
 
-# The top's global route keeps a dozen overflows at the south edge, which
-# stop an incremental global route, so this pass leaves its ECO out and its
-# remaining misses stand open. The margins serve the Vt swap stage.
-set final_eco             0
-set final_hold_margin_ps  0
-set final_setup_margin_ps 0
+# The ECO repairs slew, setup and hold on the extracted wires. Hold keeps
+# 5 ps over the SDC for the nets that it routes anew. The top's global route
+# may keep overflows at the south edge, which stop an incremental route, so
+# it is routed globally anew.
+set final_eco                   1
+set final_repair_design         1
+set final_groute                full
+set final_congestion_iterations 50
+set final_hold_margin_ps        5
+set final_setup_margin_ps       5
 
 # Fillers come in every flavour, since a gap takes the implant of the cells
 # beside it.

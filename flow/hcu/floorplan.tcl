@@ -117,24 +117,31 @@ proc port_names {patterns} {
 # under a strap could leave the edge only by a via at once, so those tracks
 # take no pin.
 set strap_rules [dict create \
-    M5 {width 0.12  spacing 0.072 pitch 5.4  offset 0.3} \
-    M6 {width 0.288 spacing 0.096 pitch 5.4  offset 0.5} \
-    M7 {width 0.544 spacing 0.192 pitch 10.8 offset 1.0} \
-    M8 {width 1.6   spacing 0.8   pitch 21.6 offset 2.0} \
-    M9 {width 1.6   spacing 0.8   pitch 21.6 offset 2.0}]
+    M5        {width 0.12  spacing 0.072 pitch 5.4  offset 0.3} \
+    M6        {width 0.288 spacing 0.096 pitch 5.4  offset 0.5} \
+    M6_slices {width 0.288 spacing 0.096 pitch 5.4  offset 3.2} \
+    M7        {width 0.544 spacing 0.192 pitch 10.8 offset 1.0} \
+    M8        {width 1.6   spacing 0.8   pitch 10.8 offset 2.0} \
+    M9        {width 1.6   spacing 0.8   pitch 10.8 offset 2.0}]
 set strap_clearance 0.1
 
+# Straps over the slices count too, since the west pins lie beside them.
 proc under_strap {name position} {
-    if {![dict exists $::strap_rules $name]} {
-        return 0
-    }
-    dict with ::strap_rules $name {
-        set phase [expr {fmod($position - $offset + $::strap_clearance, $pitch)}]
-        if {$phase < 0} {
-            set phase [expr {$phase + $pitch}]
+    foreach rule [list $name ${name}_slices] {
+        if {![dict exists $::strap_rules $rule]} {
+            continue
         }
-        return [expr {$phase < 2 * $width + $spacing + 2 * $::strap_clearance}]
+        dict with ::strap_rules $rule {
+            set phase [expr {fmod($position - $offset + $::strap_clearance, $pitch)}]
+            if {$phase < 0} {
+                set phase [expr {$phase + $pitch}]
+            }
+            if {$phase < 2 * $width + $spacing + 2 * $::strap_clearance} {
+                return 1
+            }
+        }
     }
+    return 0
 }
 
 # Every step-th free track of a layer between two coordinates (um)

@@ -12,7 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # The mesh is fed over its M9 straps, as inside the GPU. M1, M2 and M5 serve
-# the spine's rows, and M6 and M7 cross the slices.
+# the spine's rows, and M6 and M7 cross the slices. M8 and M9 carry no
+# signals, so they take the pitch of M7.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -37,8 +38,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ------------------------------------------------------------------------------
 
 # The slices' supply pins are their M5 straps, reached from the M6 straps.
+# Sign-off draws a slice's current at its centre row, so extra M6 straps
+# between the core's halve the M5 run to the nearest via there.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells hcu_slice
+dict with strap_rules M6_slices {
+    add_pdn_stripe -grid slices -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid slices -layers {M5 M6}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 

@@ -54,13 +54,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # A level whose global route keeps overflows cannot close an incremental
-# global route (GRT-0232), so its ECO is left to a later round.
+# global route (GRT-0232). It is routed globally anew after the repair,
+# which costs little more, since the detailed router routes every net again
+# in either case.
+if {![info exists final_groute]} {
+    set final_groute incremental
+}
+if {![info exists final_repair_design]} {
+    set final_repair_design 0
+}
 set after_setup {}
 set changed {}
 set rerouted 0
 set messages "Number of violations = 0"
 if {$final_eco} {
-    global_route -start_incremental
+    if {$final_groute eq "incremental"} {
+        global_route -start_incremental
+    }
+    if {$final_repair_design} {
+        repair_design
+    }
     repair_timing -setup -setup_margin $final_setup_margin_ps -repair_tns 100
     foreach inst [[ord::get_db_block] getInsts] {
         dict set after_setup [$inst getName] 1
@@ -101,7 +114,13 @@ if {$final_eco} {
         }
     }
     puts "final: $rerouted nets rerouted"
-    global_route -end_incremental -allow_congestion
+    if {$final_groute eq "incremental"} {
+        global_route -end_incremental -allow_congestion
+    } else {
+        set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+        set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+        global_route -congestion_iterations $final_congestion_iterations -allow_congestion -verbose
+    }
 
     if {[llength $changed] > 0} {
         utl::teeStringBegin

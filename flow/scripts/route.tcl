@@ -44,48 +44,55 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 
 # Congestion is let through, so the report and the database show where it
-# lies. The stage stops on it before detailed routing.
-utl::teeStringBegin
-global_route \
-    -congestion_iterations $congestion_iterations \
-    -congestion_report_file $build/reports/5_1_groute_congestion.rpt \
-    -allow_congestion \
-    -verbose
-set messages [utl::teeStringEnd]
+# lies. The stage stops on it before detailed routing. The overflow per
+# layer is read from the router's final congestion table.
+proc route_globally {label} {
+    utl::teeStringBegin
+    global_route \
+        -congestion_iterations $::congestion_iterations \
+        -congestion_report_file $::build/reports/5_1_groute_congestion.rpt \
+        -allow_congestion \
+        -verbose
+    set messages [utl::teeStringEnd]
 
-# Overflow per layer, from the router's final congestion table
-report_stage 5_1_groute
-set file [open $build/reports/5_1_groute.rpt a]
-set table [string range $messages [string last "Final congestion report:" $messages] end]
-set overflow -1
-foreach line [split $table \n] {
-    if {[regexp {^(M\d+|Total)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line \
-            -> layer resource demand usage horizontal vertical total]} {
-        puts $file [format "%-30s %s" usage_${layer}_pct $usage]
-        puts $file [format "%-30s %d" overflow_$layer $total]
-        if {$layer eq "Total"} {
-            set overflow $total
+    set file [open $::build/reports/5_1_groute.rpt a]
+    set table [string range $messages [string last "Final congestion report:" $messages] end]
+    set overflow -1
+    foreach line [split $table \n] {
+        if {[regexp {^(M\d+|Total)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line \
+                -> layer resource demand usage horizontal vertical total]} {
+            puts $file [format "%-30s %s" usage_${label}${layer}_pct $usage]
+            puts $file [format "%-30s %d" overflow_${label}$layer $total]
+            if {$layer eq "Total"} {
+                set overflow $total
+            }
         }
     }
-}
-close $file
-if {$overflow < 0} {
-    error "route: no congestion table in the global router's output"
+    close $file
+    if {$overflow < 0} {
+        error "route: no congestion table in the global router's output"
+    }
+    return $overflow
 }
 
+report_stage 5_1_groute
+set overflow [route_globally ""]
 estimate_parasitics -global_routing
 report_corners 5_1_groute groute
 
 # Repair on the global route's wires, where a level asks for it, so that the
-# finish stage's ECO finds little to do and its reroute can be skipped.
+# finish stage's ECO finds little to do. In an incremental global route every
+# hold buffer routes the design again, which took the top's repair past 20
+# minutes without a first report. Nets that the repair touches are estimated
+# from placement instead, and the design is routed globally again after it.
 if {$groute_repair} {
-    global_route -start_incremental
+    repair_design
     repair_timing -setup -setup_margin $groute_setup_margin_ps -repair_tns 100
     repair_timing -hold -hold_margin $groute_hold_margin_ps
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental -allow_congestion
     global_connect
+    set overflow [route_globally repaired_]
     estimate_parasitics -global_routing
     report_corners 5_1_groute repaired
 }
