@@ -3,13 +3,11 @@
 # ==============================================================================
 
 # The lane and color pins crowd the spine's south edge, where ten extra
-# iterations of the global router left a dozen overflows.
+# iterations of the global router left a dozen overflows and 50 leave none.
 set congestion_iterations  50
-set overflow_limit         100
+set overflow_limit         0
 
-# Repair on the global route's wires, with margins for the detailed route:
-# the lane and crossbar registers' clock came 40 ps later on the routed top
-# than on the tree stage's estimate.
-set groute_repair          1
-set groute_setup_margin_ps 5
-set groute_hold_margin_ps  15
+# Repair on the global route re-routes the nets of every hold buffer at once,
+# which took the top's 3,553 hold endpoints past 20 minutes without a first
+# report, so the top is repaired on its extracted wires in the finish stage.
+set groute_repair          0

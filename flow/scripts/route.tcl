@@ -81,10 +81,8 @@ estimate_parasitics -global_routing
 report_corners 5_1_groute groute
 
 # Repair on the global route's wires, where a level asks for it, so that the
-# finish stage's ECO finds little to do. In an incremental global route every
-# hold buffer routes the design again, which took the top's repair past 20
-# minutes without a first report. Nets that the repair touches are estimated
-# from placement instead, and the design is routed globally again after it.
+# finish stage's ECO finds little to do. The nets that it touches are routed
+# again at once, and the design is routed globally anew after it.
 if {$groute_repair} {
     repair_design
     repair_timing -setup -setup_margin $groute_setup_margin_ps -repair_tns 100
