@@ -2,10 +2,10 @@
 #  final.tcl  hcu finish settings
 # ==============================================================================
 
-# The ECO repairs slew, setup and hold on the extracted wires. Hold keeps
-# 5 ps over the SDC for the nets that it routes anew. The top's global route
-# may keep overflows at the south edge, which stop an incremental route, so
-# it is routed globally anew.
+# The ECO repairs slew, setup and hold on the extracted wires, and hold keeps
+# 5 ps over the SDC for the wires that change. Its 1,345 hold buffers crowd
+# the spine's south edge, where a route around the old wires stalled, so the
+# top is routed anew after it.
 set final_eco                   1
 set final_repair_design         1
 set final_groute                full

@@ -54,9 +54,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # A level whose global route keeps overflows cannot close an incremental
-# global route (GRT-0232). It is routed globally anew after the repair,
-# which costs little more, since the detailed router routes every net again
-# in either case.
+# global route (GRT-0232). It is routed anew after the repair instead.
 if {![info exists final_groute]} {
     set final_groute incremental
 }
@@ -117,6 +115,15 @@ if {$final_eco} {
     if {$final_groute eq "incremental"} {
         global_route -end_incremental -allow_congestion
     } else {
+        # Routed around the old wires, the top's ECO nets overflowed 1,034
+        # times at the spine's south edge, and the detailed router stalled at
+        # 834 markers there. Every wire goes, and the design is routed as on a
+        # fresh database.
+        foreach net [[ord::get_db_block] getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
         set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
         set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
         global_route -congestion_iterations $final_congestion_iterations -allow_congestion -verbose
