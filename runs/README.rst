@@ -33,6 +33,10 @@ Vt swap                  hcu       final        +0.004    0         -0.032 12   
 sign-off                 hcu_slice final        +0.009    0         +0.006 0         0     3,606      signoff_slice.rst
 sign-off                 hcu       final        +0.004    0         -0.032 12        n/r   4,281      signoff_top.rst
 flat timing              unit      final        +0.005    0         -0.031 n/r       n/r   n/r        flat_timing.rst
+second pass, tree        hcu       clock tree   +0.034    0         -0.001 n/r       n/r   4,272      top_route.rst
+second pass, 50 iter.    hcu       global route -0.030    -0.175    -0.042 0         n/r   4,272      top_route.rst
+second pass, routed      hcu       detailed rt. -0.042    -0.254    -0.050 0         0     4,272      top_route.rst
+ECO around old wires     hcu       final        n/r       n/r       n/r    1,034     834   n/r        top_route.rst
 ======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
 
 ``n/r`` marks a figure that the stage does not reach. Hold is the worse of SS
@@ -44,4 +48,7 @@ command's own. The clock tree trial started from the placement before the corrid
 so its global route overflowed at the same place as the first trial. Top WNS is in the flow's own
 mode. The first top placement then left ``test_mode`` free, and its ``func``
 WNS was +0.112 ns. The last top placement's ``func`` WNS is +0.107 ns. The cache depth was set from the first synthesis
-(``slice_sizing.rst``).
+(``slice_sizing.rst``). The second pass's tree and routed rows are in func
+mode and its global-route row in the flow's own mode. Its ECO around the old
+wires was stopped in detailed routing, and the DRC figure there is the
+router's marker count at the stop.

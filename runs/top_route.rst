@@ -98,3 +98,65 @@ after Vt swap (``7_final``) +0.004      -0.014      +0.289      -0.032
 
 Hold misses by 32 ps at FF and stays open, since the ECO that would repair it
 stops at its incremental global route on the south-edge overflows.
+
+
+5. Second pass
+==============
+
+The second pass of the top kept the first pass' placement flow and changed
+its grid (runs/top_power_grid.rst), its tree and its routing. The tree stage
+now moves clock gates up the tree where their registers arrive late: eleven
+readout gates, whose registers came 27 to 29 ps after the free registers on
+the estimate, moved up one buffer. The lane and crossbar gates stood within
+12 ps of the free registers there, and moved nowhere. The tree stage's hold
+repair added 4,134 buffers (7.1% of the cell area).
+
+With 50 extra iterations in place of 10, the global route closed without
+overflow after 18 of them. The same route's parasitics put the lane and
+crossbar registers 9 to 15 ps after the free registers, where the estimate
+had them 4 to 10 ps before, so the clock's wires in the crowded south of the
+spine are slower than estimated.
+
+Repair on the global route was tried first with a hold margin of 15 ps. It
+found 3,553 hold endpoints (-42 ps with the margin) and, in an incremental
+global route and also without one, routed the design again after every hold
+buffer (``GlobalRouter::updateDirtyRoutes`` under ``RepairHold::makeHoldDelay``,
+seen in the debugger). After 20 minutes without its first report it was
+stopped both times, and the top is now repaired on its extracted wires in the
+finish stage, where the resizer estimates changed nets from placement.
+
+The detailed route converged to no marker in eight iterations and 58 minutes
+at 8 threads.
+
+========= ======= ======= ======= ======= ======= ======= ======= =======
+Iteration 1       2       3       4       5       6       7       8
+========= ======= ======= ======= ======= ======= ======= ======= =======
+Markers   19,709  6,293   5,608   190     7       6       6       0
+========= ======= ======= ======= ======= ======= ======= ======= =======
+
+Its extracted slack in the flow's own mode, where ``scan_en`` is free and
+timed at 850 MHz, was -53 ps of setup at SS (``scan_en`` to the slices' pins)
+and -50 ps of hold at FF.
+
+The finish ECO on those wires repaired 31 slew misses with 16 buffers, could
+not repair the ``scan_en`` paths, which sign-off times only at the shift
+period, and added 1,345 hold buffers for 1,063 hold endpoints, for +5.0 ps
+with its margin. Of the 527 endpoints that missed hold by more than -5 ps at
+FF before it, 374 began at lane inputs, which missed by up to 24 ps, and 106
+were scan inputs.
+
+Routed around the old wires, the ECO's 1,350 nets overflowed 1,034 times in
+the global route, and the detailed router stalled at the spine's south edge,
+where the lane inputs' hold buffers stand::
+
+    Markers by iteration: 5,750  1,947  1,627  1,192  1,086  1,041  979  916  834  834
+
+The 1,041 markers of the sixth iteration (419 end-of-line keep-out, 357
+shorts, 96 spacing) all lay below y = 20 um between x = 80 and 140 um. The run
+was stopped, and the ECO now removes every signal wire and routes the top
+anew.
+
+A variant that gave the lane inputs 30 ps and the color inputs 10 ps more
+hold in the flow's mode, so that the tree stage would repair them before
+routing, added 5,571 hold buffers there and stopped at the resizer's buffer
+limit (``RSZ-0060 Max buffer count reached``). It was left out.

@@ -21,17 +21,24 @@ the spine column.
 SIGNOFF PASS in func, bist and shift at SS, TT and FF (flow of commit 7182d4e,
 runs/signoff_slice.rst).
 
-The top `hcu` and the unit are **not signed off**. The first full pass has
-routed the top to GDS (no router marker, runs/top_route.rst) and run its full
-sign-off (runs/signoff_top.rst) and flat timing of the unit
-(runs/flat_timing.rst). With the current `signoff/pending` its verdict is
-SIGNOFF OPEN: 23 checks pass, DRC, LVS and levels among them, and setup is met
-in every mode, both in the top's own run (+3.5 ps at SS) and flat (+4.8 ps).
-Hold misses by up to 32 ps at FF, because the top's finish ECO stops at its
-incremental global route on a dozen overflows at the spine's south edge. The
-top also misses the slew limit at 142 pins, a clock slew limit at one register
-and its 2% share of the IR drop (2.11%). Each miss stands in `signoff/pending`
-with its figure.
+The top `hcu` and the unit are **not signed off**. The first full pass routed
+the top to GDS (runs/top_route.rst) and ran its full sign-off
+(runs/signoff_top.rst) and flat timing of the unit (runs/flat_timing.rst), on
+the flow of commit 25f3d1e. Its verdict was SIGNOFF OPEN: 23 checks passed,
+DRC, LVS and levels among them, and setup was met in every mode (+3.5 ps at SS
+in the top's own run, +4.8 ps flat). Hold missed by up to 32 ps at FF, slew at
+142 pins, one register's clock slew at TT, and the top's 2% share of the IR
+drop (2.11%).
+
+The second pass (flow of commit 0ae37f8) changed the top's power grid, clock
+tree, routing and finish ECO. Its grid passes sign-off's IR check on the
+routed top (1.49% on VDD, 1.68% on VSS, runs/top_power_grid.rst). Its global
+route closes without overflow and its detailed route without a marker, and
+its finish ECO repairs slew, setup and hold on the extracted wires and then
+routes the whole top anew, because an ECO routed around the old wires stalled
+at the spine's south edge (runs/top_route.rst). That finish stage had not
+finished at this commit, so the second pass has no full sign-off yet, and its
+other misses are open. Each miss stands in `signoff/pending`.
 
 RTL freeze: the RTL of commit 3618736 is frozen (`rtl/` has not changed
 since). From here on, an RTL change needs a reason from a report, a review or
@@ -41,7 +48,8 @@ The table below gives each target of the requirements against the figure
 measured so far. Slice figures come from its sign-off run on the flow of commit
 7182d4e, function figures from the RTL of commit 3618736 with the bench of
 commit 2f4e4f8, and top and flat figures from the top's full sign-off run and
-flat timing on the flow of commit 25f3d1e. Figures that rest on the
+flat timing on the flow of commit 25f3d1e, except the top's IR drop, which
+comes from the second pass (flow of commit 0ae37f8). Figures that rest on the
 SRAM's typical-only view are estimates.
 
 | Target | Limit | Measured | Where |
@@ -57,7 +65,7 @@ SRAM's typical-only view are estimates.
 | slice utilization | 53% on the routed database | **51.2%** (miss) | runs/targets.rst |
 | plain channel | at most 12 um | 5.4 um | runs/targets.rst |
 | routing layers | slice M1 to M5, top to M7, M8 and M9 power | slice M2 to M5, top M2 to M7 with M8 and M9 straps, no router marker | runs/signoff_slice.rst, runs/top_route.rst |
-| static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.55%, **top 2.11%**, unit 2.66% | runs/signoff_top.rst, runs/targets.rst |
+| static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.55%, top 1.68% (routed, second pass), unit 2.23% | runs/top_power_grid.rst, runs/signoff_slice.rst |
 | hold buffers | under 10% of cell area | slice 3.7%, top 7.3% | runs/targets.rst |
 | size | about 107,000 cells | **127,612** placed (+19%, miss) | runs/targets.rst |
 | mutants | 85% of 30, 70% of 20 control | top 100% and 90%, slice 96.7% and 100% | runs/function_checks.rst |
@@ -66,21 +74,27 @@ SRAM's typical-only view are estimates.
 
 Open items, each also in `signoff/pending` or the run records:
 
-- Top hold (-32 ps at FF), slew at 142 pins, one clock pin's slew at TT, and
-  IR drop (2.11% against 2%). The top's ECO needs a way past the incremental
-  global route's stop on the south-edge overflows (GRT-0232).
+- The top's hold (-32 ps at FF), slew at 142 pins and one clock pin's slew at
+  TT, as the first pass measured them. The second pass's finish ECO repairs
+  them on the extracted wires, and its sign-off is still to run.
 - The top's `record` check, which follows once the rest passes.
 - The slice's utilization is 51.2% against 53% (`targets:slice_utilization`).
 - The unit is 127,612 placed cells against about 107,000
   (`targets:unit_cells`). The spine alone is about 29,800 cells against an
-  estimate of 15,000, mostly the 16-to-4 crossbar and 4,276 hold buffers, about
-  1,570 of them on the lane and color inputs.
-- The top's tree clocks its gated branches up to 300 ps before its free
-  registers at SS, and hold repair pays for it.
+  estimate of 15,000, mostly the 16-to-4 crossbar and over 4,000 hold buffers.
+  An input with a minimum delay of 0 from the mean clock arrival needs about
+  two hold buffers at FF, because 5% OCV on some 550 ps of insertion delay
+  separates its register's late clock from the early reference.
+- On the routed top, the lane and crossbar registers' clock comes 20 to 45 ps
+  later than the tree stage estimates, in the crowded south of the spine, and
+  the lane inputs miss hold by up to 24 ps at FF before the finish ECO.
 - Three mutants at the top and one in the slice survive, each a change that no
   specified behaviour shows (runs/function_checks.rst).
 - The four-state reset simulation runs on RTL, which is X-optimistic, and from
   power-up only (runs/reset_sim.rst).
+- Flat timing of the unit misses hold in shift at the removal check of
+  `rst_n` (-34.4 ps), since its reference is the mean over the slices'
+  registers too (runs/flat_timing.rst).
 
 ## Tools
 
