@@ -37,6 +37,10 @@ second pass, tree        hcu       clock tree   +0.034    0         -0.001 n/r  
 second pass, 50 iter.    hcu       global route -0.030    -0.175    -0.042 0         n/r   4,272      top_route.rst
 second pass, routed      hcu       detailed rt. -0.042    -0.254    -0.050 0         0     4,272      top_route.rst
 ECO around old wires     hcu       final        n/r       n/r       n/r    1,034     834   n/r        top_route.rst
+ECO, top routed anew     hcu       global route n/r       n/r       n/r    2,197     n/r   n/r        top_route.rst
+second pass, Vt swap     hcu       final        +0.007    0         -0.050 0         0     4,272      top_route.rst
+sign-off, second pass    hcu       final        +0.007    0         -0.050 0         n/r   4,272      signoff_top.rst
+flat, second pass        unit      final        +0.008    0         -0.049 n/r       n/r   n/r        flat_timing.rst
 ======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
 
 ``n/r`` marks a figure that the stage does not reach. Hold is the worse of SS

@@ -8,35 +8,35 @@ each slice copy's SPEF under its instance, and timed the unit in ``sta`` with
 ``constraints/hcu.sdc`` in each mode, one session a mode and corner
 (``scripts/flat_timing.tcl``). In func mode the four collar select registers
 are held as the slice's own SDC holds them. The run used the final top of the
-first full pass (flow of commit 25f3d1e) and the signed-off slice. A run on the
-top before its Vt-swap stage kept only changes of flavour gave the same
-figures.
+second pass (flow of commit 928221d) and the signed-off slice. It exits 1,
+since hold misses.
 
 
 1. Slack
 ========
 
-The worst slack of each mode and corner is listed below, in ps.
+The worst slack of each mode and corner is listed below, in ps, with the first
+pass's hold in the last column.
 
-====== ====== ========== ========= ========== ========= ========
-Corner Mode   Setup WNS  Setup TNS Hold WNS   Hold TNS  Hold
-                                                         misses
-====== ====== ========== ========= ========== ========= ========
-SS     func   +4.8       0         -13.6      -732.4    190
-SS     bist   +4.8       0         -13.6      -732.4    190
-SS     shift  +4,852.4   0         -34.4      -135.5    7
-FF     func   +272.1     0         -31.1      -2,916.5  356
-FF     bist   +272.1     0         -31.1      -2,916.5  356
-FF     shift  +5,098.5   0         -15.2      -91.4     14
-====== ====== ========== ========= ========== ========= ========
+====== ====== ========== ========= ========== ========= ======== ===========
+Corner Mode   Setup WNS  Setup TNS Hold WNS   Hold TNS  Hold     Hold WNS,
+                                                        misses   first pass
+====== ====== ========== ========= ========== ========= ======== ===========
+SS     func   +7.6       0         -35.0      -962.2    218      -13.6
+SS     bist   +7.6       0         -35.0      -962.2    218      -13.6
+SS     shift  +4,873.4   0         -19.6      -51.5     5        -34.4
+FF     func   +250.2     0         -49.2      -1,400.5  154      -31.1
+FF     bist   +250.2     0         -49.2      -1,400.5  154      -31.1
+FF     shift  +5,100.3   0         -13.2      -64.8     8        -15.2
+====== ====== ========== ========= ========== ========= ======== ===========
 
 Setup is met in every mode. The hold misses in func and bist are the top's own
-(worst ``u_crossbar.slot_pending[0]_reg`` to ``u_crossbar.slot_slice[17]_reg``
-at FF), the same that its block sign-off finds at -32 ps, which the top's
-finish ECO would repair. In shift the worst is the removal check of
-``rst_n`` at ``u_reset_sync.sync_stage[0]_reg``. Its input delay counts from
-the mean clock arrival of all registers, which flat timing takes over the
-slices' registers as well, about 40 ps earlier than the top's own.
+(worst ``u_crossbar.slot_rank[24]_reg`` to ``u_crossbar.slot_slice[11]_reg``
+at FF), which its block sign-off finds at -50 ps, and which the top's finish
+ECO would repair. In shift the worst is the removal check of ``rst_n`` at
+``u_reset_sync.sync_stage[1]_reg``. Its input delay counts from the mean
+clock arrival of all registers, which flat timing takes over the slices'
+registers as well, about 40 ps earlier than the top's own.
 
 
 2. Clock arrival and port skew
@@ -50,13 +50,13 @@ below, in ps.
 =============================== ============= =============
 Figure                          SS            FF
 =============================== ============= =============
-top registers, mean (min, max)  515 (366-567) 288 (197-325)
-slice registers, mean           470 to 479    268 to 276
-slice registers, min to max     459 to 526    261 to 309
-port paths, setup skew          36 to 169     41 to 106
-port paths, hold skew           -139 to -7    -78 to -13
-port paths, setup WNS           +394          +767
-port paths, hold WNS            +24.9         +2.8
+top registers, mean (min, max)  517 (372-593) 296 (207-354)
+slice registers, mean           468 to 485    277 to 287
+slice registers, min to max     457 to 532    270 to 320
+port paths, setup skew          28 to 177     34 to 116
+port paths, hold skew           -147 to 2     -87 to -5
+port paths, setup WNS           +340          +723
+port paths, hold WNS            +40.9         +5.9
 =============================== ============= =============
 
 The slices' registers are clocked about 40 ps before the top's on average at
@@ -68,7 +68,7 @@ SS, and every path through the slice pins meets setup and hold.
 
 ``make flat-timing-bad`` reads ``tests/cases/flat_bad/tight_clock.sdc`` after
 the unit's SDC, which sets the clock to 0.9 ns, and passes only if the flat run
-reports a setup miss::
+reports a setup miss. Its last run was on the first pass's top::
 
     flat timing failed the tightened clock (setup -271.2 ps), as it must
 

@@ -101,3 +101,71 @@ levels were taken out of ``signoff/pending`` after it::
     OPEN  record       0 of 1 items passed, 0 s
             error run: runs/signoff.csv has no row for hcu: run once with --record, and commit it [open: the top is not signed off, so runs/signoff.csv holds only the slice]
     SIGNOFF FAIL hcu (not signed off): 23 passed; failed: drc, levels; open: ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+
+Second pass
+===========
+
+``signoff run signoff/hcu.toml`` ran again on the top of the second pass
+(``7_final.odb`` and ``7_final.gds`` of ``make top``, flow of commit 928221d),
+with its new grid, tree and route and without a finish ECO. It ended SIGNOFF
+OPEN with 26 checks passed. DRC (the deck on 115 of the die's 572 windows), LVS,
+IR, clock slew and setup in every mode (+6.6 ps at SS) now pass, and every
+miss is listed in ``signoff/pending``.
+
+=========== =================================================================
+Check       Miss
+=========== =================================================================
+slack       hold -50 ps at FF (355 of 9,444 endpoints), -45 ps at TT, -36 ps
+            at SS, worst ``u_crossbar.slot_rank[24]_reg`` to
+            ``u_crossbar.slot_slice[11]_reg/SI`` at FF
+electrical  132 pins over the 0.32 ns slew limit at SS (worst 0.477 ns at
+            ``_25773_/C2``), 73 at TT, 57 at FF
+clocks      port skew 61.4 ps against 58.8 ps at SS: 23 of 1,179 port
+            registers, worst ``beat_slice[29]_reg`` at 614 ps against a mean
+            of 552 ps
+record      no row for the top in ``runs/signoff.csv``
+=========== =================================================================
+
+Against the first pass, the IR drop fell from 2.11% to 1.68% and the clock
+slew miss at ``beat_slice[22]_reg`` is gone, since no register of the new tree
+hangs on a branch net. Hold is 18 ps worse at FF and the lane registers now
+break the port-skew bound, both because their clock comes later on the routed
+top than on the tree stage's estimate (runs/top_route.rst). The command's
+lines were as follows::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 60 s
+    PASS  placement    4 of 4 items passed, 88 s
+    PASS  structure    7 of 7 items passed, 94 s
+    PASS  design       14 of 14 items passed, 108 s
+    PASS  equiv        6 of 6 items passed, 161 s
+    PASS  bench        15 of 15 items passed, 164 s
+    PASS  grid         7 of 7 items passed, 175 s
+    PASS  macros       7 of 7 items passed, 197 s
+    PASS  coverage     3 of 3 items passed, 198 s
+    PASS  parasitics   3 of 3 items passed, 235 s
+    OPEN  electrical   10 of 19 items passed, 238 s
+    OPEN  slack        48 of 57 items passed, 243 s
+    PASS  corners      14 of 14 items passed, 244 s
+    PASS  crossings    6 of 6 items passed, 250 s
+    PASS  rtl          6 of 6 items passed, 383 s
+    PASS  gatesim      24 of 24 items passed, 485 s
+    PASS  routing      6 of 6 items passed, 690 s
+    PASS  power        3 of 3 items passed, 785 s
+    PASS  exceptions   3 of 3 items passed, 823 s
+    OPEN  clocks       13 of 15 items passed, 824 s
+    PASS  constrained  26 of 26 items passed, 824 s
+    PASS  mutants      2 of 2 items passed, 840 s
+    PASS  sdc          29 of 29 items passed, 848 s
+    PASS  lvs          7 of 7 items passed, 979 s
+    PASS  ir           2 of 2 items passed, 1092 s
+    PASS  drc          3 of 3 items passed, 1949 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN hcu (not signed off): 26 passed; open: slack, clocks, electrical, record

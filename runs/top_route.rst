@@ -160,3 +160,24 @@ A variant that gave the lane inputs 30 ps and the color inputs 10 ps more
 hold in the flow's mode, so that the tree stage would repair them before
 routing, added 5,571 hold buffers there and stopped at the resizer's buffer
 limit (``RSZ-0060 Max buffer count reached``). It was left out.
+
+Routed anew after the same ECO, with every signal wire removed, the global
+route kept 2,197 overflows after its 50 extra iterations and 79 minutes
+(M3 766, M5 648, M4 245), against none before the ECO::
+
+    Total          3222179        951018           29.51%            39 / 47 / 2197
+
+The run was stopped there. The top's finish ECO is off again, so this pass's
+top is routed as the route stage left it and keeps only the Vt swaps, as the
+first pass did. Its hold misses stay open until the lane inputs need fewer
+hold buffers.
+
+The finish stage without its ECO and the Vt-swap stage (21 swaps) left the
+second pass's top at the following slack in func mode, extracted.
+
+=========================== =========== =========== =========== ===========
+Step                        Setup SS    Hold SS     Setup FF    Hold FF
+=========================== =========== =========== =========== ===========
+routed (``6_final``)        -0.042      -0.036      +0.278      -0.050
+after Vt swap (``7_final``) +0.007      -0.036      +0.278      -0.050
+=========================== =========== =========== =========== ===========
