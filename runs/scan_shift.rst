@@ -54,7 +54,12 @@ hcu_slice 12     328     392                  final         pass   7 s   24 s
 hcu_slice 12     328     392                  placed        pass   5 s   24 s
 hcu       60     372     436    placed        final         pass   39 s  184 s
 hcu       60     372     436    placed        placed        pass   67 s  163 s
+hcu       60     372     436    final         final         pass   38 s  163 s
 ========= ====== ======= ====== ============= ============= ====== ===== =====
+
+The last row is the final top of the second pass (flow of commit 928221d) with
+the signed-off slice. In the same run the broken slice netlist failed two of
+its 12 chains, as it must.
 
 The chain generator found the flops of each level as follows::
 

@@ -48,7 +48,7 @@ the SRAM's typical-only view are estimates.
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
 | clock, func and bist | 1.176 ns at SS with OCV | slice signed off: setup +8.7 ps at SS, hold +5.7 ps at FF; top: setup +6.6 ps at SS, **hold -50 ps at FF**; flat unit: setup +7.6 ps at SS, **hold -49.2 ps at FF** (top paths) | runs/signoff_slice.rst, runs/signoff_top.rst, runs/flat_timing.rst |
-| scan shift | 10 ns | flat: setup +4.87 ns at SS, **hold -19.6 ps** (rst_n removal at SS); all 60 chains shift in netlist simulation (first pass) | runs/flat_timing.rst, runs/scan_shift.rst |
+| scan shift | 10 ns | flat: setup +4.87 ns at SS, **hold -19.6 ps** (rst_n removal at SS); all 60 chains shift in netlist simulation | runs/flat_timing.rst, runs/scan_shift.rst |
 | hot rate | 16 updates a cycle | 16.000 (RTL) | bench run `workload` |
 | random rate | at least 6 updates a cycle | 7.62 | bench run `random` |
 | BIST on all 16 macros | at most 3,000 cycles | 1,294 (RTL); the run passes on the slice netlists in gate simulation | bench run `bist` |
