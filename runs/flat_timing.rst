@@ -68,9 +68,9 @@ SS, and every path through the slice pins meets setup and hold.
 
 ``make flat-timing-bad`` reads ``tests/cases/flat_bad/tight_clock.sdc`` after
 the unit's SDC, which sets the clock to 0.9 ns, and passes only if the flat run
-reports a setup miss. Its last run was on the first pass's top::
+reports a setup miss. On the second pass's top it printed::
 
-    flat timing failed the tightened clock (setup -271.2 ps), as it must
+    flat timing failed the tightened clock (setup -268.4 ps), as it must
 
 
 4. Not checked
