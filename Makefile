@@ -111,8 +111,8 @@ slice-groute: slice-place
 # Clock tree with setup and hold repair at SS and FF, then routing.
 slice-cts: slice-place
 	$(call stage,hcu_slice,4_cts,4_cts.odb,$(OPENROAD) flow/scripts/cts.tcl,\
-	    $(SLICE)/3_place.odb flow/scripts/cts.tcl $(COMMON) $(SDC_DIR)/hcu_slice.sdc \
-	    flow/hcu_slice/setup.tcl flow/hcu_slice/cts.tcl)
+	    $(SLICE)/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_gates.tcl $(COMMON) \
+	    $(SDC_DIR)/hcu_slice.sdc flow/hcu_slice/setup.tcl flow/hcu_slice/cts.tcl)
 
 slice-route: slice-cts
 	$(call stage,hcu_slice,5_route,5_route.odb,$(OPENROAD) flow/scripts/route.tcl,\
@@ -123,8 +123,8 @@ slice-route: slice-cts
 # netlist and parasitics.
 slice-final: slice-route
 	$(call stage,hcu_slice,6_final,6_final.odb,$(OPENROAD) flow/scripts/final.tcl,\
-	    $(SLICE)/5_route.odb $(SLICE)/5_route.spef flow/scripts/final.tcl $(COMMON) \
-	    $(SDC_DIR)/hcu_slice.sdc flow/hcu_slice/setup.tcl flow/hcu_slice/final.tcl)
+	    $(SLICE)/5_route.odb $(SLICE)/5_route.spef flow/scripts/final.tcl flow/scripts/clock_gates.tcl \
+	    $(COMMON) $(SDC_DIR)/hcu_slice.sdc flow/hcu_slice/setup.tcl flow/hcu_slice/final.tcl)
 
 # The last setup misses are taken by Vt swaps, which keep the wires.
 slice-swap: slice-final
@@ -174,8 +174,8 @@ top-place: top-floorplan
 # whose views carry the routed slice's insertion delay.
 top-cts: top-place
 	$(call stage,hcu,4_cts,4_cts.odb,$(OPENROAD) flow/scripts/cts.tcl,\
-	    $(TOP)/3_place.odb $(SLICE_VIEWS) flow/scripts/cts.tcl $(COMMON) $(SDC_DIR)/hcu.sdc \
-	    flow/hcu/setup.tcl flow/hcu/cts.tcl)
+	    $(TOP)/3_place.odb $(SLICE_VIEWS) flow/scripts/cts.tcl flow/scripts/clock_gates.tcl $(COMMON) \
+	    $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/cts.tcl)
 
 top-route: top-cts
 	$(call stage,hcu,5_route,5_route.odb,$(OPENROAD) flow/scripts/route.tcl,\
@@ -184,8 +184,8 @@ top-route: top-cts
 
 top-final: top-route
 	$(call stage,hcu,6_final,6_final.odb,$(OPENROAD) flow/scripts/final.tcl,\
-	    $(TOP)/5_route.odb $(TOP)/5_route.spef $(SLICE_VIEWS) flow/scripts/final.tcl $(COMMON) \
-	    $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl)
+	    $(TOP)/5_route.odb $(TOP)/5_route.spef $(SLICE_VIEWS) flow/scripts/final.tcl \
+	    flow/scripts/clock_gates.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl)
 
 # The slices' own layout is merged under their abstract.
 top-swap: top-final

@@ -2,18 +2,32 @@
 #  final.tcl  hcu finish settings
 # ==============================================================================
 
-# The ECO repairs slew, setup and hold on the extracted wires, and hold keeps
-# 5 ps over the SDC for the wires that change. Its 1,345 hold buffers sit
-# mostly on the lane inputs at the spine's south edge. Routed around the old
-# wires the detailed router stalled there, and routed anew the global route
-# kept 2,197 overflows after 50 iterations, so the top's ECO stays off until
-# those inputs need fewer buffers. The settings serve the ECO when it is on.
-set final_eco                   0
+# The lane and crossbar registers came 17 to 21 ps after the free registers
+# at FF on the second pass's extracted wires, where the tree stage's
+# estimate had them within 12 ps, and their inputs missed hold by up to
+# 50 ps. The clock gates are balanced again on the extracted wires, which
+# moves those three gates up one buffer, before the timing ECO.
+set final_balance_gates 1
+set clock_port          clk
+
+# The ECO then repairs slew, setup and hold on the extracted wires, and hold
+# keeps 5 ps over the SDC for the wires that change. Its changed nets are
+# routed around the old wires. Before the clock ECO its 1,345 hold buffers sat
+# mostly on the lane inputs at the spine's south edge, and the detailed router
+# stalled there; routed anew, the global route kept 2,197 overflows after 50
+# iterations.
+set final_eco                   1
 set final_repair_design         1
-set final_groute                full
+set final_groute                incremental
 set final_congestion_iterations 50
 set final_hold_margin_ps        5
 set final_setup_margin_ps       5
+
+# Hold misses that the ECO leaves are taken in the Vt-swap stage by the
+# slowest flavour on their paths, up to 3 ps over the SDC. After the clock
+# ECO and the timing ECO of the third pass, one scan path missed by 9.3 ps
+# at FF, and its two registers in RVT took it to +1.8 ps.
+set hold_swap_margin_ps 3
 
 # Fillers come in every flavour, since a gap takes the implant of the cells
 # beside it.

@@ -41,6 +41,60 @@ file delete $build/reports/6_0_routed.rpt
 report_corners 6_0_routed routed
 
 # ------------------------------------------------------------------------------
+#  Clock ECO
+# ------------------------------------------------------------------------------
+
+# Where a level asks for it, the clock gates are balanced again on the
+# extracted wires (clock_gates.tcl), since routed clock wires can run slower
+# than the tree stage's estimate. The nets whose pins change are routed
+# again, and the design is extracted anew before the timing ECO.
+proc route_changed {report} {
+    global_route -end_incremental -allow_congestion
+    utl::teeStringBegin
+    detailed_route \
+        -output_drc $::build/reports/${report}_drc.rpt \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    return [utl::teeStringEnd]
+}
+
+proc extract_corners {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $::timing_corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+if {[info exists final_balance_gates] && $final_balance_gates} {
+    source flow/scripts/clock_gates.tcl
+    global_route -start_incremental
+    set clock_nets [balance_clock_gates $clock_port]
+    set block [ord::get_db_block]
+    foreach name $clock_nets {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "final: [llength $clock_nets] clock nets rerouted"
+    set messages [route_changed 6_0_clock]
+    set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
+    set file [open $build/reports/6_0_clock.rpt w]
+    puts $file [format "%-30s %s" clock_nets_rerouted [llength $clock_nets]]
+    puts $file [format "%-30s %s" router_violations $violations]
+    close $file
+    if {$violations eq "" || $violations > 0} {
+        write_db $build/6_0_clock_failed.odb
+        error "final: clock ECO left [expr {$violations eq "" ? "no count of" : $violations}] router violations"
+    }
+    extract_corners $build/6_0_clock.spef
+    report_corners 6_0_clock clock
+    puts [exec cat $build/reports/6_0_clock.rpt]
+}
+
+# ------------------------------------------------------------------------------
 #  Timing ECO
 # ------------------------------------------------------------------------------
 
@@ -113,7 +167,7 @@ if {$final_eco} {
     }
     puts "final: $rerouted nets rerouted"
     if {$final_groute eq "incremental"} {
-        global_route -end_incremental -allow_congestion
+        set messages [route_changed 6_final]
     } else {
         # Routed around the old wires, the top's ECO nets overflowed 1,034
         # times at the spine's south edge, and the detailed router stalled at
@@ -127,17 +181,14 @@ if {$final_eco} {
         set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
         set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
         global_route -congestion_iterations $final_congestion_iterations -allow_congestion -verbose
-    }
-
-    if {[llength $changed] > 0} {
         utl::teeStringBegin
         detailed_route \
             -output_drc $build/reports/6_final_drc.rpt \
             -drc_report_iter_step 5 \
             -verbose 1
         set messages [utl::teeStringEnd]
-        write_db $build/6_1_eco.odb
     }
+    write_db $build/6_1_eco.odb
 }
 report_stage 6_final
 
@@ -185,12 +236,7 @@ puts $file [format "%-30s %s" eco_rerouted_nets $rerouted]
 puts $file [format "%-30s %s" router_violations $violations]
 close $file
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner $timing_corners {
-    read_spef -corner $corner $build/6_final.spef
-}
+extract_corners $build/6_final.spef
 report_corners 6_final extracted
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \

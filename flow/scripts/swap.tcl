@@ -58,8 +58,13 @@ global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $final_setup_margin_ps -repair_tns 100
 
 # The repair also sizes cells up, which would change their footprint, so
-# only changes of flavour are kept.
-set file [open $build/7_swaps.txt w]
+# only changes of flavour are kept, and the others are undone here so that
+# the hold step below times the design that the DEF will hold.
+proc flavour_change {old new} {
+    regsub {_ASAP7_75t_[A-Z]+$} [$old getName] {} old_base
+    regsub {_ASAP7_75t_[A-Z]+$} [$new getName] {} new_base
+    return [expr {$old_base eq $new_base && [$old getWidth] == [$new getWidth]}]
+}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
@@ -67,15 +72,107 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set old [dict get $masters $name]
     set new [$inst getMaster]
-    if {$old eq $new} {
-        continue
-    }
-    regsub {_ASAP7_75t_[A-Z]+$} [$old getName] {} old_base
-    regsub {_ASAP7_75t_[A-Z]+$} [$new getName] {} new_base
-    if {$old_base eq $new_base && [$old getWidth] == [$new getWidth]} {
-        puts $file "$name [$old getName] [$new getName]"
-    } else {
+    if {$old ne $new && ![flavour_change $old $new]} {
         puts "swap: $name [$old getName] -> [$new getName] is not a change of flavour, left out"
+        $inst swapMaster $old
+    }
+}
+
+# ------------------------------------------------------------------------------
+#  Hold by slower flavours
+# ------------------------------------------------------------------------------
+
+# Hold misses that the finish ECO left are taken, where a level asks for it,
+# by the slowest flavour of the cells on their paths: the launching
+# register first, then the logic, then the capturing register. A swap stays
+# only if it raises the endpoint's hold slack and leaves setup's worst slack
+# and total negative slack no worse.
+proc slower_master {inst} {
+    set master [$inst getMaster]
+    regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {} base
+    set slower [[ord::get_db] findMaster [cell_name $base $::slowest_flavour]]
+    if {$slower eq "NULL" || $slower eq $master || [$slower getWidth] != [$master getWidth]} {
+        return NULL
+    }
+    return $slower
+}
+
+proc endpoint_object {name} {
+    if {[string first / $name] >= 0} {
+        return [get_pins $name]
+    }
+    return [get_ports $name]
+}
+
+# Cells of a path's data part, from its startpoint on
+proc path_cells {path_end} {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+        if {![$pin is_top_level_port]} {
+            set cell [get_full_name [get_cells -of_objects $pin]]
+            if {[lindex $cells end] ne $cell} {
+                lappend cells $cell
+            }
+        }
+        if {[get_full_name $pin] eq $start} {
+            break
+        }
+    }
+    return [lreverse $cells]
+}
+
+set hold_swaps 0
+if {[info exists hold_swap_margin_ps]} {
+    set slowest_flavour RVT
+    for {set round 1} {$round <= 3} {incr round} {
+        set misses {}
+        foreach path_end [find_timing_paths -path_delay min -slack_max $hold_swap_margin_ps \
+                              -group_path_count 1000 -endpoint_path_count 1] {
+            lappend misses [list [get_full_name [get_property $path_end endpoint]] [path_cells $path_end]]
+        }
+        puts "swap: round $round, [llength $misses] hold endpoints under $hold_swap_margin_ps ps"
+        if {[llength $misses] == 0} {
+            break
+        }
+        foreach miss $misses {
+            lassign $miss endpoint cells
+            set object [endpoint_object $endpoint]
+            foreach cell $cells {
+                set slack [get_property $object slack_min]
+                if {$slack >= $hold_swap_margin_ps} {
+                    break
+                }
+                set inst [sta::sta_to_db_inst [get_cells $cell]]
+                set slower [slower_master $inst]
+                if {$slower eq "NULL"} {
+                    continue
+                }
+                set master [$inst getMaster]
+                set setup [sta::worst_slack -max]
+                set tns [sta::total_negative_slack -max]
+                $inst swapMaster $slower
+                if {[get_property $object slack_min] <= $slack
+                    || [sta::worst_slack -max] < min(0.0, $setup)
+                    || [sta::total_negative_slack -max] < $tns} {
+                    $inst swapMaster $master
+                } else {
+                    incr hold_swaps
+                    puts [format "swap: %s to %s for %s, hold %.1f -> %.1f ps" $cell [$slower getName] \
+                        $endpoint $slack [get_property $object slack_min]]
+                }
+            }
+        }
+    }
+}
+puts "swap: $hold_swaps swaps for hold"
+
+set file [open $build/7_swaps.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+    set old [dict get $masters [$inst getName]]
+    set new [$inst getMaster]
+    if {$old ne $new} {
+        puts $file "[$inst getName] [$old getName] [$new getName]"
     }
 }
 close $file

@@ -13,8 +13,11 @@ set timing_corners {SS FF}
 set swaps {}
 set file [open $build/7_swaps.txt]
 foreach line [split [read $file] \n] {
-    if {[llength $line] == 3} {
-        lassign $line name old new
+    # Fields are split as text, so that escaped names keep their backslashes
+    # as the DEF writes them.
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 3} {
+        lassign $fields name old new
         dict set swaps $name [list $old $new]
     } elseif {[string trim $line] ne ""} {
         error "swap: unparsed line '$line'"
