@@ -18,6 +18,15 @@ set clock_port          clk
 # iterations.
 set final_eco                   1
 set final_repair_design         1
+
+# The resizer's wire estimate left 86 pins over the slew limit at SS after
+# the third pass's ECO, on long routed nets of placement buffers in the
+# crossbar and on four scan-out port buffers, so nets that miss on the
+# extracted wires are split and weak port drivers sized up first. The clock
+# port's long wire to the tree's first buffers missed by 10 ps at SS, and
+# the clock ECO puts a buffer at the port.
+set final_split_slow_nets       1
+set final_root_buffer           [cell_name BUFx12]
 set final_groute                incremental
 set final_congestion_iterations 50
 set final_hold_margin_ps        5
@@ -28,6 +37,10 @@ set final_setup_margin_ps       5
 # ECO and the timing ECO of the third pass, one scan path missed by 9.3 ps
 # at FF, and its two registers in RVT took it to +1.8 ps.
 set hold_swap_margin_ps 3
+
+# In shift, rst_n is a synchronous input on the test budget, and its removal
+# check at the reset synchronizer missed by 4 ps at FF.
+set hold_swap_modes {flow shift}
 
 # Fillers come in every flavour, since a gap takes the implant of the cells
 # beside it.

@@ -41,8 +41,120 @@ file delete $build/reports/6_0_routed.rpt
 report_corners 6_0_routed routed
 
 # ------------------------------------------------------------------------------
-#  Clock ECO
+#  Clock and slew ECO
 # ------------------------------------------------------------------------------
+
+# The resizer judges a net's slew on its own estimate of the wire, which for
+# long routed nets on the resistive lower metals reads well under the
+# extracted slew. Where a level asks for it, each net with a load over its
+# slew limit on the extracted wires gets a buffer at the centre of those
+# loads, which drives them. A net whose loads all miss, or whose load is a
+# port, is buffered whole there. A buffer whose own slew misses is sized up,
+# and any other such driver gets a buffer beside it. This runs with the
+# clock ECO, so that the timing ECO sees the new nets extracted.
+proc slow_loads {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set loads {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin ne "" && [llength [get_property $pin clocks]] > 0} {
+            # The clock tree is the clock ECO's
+            continue
+        } elseif {$pin ne "" && [get_property $pin direction] eq "output"} {
+            dict lappend loads "" [list $pin 0 0]
+            continue
+        } elseif {$pin ne "" && [get_property $pin direction] eq "input"} {
+            set net [get_nets -of_objects $pin]
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        } elseif {$pin eq "" && [get_ports -quiet $name] ne ""} {
+            set port [get_ports $name]
+            if {[get_property $port direction] ne "output"} {
+                continue
+            }
+            set bterm [[ord::get_db_block] findBTerm $name]
+            set net [get_nets [[$bterm getNet] getName]]
+            set box [$bterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set pin $port
+        } else {
+            continue
+        }
+        dict lappend loads [get_full_name $net] [list $pin $x $y]
+    }
+    return $loads
+}
+
+proc split_slow_nets {buffer_cell strong_buffer_cell} {
+    set index 0
+    set loads [slow_loads]
+    set handled {}
+    if {[dict exists $loads ""]} {
+        # A driver whose own slew misses: a buffer is sized up in place, and
+        # any other driver gets a buffer beside it that drives its net.
+        foreach load [dict get $loads ""] {
+            set pin [lindex $load 0]
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            set net [get_nets -of_objects $pin]
+            lappend handled [get_full_name $net]
+            if {[string match BUF* $master]} {
+                if {$master ne $strong_buffer_cell} {
+                    replace_cell $cell $strong_buffer_cell
+                    puts "final: [get_full_name $cell] $master sized up to $strong_buffer_cell"
+                    incr index
+                }
+                continue
+            }
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            insert_buffer -buffer_cell $buffer_cell -net $net -location $location \
+                -buffer_name slew_split_$index -net_name slew_split_net_$index
+            puts "final: [get_full_name $net] driven through slew_split_$index beside [get_full_name $pin]"
+            incr index
+        }
+        dict unset loads ""
+    }
+    dict for {name net_loads} $loads {
+        if {$name in $handled} {
+            continue
+        }
+        set net [get_nets $name]
+        set pins {}
+        set x 0.0
+        set y 0.0
+        set whole 0
+        foreach load $net_loads {
+            lassign $load pin load_x load_y
+            if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+                set whole 1
+            }
+            lappend pins $pin
+            set x [expr {$x + $load_x / double([llength $net_loads])}]
+            set y [expr {$y + $load_y / double([llength $net_loads])}]
+        }
+        set all [get_pins -of_objects $net -filter "direction==input"]
+        if {[llength $pins] >= [llength $all]} {
+            set whole 1
+        }
+        set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+        set options [list -buffer_cell $buffer_cell -net $net -location $location \
+                         -buffer_name slew_split_$index -net_name slew_split_net_$index]
+        if {!$whole} {
+            lappend options -load_pins $pins
+        }
+        insert_buffer {*}$options
+        puts [format "final: %s split, %d of %d loads on slew_split_%d at %s" $name [llength $net_loads] \
+            [llength $all] $index $location]
+        incr index
+    }
+    return $index
+}
 
 # Where a level asks for it, the clock gates are balanced again on the
 # extracted wires (clock_gates.tcl), since routed clock wires can run slower
@@ -67,22 +179,85 @@ proc extract_corners {spef} {
     }
 }
 
+# Cells that are new or have another master since the snapshot are
+# legalised, the others stay where they are. Returns the changed cells.
+proc place_changed {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    return $changed
+}
+
 if {[info exists final_balance_gates] && $final_balance_gates} {
     source flow/scripts/clock_gates.tcl
     global_route -start_incremental
-    set clock_nets [balance_clock_gates $clock_port]
     set block [ord::get_db_block]
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [$inst getMaster]
+    }
+    set clock_nets [balance_clock_gates $clock_port]
+
+    # The clock port drives the tree's first buffers over a long wire, whose
+    # slew at SS missed the limit. Where a level asks for it, a buffer at
+    # the port drives that wire instead.
+    if {[info exists final_root_buffer] && $final_root_buffer ne ""} {
+        set box [[[ord::get_db_block] findBTerm $clock_port] getBBox]
+        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        set port_net [[[[ord::get_db_block] findBTerm $clock_port] getNet] getName]
+        insert_buffer -buffer_cell $final_root_buffer -net $port_net -location $location \
+            -buffer_name clkbuf_root -net_name clknet_root
+        lappend clock_nets $port_net
+        puts "final: clock root buffer $final_root_buffer at $location"
+    }
+    if {[info exists final_split_slow_nets] && $final_split_slow_nets} {
+        puts "final: [split_slow_nets [cell_name BUFx4] [cell_name BUFx6f]] nets split or drivers sized for slew"
+    }
+    set nets {}
+    foreach name $clock_nets {
+        lappend nets [$block findNet $name]
+    }
+    foreach inst [place_changed $masters] {
+        foreach iterm [$inst getITerms] {
+            lappend nets [$iterm getNet]
+        }
+    }
+    set clock_nets {}
+    foreach net [lsort -unique $nets] {
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend clock_nets [$net getName]
+        }
+    }
+    check_placement -verbose
     foreach name $clock_nets {
         set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "final: net $name of the clock and slew ECO not found"
+        }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "final: [llength $clock_nets] clock nets rerouted"
+    puts "final: [llength $clock_nets] nets rerouted"
     set messages [route_changed 6_0_clock]
     set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
     set file [open $build/reports/6_0_clock.rpt w]
-    puts $file [format "%-30s %s" clock_nets_rerouted [llength $clock_nets]]
+    puts $file [format "%-30s %s" nets_rerouted [llength $clock_nets]]
     puts $file [format "%-30s %s" router_violations $violations]
     close $file
     if {$violations eq "" || $violations > 0} {
@@ -115,6 +290,7 @@ if {![info exists final_groute]} {
 if {![info exists final_repair_design]} {
     set final_repair_design 0
 }
+
 set after_setup {}
 set changed {}
 set rerouted 0
@@ -132,25 +308,8 @@ if {$final_eco} {
     }
     repair_timing -hold -hold_margin $final_hold_margin_ps -setup_margin 0
 
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-            }
-        } else {
-            lappend changed $inst
-        }
-    }
+    set changed [place_changed $before]
     puts "final: [llength $changed] cells added or resized by the ECO"
-
-    # Only new and resized cells move in legalisation.
-    detailed_placement
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
     check_placement -verbose
 
     # Nets on changed cells lose their old wires and are routed again. The

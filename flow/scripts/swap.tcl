@@ -122,16 +122,15 @@ proc path_cells {path_end} {
     return [lreverse $cells]
 }
 
-set hold_swaps 0
-if {[info exists hold_swap_margin_ps]} {
-    set slowest_flavour RVT
+proc hold_swaps {margin} {
+    set swaps {}
     for {set round 1} {$round <= 3} {incr round} {
         set misses {}
-        foreach path_end [find_timing_paths -path_delay min -slack_max $hold_swap_margin_ps \
+        foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
                               -group_path_count 1000 -endpoint_path_count 1] {
             lappend misses [list [get_full_name [get_property $path_end endpoint]] [path_cells $path_end]]
         }
-        puts "swap: round $round, [llength $misses] hold endpoints under $hold_swap_margin_ps ps"
+        puts "swap: round $round, [llength $misses] hold endpoints under $margin ps"
         if {[llength $misses] == 0} {
             break
         }
@@ -140,7 +139,7 @@ if {[info exists hold_swap_margin_ps]} {
             set object [endpoint_object $endpoint]
             foreach cell $cells {
                 set slack [get_property $object slack_min]
-                if {$slack >= $hold_swap_margin_ps} {
+                if {$slack >= $margin} {
                     break
                 }
                 set inst [sta::sta_to_db_inst [get_cells $cell]]
@@ -157,12 +156,46 @@ if {[info exists hold_swap_margin_ps]} {
                     || [sta::total_negative_slack -max] < $tns} {
                     $inst swapMaster $master
                 } else {
-                    incr hold_swaps
+                    lappend swaps $inst $master
                     puts [format "swap: %s to %s for %s, hold %.1f -> %.1f ps" $cell [$slower getName] \
                         $endpoint $slack [get_property $object slack_min]]
                 }
             }
         }
+    }
+    return $swaps
+}
+
+# Modes other than the flow's own, such as shift with its reset input, are
+# searched one at a time. Setup there is judged by that mode alone, so the
+# flow's mode is read again after it, and the mode's swaps are undone if
+# the flow's setup got worse.
+set hold_swaps 0
+if {[info exists hold_swap_margin_ps]} {
+    set slowest_flavour RVT
+    if {![info exists hold_swap_modes]} {
+        set hold_swap_modes flow
+    }
+    foreach mode $hold_swap_modes {
+        if {$mode ne "flow"} {
+            set setup [sta::worst_slack -max]
+            set tns [sta::total_negative_slack -max]
+            read_constraints $mode
+            set_wire_rc -clock -layer M5
+        }
+        set swaps [hold_swaps $hold_swap_margin_ps]
+        if {$mode ne "flow"} {
+            read_constraints
+            set_wire_rc -clock -layer M5
+            if {[sta::worst_slack -max] < min(0.0, $setup) || [sta::total_negative_slack -max] < $tns} {
+                puts "swap: the $mode mode's [expr {[llength $swaps] / 2}] swaps cost the flow's setup, undone"
+                foreach {inst master} $swaps {
+                    $inst swapMaster $master
+                }
+                set swaps {}
+            }
+        }
+        incr hold_swaps [expr {[llength $swaps] / 2}]
     }
 }
 puts "swap: $hold_swaps swaps for hold"
