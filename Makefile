@@ -123,7 +123,8 @@ slice-route: slice-cts
 # netlist and parasitics.
 slice-final: slice-route
 	$(call stage,hcu_slice,6_final,6_final.odb,$(OPENROAD) flow/scripts/final.tcl,\
-	    $(SLICE)/5_route.odb $(SLICE)/5_route.spef flow/scripts/final.tcl flow/scripts/clock_gates.tcl \
+	    $(SLICE)/5_route.odb $(SLICE)/5_route.spef flow/scripts/final.tcl flow/scripts/removal.tcl \
+	    flow/scripts/clock_gates.tcl \
 	    $(COMMON) $(SDC_DIR)/hcu_slice.sdc flow/hcu_slice/setup.tcl flow/hcu_slice/final.tcl)
 
 # The last setup misses are taken by Vt swaps, which keep the wires.
@@ -184,7 +185,7 @@ top-route: top-cts
 
 top-final: top-route
 	$(call stage,hcu,6_final,6_final.odb,$(OPENROAD) flow/scripts/final.tcl,\
-	    $(TOP)/5_route.odb $(TOP)/5_route.spef $(SLICE_VIEWS) flow/scripts/final.tcl \
+	    $(TOP)/5_route.odb $(TOP)/5_route.spef $(SLICE_VIEWS) flow/scripts/final.tcl flow/scripts/removal.tcl \
 	    flow/scripts/clock_gates.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl)
 
 # The slices' own layout is merged under their abstract.

@@ -38,9 +38,20 @@ set final_setup_margin_ps       5
 # at FF, and its two registers in RVT took it to +1.8 ps.
 set hold_swap_margin_ps 3
 
+# Func, with scan_en held low, is searched too. A mode read on top of the
+# flow's keeps the flow's exceptions, so shift, which times rst_n, is not
+# searched here.
+set hold_swap_modes {flow func}
+
 # In shift, rst_n is a synchronous input on the test budget, and its removal
-# check at the reset synchronizer missed by 4 ps at FF.
-set hold_swap_modes {flow shift}
+# check at the reset synchronizer missed by 5.3 ps at FF in sign-off after
+# the slew ECO (4.0 ps in an earlier run). The resizer does not repair
+# removal, so a delay buffer goes ahead of the synchronizer's reset pins
+# when removal.tcl, in a session with shift and FF alone, reads that check
+# under 5 ps (it read -3.2 ps where sign-off read -5.3 ps).
+set final_removal_modes     shift
+set final_removal_margin_ps 5
+set final_removal_cell      [cell_name BUFx2 RVT]
 
 # Fillers come in every flavour, since a gap takes the implant of the cells
 # beside it.

@@ -143,6 +143,16 @@ proc split_slow_nets {buffer_cell strong_buffer_cell} {
             set whole 1
         }
         set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+        # An input port's driving cell sees all of the wire up to the new
+        # buffer, so on a net that a port drives the buffer stands at the
+        # port, as buffer_ports puts it, and drives the loads that miss.
+        foreach bterm [[[ord::get_db_block] findNet $name] getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set box [$bterm getBBox]
+                set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                                  [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            }
+        }
         set options [list -buffer_cell $buffer_cell -net $net -location $location \
                          -buffer_name slew_split_$index -net_name slew_split_net_$index]
         if {!$whole} {
@@ -265,6 +275,11 @@ if {[info exists final_balance_gates] && $final_balance_gates} {
         error "final: clock ECO left [expr {$violations eq "" ? "no count of" : $violations}] router violations"
     }
     extract_corners $build/6_0_clock.spef
+    if {[info exists final_removal_modes]} {
+        write_db $build/6_0_clock.odb
+        set removal_db $build/6_0_clock.odb
+        set removal_spef $build/6_0_clock.spef
+    }
     report_corners 6_0_clock clock
     puts [exec cat $build/reports/6_0_clock.rpt]
 }
@@ -291,6 +306,11 @@ if {![info exists final_repair_design]} {
     set final_repair_design 0
 }
 
+if {![info exists removal_db]} {
+    set removal_db $build/5_route.odb
+    set removal_spef $build/5_route.spef
+}
+
 set after_setup {}
 set changed {}
 set rerouted 0
@@ -307,6 +327,46 @@ if {$final_eco} {
         dict set after_setup [$inst getName] 1
     }
     repair_timing -hold -hold_margin $final_hold_margin_ps -setup_margin 0
+
+    # The resizer repairs hold at data pins only. Where a level names modes
+    # for it, a removal check at an asynchronous pin that misses its margin
+    # at FF in that mode gets a delay buffer ahead of the pins that miss.
+    # The checks are read by removal.tcl in a session of its own, on the
+    # database and parasitics from before this repair: its paths start at
+    # ports that the flow's mode false-paths, so the hold repair above does
+    # not touch them.
+    if {[info exists final_removal_modes]} {
+        set removal_index 0
+        foreach removal_mode $final_removal_modes {
+            set output [exec -ignorestderr env LEVEL=$level REMOVAL_DB=$removal_db REMOVAL_SPEF=$removal_spef \
+                            REMOVAL_MODE=$removal_mode REMOVAL_MARGIN_PS=$final_removal_margin_ps \
+                            openroad -no_splash -exit -threads 1 flow/scripts/removal.tcl 2>@1]
+            if {![regexp -line {^removal: (\d+) pins under} $output -> found]} {
+                error "final: removal.tcl gave no verdict for $removal_mode:\n$output"
+            }
+            set removal_loads {}
+            foreach {line name slack} [regexp -all -line -inline {^removal: (\S+) (-?[\d.]+)$} $output] {
+                puts "final: removal at $name in $removal_mode, $slack ps at FF"
+                set pin [get_pins $name]
+                dict lappend removal_loads [get_full_name [get_nets -of_objects $pin]] $pin
+            }
+            dict for {name pins} $removal_loads {
+                set x 0.0
+                set y 0.0
+                foreach pin $pins {
+                    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found_xy pin_x pin_y
+                    set x [expr {$x + $pin_x / double([llength $pins])}]
+                    set y [expr {$y + $pin_y / double([llength $pins])}]
+                }
+                set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+                insert_buffer -buffer_cell $final_removal_cell -net [get_nets $name] -load_pins $pins \
+                    -location $location -buffer_name removal_delay_$removal_index \
+                    -net_name removal_delay_net_$removal_index
+                puts "final: [llength $pins] removal pins of $name behind removal_delay_$removal_index"
+                incr removal_index
+            }
+        }
+    }
 
     set changed [place_changed $before]
     puts "final: [llength $changed] cells added or resized by the ECO"

@@ -166,35 +166,50 @@ proc hold_swaps {margin} {
     return $swaps
 }
 
-# Modes other than the flow's own, such as shift with its reset input, are
-# searched one at a time. Setup there is judged by that mode alone, so the
-# flow's mode is read again after it, and the mode's swaps are undone if
-# the flow's setup got worse.
+# Modes other than the flow's own, such as func with scan_en held low, are
+# searched one at a time. An SDC read on top of another keeps the earlier
+# one's exceptions, so only modes whose exceptions are the flow's belong in
+# the list. Setup there is judged by that mode alone, so the flow's mode is
+# read before and after it, with the inputs' case analysis cleared first,
+# and the mode's swaps are undone if the flow's setup got worse. The loop's
+# variable is not named mode, since the SDC sets that one.
+proc read_flow_constraints {} {
+    foreach port [all_inputs] {
+        catch {unset_case_analysis $port}
+    }
+    read_constraints
+    set_wire_rc -clock -layer M5
+}
+
 set hold_swaps 0
 if {[info exists hold_swap_margin_ps]} {
     set slowest_flavour RVT
     if {![info exists hold_swap_modes]} {
         set hold_swap_modes flow
     }
-    foreach mode $hold_swap_modes {
-        if {$mode ne "flow"} {
+    foreach swap_mode $hold_swap_modes {
+        if {$swap_mode ne "flow"} {
+            read_flow_constraints
             set setup [sta::worst_slack -max]
             set tns [sta::total_negative_slack -max]
-            read_constraints $mode
+            read_constraints $swap_mode
             set_wire_rc -clock -layer M5
         }
         set swaps [hold_swaps $hold_swap_margin_ps]
-        if {$mode ne "flow"} {
-            read_constraints
-            set_wire_rc -clock -layer M5
-            if {[sta::worst_slack -max] < min(0.0, $setup) || [sta::total_negative_slack -max] < $tns} {
-                puts "swap: the $mode mode's [expr {[llength $swaps] / 2}] swaps cost the flow's setup, undone"
+        if {$swap_mode ne "flow"} {
+            read_flow_constraints
+            set new_setup [sta::worst_slack -max]
+            set new_tns [sta::total_negative_slack -max]
+            if {$new_setup < min(0.0, $setup) || $new_tns < $tns} {
+                puts [format "swap: the %s mode's %d swaps took the flow's setup from %.1f to %.1f ps, undone" \
+                    $swap_mode [expr {[llength $swaps] / 2}] [expr {$setup * 1e12}] [expr {$new_setup * 1e12}]]
                 foreach {inst master} $swaps {
                     $inst swapMaster $master
                 }
                 set swaps {}
             }
         }
+        puts "swap: [expr {[llength $swaps] / 2}] swaps kept for the $swap_mode mode"
         incr hold_swaps [expr {[llength $swaps] / 2}]
     }
 }
