@@ -33,10 +33,14 @@ set final_hold_margin_ps        5
 set final_setup_margin_ps       5
 
 # Hold misses that the ECO leaves are taken in the Vt-swap stage by the
-# slowest flavour on their paths, up to 3 ps over the SDC. After the clock
+# slowest flavour on their paths, up to 8 ps over the SDC. After the clock
 # ECO and the timing ECO of the third pass, one scan path missed by 9.3 ps
-# at FF, and its two registers in RVT took it to +1.8 ps.
-set hold_swap_margin_ps 3
+# at FF, and its two registers in RVT took it to +1.8 ps. The margin was 3
+# ps until an input path, lane_bin[49] to beat_slice[8]_reg/D, read +3.5 ps
+# at FF in the swap stage's two-corner session and -1.5 ps in sign-off:
+# the SDC takes the port reference from the register nearest the mean
+# clock arrival of the corners loaded, which is not sign-off's at FF.
+set hold_swap_margin_ps 8
 
 # Func, with scan_en held low, is searched too. A mode read on top of the
 # flow's keeps the flow's exceptions, so shift, which times rst_n, is not
