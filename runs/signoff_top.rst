@@ -169,3 +169,76 @@ lines were as follows::
     N/A   faults       no [[fault]] is listed for this run
     OPEN  record       0 of 1 items passed, 0 s
     SIGNOFF OPEN hcu (not signed off): 26 passed; open: slack, clocks, electrical, record
+
+
+Third pass
+==========
+
+The third pass keeps the second pass's placement, tree and route and
+changes the finish and Vt-swap stages (runs/top_route.rst). Each run below
+is ``signoff run signoff/hcu.toml -j 8`` (``-j 6`` for 3c) on ``make top``
+at 8 threads, built from an empty build folder.
+
+=========== ========== ============================================== ==========================================
+Run         Flow       Passed                                         Failed
+=========== ========== ============================================== ==========================================
+3a          8b2bd47    26, DRC, LVS and IR among them; port skew      removal of ``rst_n`` in shift at FF
+                       45.7 ps against 58.8 ps                        (-4.0 ps); slew at 86 pins at SS (worst
+                                                                      0.440 ns)
+3b          118b9f4    28; setup +5.9 ps at SS, hold +3.2 ps at FF    removal of ``rst_n`` in shift at FF
+                       in func                                        (-5.3 ps, both synchronizer registers);
+                                                                      slew at one pin at SS, the split buffer
+                                                                      on ``test_mode`` (0.3285 ns)
+3c          a9dfa62    29; removal and slew now pass                  hold -1.5 ps at FF in every mode, one
+                                                                      endpoint, ``lane_bin[49]`` to
+                                                                      ``beat_slice[8]_reg/D``
+3d          bdcea17    all 29 that apply; setup +5.0 ps at SS, hold   none: SIGNOFF PASS
+                       +2.9 ps at FF; run with ``--record``
+=========== ========== ============================================== ==========================================
+
+In 3c the removal check read -3.3 ps in its own session (``removal.tcl``)
+and got one BUFx2 in RVT ahead of the synchronizer's reset pins. The hold
+miss of 3c is an input path that the Vt-swap stage's two-corner session
+read at +3.5 ps, over its margin of 3 ps: the SDC takes the port reference
+from the register nearest the mean clock arrival of the corners loaded, and
+sign-off loads one corner at a time. The margin went to 8 ps for the last
+run, which swapped 596 cells to RVT.
+
+The last run's lines were as follows (``signoff run signoff/hcu.toml --record
+-j 8``)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 25 s
+    PASS  placement    4 of 4 items passed, 29 s
+    PASS  structure    7 of 7 items passed, 37 s
+    PASS  design       14 of 14 items passed, 55 s
+    PASS  equiv        6 of 6 items passed, 97 s
+    PASS  grid         7 of 7 items passed, 119 s
+    PASS  parasitics   3 of 3 items passed, 240 s
+    PASS  crossings    6 of 6 items passed, 241 s
+    PASS  electrical   19 of 19 items passed, 242 s
+    PASS  slack        57 of 57 items passed, 243 s
+    PASS  corners      14 of 14 items passed, 243 s
+    PASS  coverage     3 of 3 items passed, 250 s
+    PASS  macros       7 of 7 items passed, 302 s
+    PASS  routing      6 of 6 items passed, 328 s
+    PASS  bench        15 of 15 items passed, 330 s
+    PASS  lvs          7 of 7 items passed, 386 s
+    PASS  gatesim      24 of 24 items passed, 404 s
+    PASS  exceptions   3 of 3 items passed, 486 s
+    PASS  constrained  26 of 26 items passed, 486 s
+    PASS  clocks       15 of 15 items passed, 486 s
+    PASS  sdc          29 of 29 items passed, 487 s
+    PASS  power        3 of 3 items passed, 512 s
+    PASS  rtl          6 of 6 items passed, 527 s
+    PASS  ir           2 of 2 items passed, 623 s
+    PASS  mutants      2 of 2 items passed, 1177 s
+    PASS  drc          3 of 3 items passed, 1257 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hcu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

@@ -181,3 +181,132 @@ Step                        Setup SS    Hold SS     Setup FF    Hold FF
 routed (``6_final``)        -0.042      -0.036      +0.278      -0.050
 after Vt swap (``7_final``) +0.007      -0.036      +0.278      -0.050
 =========================== =========== =========== =========== ===========
+
+
+6. Third pass: clock ECO, slew split and the finish ECO
+=======================================================
+
+The third pass keeps the second pass's placement, tree and route
+(``5_route.odb``) and changes only the finish and Vt-swap stages. Its figures
+come from the flow's reports at 8 threads and from two sign-off runs.
+
+The second pass's extracted wires put the lane and both crossbar slot gates'
+registers 30 to 36 ps after the free registers at SS (17 to 21 ps at FF),
+where the tree stage's estimate had them within 12 ps. The three gates hang
+on one chain of three delay buffers, and the longest leaf nets behind them
+(up to 391 um of wire for 121 um of bounding box) gave 40 to 50 ps of wire
+delay at FF. The finish stage now repeats the tree stage's gate balancing on
+the extracted wires (``flow/scripts/clock_gates.tcl``)::
+
+    cts: u_crossbar.g_slot[0].u_slot_gate.u_icg registers +29.8 ps from the free mean
+    cts: u_crossbar.g_slot[0].u_slot_gate.u_icg up 1 buffers, +1.9 ps expected
+    cts: u_crossbar.g_slot[1].u_slot_gate.u_icg registers +35.6 ps from the free mean
+    cts: u_crossbar.g_slot[1].u_slot_gate.u_icg up 1 buffers, +7.7 ps expected
+    cts: u_lane_intake.u_port_gate.u_icg registers +32.1 ps from the free mean
+    cts: u_lane_intake.u_port_gate.u_icg up 1 buffers, +4.4 ps expected
+
+A what-if on the second pass's sign-off parasitics, which shifted each
+domain's registers by the gain of a hop, had shown that the lane and slot
+domains must move together: moving the lane gate three buffers and the slot
+gates one left 818 hold endpoints at FF, most of them lane-to-slot paths,
+while one buffer for all three left 124.
+
+First run (pass 3a, flow of commit 8b2bd47). The clock ECO routed its one
+changed net clean, and the timing ECO that followed repaired 31 slew nets
+with 16 buffers and 762 hold endpoints with 719 hold buffers (1,345 before
+the clock ECO). Routed around the old wires, the detailed router converged
+to no marker::
+
+    Markers by iteration: 4,644  387  221  21  12  1  1  0
+
+One scan path, ``u_crossbar.slot_index[205]_reg`` to ``beat_slice[13]_reg/SI``,
+missed hold by 9.3 ps at FF after it. The Vt-swap stage now takes such
+misses by the slowest flavour on the path where setup allows: both registers
+in RVT brought it to +1.8 ps. Its sign-off run ended with 26 checks passed,
+DRC, LVS and IR among them, and the port skew at 45.7 ps against 58.8 ps. Left
+open were the removal check of ``rst_n`` at the reset synchronizer in shift
+(-4.0 ps at FF, where ``rst_n`` is a synchronous input on the test budget and
+the flow's own mode false-paths it) and 86 pins over the slew limit at SS
+(worst 0.440 ns).
+
+The resizer's ``repair_design`` had judged those slews on its own estimate of
+the wires: on the pass 3a database it found 16 nets and inserted one buffer,
+and 85 pins still missed on the extracted wires. They were the long routed
+nets of placement buffers in the crossbar (up to 14 loads over 40 um), four
+scan-out port buffers (BUFx2) and the clock port's wire to the tree's first
+two buffers (0.330 ns at SS). The second run therefore adds, in the clock ECO
+before its extraction, a BUFx12 at the clock port and a split of every net
+that misses on the extracted wires: a buffer at the centre of the missing
+loads, a buffer beside a register that misses at its own output, and port
+buffers sized up to BUFx6f. The Vt-swap stage also searches shift, where it
+keeps a swap only if the flow's setup stays as good.
+
+Second run (pass 3b, flow of commit 118b9f4), built by ``make layout
+THREADS=8`` from an empty build folder on a new machine. The slice came out
+with the figures of its sign-off, and the top's routed database with the
+second pass's figures (setup -0.041 ns at SS, hold -0.034 ns at FF,
+extracted). The clock and slew round split 31 nets, sized one port buffer
+and put a BUFx12 at the clock port; 67 nets were routed again::
+
+    Markers by iteration: 1,343  68  38  2  2  0
+
+The timing ECO then found 307 hold endpoints and inserted 339 hold buffers;
+326 nets were routed again::
+
+    Markers by iteration: 2,670  183  87  0
+
+The Vt-swap stage made 10 hold swaps and one setup swap (func, extracted:
+setup +0.006 ns at SS, hold +0.003 ns at FF). Its sign-off run
+(``signoff run signoff/hcu.toml -j 8``) passed 28 checks, DRC, LVS, IR (1.49%
+on VDD, 1.68% on VSS), clocks (port skew 50.1 ps at SS) and record among
+them, and failed two:
+
+- ``slack``: the removal check of ``rst_n`` at both reset synchronizer
+  registers in shift at FF, -5.3 ps. The Vt-swap stage's search in shift had
+  found nothing, because an SDC read on top of the flow's keeps the flow's
+  ``set_false_path -hold -from rst_n``.
+- ``electrical``: one pin at SS, the input of the split buffer on
+  ``test_mode`` (0.3285 ns against 0.32 ns). The split put the buffer at the
+  centre of the three loads, 100 um from the port, so the port's driving
+  cell still drove that wire.
+
+The port reference of the SDC is the register nearest the mean clock
+arrival of the corners loaded when it is read. Read in a session with FF
+alone and the parasitics loaded first, as sign-off reads it, the removal
+check came out at -3.2 ps; in the finish stage's two-corner session it read
++1.1 ps.
+
+Third run (pass 3c, flow of commit a9dfa62). The split on ``test_mode`` now
+stands at the port; the clock and slew round split 31 nets, sized one port
+buffer and routed 67 nets again::
+
+    Markers by iteration: 1,155  65  36  4  4  0
+
+The timing ECO found 304 hold endpoints and inserted 335 hold buffers.
+``removal.tcl`` read the removal check of ``rst_n`` at -3.3 ps and -3.2 ps
+at FF in shift, and one BUFx2 in RVT went ahead of both reset pins; 324 nets
+were routed again::
+
+    Markers by iteration: 2,702  192  73  0
+
+Its sign-off passed removal and slew and failed one hold endpoint by 1.5 ps
+at FF, an input path that the Vt-swap stage had read at +3.5 ps
+(runs/signoff_top.rst).
+
+Last run (pass 3d, flow of commit bdcea17). Only the Vt-swap stage ran
+again, at a hold margin of 8 ps: 568 endpoints under the margin in the
+first round, 596 cells swapped to RVT in three rounds, none in func. The
+sign-off ends SIGNOFF PASS.
+
+=========================== =========== =========== =========== ===========
+Step (func, extracted)      Setup SS    Hold SS     Setup FF    Hold FF
+=========================== =========== =========== =========== ===========
+routed (``5_route``)        -0.041      -0.017      +0.286      -0.034
+after ECO (``6_final``)     +0.005      +0.021      +0.285      +0.001
+after Vt swap (``7_final``) +0.005      +0.023      +0.285      +0.007
+sign-off (3d, func)         +0.005      +0.023      +0.285      +0.003
+=========================== =========== =========== =========== ===========
+
+The routed row is in the flow's own mode. In the sign-off of 3d the rst_n
+removal check in shift is +9.3 ps at FF, the worst slew at SS 0.3184 ns
+(``wire6016/A``) against 0.32 ns, and the port skew 50.0 ps against 58.8 ps.
