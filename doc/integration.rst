@@ -59,6 +59,14 @@ port budgets*. Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and every
 output with a load of at least 4 fF. ``test_mode`` and ``scan_en`` must be held
 at 0 in operation.
 
+The port delays count from the clock at one of the top's own registers, the
+one nearest the mean clock arrival at the corner timed. The hold margin of
+the inputs is met against that reference. Timed flat, with the slices'
+registers counted in the mean, the reference lies earlier and 694 input
+endpoints miss hold at FF by up to 16.8 ps (flat timing of the third pass).
+A chip that times the unit's inputs from another point of its tree must
+budget the difference.
+
 
 4. Scan and BIST
 ================

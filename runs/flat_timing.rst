@@ -73,7 +73,52 @@ reports a setup miss. On the second pass's top it printed::
     flat timing failed the tightened clock (setup -268.4 ps), as it must
 
 
-4. Not checked
+4. Third pass
+=============
+
+``make flat-timing`` and ``make flat-timing-bad`` ran again on the signed-off
+top of the third pass (flow of commit bdcea17) and the same slice, with the
+netlists and parasitics of their sign-off runs. The figures are in ps.
+
+====== ====== ========== ========= ========== ========= ========
+Corner Mode   Setup WNS  Setup TNS Hold WNS   Hold TNS  Hold
+                                                        misses
+====== ====== ========== ========= ========== ========= ========
+SS     func   +6.1       0         +3.6       0         0
+SS     bist   +6.1       0         +3.6       0         0
+SS     shift  +4,913.4   0         -11.7      -23.3     2
+FF     func   +305.0     0         -16.8      -5,575.1  694
+FF     bist   +305.0     0         -16.8      -5,575.1  694
+FF     shift  +5,104.9   0         -1.8       -3.5      3
+====== ====== ========== ========= ========== ========= ========
+
+Setup is met everywhere, and hold at SS in func and bist. A query on the FF
+func run (the same script with a count of the missing endpoints by
+startpoint appended, run by hand) found every one of the 694 misses
+starting at an input port: 288 at ``color_in_data``, 241 at ``lane_inc``,
+149 at ``lane_bin``, 6 each at ``lane_valid`` and ``rdo_ready``, 2 at
+``scan_in`` and one each at ``reg_wdata`` and ``reg_addr``; no path from a
+register misses hold. The worst is ``lane_bin[49]`` to
+``beat_slice[8]_reg/D`` (-16.8 ps), which the top's own sign-off reads at
++2.9 ps. The SDC takes its port reference from the register nearest the
+mean clock arrival, and flat timing takes that mean over the slices'
+registers too, which are clocked earlier (means at FF: top 281.6 ps, slices
+265.9 to 275.8 ps), so each input launches earlier. In shift the worst are
+``color_in_valid`` to ``color_mid_valid_reg`` at SS (-11.7 ps) and the
+removal check of ``rst_n`` at FF (-1.8 ps), both for the same reason.
+
+The paths through the slices' pins meet setup and hold at both corners
+(hold WNS +58.0 ps at SS, +18.6 ps at FF; port hold skew -157.9 to -13.0 ps
+at SS, -90.5 to -15.1 ps at FF). ``make flat-timing-bad`` printed::
+
+    flat timing failed the tightened clock (setup -269.9 ps), as it must
+
+The input hold misses in flat timing stay open: the top's sign-off meets
+them against its own reference, and which reference a chip's input timing
+will use is left to integration (*Chindwin-HCU integration notes*, Section 3).
+
+
+5. Not checked
 ==============
 
 Paths that touch the SRAMs rest on their typical-only view.

@@ -55,11 +55,15 @@ hcu_slice 12     328     392                  placed        pass   5 s   24 s
 hcu       60     372     436    placed        final         pass   39 s  184 s
 hcu       60     372     436    placed        placed        pass   67 s  163 s
 hcu       60     372     436    final         final         pass   38 s  163 s
+hcu       60     372     436    final (3d)    final         pass   19 s  103 s
 ========= ====== ======= ====== ============= ============= ====== ===== =====
 
-The last row is the final top of the second pass (flow of commit 928221d) with
-the signed-off slice. In the same run the broken slice netlist failed two of
-its 12 chains, as it must.
+The fifth row is the final top of the second pass (flow of commit 928221d)
+with the signed-off slice. In the same run the broken slice netlist failed
+two of its 12 chains, as it must. The last row is the signed-off top of the
+third pass (flow of commit bdcea17, ``make scan-sim-unit`` on a new machine,
+whence the shorter times), with the same slice; ``make scan-sim-bad`` failed
+two of 12 chains again, as it must.
 
 The chain generator found the flops of each level as follows::
 

@@ -60,47 +60,50 @@ Each level's drop against its own share (1% and 2%) is sign-off's ``ir`` check.
 ==========
 
 The report below is from ``make targets`` on both levels' final databases
-(``7_final``, the top of the second pass, flow of commit 928221d) and both
-sign-off reports::
+(``7_final``, the signed-off top of the third pass, flow of commit bdcea17)
+and both sign-off reports::
 
     FAIL hcu_slice:utilization        51.2%, target 53% (52.5 to 53.5)
     PASS hcu_slice:slvt_share         3.5% (864 of 24466 cells), at most 35% of cells
     PASS hcu_slice:hold_buffer_share  3.68% (1822 buffers, 132.8 of 3606.4 um2), under 10% of cell area
     PASS hcu_slice:scan_chains        12 chains, longest 328, at most 400, 3928 of 3928 scan flops linked as listed
-    PASS hcu:slvt_share               5.8% (1731 of 29592 cells), at most 35% of cells
-    PASS hcu:hold_buffer_share        7.05% (4134 buffers, 301.4 of 4271.9 um2), under 10% of cell area
+    PASS hcu:slvt_share               5.7% (1711 of 29958 cells), at most 35% of cells
+    PASS hcu:hold_buffer_share        7.58% (4469 buffers, 325.8 of 4299.9 um2), under 10% of cell area
     PASS hcu:scan_chains              12 chains, longest 372, at most 400, 4463 of 4463 scan flops linked as listed, 48 block chains closed
     PASS hcu:channel_west             5.40 um, at most 12 um
     PASS hcu:channel_east             5.40 um, at most 12 um
-    FAIL unit:placed_cells            127456 cells (+19.1%, top 29592 + 4 x 24466), 16 SRAMs, about 107000 (96300 to 117700) and 16 SRAMs
+    FAIL unit:placed_cells            127822 cells (+19.5%, top 29958 + 4 x 24466), 16 SRAMs, about 107000 (96300 to 117700) and 16 SRAMs
     PASS unit:ir_drop                 2.23% (slice 0.55% of its 1%, top 1.68% of its 2%), at most 3% per rail
 
 Sign-off's run on the same final slice gave ``placed_cells`` 24,466,
 ``cell_area_um2`` 3,606.4 and ``utilisation_pct`` 51.16, equal to the figures
 above. The unit's static drop adds the two levels' worst rails, 0.55% in the
 slice and 1.68% in the top, to 2.23% against 3%. The first pass's top gave
-2.11% and a unit drop of 2.66%, with 29,748 cells and 4,276 hold buffers.
+2.11% and a unit drop of 2.66%, with 29,748 cells and 4,276 hold buffers; the
+second pass's top had 29,592 cells and 4,134 hold buffers (7.05%).
 
 The figures of each level before and after its last stage are listed below.
 
 =========================== ============== ============== ============== ==============
 Figure                      Slice routed   Slice final    Top placed     Top final
 =========================== ============== ============== ============== ==============
-cells                       23,934         24,466         24,789         29,592
-cell area (um2)             3,567.7        3,606.4        3,839.4        4,271.9
+cells                       23,934         24,466         24,789         29,958
+cell area (um2)             3,567.7        3,606.4        3,839.4        4,299.9
 utilization                 50.7%          51.2%          n/a            n/a
-SLVT share                  3.6%           3.5%           6.9%           5.8%
-hold buffers                1,290          1,822          0              4,134
-hold buffer share           2.64%          3.68%          0.00%          7.05%
+SLVT share                  3.6%           3.5%           6.9%           5.7%
+hold buffers                1,290          1,822          0              4,469
+hold buffer share           2.64%          3.68%          0.00%          7.58%
 longest chain               328            328            372            372
-unit cells                  n/a            n/a            122,653        127,456
+unit cells                  n/a            n/a            122,653        127,822
 =========================== ============== ============== ============== ==============
 
 The slice misses its utilization target by 1.8 points. Its core was sized for
 15% growth over the synthesized cell area, and the cells grew 7% from placement
-to the final database (3,367 to 3,606 um2). The top's tree stage added 4,134
-hold buffers, which take 7.05% of its cell area.
-The unit's count of 127,456 lies 19.1% over the estimate, outside the band.
+to the final database (3,367 to 3,606 um2); a trial slice sized for 10%
+growth came out at 53.0%, but the top did not close on it
+(``slice_utilization.rst``). The top's tree and finish stages added 4,469
+hold buffers, which take 7.58% of its cell area. The unit's count of 127,822
+lies 19.5% over the estimate, outside the band.
 
 
 3. Bad inputs
@@ -134,9 +137,8 @@ measured and exited 1.
 4. Not checked
 ==============
 
-The IR item has not been measured, because the top has no sign-off report yet.
-The top's items ran on its database after the clock tree, not on a routed one.
-In one run the top's chain list had been written by a placement still in
+An earlier run, before the top had a sign-off report and a routed database,
+measured no IR item and ran the top's items after the clock tree. In one run the top's chain list had been written by a placement still in
 progress while the database was the previous one, and ``hcu:scan_chains``
 failed with 4,318 links that the database lacked. It passed on the finished
 placement and tree. The channel case reads the slice abstract from
