@@ -41,6 +41,15 @@ ECO, top routed anew     hcu       global route n/r       n/r       n/r    2,197
 second pass, Vt swap     hcu       final        +0.007    0         -0.050 0         0     4,272      top_route.rst
 sign-off, second pass    hcu       final        +0.007    0         -0.050 0         n/r   4,272      signoff_top.rst
 flat, second pass        unit      final        +0.008    0         -0.049 n/r       n/r   n/r        flat_timing.rst
+slice rebuilt, sign-off   hcu_slice final        +0.009    0         +0.006 0         0     3,606      slice_utilization.rst
+trial slice at 53%       hcu_slice final        +0.009    0         +0.004 0         0     3,606      slice_utilization.rst
+top on trial slice, ECO  hcu       final        n/r       n/r       n/r    0         2,243 n/r        slice_utilization.rst
+sign-off, pass 3a        hcu       final        +0.011    0         -0.004 0         0     4,326      signoff_top.rst
+sign-off, pass 3b        hcu       final        +0.006    0         -0.005 0         0     4,300      signoff_top.rst
+sign-off, pass 3c        hcu       final        +0.005    0         -0.001 0         0     4,300      signoff_top.rst
+pass 3d, Vt swap         hcu       final        +0.005    0         +0.007 0         0     4,300      top_route.rst
+sign-off, pass 3d (PASS) hcu       final        +0.005    0         +0.003 0         0     4,300      signoff_top.rst
+flat, third pass         unit      final        +0.006    0         -0.017 n/r       n/r   n/r        flat_timing.rst
 ======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
 
 ``n/r`` marks a figure that the stage does not reach. Hold is the worse of SS
@@ -55,4 +64,9 @@ WNS was +0.112 ns. The last top placement's ``func`` WNS is +0.107 ns. The cache
 (``slice_sizing.rst``). The second pass's tree and routed rows are in func
 mode and its global-route row in the flow's own mode. Its ECO around the old
 wires was stopped in detailed routing, and the DRC figure there is the
-router's marker count at the stop.
+router's marker count at the stop. The third pass's rows come from the flows of commits 8b2bd47 (3a), 118b9f4
+(3b), a9dfa62 (3c) and bdcea17 (3d), 3b to 3d built from an empty build folder;
+their sign-off hold is the worst over modes and corners, removal included
+(``rst_n`` in shift for 3a and 3b). The trial slice's rows and the stopped
+top on it come from a checkout that set the slice's area growth to 1.10;
+its ECO row's DRC is the router's marker count when it was stopped.
