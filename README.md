@@ -24,8 +24,10 @@ Both levels are **signed off**:
   from an empty build folder on the flow of commit 118b9f4 and signed off
   again with the same figures, runs/signoff_slice.rst,
   runs/slice_utilization.rst). The finish and Vt-swap scripts changed after
-  that run only in options that the slice does not set, so its stages were
-  re-stamped rather than run again; a clean `make` runs them anew.
+  that run only in options that the slice does not set; its finish, swap and
+  view stages run again on the flow of commit 481431e gave the same
+  database, netlist, Liberty, LEF and GDS, and SPEF that differs only in its
+  date line.
 - `hcu`: `signoff run signoff/hcu.toml --record` ends with SIGNOFF PASS, all
   29 checks that apply, DRC, LVS, IR and every mode at every corner among
   them (flow of commit bdcea17, runs/signoff_top.rst). Its figures are in
