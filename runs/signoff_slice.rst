@@ -75,3 +75,18 @@ had been made in memory, failed parasitics on two nets that had lost their wires
 Not judged by the command, and covered by the project's own checks: the 53%
 utilization target (missed, 51.2%), SLVT and hold-buffer shares, chain
 lengths, and flat timing with the top.
+
+
+Rebuilt slice
+=============
+
+On a new machine, ``make layout THREADS=8`` rebuilt the slice from an empty
+build folder (flow of commit 118b9f4), and ``signoff run
+signoff/hcu_slice.toml -j 4`` on it ended as before::
+
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... cell_area_um2=3606.4 ... setup_slack_ns=0.008731 hold_slack_ns=0.005658 ...
+    SIGNOFF PASS hcu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its finish, Vt-swap and view stages, run again on the flow of commit
+481431e, gave the same database, netlist, Liberty, LEF and GDS.
