@@ -33,6 +33,13 @@ Both levels are **signed off**:
   them (flow of commit bdcea17, runs/signoff_top.rst). Its figures are in
   `runs/signoff.csv`.
 
+`make signoff` on the checkout of commit 87faf63 ran every step: both
+sign-off runs pass (the top's with its record compared), as do flat timing's
+bad case, the scan shift runs, the reset simulations and the targets' bad
+cases; `flat-timing` and `targets` fail on the open items below, so the
+command exits 1. CI (`.ci/run`, which runs `make ci`) passed 12 of 12 from a
+fresh clone with an empty HOME in 7.5 minutes.
+
 Open, each in `signoff/pending` with its figure:
 
 - The slice's utilization is 51.2% against 53% (`targets:slice_utilization`).
