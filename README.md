@@ -38,7 +38,7 @@ sign-off runs pass (the top's with its record compared), as do flat timing's
 bad case, the scan shift runs, the reset simulations and the targets' bad
 cases; `flat-timing` and `targets` fail on the open items below, so the
 command exits 1. CI (`.ci/run`, which runs `make ci`) passed 12 of 12 from a
-fresh clone with an empty HOME in 7.5 minutes.
+fresh clone of commit 481431e with an empty HOME in 7.5 minutes.
 
 Open, each in `signoff/pending` with its figure:
 
