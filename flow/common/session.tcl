@@ -61,6 +61,14 @@ proc read_constraints {{mode flow}} {
     set_dont_use $::dont_use
 }
 
+# Hold repair may use the delay cells that a level names, which the
+# platform's list of cells not to use holds back.
+proc release_hold_cells {} {
+    if {[info exists ::hold_cells] && [llength $::hold_cells] > 0} {
+        unset_dont_use [get_lib_cells $::hold_cells]
+    }
+}
+
 # M8 and M9 carry no resistance in the platform, which stops drop analysis.
 proc set_layer_resistance {} {
     source $::platform_dir/setRC.tcl

@@ -5,16 +5,27 @@
 set cts_root_buffer [cell_name BUFx12]
 set cts_buffers     [list [cell_name BUFx4] [cell_name BUFx8] [cell_name BUFx12]]
 
-# The slices' clock pins stay on the tree as sinks. Their views carry the
-# routed slice's insertion delay, which the tree builder balances against
-# the spine's registers.
 set detached_clock_pins {}
 set macro_clock_buffer  [cell_name BUFx12]
+
+# The slices' clock pins leave the net while the spine's tree is built, and
+# are reached by a trunk of their own from a root buffer beside the port.
+# Delay buffers ahead of the trunk or of the spine's tree bring the slices'
+# registers, counted through their views, to the spine's registers' mean.
+set slice_clock_pin    clk
+set trunk_root_buffer  [cell_name BUFx16f]
+set trunk_buffer       [cell_name BUFx16f]
+set trunk_delay_buffer [cell_name BUFx12]
+set trunk_tolerance_ps 10
+set max_trunk_delays   12
 
 set hold_margin_ps 6
 set setup_tns_pct  100
 
 # Gates take their clock from higher up the tree where their registers come
-# late, so that the lane and crossbar inputs need no hold buffers.
+# late, and from behind delay buffers where they come early, so that the
+# lane and crossbar inputs need no hold buffers.
 set balance_clock_gates 1
+set gate_delay_buffer   [cell_name BUFx4]
+set gate_tolerance_ps   10
 set clock_port          clk

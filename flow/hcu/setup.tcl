@@ -38,3 +38,16 @@ set max_chain_length 400
 # Cells spread over the core at their share of the free area plus a margin.
 set density_margin 0.10
 set max_fanout     20
+
+# ------------------------------------------------------------------------------
+#  Clock tree and hold
+# ------------------------------------------------------------------------------
+
+# The lane and color inputs go straight into the lane register and the first
+# color station, so those two gates aim 25 ps ahead of the free registers,
+# which their inputs' hold takes where it would otherwise take buffers.
+set clock_gate_offsets {u_lane_intake.u_port_gate.u_icg -25 u_color_a.u_data_gate.u_icg -25}
+
+# Each input needs about 35 ps of delay for hold at FF, which took three
+# BUFx2 cells where one delay cell serves.
+set hold_cells [list HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R]

@@ -17,3 +17,11 @@ set fill_cells {}
 foreach flavour $vt_flavours {
     lappend fill_cells [cell_name FILLER $flavour] [cell_name FILLERxp5 $flavour]
 }
+
+# Hold misses that the ECO leaves are taken in the Vt-swap stage by the
+# slowest flavour on their paths, up to 3 ps over the SDC. At 53%
+# utilization the path from scan_in[9] to a pipeline register's scan input
+# read +4 ps at FF in the flow's mode and -3.3 ps in func, where scan_en is
+# held low, so func is searched too.
+set hold_swap_margin_ps 3
+set hold_swap_modes     {flow func}

@@ -19,7 +19,7 @@ set hardened_parameters {}
 # Cell area grows from the scan netlist to the routed database by repair,
 # the clock tree and hold buffers. The core margin applies south and north.
 set utilization  0.53
-set area_growth  1.15
+set area_growth  1.10
 set aspect_ratio 1.00
 set core_margin  1.08
 

@@ -56,6 +56,15 @@ proc mean_arrival {pins} {
     return [expr {$sum / max(1, [llength $pins])}]
 }
 
+# Registers behind a gate named in clock_gate_offsets aim at the free
+# registers' mean plus that offset, in ps.
+proc gate_offset {gate} {
+    if {[info exists ::clock_gate_offsets] && [dict exists $::clock_gate_offsets [get_full_name $gate]]} {
+        return [dict get $::clock_gate_offsets [get_full_name $gate]]
+    }
+    return 0.0
+}
+
 # Moves the gates and returns the names of the nets whose pins changed, so
 # that a routed design can route them again.
 proc balance_clock_gates {clock_port} {
@@ -66,7 +75,7 @@ proc balance_clock_gates {clock_port} {
         set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name==CLK"]
         set gated_net [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name==GCLK"]]
         set arrival [get_property $clock_pin arrival_max_rise]
-        set late [expr {[mean_arrival [register_clock_pins $gated_net]] - $free_mean}]
+        set late [expr {[mean_arrival [register_clock_pins $gated_net]] - $free_mean - [gate_offset $gate]}]
 
         # Inputs of the buffers up the tree, with the arrival that each gives
         set best_net ""
@@ -87,7 +96,7 @@ proc balance_clock_gates {clock_port} {
                 set best_hops $hop
             }
         }
-        puts [format "cts: %s registers %+.1f ps from the free mean" [get_full_name $gate] $late]
+        puts [format "cts: %s registers %+.1f ps from their aim" [get_full_name $gate] $late]
         if {$best_net ne ""} {
             lappend moves [sta::sta_to_db_pin $clock_pin] [sta::sta_to_db_net $best_net]
             puts [format "cts: %s up %d buffers, %+.1f ps expected" [get_full_name $gate] $best_hops $best_residual]
@@ -131,4 +140,85 @@ proc balance_clock_gates {clock_port} {
         }
     }
     return $nets
+}
+
+# ------------------------------------------------------------------------------
+#  Delay ahead of early gates
+# ------------------------------------------------------------------------------
+
+# Buffers made in the database, since insert_buffer stops in the tree stage
+# with EST-0104
+proc add_clock_buffer {name master x y feed loads} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block clknet_[string range $name 7 end]]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc remove_clock_buffer {buffer} {
+    set feed [[$buffer findITerm A] getNet]
+    set net [[$buffer findITerm Y] getNet]
+    foreach iterm [input_loads $net] {
+        $iterm disconnect
+        $iterm connect $feed
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+# A gate whose registers come early takes delay buffers ahead of its clock
+# pin until they are within the tolerance of the free registers' mean. A
+# buffer that overshoots by more than it gained is taken out again.
+proc delay_early_gates {clock_port buffer_cell tolerance_ps} {
+    set root_net [get_nets [[[[ord::get_db_block] findBTerm $clock_port] getNet] getName]]
+    set free_mean [mean_arrival [register_clock_pins $root_net]]
+    set index 0
+    foreach gate [get_cells -hierarchical -filter "ref_name=~ICG*"] {
+        set gated_net [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name==GCLK"]]
+        set pins [register_clock_pins $gated_net]
+        set offset [gate_offset $gate]
+        set late [expr {[mean_arrival $pins] - $free_mean - $offset}]
+        set clock_pin [sta::sta_to_db_pin [get_pins -of_objects $gate -filter "lib_pin_name==CLK"]]
+        set added 0
+        while {$late < -$tolerance_ps && $added < 4} {
+            lassign [$clock_pin getAvgXY] found x y
+            set buffer [add_clock_buffer clkbuf_gate_delay_$index $buffer_cell [ord::dbu_to_microns $x] \
+                [ord::dbu_to_microns $y] [$clock_pin getNet] [list $clock_pin]]
+            incr index
+            incr added
+            estimate_parasitics -placement
+            set before $late
+            set late [expr {[mean_arrival $pins] - $free_mean - $offset}]
+            if {$late > 0 && $late > -$before} {
+                remove_clock_buffer $buffer
+                estimate_parasitics -placement
+                set late $before
+                incr added -1
+                break
+            }
+        }
+        if {$added > 0} {
+            puts [format "cts: %s behind %d delay buffers, registers %+.1f ps from their aim" \
+                [get_full_name $gate] $added $late]
+        }
+    }
 }

@@ -75,6 +75,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts: [llength $detached] macro clock pins detached"
 
+# A top level takes its slices' clock pins off the net as well, for a trunk
+# of their own (clock_trunk.tcl).
+set slice_clock_pins {}
+if {[info exists slice_clock_pin]} {
+    foreach block $hardened_blocks {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] eq $block} {
+                set iterm [$inst findITerm $slice_clock_pin]
+                lappend slice_clock_pins $iterm
+                $iterm disconnect
+            }
+        }
+    }
+    puts "cts: [llength $slice_clock_pins] slice clock pins detached"
+}
+
 # ------------------------------------------------------------------------------
 #  Tree
 # ------------------------------------------------------------------------------
@@ -83,7 +99,10 @@ puts "cts: [llength $detached] macro clock pins detached"
 # the rule's wires (ODB-0445). Dummy loads are left out because, with the
 # fast corner's libraries loaded, the builder finds no master for its
 # inverter (CTS-0118).
-clock_tree_synthesis \
+if {![info exists cts_clustering]} {
+    set cts_clustering {}
+}
+clock_tree_synthesis {*}$cts_clustering \
     -root_buf $cts_root_buffer \
     -buf_list $cts_buffers \
     -sink_clustering_enable \
@@ -156,6 +175,14 @@ source flow/scripts/clock_gates.tcl
 if {[info exists balance_clock_gates] && $balance_clock_gates} {
     balance_clock_gates $clock_port
     estimate_parasitics -placement
+    if {[info exists gate_delay_buffer]} {
+        delay_early_gates $clock_port $gate_delay_buffer $gate_tolerance_ps
+        estimate_parasitics -placement
+    }
+}
+
+if {[llength $slice_clock_pins] > 0} {
+    source flow/scripts/clock_trunk.tcl
 }
 
 # ------------------------------------------------------------------------------
@@ -180,7 +207,9 @@ set before {}
 foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1
 }
+release_hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps
+set_dont_use $::dont_use
 
 if {[catch {detailed_placement} message]} {
     write_db $build/4_cts_failed.odb

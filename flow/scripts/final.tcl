@@ -326,7 +326,9 @@ if {$final_eco} {
     foreach inst [[ord::get_db_block] getInsts] {
         dict set after_setup [$inst getName] 1
     }
+    release_hold_cells
     repair_timing -hold -hold_margin $final_hold_margin_ps -setup_margin 0
+    set_dont_use $::dont_use
 
     # The resizer repairs hold at data pins only. Where a level names modes
     # for it, a removal check at an asynchronous pin that misses its margin

@@ -86,7 +86,9 @@ report_corners 5_1_groute groute
 if {$groute_repair} {
     repair_design
     repair_timing -setup -setup_margin $groute_setup_margin_ps -repair_tns 100
+    release_hold_cells
     repair_timing -hold -hold_margin $groute_hold_margin_ps
+    set_dont_use $::dont_use
     detailed_placement
     check_placement -verbose
     global_connect
