@@ -129,11 +129,19 @@ free entries than it has new items.
 3.4 Eviction reserve
 --------------------
 
-Evictions start whenever fewer than a reserve of entries are free, and take up
-to two entries a cycle in different banks. Retired entries go first, then the
-least recently updated ones. Victims are chosen one cycle ahead from registered
-state, and an entry chosen for eviction stops matching in the cycle in which it
-leaves.
+Evictions take up to two entries a cycle in different banks. Retired entries go
+first, then the least recently updated ones. The first victim is the first
+entry in that order, and the second is the first entry of another bank. Victims
+are chosen one cycle ahead from registered state, and an entry chosen for
+eviction stops matching in the cycle in which it leaves.
+
+Victims are chosen in every cycle in which the free entries, counting those
+that leave in that cycle, are fewer than the reserve plus the items of the group
+that merges in that cycle. Every item of that group counts, hit or miss, which
+keeps the tag compare off the path of the choice. The candidates are the valid
+entries that are not leaving, in their order before the merge. An entry that
+takes a hit in the cycle of its choice leaves in the next cycle with the hit
+added.
 
 The reserve is derived from the free-entry test and the choice latency. A merge
 needs four free entries. Because a victim is chosen from the state of the cycle
@@ -142,10 +150,15 @@ entries while the two evictions return two, a net loss of two. The reserve is
 therefore 4 + 2 = 6 entries. A smaller reserve lowers the hot rate, because the
 merge stage then holds whenever a group with several misses arrives. Neither
 term depends on the cache depth, and the reserve is 6 at every depth in range.
-The entries left resident between evictions are listed below.
+
+A cache without traffic stops evicting once at least 6 entries are free and
+none is leaving. With victims from one bank it stops at exactly 6 free, and
+with two victims a cycle at 6 or 7. A single item that merges while exactly 6
+entries are free takes a victim even when it hits, and leaves 7 or more free.
+The most entries that a quiet cache keeps are listed below.
 
 ================= ======= =======================
-``CACHE_ENTRIES`` Reserve Entries kept resident
+``CACHE_ENTRIES`` Reserve Most entries resident
 ================= ======= =======================
 8                 6       2
 16                6       10
