@@ -66,28 +66,36 @@ crossbar in one cycle. A credit stands for one group slot of the slice's input
 queue. The queue stores whole groups and is read one group a cycle. A group
 with one valid lane uses a whole slot, and credits count groups, not updates.
 
-A credit spent by a crossbar decision returns to the spine's counter along the
-six stages below. Each row is one cycle and names the register loaded at its
-end.
+A credit spent by a crossbar decision returns to the spine along the six
+stages below. Each row is one cycle and names the register loaded at its end.
 
 ===== ================================================ ===========================
 Cycle Work                                             Register loaded
 ===== ================================================ ===========================
-1     crossbar decides to send a group, counter spent  spine pin register
-2     group crosses the slice edge                     slice port register
-3     queue write                                      queue entry
-4     queue read                                       slice credit register
-5     credit crosses the slice edge                    spine credit register
-6     counter regains the credit                       credit counter
+1     crossbar decides to send a group, counter spent  select register
+2     group mux                                        spine pin register
+3     group crosses the slice edge                     slice port register
+4     queue write                                      queue entry
+5     queue read                                       slice credit register
+6     credit crosses the slice edge                    spine credit register
 ===== ================================================ ===========================
 
-The regained credit can be used by a decision in cycle 7, and the loop is six
-cycles. The first estimate of about five cycles did not count the queue write
-and the queue read as separate cycles. Six credits keep a slice fed with one
-group every cycle. One more group lets the crossbar keep sending through a cycle
-in which the merge stage holds the queue (Section 3.3). A single hold then does
-not reach the crossbar as a missing credit. The queue therefore holds
-4 x 6 + 4 = 28 updates, which is 7 groups of four.
+A decision in cycle 7 can spend the credit straight from the spine credit
+register, and the counter adds it at the end of that cycle, so the loop is six
+cycles. Without that bypass a credit returned to an empty counter would wait a
+cycle, and the loop would be seven. The first estimate of about five cycles did
+not count the queue write and the queue read as separate cycles. Six credits
+keep a slice fed with one group every cycle. One more group lets the crossbar
+keep sending through a cycle in which the merge stage holds the queue
+(Section 3.3). A single hold then does not reach the crossbar as a missing
+credit. The queue therefore holds 4 x 6 + 4 = 28 updates, which is 7 groups of
+four.
+
+The spare credit is spent by the first hold and comes back only in a cycle in
+which the crossbar sends that slice nothing. Every later hold in an unbroken run
+of groups therefore costs the crossbar one cycle. A beat whose 16 lanes all name
+one slice is four groups. While every beat names one slice and that slice gets
+a group every cycle, the lane link accepts one beat every four cycles.
 
 
 3. Slice front
