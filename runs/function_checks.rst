@@ -44,19 +44,20 @@ slot of the slice's input queue, which the credit loop keeps from filling.
 Mutants
 =======
 
-The first draw left survivors at both levels although the bars were met. Each
-got a test, except four whose change the specification does not observe.
+The first draw left survivors at both levels although the bars were met. Two
+rounds of tests followed. The draw is fixed by the RTL, which has not changed,
+so every column below is the same 30 and 20 mutants.
 
-============== ======= ================ ================
-Level          Draw    First            After new tests
-============== ======= ================ ================
-``hcu``        all     26 of 30 (86.7%) 30 of 30 (100%)
-``hcu``        control 18 of 20 (90%)   18 of 20 (90%)
-``hcu_slice``  all     26 of 30 (86.7%) 29 of 30 (96.7%)
-``hcu_slice``  control 19 of 20 (95%)   20 of 20 (100%)
-============== ======= ================ ================
+============== ======= ================ ================ ================
+Level          Draw    First            First round      Second round
+============== ======= ================ ================ ================
+``hcu``        all     26 of 30 (86.7%) 30 of 30 (100%)  30 of 30 (100%)
+``hcu``        control 18 of 20 (90%)   18 of 20 (90%)   19 of 20 (95%)
+``hcu_slice``  all     26 of 30 (86.7%) 29 of 30 (96.7%) 30 of 30 (100%)
+``hcu_slice``  control 19 of 20 (95%)   20 of 20 (100%)  20 of 20 (100%)
+============== ======= ================ ================ ================
 
-The tests that were added:
+The first round added these tests:
 
 * A downward coupling fault in the macro model (a 0-to-1 write to row 38 sets a
   bit of row 37), found only by a descending March C- element, in a new run
@@ -75,20 +76,63 @@ Writing these tests also showed that the bench's lane driver dropped the last
 beat of every scripted sequence, without failing any run, because the model
 counts only accepted beats. That is fixed.
 
-The survivors left, and why no test catches them:
+The second round answered the three survivors that the first round left. Two
+got a test, and both tests run in ``collide`` (and ``collide,seed=2``), since
+the bench already has its twelve runs.
 
-* ``hcu_lane_intake.sv``, ``beat_move`` stuck at 0 in ``port_full_next``: the
-  term matters only when a held beat moves into a slot while ``lane_ready`` is
-  low with the lanes open, and that never happens, because a slot is free
-  exactly when the cycle before predicted it. An instrumented copy counted no
-  such cycle in any run.
-* ``hcu_crossbar.sv``, a credit return ignored while a slice's count is zero: a
-  group then waits one cycle. The random rate falls from 7.56 to 7.52, and the
-  hot workload never empties a slice's credits. The specification fixes neither
-  the buffering nor ``lane_ready`` cycle by cycle.
-* ``hcu_slice_cache.sv``, eviction supply overstated by two: evictions start
-  two entries later, which changes only the split of HITS and MISSES and the
-  stall count. Both rates are unchanged.
+* Reserve walk. The slice mutant left ``leave_count[1]`` stuck at 1 in the
+  eviction supply, so a quiet cache stopped evicting with 4 entries free in
+  place of 6. The specification had said only that evictions start when fewer
+  than the reserve are free. Its Section 3.4 now gives the trigger exactly (free
+  entries with those leaving, against the reserve plus every item of the
+  merging group) and the victim order, and the reference model has a cache
+  model of one slice built from it. The walk sends 54 single items to every
+  slice, each into a quiet cache, in bank 0 and then in banks 1 and 2, with hits
+  on the youngest and oldest entry at the reserve. HITS, MISSES and EVICTIONS
+  must equal the model's sums exactly. The mutant reads 104 hits where the
+  model gives 72.
+* Credit bursts. With a credit return ignored while a slice's count is zero,
+  the loop is seven cycles and the spare seventh credit is gone. Each slice in
+  turn gets a burst of ten beats whose 16 lanes all name it. A group of four
+  lanes on one bin is one item, and three groups of four new bins in the third
+  beat make the merge stage hold for exactly one cycle after the loop has
+  filled. Section 2.2 of the specification says that this hold costs the
+  crossbar nothing, so from the fourth beat on the lane link must accept one
+  beat every four cycles. The mutant accepts beat 7 five cycles after beat 6,
+  on whichever slice it is placed.
+
+Both tests pass on the RTL, and each was also run against a hand-made copy of
+its mutant, for every slice in the case of the credit return. The figures of
+the runs are unchanged.
+
+The survivor left, and why no test catches it:
+
+* ``hcu_lane_intake.sv``, ``beat_move`` stuck at 0 in ``port_full_next``. The
+  term can change ``lane_ready`` only in a cycle in which a held beat moves
+  into a slot while ``lane_ready`` is low, the lanes are open and the other
+  slot stays busy. With the lanes open in the cycle before, ``lane_ready`` low
+  means that no slot was predicted free, and the prediction is exact, so no beat
+  moves. With the lanes closed in the cycle before, a flush, a BIST or the clear
+  after reset has begun, and it keeps them closed for at least 128 cycles and
+  ends with the port register empty. An instrumented copy of the bench ran all
+  twelve runs and counted 8 cycles in which a held beat moved with
+  ``lane_ready`` low (3 in each ``flush`` run and 2 in ``bist``), every one
+  with the lanes closed by a command.
+
+The sign-off runs that gave the second round's column, on the bench of this
+record, are ``signoff run signoff/hcu.toml --only bench,coverage,mutants`` and
+the same for ``signoff/hcu_slice.toml``. Their lines for the three mutants are
+these.
+
+.. code-block:: text
+
+   103,control,caught,"test=collide,seed=2","rtl/hcu_crossbar.sv:45: u_crossbar.credit_return[3] stuck at 0 ..."
+   108,control,survived,,"rtl/hcu_lane_intake.sv:134: u_crossbar.beat_move stuck at 0 in '!beat_move' ..."
+   12,all,caught,test=collide,"rtl/hcu_slice_cache.sv:373: u_front.u_cache.leave_count[1] stuck at 1 ..."
+
+The record before this round spoke of four survivors and listed three. The
+same sign-off runs on the earlier bench show exactly those three, two at the
+top (numbers 103 and 108) and one in the slice (number 12).
 
 Not run
 =======

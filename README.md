@@ -63,8 +63,9 @@ Other known weaknesses:
   input paths up to 5 ps better at FF than sign-off does, which reads one
   corner at a time; the top's Vt-swap stage takes hold to a margin of 8 ps
   for that reason, and removal checks are read in a session of their own.
-- Three mutants at the top and one in the slice survive, each a change that
-  no specified behaviour shows (runs/function_checks.rst).
+- One mutant survives at the top, a redundant term of the lane intake's
+  ready logic that no reachable state exercises; the slice has none
+  (runs/function_checks.rst).
 - The four-state reset simulation runs on RTL, which is X-optimistic, and
   from power-up only (runs/reset_sim.rst).
 
@@ -74,7 +75,8 @@ a failing test, named in its commit message.
 
 The table below gives each target of the requirements against the figure
 measured. Slice figures come from its sign-off run, function figures from
-the RTL of commit 3618736 with the bench of commit 2f4e4f8, and top, flat
+the RTL of commit 3618736 with the bench of commit 2f4e4f8 (mutants with
+that of commit f116141, which gives the same rates and coverage), and top, flat
 and unit figures from the top's sign-off run and flat timing of the third
 pass (flow of commit bdcea17). Figures that rest on the SRAM's typical-only
 view are estimates.
@@ -95,7 +97,7 @@ view are estimates.
 | static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.55%, top 1.68%, unit 2.23% | runs/signoff_top.rst, runs/targets.rst |
 | hold buffers | under 10% of cell area | slice 3.7%, top 7.6% | runs/targets.rst |
 | size | about 107,000 cells | **127,822** placed (+19.5%, miss) | runs/targets.rst |
-| mutants | 85% of 30, 70% of 20 control | top 100% and 90%, slice 96.7% and 100% | runs/function_checks.rst |
+| mutants | 85% of 30, 70% of 20 control | top 100% and 95%, slice 100% and 100% | runs/function_checks.rst |
 | coverage | 90% lines and branches | top 99.5% and 98.6%, slice 99.3% and 98.4% | runs/function_checks.rst |
 | reset, four-state | no unknown control output | none in 2,864 cycles (RTL) | runs/reset_sim.rst |
 
