@@ -66,28 +66,36 @@ crossbar in one cycle. A credit stands for one group slot of the slice's input
 queue. The queue stores whole groups and is read one group a cycle. A group
 with one valid lane uses a whole slot, and credits count groups, not updates.
 
-A credit spent by a crossbar decision returns to the spine's counter along the
-six stages below. Each row is one cycle and names the register loaded at its
-end.
+A credit spent by a crossbar decision returns to the spine along the six
+stages below. Each row is one cycle and names the register loaded at its end.
 
 ===== ================================================ ===========================
 Cycle Work                                             Register loaded
 ===== ================================================ ===========================
-1     crossbar decides to send a group, counter spent  spine pin register
-2     group crosses the slice edge                     slice port register
-3     queue write                                      queue entry
-4     queue read                                       slice credit register
-5     credit crosses the slice edge                    spine credit register
-6     counter regains the credit                       credit counter
+1     crossbar decides to send a group, counter spent  select register
+2     group mux                                        spine pin register
+3     group crosses the slice edge                     slice port register
+4     queue write                                      queue entry
+5     queue read                                       slice credit register
+6     credit crosses the slice edge                    spine credit register
 ===== ================================================ ===========================
 
-The regained credit can be used by a decision in cycle 7, and the loop is six
-cycles. The first estimate of about five cycles did not count the queue write
-and the queue read as separate cycles. Six credits keep a slice fed with one
-group every cycle. One more group lets the crossbar keep sending through a cycle
-in which the merge stage holds the queue (Section 3.3). A single hold then does
-not reach the crossbar as a missing credit. The queue therefore holds
-4 x 6 + 4 = 28 updates, which is 7 groups of four.
+A decision in cycle 7 can spend the credit straight from the spine credit
+register, and the counter adds it at the end of that cycle, so the loop is six
+cycles. Without that bypass a credit returned to an empty counter would wait a
+cycle, and the loop would be seven. The first estimate of about five cycles did
+not count the queue write and the queue read as separate cycles. Six credits
+keep a slice fed with one group every cycle. One more group lets the crossbar
+keep sending through a cycle in which the merge stage holds the queue
+(Section 3.3). A single hold then does not reach the crossbar as a missing
+credit. The queue therefore holds 4 x 6 + 4 = 28 updates, which is 7 groups of
+four.
+
+The spare credit is spent by the first hold and comes back only in a cycle in
+which the crossbar sends that slice nothing. Every later hold in an unbroken run
+of groups therefore costs the crossbar one cycle. A beat whose 16 lanes all name
+one slice is four groups. While every beat names one slice and that slice gets
+a group every cycle, the lane link accepts one beat every four cycles.
 
 
 3. Slice front
@@ -129,11 +137,19 @@ free entries than it has new items.
 3.4 Eviction reserve
 --------------------
 
-Evictions start whenever fewer than a reserve of entries are free, and take up
-to two entries a cycle in different banks. Retired entries go first, then the
-least recently updated ones. Victims are chosen one cycle ahead from registered
-state, and an entry chosen for eviction stops matching in the cycle in which it
-leaves.
+Evictions take up to two entries a cycle in different banks. Retired entries go
+first, then the least recently updated ones. The first victim is the first
+entry in that order, and the second is the first entry of another bank. Victims
+are chosen one cycle ahead from registered state, and an entry chosen for
+eviction stops matching in the cycle in which it leaves.
+
+Victims are chosen in every cycle in which the free entries, counting those
+that leave in that cycle, are fewer than the reserve plus the items of the group
+that merges in that cycle. Every item of that group counts, hit or miss, which
+keeps the tag compare off the path of the choice. The candidates are the valid
+entries that are not leaving, in their order before the merge. An entry that
+takes a hit in the cycle of its choice leaves in the next cycle with the hit
+added.
 
 The reserve is derived from the free-entry test and the choice latency. A merge
 needs four free entries. Because a victim is chosen from the state of the cycle
@@ -142,10 +158,15 @@ entries while the two evictions return two, a net loss of two. The reserve is
 therefore 4 + 2 = 6 entries. A smaller reserve lowers the hot rate, because the
 merge stage then holds whenever a group with several misses arrives. Neither
 term depends on the cache depth, and the reserve is 6 at every depth in range.
-The entries left resident between evictions are listed below.
+
+A cache without traffic stops evicting once at least 6 entries are free and
+none is leaving. With victims from one bank it stops at exactly 6 free, and
+with two victims a cycle at 6 or 7. A single item that merges while exactly 6
+entries are free takes a victim even when it hits, and leaves 7 or more free.
+The most entries that a quiet cache keeps are listed below.
 
 ================= ======= =======================
-``CACHE_ENTRIES`` Reserve Entries kept resident
+``CACHE_ENTRIES`` Reserve Most entries resident
 ================= ======= =======================
 8                 6       2
 16                6       10
