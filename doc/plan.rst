@@ -365,15 +365,55 @@ Clock gates are ``ICGx*`` cells behind a wrapper. Their test enable is
 ``scan_en | test_mode``, which lets every flop shift. The 288 data bits of each
 color station are gated by its valid bit.
 
-The top's tree builder puts the slices' clock pins and the 21 clock gates on
-one tree and the free registers on another, and it balances each gate as a
-sink without the tree behind it. The registers behind the readout gates then
-came about 28 ps after the free registers. Once the tree is built, each gate
-takes its clock from the buffer further up the tree that brings the mean
-arrival of its registers nearest to that of the free registers, and buffers
-left without loads are removed. On the routed top the lane and crossbar gates
-still come later than the tree stage estimates, so hold is repaired again on
-the global route and on the extracted wires.
+8.1 Top clock tree
+------------------
+
+The top's tree is laid out from the floorplan. The west edge holds the
+``clk`` pin at mid-height, where the plain channel between the west slices
+has no rows, so the port's wire runs 96 um to a root buffer (``BUFx16f``) at
+the west end of the spine's row at that height. The root drives two
+branches:
+
+* the spine's own tree, built by the tree builder over the spine's registers
+  and its 21 clock gates, and
+* the slice trunk, a ``BUFx16f`` at the centre of the four slices' ``clk``
+  pins, which drives one ``BUFx16f`` level with the north pair of pins and
+  one level with the south pair. Each of these reaches its two pins, which
+  face the spine from either side, over equal wires.
+
+The slices' clock pins are left off the net while the spine's tree is built,
+so the tree builder never balances a slice as one sink. A slice's registers
+are counted from its pin by the midpoint of the earliest and latest register
+that its timing model gives (``min_clock_tree_path`` and
+``max_clock_tree_path``, 157 and 226 ps at SS). Delay buffers (``BUFx12``)
+then go ahead of the trunk or ahead of the spine's tree, whichever is early,
+until the slices' registers so counted lie within 10 ps of the mean of the
+spine's registers at SS.
+
+The registers behind each clock gate aim at the mean of the free registers.
+A gate whose registers come late takes its clock from a buffer further up
+the tree, and a gate whose registers come early gets ``BUFx4`` delay buffers
+ahead of its clock pin. The lane register and the first color station take
+their data straight from input ports, so their gates aim 25 ps ahead of the
+free registers. That difference serves as the inputs' hold margin, and the
+registers that follow them on the lane and color paths absorb it in their
+clock-to-output delay. The readout, crossbar and second color station gates
+aim at the free mean. The gates are balanced again on the extracted wires of
+the routed top.
+
+The aim is for every register of the unit, SRAM clock pins included, to lie
+within 100 ps of every other at SS and at FF, and for the registers on port
+paths to lie within sign-off's bound of the mean. The spread is measured
+over both levels on the final netlists and parasitics by
+``scripts/clock_spread.tcl``.
+
+Hold is repaired with the ``HB1xp67`` to ``HB4xp67`` delay cells as well as
+buffers. An input pin needs about 35 ps of hold delay at FF, mostly the
+derates on its reference's clock path, which took three ``BUFx2`` cells
+where one delay cell serves.
+
+8.2 Timing modes
+----------------
 
 The unit is timed in three modes. Mode ``func`` is operation at 850 MHz, mode
 ``bist`` is the march at 850 MHz, and mode ``shift`` is scan shift at 100 MHz.
