@@ -333,4 +333,5 @@ clean-flow:
 -include tests/tests.mk
 -include tests/reset/reset.mk
 -include tests/scan/scan.mk
+-include tests/bist/bist.mk
 -include scripts/targets/targets.mk
