@@ -9,13 +9,18 @@ module hcu_reset_tb;
   import hcu_pkg::*;
 
   localparam real PERIOD         = 1.176;
+  localparam real SHIFT_PERIOD   = 10.0;
   localparam int  POWER_CYCLES   = 4;
   localparam int  RESET_CYCLES   = 10;
+  localparam int  RESETS         = 2;
   localparam int  CLEAR_LIMIT    = 200;
   localparam int  ACCESS_LIMIT   = 20;
   localparam int  FLUSH_LIMIT    = 3000;
-  localparam int  TAIL_CYCLES    = 100;
-  localparam int  CYCLE_LIMIT    = 4000;
+  localparam int  TRAFFIC_CYCLES = 48;
+  localparam int  TAIL_CYCLES    = 20;
+  localparam int  SCAN_FILL      = 400;
+  localparam int  SHIFT_CYCLES   = SCAN_FILL + 64;
+  localparam int  CYCLE_LIMIT    = 8000;
   localparam int  POKE_BEATS     = 4;
   localparam int  MACROS         = SLICES * BANKS;
 
@@ -83,15 +88,28 @@ module hcu_reset_tb;
   // Clock and cycle count
   // ==========================================================================
   // Inputs change on the falling edge and every check samples 3/8 of a period
-  // later, just before the rising edge that ends the cycle.
-  always #(PERIOD / 2) clk = ~clk;
+  // later, just before the rising edge that ends the cycle. Shift runs at its
+  // own period at the end of the run.
+  real half_period = PERIOD / 2;
+
+  always #(half_period) clk = ~clk;
 
   int cycle = -1;
-  int assert_cycle = -1;
-  int release_cycle = -1;
-  int clear_cycle = -1;
-  int ack_cycle = -1;
+  int resets = 0;
+  int assert_cycle [RESETS];
+  int release_cycle [RESETS];
+  int clear_cycle [RESETS];
+  int ack_cycle [RESETS];
   int errors = 0;
+
+  initial begin
+    for (int k = 0; k < RESETS; k++) begin
+      assert_cycle[k]  = -1;
+      release_cycle[k] = -1;
+      clear_cycle[k]   = -1;
+      ack_cycle[k]     = -1;
+    end
+  end
 
   task automatic error(string message);
     errors += 1;
@@ -127,7 +145,8 @@ module hcu_reset_tb;
   localparam int COLOR_OUT_VALID = 5;
   localparam int RDO_DATA        = 6;
   localparam int COLOR_OUT_DATA  = 7;
-  localparam int CHECKS          = 8;
+  localparam int SCAN_OUT        = 8;
+  localparam int CHECKS          = 9;
 
   string check_name  [CHECKS];
   int    check_from  [CHECKS];
@@ -144,6 +163,7 @@ module hcu_reset_tb;
     check_name[COLOR_OUT_VALID] = "color_out_valid";
     check_name[RDO_DATA]        = "rdo_data";
     check_name[COLOR_OUT_DATA]  = "color_out_data";
+    check_name[SCAN_OUT]        = "scan_out";
     for (int k = 0; k < CHECKS; k++) begin
       check_from[k]  = -1;
       check_count[k] = 0;
@@ -177,14 +197,50 @@ module hcu_reset_tb;
       expected_bin[b] = '0;
   end
 
+  bit traffic = 0;
+  int traffic_beats = 0;
+
+  // With +shift_after_clear the shift follows the clear after the reset from
+  // power-up, and its unload shows the flops that reset leaves unknown.
+  bit shift_after_clear = 0;
+
+  // Functional outputs have no meaning in shift, where only scan_out is
+  // checked. Bits that leave scan_out before every chain has been filled from
+  // scan_in show the flops that were unknown when the shift began, and are
+  // counted, not judged.
+  bit in_shift = 0;
+  int shift_cycle = 0;
+  int unload_unknown_bits = 0;
+  int unload_unknown_ports = 0;
+  logic [SCAN_CHAINS-1:0] unload_unknown = '0;
+  bit     unload_map [SCAN_CHAINS][SCAN_FILL];
+
   always @(negedge clk) begin
-    #(PERIOD * 3 / 8);
+    #(half_period * 3 / 4);
     cycle += 1;
 
+    if (in_shift) begin
+      shift_cycle += 1;
+      if (shift_cycle <= SCAN_FILL) begin
+        for (int port = 0; port < SCAN_CHAINS; port++) begin
+          if ($isunknown(scan_out[port])) begin
+            unload_unknown_bits += 1;
+            unload_unknown[port] = 1'b1;
+            unload_map[port][shift_cycle - 1] = 1'b1;
+          end
+        end
+      end else begin
+        check_known(SCAN_OUT, $isunknown(scan_out));
+      end
+    end
+
+    if (traffic && rst_n === 1'b1 && lane_ready === 1'b1)
+      traffic_beats += 1;
+
     // Outputs held low by reset
-    if (rst_n === 1'b0) begin
-      if (assert_cycle < 0)
-        assert_cycle = cycle;
+    if (rst_n === 1'b0 && !in_shift) begin
+      if (assert_cycle[resets] < 0)
+        assert_cycle[resets] = cycle;
       if (lane_ready !== 1'b0) error("lane_ready not low while rst_n is low");
       if (rdo_valid !== 1'b0)  error("rdo_valid not low while rst_n is low");
       if (reg_ack !== 1'b0)    error("reg_ack not low while rst_n is low");
@@ -192,7 +248,7 @@ module hcu_reset_tb;
     end
 
     // Every control output known from the first cycle after release
-    if (release_cycle >= 0) begin
+    if (release_cycle[0] >= 0 && !in_shift) begin
       check_known(LANE_READY, $isunknown(lane_ready));
       check_known(RDO_VALID,  $isunknown(rdo_valid));
       check_known(RDO_LAST,   $isunknown(rdo_last));
@@ -202,12 +258,12 @@ module hcu_reset_tb;
         check_known(RDO_DATA, $isunknown(rdo_data));
       if (reg_ack === 1'b0 && reg_rdata !== '0)
         error("reg_rdata not zero while reg_ack is low");
-      if (reg_ack === 1'b1 && ack_cycle < 0)
-        ack_cycle = cycle;
+      if (reg_ack === 1'b1 && ack_cycle[resets - 1] < 0)
+        ack_cycle[resets - 1] = cycle;
     end
 
     // Color stations have no reset and are checked from the third cycle
-    if (cycle >= 2) begin
+    if (cycle >= 2 && !in_shift) begin
       check_known(COLOR_OUT_VALID, $isunknown(color_out_valid));
       if (color_out_valid !== color_valid_seen[1])
         error($sformatf("color_out_valid %b, color_in_valid two cycles earlier %b",
@@ -224,7 +280,7 @@ module hcu_reset_tb;
     color_data_seen[0]  = color_in_data;
 
     // Readout beats
-    if (rdo_valid === 1'b1 && rdo_ready === 1'b1) begin
+    if (rdo_valid === 1'b1 && rdo_ready === 1'b1 && !in_shift) begin
       if (last_seen)
         error("readout beat after the last beat");
       if (rdo_data !== {expected_bin[2*beats_seen+1], expected_bin[2*beats_seen]})
@@ -252,18 +308,32 @@ module hcu_reset_tb;
   int zero_words;
   int known_outputs;
 
-  `define COUNT_MACRO(SLICE, BANK) \
+  // A netlist names each macro with an escaped identifier, whose closing
+  // space the preprocessor drops, so the space before .memory is needed.
+`ifdef NETLIST
+  `define MACRO_0 \u_bank_0.u_macro
+  `define MACRO_1 \u_bank_1.u_macro
+  `define MACRO_2 \u_bank_2.u_macro
+  `define MACRO_3 \u_bank_3.u_macro
+`else
+  `define MACRO_0 u_bank_0.u_macro
+  `define MACRO_1 u_bank_1.u_macro
+  `define MACRO_2 u_bank_2.u_macro
+  `define MACRO_3 u_bank_3.u_macro
+`endif
+
+  `define COUNT_MACRO(SLICE, MACRO) \
     for (int row = 0; row < ROWS; row++) begin \
-      if (!$isunknown(dut.SLICE.BANK.u_macro.memory[row])) known_words += 1; \
-      if (dut.SLICE.BANK.u_macro.memory[row] === '0) zero_words += 1; \
+      if (!$isunknown(dut.SLICE.MACRO .memory[row])) known_words += 1; \
+      if (dut.SLICE.MACRO .memory[row] === '0) zero_words += 1; \
     end \
-    if (!$isunknown(dut.SLICE.BANK.u_macro.rdata_out)) known_outputs += 1;
+    if (!$isunknown(dut.SLICE.MACRO .rdata_out)) known_outputs += 1;
 
   `define COUNT_SLICE(SLICE) \
-    `COUNT_MACRO(SLICE, u_bank_0) \
-    `COUNT_MACRO(SLICE, u_bank_1) \
-    `COUNT_MACRO(SLICE, u_bank_2) \
-    `COUNT_MACRO(SLICE, u_bank_3)
+    `COUNT_MACRO(SLICE, `MACRO_0) \
+    `COUNT_MACRO(SLICE, `MACRO_1) \
+    `COUNT_MACRO(SLICE, `MACRO_2) \
+    `COUNT_MACRO(SLICE, `MACRO_3)
 
   task automatic count_macro_words();
     known_words   = 0;
@@ -277,6 +347,10 @@ module hcu_reset_tb;
 
   `undef COUNT_SLICE
   `undef COUNT_MACRO
+  `undef MACRO_0
+  `undef MACRO_1
+  `undef MACRO_2
+  `undef MACRO_3
 
   // ==========================================================================
   // Host
@@ -314,7 +388,7 @@ module hcu_reset_tb;
 
   // One beat of 16 lanes, held until lane_ready is high in its cycle. Lanes
   // 0 and 1 name one bin, so one slice combines a pair in every beat.
-  task automatic send_beat(int beat);
+  task automatic send_beat(int beat, int limit);
     int waited;
     int bin;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -327,8 +401,8 @@ module hcu_reset_tb;
     while (lane_ready !== 1'b1) begin
       next_cycle();
       waited += 1;
-      if (waited > ACCESS_LIMIT) begin
-        error($sformatf("lane_ready low for %0d cycles with a beat waiting", ACCESS_LIMIT));
+      if (waited > limit) begin
+        error($sformatf("lane_ready low for %0d cycles with a beat waiting", limit));
         finish_run();
       end
     end
@@ -353,18 +427,49 @@ module hcu_reset_tb;
     return text;
   endfunction
 
+  // Unload position k left scan_out k shift edges after the shift began, so
+  // it is the flop k places before the chain's scan_out end.
+  task automatic report_unload();
+    string runs;
+    int    first;
+    for (int port = 0; port < SCAN_CHAINS; port++) begin
+      if (!unload_unknown[port])
+        continue;
+      runs = "";
+      first = -1;
+      for (int k = 0; k <= SCAN_FILL; k++) begin
+        if (k < SCAN_FILL && unload_map[port][k] && first < 0)
+          first = k;
+        if ((k == SCAN_FILL || !unload_map[port][k]) && first >= 0) begin
+          if (first == k - 1)
+            runs = $sformatf("%s %0d", runs, first);
+          else
+            runs = $sformatf("%s %0d-%0d", runs, first, k - 1);
+          first = -1;
+        end
+      end
+      $display("UNLOAD scan_out[%0d] unknown at%s", port, runs);
+    end
+  endtask
+
   task automatic finish_run();
     int unknown_outputs;
     unknown_outputs = 0;
+    report_unload();
     $display("");
-    $display("reset asserted in cycle %s, released in cycle %s", cycle_text(assert_cycle),
-             cycle_text(release_cycle));
-    $display("lane_ready high in cycle %s, first reg_ack in cycle %s", cycle_text(clear_cycle),
-             cycle_text(ack_cycle));
+    $display("%-6s %-9s %-9s %-16s %s", "reset", "asserted", "released", "lane_ready high", "first reg_ack");
+    for (int k = 0; k < RESETS; k++)
+      $display("%-6d %-9s %-9s %-16s %s", k + 1, cycle_text(assert_cycle[k]), cycle_text(release_cycle[k]),
+               cycle_text(clear_cycle[k]), cycle_text(ack_cycle[k]));
     $display("%-16s %-6s %-7s %-8s %s", "output", "from", "cycles", "unknown", "first unknown");
     for (int k = 0; k < CHECKS; k++)
       $display("%-16s %-6s %-7d %-8d %s", check_name[k], cycle_text(check_from[k]), check_count[k],
                x_count[k], cycle_text(x_first[k]));
+    for (int port = 0; port < SCAN_CHAINS; port++)
+      unload_unknown_ports += unload_unknown[port];
+    $display("scan unload: %0d unknown bits on %0d of %0d scan_out ports in the first %0d shift cycles",
+             unload_unknown_bits, unload_unknown_ports, SCAN_CHAINS, SCAN_FILL);
+    $display("traffic beats accepted before the second reset %0d", traffic_beats);
     $display("readout beats %0d, errors %0d", beats_seen, errors);
     for (int k = 0; k < CHECKS; k++) begin
       if (x_count[k] > 0) begin
@@ -373,7 +478,8 @@ module hcu_reset_tb;
                  check_name[k], x_count[k], check_count[k], x_first[k]);
       end
     end
-    if (check_count[LANE_READY] == 0 || check_count[RDO_DATA] == 0 || check_count[COLOR_OUT_DATA] == 0)
+    if (check_count[LANE_READY] == 0 || check_count[COLOR_OUT_DATA] == 0 || check_count[SCAN_OUT] == 0
+        || (check_count[RDO_DATA] == 0 && !shift_after_clear))
       error("a check never ran");
     if (errors == 0 && unknown_outputs == 0)
       $display("RESET SIM PASS");
@@ -383,29 +489,29 @@ module hcu_reset_tb;
   endtask
 
   // ==========================================================================
-  // Sequence
+  // Reset and clear
   // ==========================================================================
-  initial begin
-    logic [31:0] rdata;
-    int          waited;
-
-    // Power-up, every flop and macro word unknown
-    next_cycle();
-    count_macro_words();
-    if (known_words != 0 || known_outputs != 0)
-      error($sformatf("%0d macro words and %0d read ports known before reset", known_words, known_outputs));
-    repeat (POWER_CYCLES) next_cycle();
-
-    // Reset pulse, asserted and released between clock edges
+  // The pulse is asserted and released between clock edges.
+  task automatic reset_pulse();
     rst_n = 1'b0;
     repeat (RESET_CYCLES) next_cycle();
     rst_n = 1'b1;
-    release_cycle = cycle + 1;
+    release_cycle[resets] = cycle + 1;
+    resets += 1;
+    for (int b = 0; b < (1 << BIN_BITS); b++)
+      expected_bin[b] = '0;
+  endtask
 
-    // A read of ID held from the first cycle after release is taken when
-    // the clear is complete. lane_ready must stay low until then.
+  // A read of ID held from the first cycle after release is taken when the
+  // clear is complete, and so is a lane beat when one is waiting. lane_ready
+  // must stay low until then.
+  task automatic clear_after_release(bit beat_waiting);
+    logic [31:0] rdata;
+    int          waited;
     fork
       access_register(1'b0, REG_ID, '0, CLEAR_LIMIT + ACCESS_LIMIT, rdata);
+      if (beat_waiting)
+        send_beat(POKE_BEATS, CLEAR_LIMIT + ACCESS_LIMIT);
       begin
         waited = 0;
         while (lane_ready !== 1'b1) begin
@@ -416,7 +522,7 @@ module hcu_reset_tb;
             finish_run();
           end
         end
-        clear_cycle = cycle + 1;
+        clear_cycle[resets - 1] = cycle + 1;
         count_macro_words();
         if (zero_words != MACROS * ROWS)
           error($sformatf("%0d of %0d macro words zero after the clear", zero_words, MACROS * ROWS));
@@ -424,19 +530,32 @@ module hcu_reset_tb;
     join
     if (rdata !== HCU_ID)
       error($sformatf("ID reads %h after the clear", rdata));
+  endtask
 
-    // Register poke
-    read_expect(REG_STATUS, '0);
-    read_expect(REG_BIST_FAIL, '0);
-    read_expect(REG_ACCEPTED, '0);
+  // ==========================================================================
+  // Traffic and flush
+  // ==========================================================================
+  // A fresh beat of 16 lanes in every cycle, accepted or not. Nothing of it
+  // is booked, since the reset that follows discards every count.
+  int traffic_beat = 0;
 
-    // Lane updates
-    for (int beat = 0; beat < POKE_BEATS; beat++)
-      send_beat(beat);
-    repeat (10) next_cycle();
-    read_expect(REG_ACCEPTED, 32'(POKE_BEATS * LANES));
+  always @(negedge clk) begin
+    if (traffic) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_bin[BIN_BITS*lane +: BIN_BITS] = BIN_BITS'(traffic_beat * 1031 + lane * 389 + 7);
+        lane_inc[INC_BITS*lane +: INC_BITS] = INC_BITS'(traffic_beat + lane + 1);
+      end
+      lane_valid = '1;
+      traffic_beat += 1;
+    end
+  end
 
-    // Flush with readout backpressure in one cycle of five
+  // Flush with readout backpressure in one cycle of five
+  task automatic flush_and_compare();
+    logic [31:0] rdata;
+    int          waited;
+    beats_seen = 0;
+    last_seen  = 0;
     fork
       access_register(1'b1, REG_CONTROL, 32'(1 << CTRL_FLUSH), ACCESS_LIMIT, rdata);
       begin
@@ -457,8 +576,65 @@ module hcu_reset_tb;
       error($sformatf("%0d readout beats, expected %0d", beats_seen, BEATS));
     repeat (4) next_cycle();
     read_expect(REG_STATUS, 32'(1 << STAT_FLUSH_DONE));
+  endtask
 
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  task automatic shift_pattern();
+    in_shift    = 1;
+    test_mode   = 1'b1;
+    scan_en     = 1'b1;
+    half_period = SHIFT_PERIOD / 2;
+    for (int shift = 0; shift < SHIFT_CYCLES; shift++) begin
+      for (int port = 0; port < SCAN_CHAINS; port++)
+        scan_in[port] = 1'((shift * 7 + port * 3) % 5 < 2);
+      next_cycle();
+    end
+  endtask
+
+  initial begin
+    shift_after_clear = $test$plusargs("shift_after_clear");
+
+    // Power-up, every flop and macro word unknown
+    next_cycle();
+    count_macro_words();
+    if (known_words != 0 || known_outputs != 0)
+      error($sformatf("%0d macro words and %0d read ports known before reset", known_words, known_outputs));
+    repeat (POWER_CYCLES) next_cycle();
+
+    // Reset from power-up
+    reset_pulse();
+    clear_after_release(0);
+    read_expect(REG_STATUS, '0);
+    read_expect(REG_BIST_FAIL, '0);
+    read_expect(REG_ACCEPTED, '0);
+    if (shift_after_clear) begin
+      shift_pattern();
+      finish_run();
+    end
+    for (int beat = 0; beat < POKE_BEATS; beat++)
+      send_beat(beat, ACCESS_LIMIT);
+    repeat (10) next_cycle();
+    read_expect(REG_ACCEPTED, 32'(POKE_BEATS * LANES));
+    flush_and_compare();
+
+    // Reset in mid-traffic, with the lanes driven through it
+    traffic = 1;
+    repeat (TRAFFIC_CYCLES) next_cycle();
+    reset_pulse();
+    traffic = 0;
+    lane_valid = '0;
+    clear_after_release(1);
+    read_expect(REG_STATUS, '0);
+    for (int beat = 0; beat < POKE_BEATS; beat++)
+      send_beat(beat, ACCESS_LIMIT);
+    repeat (10) next_cycle();
+    read_expect(REG_ACCEPTED, 32'((POKE_BEATS + 1) * LANES));
+    flush_and_compare();
     repeat (TAIL_CYCLES) next_cycle();
+
+    shift_pattern();
     finish_run();
   end
 
