@@ -2,52 +2,72 @@
 Run record: four-state reset simulation
 ==========================================
 
-The whole unit (``hcu`` with its four slices, from ``rtl/files.f``) was
-simulated on RTL in Icarus Verilog 13.0 with ``-g2012``, which parses the
-SystemVerilog directly, so no conversion was needed. The testbench is
-``tests/reset/hcu_reset_tb.sv``, run by ``make reset-sim``. Every flop starts
-at X, because Icarus is a four-state simulator and has no random start. The
-macro model of the bench draws random words at start-up and on a read that
-meets a write, which stand for X in a two-state simulator. The simulation
-compiles a copy of it, made by ``tests/reset/sram_unknown.sed``, in which
-those values are X, as in the macro after power-up. The copy must hold no
-random source, or the target fails. No ``+sram_fault`` plusarg is given, so
-every macro is fault-free. The clock gate is the bench's behavioural cell.
+The whole unit was simulated in Icarus Verilog 13.0 with ``-g2012``, four-state,
+on RTL (``hcu`` with its four slices, from ``rtl/files.f``) and on the final
+netlists of both levels, the top's netlist with its four copies of the slice's
+netlist. The netlists were those of the flow of commit bdcea17, the signed-off
+top and slice. The same testbench ``tests/reset/hcu_reset_tb.sv`` runs in both,
+with ``NETLIST`` defined for the netlists. ``make reset-sim`` runs the RTL and
+``make reset-sim-netlist`` the netlists, which it reads from
+``build/signoff/hcu/layout/final.v`` and
+``build/signoff/hcu_slice/layout/final.v`` unless ``FINAL_TOP_NETLIST`` and
+``FINAL_SLICE_NETLIST`` name others. No control output was unknown after
+reset in any run.
+
+Every flop starts at X. The macro model of the bench draws random words at
+start-up and on a read that meets a write, which stand for X in a two-state
+simulator. The simulation compiles a copy of it, made by
+``tests/reset/sram_unknown.sed``, in which those values are X, as in the macro
+after power-up. The copy must hold no random source, or the target fails. No
+``+sram_fault`` plusarg is given. On RTL the clock gate is the bench's
+behavioural cell. On the netlists the cells are the zero-delay models that
+``tests/scan/cell_models.py`` writes from the kit's TT Liberty files for the
+scan shift simulation, clock gates included.
 
 
 1. Stimulus
 ===========
 
-The clock runs at 1.176 ns from time zero to the end. Inputs change on the
-falling edge and are sampled 3/8 of a period later, just before the rising
-edge that ends the cycle. The inputs are held at the idle values below except
-where the sequence drives them.
+The clock runs at 1.176 ns from time zero until the shift, and at 10 ns in the
+shift. Inputs change on the falling edge and are sampled 3/8 of a period
+later, just before the rising edge that ends the cycle. The inputs are held at
+the idle values below except where the sequence drives them.
 
 =================== ==============================================================
 Input               Value
 =================== ==============================================================
-``lane_valid``      0, except four beats after the clear
-``rdo_ready``       1, except low one cycle in five during the flush
+``lane_valid``      0, except the beats of the sequence
+``rdo_ready``       1, except low one cycle in five during each flush
 ``reg_req``         0, except the accesses of the sequence
-``test_mode``       0
-``scan_en``         0
-``scan_in``         0
+``test_mode``       0 until the shift, then 1
+``scan_en``         0 until the shift, then 1
+``scan_in``         0 until the shift, then a known pattern
 ``color_in_valid``  known pseudo-random pattern from time zero, high in about 3 of 4 cycles
 ``color_in_data``   known pattern, changed every cycle
 =================== ==============================================================
 
 The sequence runs as follows.
 
-* ``rst_n`` is high for the first 4 cycles with the whole unit unknown, is
-  asserted between edges in cycle 4 and is released between edges after 10
-  cycles low, so cycle 14 is the first with ``rst_n`` high.
-* A read of ``ID`` is raised in cycle 14 and held until it is acknowledged.
-* After the clear ``STATUS``, ``BIST_FAIL`` and ``ACCEPTED`` are read, four
-  beats of 16 lanes are sent (lanes 0 and 1 name one bin), and ``ACCEPTED``
-  is read again.
-* A flush is written and its 2,048 beats are compared with the bins that the
-  testbench expects. ``STATUS`` is read after it, and 100 idle cycles close
-  the run.
+#. ``rst_n`` is high for the first 4 cycles with the whole unit unknown, is
+   asserted between edges in cycle 4 and is released between edges after 10
+   cycles low, so cycle 14 is the first with ``rst_n`` high. A read of ``ID``
+   is raised in cycle 14 and held until it is acknowledged.
+#. After the clear ``STATUS``, ``BIST_FAIL`` and ``ACCEPTED`` are read, four
+   beats of 16 lanes are sent (lanes 0 and 1 name one bin), and ``ACCEPTED``
+   is read again. A flush is written and its 2,048 beats are compared with the
+   bins that the testbench expects.
+#. A fresh beat of 16 lanes is then driven in every cycle. After 48 cycles
+   ``rst_n`` is asserted again, with the lanes still driven, and released
+   after 10 cycles. From the first cycle after release a read of ``ID`` and a
+   lane beat are held until they are taken.
+#. After the clear ``STATUS`` is read, four more beats are sent, ``ACCEPTED``
+   must count the five beats since the reset, and a second flush is compared
+   with the bins of those five beats alone.
+#. After 20 idle cycles ``test_mode`` and ``scan_en`` rise and 464 cycles are
+   shifted.
+
+With ``+shift_after_clear`` the shift follows step 2's register reads
+directly. ``make reset-sim-netlist`` runs the netlists both ways, side by side.
 
 
 2. Checks
@@ -56,8 +76,8 @@ The sequence runs as follows.
 The control outputs are taken from the port table of the *Chindwin-HCU
 interface specification*, Section 1.1. ``rdo_data`` and ``color_out_data``
 are data buses qualified by a valid, so they may be X while their valid is low.
-``scan_out`` has no defined value in operation and is not checked. The rules
-checked in every cycle are listed below.
+Functional outputs have no defined value in shift and are not checked there.
+The rules checked in every cycle are listed below.
 
 =================== ============================= ============================================================
 Output              Cycles                        Rule
@@ -66,93 +86,171 @@ Output              Cycles                        Rule
 ``rdo_valid``       while ``rst_n`` is low        0
 ``reg_ack``         while ``rst_n`` is low        0
 ``reg_rdata``       while ``rst_n`` is low        0
-``lane_ready``      from release to the end       0 or 1
-``rdo_valid``       from release to the end       0 or 1
-``rdo_last``        from release to the end       0 or 1
-``reg_ack``         from release to the end       0 or 1
-``reg_rdata``       from release to the end       no bit X or Z, and zero while ``reg_ack`` is low
+``lane_ready``      from release to the shift     0 or 1
+``rdo_valid``       from release to the shift     0 or 1
+``rdo_last``        from release to the shift     0 or 1
+``reg_ack``         from release to the shift     0 or 1
+``reg_rdata``       from release to the shift     no bit X or Z, and zero while ``reg_ack`` is low
 ``rdo_data``        with ``rdo_valid`` high       no bit X or Z, equal to the expected beat
-``color_out_valid`` from cycle 2 to the end       0 or 1, equal to ``color_in_valid`` two cycles earlier
+``color_out_valid`` from cycle 2 to the shift     0 or 1, equal to ``color_in_valid`` two cycles earlier
 ``color_out_data``  with ``color_out_valid`` high no bit X or Z, equal to ``color_in_data`` two cycles earlier
+``scan_out``        shift cycles 401 to 464       no bit X or Z
 =================== ============================= ============================================================
 
-The testbench also checks that every word of the 16 macros is X before reset
-and zero when ``lane_ready`` first rises, that ``lane_ready`` rises within 200
-cycles of release, and the register values read.
+A chain holds at most 400 flops, so from shift cycle 401 every bit at
+``scan_out`` was shifted in from ``scan_in``. The first 400 cycles unload the
+state that the shift began with. Their unknown bits are counted and named, and
+are not judged, because the flops of the data path have no reset. The
+testbench also checks that every word of the 16 macros is X before reset and
+zero when ``lane_ready`` first rises after each reset, that ``lane_ready``
+rises within 200 cycles of each release, and the register values read.
 
 
 3. Results
 ==========
 
-The run passed. Its summary is reproduced below::
+All three runs passed. The summary of the netlist run is reproduced below::
 
-    reset asserted in cycle 4, released in cycle 14
-    lane_ready high in cycle 154, first reg_ack in cycle 154
+    reset  asserted  released  lane_ready high  first reg_ack
+    1      4         14        154              154
+    2      2826      2836      2976             2976
     output           from   cycles  unknown  first unknown
-    lane_ready       14     2864    0        -
-    rdo_valid        14     2864    0        -
-    rdo_last         14     2864    0        -
-    reg_ack          14     2864    0        -
-    reg_rdata        14     2864    0        -
-    color_out_valid  2      2876    0        -
-    rdo_data         211    2560    0        -
-    color_out_data   2      2146    0        -
+    lane_ready       14     5599    0        -
+    rdo_valid        14     5599    0        -
+    rdo_last         14     5599    0        -
+    reg_ack          14     5599    0        -
+    reg_rdata        14     5599    0        -
+    color_out_valid  2      5611    0        -
+    rdo_data         211    5119    0        -
+    color_out_data   2      4212    0        -
+    scan_out         6013   64      0        -
+    scan unload: 3208 unknown bits on 40 of 60 scan_out ports in the first 400 shift cycles
+    traffic beats accepted before the second reset 27
     readout beats 2048, errors 0
     RESET SIM PASS
 
-The figures of the run are given in the following table.
+The RTL run gave the same cycles and counts except the unload, which is empty
+because the RTL ties ``scan_out`` low. The figures of the runs are given in the
+following table.
 
-============================================= =============== ==========
-Item                                          Limit           Result
-============================================= =============== ==========
-control outputs unknown after release         0 cycles        0 cycles
-cycles checked after release                                  2,864
-clear after reset, release to ``lane_ready``  at most 200     140 cycles
-held ``ID`` read acknowledged                 after the clear cycle 154
-macro words zero after the clear              2,048           2,048
-readout beats compared                        2,048           2,048
-run time of ``make reset-sim``                                12 to 19 s
-============================================= =============== ==========
+============================================= =========== ========== ============= ===============
+Item                                          Limit       RTL        Netlists      Netlists, shift
+                                                                                   after clear
+============================================= =========== ========== ============= ===============
+control outputs unknown after release         0 cycles    0          0             0
+cycles checked after release                              5,599      5,599         150
+clear, release to ``lane_ready``, reset 1     at most 200 140        140           140
+clear, release to ``lane_ready``, reset 2     at most 200 140        140           n/r
+macro words zero after each clear             2,048       2,048      2,048         2,048
+readout beats compared                        4,096       4,096      4,096         n/r
+``scan_out`` unknown from shift cycle 401     0           0          0             0
+flops unknown at the start of the shift                   n/r        3,208         13,529
+run time, one core                                        14 to 16 s 353 to 399 s  141 to 169 s
+============================================= =========== ========== ============= ===============
 
-No control output was unknown in any cycle, also while the clear after reset
-ran. The three gated outputs were low in every cycle with ``rst_n`` low.
+``make reset-sim-netlist`` takes about 6.5 minutes on two cores, and compiles
+each netlist run in about 15 s. The held ``ID`` read was acknowledged in the
+cycle in which ``lane_ready`` rose after each reset. The three gated outputs
+were low in every cycle with ``rst_n`` low, also in the mid-traffic reset,
+which came while 27 of the 48 driven beats had been accepted.
 
 
-4. Bad case
-===========
+4. Gate-level X
+===============
+
+On the netlists every ``if`` of the RTL has become gates, so an unknown
+select or enable spreads X where RTL would take one branch. The unload of the
+scan chains names the flops that held X when the shift began.
+``tests/reset/unload_flops.py`` maps each unknown unload bit to its flop by
+the chain files of both levels and groups the flops by register. The largest
+groups after the clear from power-up are listed below, for the four slices
+together.
+
+============= ========================================== ======= =====
+Level         Register                                   Unknown Flops
+============= ========================================== ======= =====
+``hcu_slice`` ``u_front.u_input.slot_data_q``            2,736   2,736
+``hcu_slice`` ``u_front.u_cache.entry_sum_q``            1,280   1,280
+``hcu_slice`` ``u_front.u_cache.carry_in``               1,216   1,216
+``hcu_slice`` ``read_word``                              1,024   1,024
+``hcu_slice`` ``u_front.u_cache.entry_tag_q``            640     640
+``hcu_slice`` ``u_pipe_*.word_c4`` and ``word_c5``       2,048   2,048
+``hcu``       ``u_readout_merge`` arrival and queue data 1,280   1,280
+``hcu_slice`` ``u_bank_*.fail``                          16      16
+``hcu_slice`` ``u_control.run_bist``                     4       4
+============= ========================================== ======= =====
+
+In all, 13,529 of the 20,175 scan flops (67%) were unknown after the clear,
+in 44 registers. Nearly all hold data behind a valid bit or an enable that is
+reset. Two are control registers that are loaded before they are read, the
+slice's command kind (``run_bist``) at every command and the collar fail bits
+at every BIST start. The bank read registers
+(``read_word``) load the macros' read ports in every cycle, and those ports
+stay X after power-up until their first read, since the clear only writes.
+This is the one path from the uninitialized macros into the flops. None of
+it reached a control output, ``reg_rdata`` or a checked readout beat.
+
+After the traffic, the mid-traffic reset and both flushes, 3,208 flops were
+still unknown: the slots of the slices' input queues never written
+(``slot_data_q``, 2,736), the combine stage's head registers (456) and the 16
+collar fail bits, which no BIST has cleared yet. The macro words, X from
+power-up, were all zero after both clears, and every one of the 4,096 readout
+beats was known and correct.
+
+The gate-level run showed no X that RTL hid. The clears, register reads and
+flushes took the same cycles on both, and the netlist kept every control
+output known from the first cycle after each release.
+
+
+5. Bad cases
+============
 
 ``make reset-sim-bad`` applies ``tests/cases/reset_bad/hcu_sequencer.patch``
-to a copy of the sequencer in the build folder, which removes the reset of
-its state register, and runs the same testbench on it. The target passes
-only when the verdict names ``lane_ready`` as unknown. It did, in 2 s::
+to a copy of the sequencer in the build folder, which removes the reset of its
+state register, and runs the RTL testbench on it. ``make
+reset-sim-netlist-bad`` ties the asynchronous reset pins of both reset
+synchronizer flops high in a copy of the top's netlist, with
+``tests/reset/tie_pins.py`` and ``tests/cases/reset_bad/netlist_ties.txt``.
+The synchronizer then releases two edges after power-up and the unit's
+synchronous reset is never asserted. Each target passes only when the verdict
+names ``lane_ready`` as unknown. Both did, the RTL case in 2 s::
 
     RESET SIM FAIL lane_ready unknown in 199 of 201 cycles, first in cycle 16
     RESET SIM FAIL reg_ack unknown in 199 of 201 cycles, first in cycle 16
     RESET SIM FAIL reg_rdata unknown in 199 of 201 cycles, first in cycle 16
     RESET SIM FAIL
 
-The outputs are known in cycles 14 and 15 because the synchronizer still
-gates them. The run stops when ``lane_ready`` has not risen 200 cycles after
-release. The comparisons were also seen to fail on three changes that were
-not kept: a bench that expects every bin zero (beat mismatches), the random
-macro model (2,048 words known before reset), and a clear that writes
-nothing (no word zero after the clear, ``rdo_data`` unknown in all 2,560
-checked cycles). A compile error, a crash or the 120 s time-out leaves no
-``RESET SIM PASS`` line, and both targets then fail.
+and the netlist case in 32 s::
+
+    RESET SIM FAIL lane_ready unknown in 201 of 201 cycles, first in cycle 14
+    RESET SIM FAIL rdo_valid unknown in 201 of 201 cycles, first in cycle 14
+    RESET SIM FAIL rdo_last unknown in 201 of 201 cycles, first in cycle 14
+    RESET SIM FAIL reg_ack unknown in 199 of 201 cycles, first in cycle 16
+    RESET SIM FAIL reg_rdata unknown in 199 of 201 cycles, first in cycle 16
+    RESET SIM FAIL
+
+The outputs of the RTL case are known in cycles 14 and 15 because the
+synchronizer still gates them. The runs stop when ``lane_ready`` has not risen
+200 cycles after release. A compile error, a crash or a time-out (300 s on
+RTL, 1,800 s on the netlists) leaves no ``RESET SIM PASS`` line, and every
+target then fails.
 
 
-5. Not checked
+6. Not checked
 ==============
 
-* RTL simulation is X-optimistic. An ``if`` or ``case`` on an unknown
-  condition takes one branch, and the macro model neither reads nor writes
-  while its enable is unknown. An X on such a condition would not be seen
-  here. A four-state simulation of the netlist was not run.
+* The netlist simulation has no delays. Reset removal and recovery are left to
+  the sign-off's timing checks.
+* The macro model neither reads nor writes while its enable is unknown, which
+  is kinder than a real macro. A write enable that is X before reset would not
+  corrupt a word in the simulation. The clear rewrites every word after reset,
+  and the words were checked zero after it.
+* The cell models come from the Liberty functions and are written as
+  expressions, so an unknown mux select gives X even when both inputs agree.
+  The kit's own Verilog models, which cover RVT cells only, were not used.
+* A reset during a flush or a BIST, and a reset with ``test_mode`` high, were
+  not simulated. The testbench's ``reset`` run covers a reset in mid-traffic
+  in two states on RTL.
 * Icarus warns that 68 ``always_comb`` blocks with constant part-selects are
-  made sensitive to the whole vector. This costs evaluations and does not
-  change results.
-* Only one reset from power-up was simulated, with ``test_mode`` low. A reset
-  in mid-traffic, a reset during a flush or BIST, the test-mode bypass of the
-  synchronizer and the scan shift are not part of this run. The bench's
-  ``reset`` run covers a reset in mid-traffic in two states.
-* ``scan_out`` was not checked.
+  made sensitive to the whole vector on RTL. This costs evaluations and does
+  not change results.
