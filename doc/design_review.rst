@@ -53,8 +53,8 @@ that covers each are listed below.
      - high
      - No read meets a write of its own address on one edge. The schedule of
        S3 writes every address before the next read, which removes the case.
-     - bench runs ``bist`` and ``bist_fault`` on RTL; the netlist runs come
-       with gate-level simulation
+     - bench runs ``bist`` and ``bist_fault`` on RTL; ``make bist-sim`` on the
+       final netlists of both levels
    * - R4
      - BIST start left the lane link open. About 12,800 updates arrive during
        the march, their evictions reach macros held by the collars, and the

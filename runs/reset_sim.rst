@@ -145,10 +145,10 @@ macro words zero after each clear             2,048       2,048      2,048      
 readout beats compared                        4,096       4,096      4,096         n/r
 ``scan_out`` unknown from shift cycle 401     0           0          0             0
 flops unknown at the start of the shift                   n/r        3,208         13,529
-run time, one core                                        14 to 16 s 353 to 399 s  141 to 169 s
+run time, one core                                        14 to 16 s 282 to 399 s  121 to 169 s
 ============================================= =========== ========== ============= ===============
 
-``make reset-sim-netlist`` takes about 6.5 minutes on two cores, and compiles
+``make reset-sim-netlist`` takes 4.7 to 6.6 minutes on two cores, and compiles
 each netlist run in about 15 s. The held ``ID`` read was acknowledged in the
 cycle in which ``lane_ready`` rose after each reset. The three gated outputs
 were low in every cycle with ``rst_n`` low, also in the mid-traffic reset,

@@ -65,8 +65,8 @@ Other known weaknesses:
   for that reason, and removal checks are read in a session of their own.
 - Three mutants at the top and one in the slice survive, each a change that
   no specified behaviour shows (runs/function_checks.rst).
-- The four-state reset simulation runs on RTL, which is X-optimistic, and
-  from power-up only (runs/reset_sim.rst).
+- The four-state reset simulation covers a reset from power-up and one in
+  mid-traffic, not a reset during a flush or a BIST (runs/reset_sim.rst).
 
 RTL freeze: the RTL of commit 3618736 is frozen (`rtl/` has not changed
 since). From here on, an RTL change needs a reason from a report, a review or
@@ -85,8 +85,8 @@ view are estimates.
 | scan shift | 10 ns | top signed off in shift (removal of `rst_n` +9.3 ps at FF); flat: setup +4.91 ns at SS, **hold -11.7 ps** (input ports); all 60 chains shift in netlist simulation | runs/signoff_top.rst, runs/flat_timing.rst, runs/scan_shift.rst |
 | hot rate | 16 updates a cycle | 16.000 (RTL) | bench run `workload` |
 | random rate | at least 6 updates a cycle | 7.62 | bench run `random` |
-| BIST on all 16 macros | at most 3,000 cycles | 1,294 (RTL); the run passes on the slice netlists in gate simulation | bench run `bist` |
-| corrupted macro flagged alone | one bit of `BIST_FAIL` | stuck-at and two coupling faults, each flagged alone, RTL and netlist | bench runs `bist_fault`, `bist_coupling`, `bist_coupling_down` |
+| BIST on all 16 macros | at most 3,000 cycles | 1,294 (RTL); 1,296 from start write to the `BIST_DONE` read on the final netlists of both levels (flow of commit bdcea17) | bench run `bist`, runs/bist.rst |
+| corrupted macro flagged alone | one bit of `BIST_FAIL` | stuck-at and two coupling faults, each flagged alone on RTL; on the final netlists a stuck-at in each of the 16 macros and both coupling faults in an R0 and an MY slice, each flagged alone | bench runs `bist_fault`, `bist_coupling`, `bist_coupling_down`, runs/bist.rst |
 | scan chain length | at most 400 flops | slice 328, top 372, all inside one level | runs/targets.rst |
 | SLVT share | at most 35% of cells | slice 3.5%, top 5.7% | runs/targets.rst |
 | slice utilization | 53% on the routed database | **51.2%** (miss) | runs/targets.rst, runs/slice_utilization.rst |
@@ -97,7 +97,7 @@ view are estimates.
 | size | about 107,000 cells | **127,822** placed (+19.5%, miss) | runs/targets.rst |
 | mutants | 85% of 30, 70% of 20 control | top 100% and 90%, slice 96.7% and 100% | runs/function_checks.rst |
 | coverage | 90% lines and branches | top 99.5% and 98.6%, slice 99.3% and 98.4% | runs/function_checks.rst |
-| reset, four-state | no unknown control output | none in 2,864 cycles (RTL) | runs/reset_sim.rst |
+| reset, four-state | no unknown control output | none in 5,599 cycles after two resets, one in mid-traffic, on RTL and on the final netlists | runs/reset_sim.rst |
 
 ## Tools
 
@@ -117,6 +117,8 @@ KLayout, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make flat-timing` | times the assembled unit flat in `sta`, every mode at SS and FF |
 | `make scan-sim` | shifts a pattern through every chain of the netlists at 100 MHz |
 | `make reset-sim` | four-state reset simulation of the unit in Icarus |
+| `make reset-sim-netlist` | the same on the final netlists of both levels |
+| `make bist-sim` | BIST of the final netlists with a fault in each macro in turn, writes runs/bist_table.rst |
 | `make targets` | the checks of the targets that `signoff` does not judge |
 | `make bench` | builds the testbench with Verilator and runs every run |
 | `make model` | checks the two Murphi models (outside CI) |
