@@ -334,3 +334,4 @@ clean-flow:
 -include tests/reset/reset.mk
 -include tests/scan/scan.mk
 -include scripts/targets/targets.mk
+-include scripts/reports.mk
