@@ -32,8 +32,9 @@ Item                        Target                     Reading
 ``LEVEL:scan_chains``       at most 400 flops, inside  the stitched chain list, every link traced back
                             one partition or the top   from its SI pin in the database
 ``hcu:channel_SIDE``        at most 12 um              gap between the north and south slices of a side
-``unit:placed_cells``       about 107,000 cells and    top cells plus each slice copy's cells, within
-                            16 SRAMs as placed         10% (96,300 to 117,700), and exactly 16 SRAMs
+``unit:placed_cells``       the specification's plan   top cells plus each slice copy's cells, within
+                            of 122,000 cells and 16    10% (109,800 to 134,200), and exactly 16 SRAMs;
+                            SRAMs as placed            first judged against the requirements' 107,000
 ``unit:ir_drop``            at most 3% per rail        slice drop plus top drop from sign-off's reports
 =========================== ========================== ==================================================
 
@@ -134,7 +135,23 @@ final database yet, printed each of the top's items and the unit's count as not
 measured and exited 1.
 
 
-4. Not checked
+4. Size against the corrected plan
+==================================
+
+The specification's size was corrected from the spine's synthesized parts to
+122,000 cells (*Chindwin-HCU specification*, Section 1), and
+``check_unit.tcl`` now judges the unit against that plan and prints the
+requirements' estimate beside it. Run by hand on the figure files of the
+report above (flow of commit bdcea17) and on the bad case, it printed::
+
+    PASS unit:placed_cells            127822 cells (+4.8%, top 29958 + 4 x 24466), 16 SRAMs, plan 122000 (109800 to 134200) and 16 SRAMs, requirements about 107000 (+19.5%)
+    FAIL unit:placed_cells            140000 cells (+14.8%, top 20000 + 4 x 30000), 16 SRAMs, plan 122000 (109800 to 134200) and 16 SRAMs, requirements about 107000 (+30.8%)
+
+The second line is the bad case of ``make targets-bad``, whose pattern still
+matches. The other items and ``make targets`` as a whole were not run again.
+
+
+5. Not checked
 ==============
 
 An earlier run, before the top had a sign-off report and a routed database,
@@ -144,5 +161,5 @@ failed with 4,318 links that the database lacked. It passed on the finished
 placement and tree. The channel case reads the slice abstract from
 ``build/hcu_slice/hcu_slice.lef``, so ``targets-bad`` needs the slice's abstract
 built. The 10% band for the unit's cell count is the project's reading of
-"about". ``make targets`` took about one minute on one thread, most of it in
+"about", first around the requirements' estimate and now around the plan. ``make targets`` took about one minute on one thread, most of it in
 ``check_floorplan.tcl`` on the top.

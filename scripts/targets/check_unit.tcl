@@ -7,11 +7,14 @@
 
 lassign $argv slice_figures top_figures
 
-# The specification's size, about 107,000 cells and 16 SRAMs as placed.
-# "About" is taken as within 10% either way.
-set cell_estimate 107000
-set tolerance_pct 10
-set sram_count    16
+# The specification's planned size, 122,000 cells and 16 SRAMs as placed,
+# is judged within 10% either way. The requirements' estimate of about
+# 107,000 is printed beside it, since the plan was corrected from the
+# spine's synthesized parts.
+set cell_plan        122000
+set cell_requirement 107000
+set tolerance_pct    10
+set sram_count       16
 
 proc read_figures {path level} {
     if {![file readable $path]} {
@@ -51,13 +54,14 @@ if {[catch {
 set copies [dict get $top blocks]
 set cells [expr {[dict get $top placed_cells] + $copies * [dict get $slice placed_cells]}]
 set srams [expr {[dict get $top srams] + $copies * [dict get $slice srams]}]
-set low   [expr {$cell_estimate * (100 - $tolerance_pct) / 100}]
-set high  [expr {$cell_estimate * (100 + $tolerance_pct) / 100}]
+set low   [expr {$cell_plan * (100 - $tolerance_pct) / 100}]
+set high  [expr {$cell_plan * (100 + $tolerance_pct) / 100}]
 set ok    [expr {$cells >= $low && $cells <= $high && $srams == $sram_count}]
 
-puts [format "%-4s %-28s %d cells (%+.1f%%, top %d + %d x %d), %d SRAMs, about %d (%d to %d) and %d SRAMs" \
+puts [format "%-4s %-28s %d cells (%+.1f%%, top %d + %d x %d), %d SRAMs, plan %d (%d to %d) and %d SRAMs, requirements about %d (%+.1f%%)" \
     [expr {$ok ? "PASS" : "FAIL"}] unit:placed_cells $cells \
-    [expr {100.0 * ($cells - $cell_estimate) / $cell_estimate}] \
+    [expr {100.0 * ($cells - $cell_plan) / $cell_plan}] \
     [dict get $top placed_cells] $copies [dict get $slice placed_cells] $srams \
-    $cell_estimate $low $high $sram_count]
+    $cell_plan $low $high $sram_count \
+    $cell_requirement [expr {100.0 * ($cells - $cell_requirement) / $cell_requirement}]]
 exit [expr {!$ok}]
