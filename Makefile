@@ -272,8 +272,10 @@ handoff: layout
 	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/hcu $(HANDOFF)/hcu_slice
 	cp $(TOP)/7_final.gds $(TOP)/7_final.v $(TOP)/7_final.spef $(TOP)/7_final.def $(HANDOFF)/hcu/
 	cp $(TOP)/hcu.lef $(foreach corner,$(CORNERS),$(TOP)/hcu_$(corner).lib) $(SDC_DIR)/hcu.sdc $(HANDOFF)/hcu/
+	cp $(TOP)/scan_chains.txt $(HANDOFF)/hcu/
 	cp $(SLICE)/7_final.gds $(SLICE)/7_final.v $(SLICE)/7_final.spef $(SLICE)/hcu_slice.lef $(HANDOFF)/hcu_slice/
 	cp $(foreach corner,$(CORNERS),$(SLICE)/hcu_slice_$(corner).lib) $(SDC_DIR)/hcu_slice.sdc $(HANDOFF)/hcu_slice/
+	cp $(SLICE)/scan_chains.txt $(HANDOFF)/hcu_slice/
 	@cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > manifest.txt && cat manifest.txt
 
 # ------------------------------------------------------------------------------

@@ -35,6 +35,31 @@ proc microns {value} {
     return [format %.3f [expr {$value / 1000.0}]]
 }
 
+# A reStructuredText table, columns as wide as their widest entry
+proc write_table {path header rows} {
+    set widths {}
+    foreach title $header {
+        lappend widths [string length $title]
+    }
+    foreach row $rows {
+        set column 0
+        foreach entry $row {
+            lset widths $column [expr {max([lindex $widths $column], [string length $entry])}]
+            incr column
+        }
+    }
+    set rule [join [lmap width $widths {string repeat = $width}] " "]
+    set file [open $path w]
+    puts $file $rule
+    puts $file [string trimright [join [lmap title $header width $widths {format %-*s $width $title}] " "]]
+    puts $file $rule
+    foreach row $rows {
+        puts $file [string trimright [join [lmap entry $row width $widths {format %-*s $width $entry}] " "]]
+    }
+    puts $file $rule
+    close $file
+}
+
 # ------------------------------------------------------------------------------
 #  Chain lists
 # ------------------------------------------------------------------------------
@@ -106,10 +131,9 @@ if {[lsort [dict keys $placed]] ne [lsort [dict keys $slice_numbers]]} {
     error "dft_tables: slices [dict keys $placed] in the top"
 }
 
-# The unit's macros, one line per BIST_FAIL bit. A mirrored slice (MY)
+# The unit's macros, one row per BIST_FAIL bit. A mirrored slice (MY)
 # turns each macro about the slice's vertical axis.
-set file [open $output/bist_macros.txt w]
-puts $file [format "%-4s %-11s %-18s %-6s %9s %9s %9s %9s" bit slice macro orient x_low y_low x_high y_high]
+set rows {}
 dict for {slice number} $slice_numbers {
     lassign [dict get $placed $slice] inst orient origin_x origin_y
     foreach bank {0 1 2 3} {
@@ -129,12 +153,12 @@ dict for {slice number} $slice_numbers {
                 error "dft_tables: slice $slice in $orient"
             }
         }
-        puts $file [format "%-4d %-11s %-18s %-6s %9s %9s %9s %9s" [expr {4 * $number + $bank}] $slice \
-            $name $turned [microns $left] [microns [expr {$origin_y + $y_low}]] \
-            [microns $right] [microns [expr {$origin_y + $y_high}]]]
+        lappend rows [list [expr {4 * $number + $bank}] "``$slice.$name``" $turned \
+            "[microns $left] to [microns $right]" \
+            "[microns [expr {$origin_y + $y_low}]] to [microns [expr {$origin_y + $y_high}]]"]
     }
 }
-close $file
+write_table $output/bist_macros.rst {Bit Macro Orientation "x (um)" "y (um)"} $rows
 
 # ------------------------------------------------------------------------------
 #  Chains at the top's pins
@@ -236,12 +260,11 @@ if {[llength $rows] == 0} {
     error "dft_tables: the top has no scan_in port"
 }
 
-set file [open $output/scan_chains.txt w]
-puts $file [format "%-6s %-11s %-11s %-6s %-8s" port partition chain length inverts]
-foreach row [lsort -integer -index 0 $rows] {
-    puts $file [format "%-6d %-11s %-11s %-6d %-8s" {*}$row]
-}
-close $file
+set rows [lmap row [lsort -integer -index 0 $rows] {
+    lassign $row index partition chain length inverted
+    list "``scan_in\[$index\]``" "``scan_out\[$index\]``" "``$partition``" $chain $length $inverted
+}]
+write_table $output/scan_chains.rst {"Scan input" "Scan output" Partition "Own chain" Length Inverted} $rows
 
-puts [exec cat $output/scan_chains.txt]
-puts [exec cat $output/bist_macros.txt]
+puts [exec cat $output/scan_chains.rst]
+puts [exec cat $output/bist_macros.rst]

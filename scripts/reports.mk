@@ -53,7 +53,7 @@ dft-tables:
 	    TOP_CHAINS=$(REPORT_BUILD)/hcu/scan_chains.txt SLICE_CHAINS=$(REPORT_BUILD)/hcu_slice/scan_chains.txt \
 	    OUTPUT=$(REPORT_DIR) $(REPORT_OPENROAD) scripts/dft_tables.tcl > $(REPORT_DIR)/dft_tables.log 2>&1 \
 	    || { tail -n 5 $(REPORT_DIR)/dft_tables.log; exit 1; }
-	@cat $(REPORT_DIR)/scan_chains.txt $(REPORT_DIR)/bist_macros.txt
+	@cat $(REPORT_DIR)/scan_chains.rst $(REPORT_DIR)/bist_macros.rst
 
 # ------------------------------------------------------------------------------
 #  Slice port slack
