@@ -6,7 +6,10 @@ The histogram and atomic counter unit ``hcu`` is one hardened block of the raste
 back end, placed sixteen times in the GPU. It contains a spine and four copies
 of the partition ``hcu_slice``, the west pair mirrored, with 16 SRAMs in all. Its
 ports and registers are specified in the *Chindwin-HCU interface specification*,
-and its structure, floorplan and clocking in the *Chindwin-HCU specification*.
+its structure, floorplan and clocking in the *Chindwin-HCU specification*, and
+its scan chains and memory BIST in the *Chindwin-HCU scan and BIST
+description*. Figures are from the build of the flow of commit bdcea17, whose
+two levels are signed off, unless another run is named.
 
 
 1. Hand-off views
@@ -24,23 +27,96 @@ Liberty model  ``hcu``, ``hcu_slice`` port timing, one file per corner
 netlist        ``hcu``, ``hcu_slice`` Verilog, scan stitched
 SPEF           ``hcu``, ``hcu_slice`` extracted parasitics, one file per corner
 SDC            ``hcu``, ``hcu_slice`` one file, the mode set by ``SIGNOFF_MODE``
+chain list     ``hcu``, ``hcu_slice`` flops of every scan chain in shift order
 ============== ====================== ==========================================
 
 ``make handoff`` builds both levels and collects these views in
-``build/handoff``, with a manifest of their checksums.
-
-The Liberty models are written with no driving cell on ``clk``, and each in a
-session with one corner loaded. The chip's own clock driver is added by the
-chip's timing. The outline and pin sides are given in the *Chindwin-HCU
-specification*, Section 10.
+``build/handoff``, with a manifest of their checksums. The Liberty models are
+written with no driving cell on ``clk``, each in a session with one corner
+loaded, so the chip's own clock driver is added by the chip's timing.
 
 
-2. Clock and reset
+2. Outline and pins
+===================
+
+The unit is 257.904 um wide and 214.920 um tall. Every signal pin lies on the
+south, north or west edge, and none on the east edge. The pins of the final
+top are listed below by edge, interface and layer, with their span along the
+edge in um from the die's lower left corner.
+
+====== ============================== ===== ===== ==================
+Edge   Interface                      Layer Pins  Span (um)
+====== ============================== ===== ===== ==================
+south  lane link                      M7    465   101.200 to 135.312
+south  ``color_in``                   M7    289   135.376 to 156.752
+north  readout link                   M7    67    115.600 to 121.296
+north  ``color_out``                  M7    289   121.360 to 141.264
+west   register port                  M6    75    77.968 to 105.680
+west   ``rst_n``                      M6    1     106.960
+west   ``clk``                        M6    1     107.472
+west   test ports                     M6    122   107.984 to 153.808
+====== ============================== ===== ===== ==================
+
+The south and north pins take every M7 track over the spine (x 95.04 to
+162.86 um) that is free of the top's M7 supply straps. The west pins take every
+fourth free M6 track, since their wires cross the west slices on M6 to reach
+the spine. The top routes signals on M2 to M7, and M8 and M9 carry its supply. The LEF
+abstract blocks M1 to M9 over the whole die, so the chip routes no wire across
+the unit.
+
+The slice abstract has all its pins on its west edge on M4. The groups follow
+one another from south to north as listed below, with ``clk`` and ``rst_n``
+among the control pins. The west pair of slices is mirrored, so
+there the same pins face east onto the spine.
+
+============================== ===== ===== ================
+Group                          Layer Pins  Span (um)
+============================== ===== ===== ================
+update link                    M4    109   40.284 to 50.652
+control and status             M4    15    51.612 to 53.148
+``clk``                        M4    1     52.380
+``rst_n``                      M4    1     52.956
+test ports                     M4    25    57.852 to 68.892
+readout link                   M4    66    68.988 to 75.228
+============================== ===== ===== ================
+
+Both tables are written by ``make pin-sides`` (``scripts/pin_sides.tcl``) from
+the final databases.
+
+
+3. Clock and reset
 ==================
 
-``clk`` is the only clock, at 850 MHz (1.176 ns) in operation and at 100 MHz in
-scan shift. Its pin is on the west edge on the centre line. The unit's timing
-assumes 35 ps of setup and 10 ps of hold uncertainty at the pin.
+``clk`` is the only clock, at 850 MHz (1.176 ns) in operation and BIST and at
+100 MHz in scan shift. Its pin is on the west edge on the centre line, and its
+input capacitance is 22.0 fF at SS. The unit's timing assumes 35 ps of setup
+and 10 ps of hold uncertainty at the pin, on top of 5% on-chip variation.
+
+The unit builds its own tree from ``clk`` to the spine's registers and to the
+``clk`` pin of each slice, where each slice's own tree starts. The chip's tree
+must balance ``clk`` against the insertion delay listed below, in ps. The
+Liberty model gives the earliest and latest clock path inside the unit,
+without a driver at the pin. Sign-off's mean is the mean arrival at the top's
+registers, which is also the reference of the port budgets (Section 4). Flat
+timing gives the mean arrival at the registers of the spine and of each slice
+copy, with all levels' parasitics. Sign-off and flat timing drive ``clk`` with
+``BUFx2_ASAP7_75t_R``.
+
+====== ============ ============ ============= ============== =================
+Corner Liberty, min Liberty, max Sign-off mean Flat, spine    Flat, slices
+                                               (min to max)   (means)
+====== ============ ============ ============= ============== =================
+SS     280.0        580.6        523.7         490.1 (328.5   446.2 to 463.6
+                                               to 536.7)
+TT     202.8        428.9        379.8         n/r            n/r
+FF     162.0        345.0        300.6         281.6 (183.2   265.9 to 275.8
+                                               to 318.9)
+====== ============ ============ ============= ============== =================
+
+The Liberty figures are the rising edge of ``hcu_SS.lib``, ``hcu_TT.lib`` and
+``hcu_FF.lib``. Sign-off's mean is its figure ``clock_arrival_clk_func`` of the
+top, and the flat figures come from ``make flat-timing`` in mode func. Flat
+timing was run at SS and FF only.
 
 ``rst_n`` is active low. It may be asserted at any time and is released through
 a two-stage synchronizer inside the unit. It must be held low for at least 8
@@ -50,92 +126,74 @@ clear is complete. With ``test_mode`` high the synchronizer is bypassed and
 ``rst_n`` is a synchronous input.
 
 
-3. Port budgets
+4. Port budgets
 ===============
 
 Every port is registered inside the unit. The input and output delays by
-interface and mode, and the slice port budgets, are given in the *Chindwin-HCU
-port budgets*. Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and every
-output with a load of at least 4 fF. ``test_mode`` and ``scan_en`` must be held
-at 0 in operation.
+interface and mode are given in the *Chindwin-HCU port budgets*, Section 2, and
+the slice's port budgets, with the slack each port reached, in its Section 3.
+Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output with a
+load of at least 4 fF. ``test_mode`` and ``scan_en`` must be held at 0 in
+operation.
 
-The port delays count from the clock at one of the top's own registers, the
-one nearest the mean clock arrival at the corner timed. The hold margin of
-the inputs is met against that reference. Timed flat, with the slices'
-registers counted in the mean, the reference lies earlier and 694 input
-endpoints miss hold at FF by up to 16.8 ps (flat timing of the third pass).
-A chip that times the unit's inputs from another point of its tree must
-budget the difference.
+The port delays count from the clock at one of the top's own registers, the one
+nearest the mean clock arrival of the top's registers at the corner timed
+(Section 3, sign-off's mean). A budget of 530 ps at the lane inputs therefore
+lets the data arrive up to 530 ps after the clock edge reaches that register,
+or about 523.7 + 530 = 1,054 ps after the edge at ``clk`` at SS. The hold margin of the inputs is met
+against that reference. Timed flat, with the slices' registers counted in the
+mean, the reference lies earlier, and 694 input endpoints miss hold at FF by
+up to 16.8 ps (``make flat-timing``, flow of commit bdcea17). A chip that
+times the unit's inputs from another point of its tree must budget the
+difference.
 
 
-4. Scan and BIST
+5. Scan and BIST
 ================
 
-4.1 Scan
---------
-
-Scan uses mux-D flops (``SDFH*``) whose only output is QN, so every flop inverts
-the shifted value. A chain of odd length delivers its input inverted at
-``scan_out``. The unit has 60 chains of at most 400 flops, and each stays inside
-one slice or inside the top. The chains map to the scan ports as listed below.
-
-======================================== ================
-Scan ports                               Partition
-======================================== ================
-``scan_in[11:0]``, ``scan_out[11:0]``    top (spine)
-``scan_in[23:12]``, ``scan_out[23:12]``  ``u_slice_nw``
-``scan_in[35:24]``, ``scan_out[35:24]``  ``u_slice_ne``
-``scan_in[47:36]``, ``scan_out[47:36]``  ``u_slice_sw``
-``scan_in[59:48]``, ``scan_out[59:48]``  ``u_slice_se``
-======================================== ================
-
-Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high. The clock gates
-are enabled in shift, and the reset synchronizer is bypassed. The two
-synchronizer flops are the only flops off the chains. The SRAMs are not on the
-chains. The chain lengths are given in the *Chindwin-HCU specification*,
-Section 9. Only the three modes ``func``, ``bist`` and ``shift`` are signed off,
-so capture at speed is not timed by the unit.
-
-4.2 Memory BIST
----------------
-
-Each SRAM has a BIST collar. The BIST runs through the register port at 850 MHz
-with ``test_mode`` low, in three steps:
-
-#. Write ``CONTROL`` (0x01) with bit 1 (``BIST_START``) set.
-#. Read ``STATUS`` (0x02) until bit 2 (``BIST_DONE``) is set, about 1,300 cycles
-   later and never more than 3,000.
-#. Read ``BIST_FAIL`` (0x03). Bit ``4s + bank`` is set for each macro that
-   miscompared.
-
-The slices are numbered 0 (``u_slice_nw``), 1 (``u_slice_ne``), 2
-(``u_slice_sw``) and 3 (``u_slice_se``), as in the *Chindwin-HCU interface
-specification*, Section 1.2. The bank is bits 1 and 0 of the slice's local word.
-
-The march is March C- with solid backgrounds over every bit of all 16 macros,
-with each address written before the next is read. The lane link is closed
-during BIST, every count held before it is discarded, and every bin reads zero
-after it.
+The unit has 60 scan chains, 12 of the spine on ``scan_in[11:0]`` and 12 of
+each slice, ``u_slice_nw`` on ``scan_in[23:12]``, ``u_slice_ne`` on
+``scan_in[35:24]``, ``u_slice_sw`` on ``scan_in[47:36]`` and ``u_slice_se`` on
+``scan_in[59:48]``, each with the ``scan_out`` of the same index. Shift runs at
+100 MHz with ``test_mode`` and ``scan_en`` high. The memory BIST is run through
+the register port at 850 MHz with both held low. The chains, the shift
+protocol, the BIST sequence and the place of each macro are given in the
+*Chindwin-HCU scan and BIST description*.
 
 
-5. Power
+6. Power
 ========
 
-The unit's supply pins are its M9 straps, 1.6 um wide and 10.8 um apart from
-one rail to the next, which feed a mesh on M8 and M9. The
-static IR limit of 3% per rail is measured from those straps and is shared as
-1% inside each slice and 2% at the top. The drop of the chip's own grid comes on
-top of it. Each SRAM is counted at 1.5 mW, 24 mW for the unit. The power of the
-cells is given in the *Chindwin-HCU specification*, Section 11.
+The unit's supply pins are its M9 straps, 24 for each of ``VDD`` and ``VSS``.
+They run the full height of the die, 1.6 um wide, with the straps of one rail
+10.8 um apart. They feed a mesh on M8 and M9 that reaches the spine's rows and
+the slices' M5 straps through M7 and M6 straps. A slice's own supply pins are
+its 18 M5 straps of each rail, 0.12 um wide and 5.4 um apart.
+
+The static IR limit of 3% per rail is measured from the M9 pins and is shared
+between the levels, because their drops add. A slice may drop 1% inside itself
+and the top 2%. The drop of the chip's own grid comes on top of the unit's.
+Sign-off measured the drops listed below, with the workload run's activity.
+
+====== ============ ============ ============
+Rail   Slice        Top          Unit
+====== ============ ============ ============
+VDD    0.55%        1.49%        2.05%
+VSS    0.54%        1.68%        2.21%
+====== ============ ============ ============
+
+The unit's figure adds the two levels' drops, which bounds every path from a
+top pin to a cell inside a slice. The target check adds the worst rail of each
+level, 0.55% and 1.68%, and reports 2.23%. Each SRAM is counted at 1.5 mW. The
+power of the cells is given in the *Chindwin-HCU specification*, Section 11.
 
 
-6. Estimated figures
+7. Estimated figures
 ====================
 
 The SRAM is the kit's ``fakeregfile_128x64``, whose only timing view is typical.
 A 10% derate is applied to it at every corner. Every figure that rests on it is
-an estimate, including the slack of the SRAM paths inside the slices, the SRAM
-power and the IR drop that includes it. The Liberty models of the unit time its
-ports, which are all registered, and do not rest on the SRAM's view. Sign-off
-results and the runs behind them are recorded in runs/ and summarized in the
-README.
+an estimate. These include the slack of the SRAM paths inside the slices, the
+BIST's timing at 850 MHz, the SRAM power and the IR drop that includes it. The unit's Liberty models time its ports, which are all registered, and
+do not rest on the SRAM's view. Sign-off results and the runs behind them are
+recorded in runs/ and summarized in the README.
