@@ -141,14 +141,18 @@ measured and exited 1.
 The specification's size was corrected from the spine's synthesized parts to
 122,000 cells (*Chindwin-HCU specification*, Section 1), and
 ``check_unit.tcl`` now judges the unit against that plan and prints the
-requirements' estimate beside it. Run by hand on the figure files of the
-report above (flow of commit bdcea17) and on the bad case, it printed::
+requirements' estimate beside it. ``make targets`` ran again on copies of the
+final databases, chain lists and sign-off reports of the flow of commit
+bdcea17 (``TARGETS_SLICE_STAGE=7_final TARGETS_TOP_STAGE=7_final``), and
+``make targets-bad`` on the crafted inputs. The unit's line and the bad
+case's were::
 
     PASS unit:placed_cells            127822 cells (+4.8%, top 29958 + 4 x 24466), 16 SRAMs, plan 122000 (109800 to 134200) and 16 SRAMs, requirements about 107000 (+19.5%)
     FAIL unit:placed_cells            140000 cells (+14.8%, top 20000 + 4 x 30000), 16 SRAMs, plan 122000 (109800 to 134200) and 16 SRAMs, requirements about 107000 (+30.8%)
 
-The second line is the bad case of ``make targets-bad``, whose pattern still
-matches. The other items and ``make targets`` as a whole were not run again.
+Every other item gave the figure of Section 2, so ``make targets`` failed
+only on ``hcu_slice:utilization`` (1 of 11 items). All nine bad cases failed
+on their own items, as required.
 
 
 5. Not checked
