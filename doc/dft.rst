@@ -161,9 +161,9 @@ The shift budget gives the tester and the chip's scan routing 4,000 ps of the
 period on each side of the unit. Every scan input and ``scan_en`` has a maximum
 input delay of 4,000 ps and a minimum of 0, and every ``scan_out`` a maximum
 output delay of 4,000 ps and a minimum of 0, counted from the unit's clock
-reference (*Chindwin-HCU integration notes*, Section 3). The shift simulation
-drives inputs and strobes outputs on the falling edge, which meets both.
-Because ``test_mode`` bypasses the synchronizer, ``rst_n`` is then a
+reference (*Chindwin-HCU integration notes*, Section 4). The shift simulation,
+which has no delays, drives the inputs and strobes the outputs on the falling
+edge. Because ``test_mode`` bypasses the synchronizer, ``rst_n`` is then a
 synchronous input on the same budget.
 
 Note that the SRAM enables come from scan flops through the collars. The SRAMs
@@ -224,7 +224,8 @@ Step Access                    Register  Data          Condition
 2    read, repeated            0x02                    until ``STATUS.BIST_DONE`` (bit 2) is 1
                                                        and ``STATUS.BUSY`` (bit 0) is 0
 3    read                      0x03                    ``BIST_FAIL``, bit ``4s + bank`` set for
-                                                       each macro that miscompared
+                                                       each macro that miscompared, bits 31 to
+                                                       16 zero
 ==== ========================= ========= ============= ========================================
 
 ``STATUS.BIST_FAIL`` (bit 3) is set when any bit of ``BIST_FAIL`` is set. A
