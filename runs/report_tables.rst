@@ -49,7 +49,9 @@ placed counts that the target checks and sign-off report (29,958 and 24,466).
 
 and then on 27 ``slew_split_*`` buffers, both names of the flow's repair. Both
 are counted as repair now. ``slice_port_table.py`` run on an empty folder
-stopped with ``no report .../slice_SS_func.rpt``. The macro coordinates of
+stopped with ``no report .../slice_SS_func.rpt``, and ``dft_tables.tcl`` given
+the top's database as the slice's stopped with ``0 macros in the slice,
+expected 4``. The macro coordinates of
 ``dft_tables.tcl``, which turns each slice's macros by the slice's placement in
 the top, were compared with the instances of the SRAM cell in the top's GDS
 (KLayout, by hand). All 16 boxes and orientations
