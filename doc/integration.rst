@@ -57,17 +57,17 @@ west   ``clk``                        M6    1     107.472
 west   test ports                     M6    122   107.984 to 153.808
 ====== ============================== ===== ===== ==================
 
-The south and north pins take every M7 track over the spine (x 95.04 to
-162.86 um) that is free of the top's M7 supply straps. The west pins take every
-fourth free M6 track, since their wires cross the west slices on M6 to reach
-the spine. The top routes signals on M2 to M7, and M8 and M9 carry its supply. The LEF
-abstract blocks M1 to M9 over the whole die, so the chip routes no wire across
-the unit.
+The south and north pins take every M7 track over the spine (x 95.04 to 162.86
+um) that is free of the top's M7 supply straps. The west pins take every fourth
+free M6 track, since their wires cross the west slices on M6 to reach the
+spine. The top routes signals on M2 to M7, and M8 and M9 carry its supply. The
+LEF abstract blocks M1 to M9 over the whole die, so the chip routes no wire
+across the unit.
 
 The slice abstract has all its pins on its west edge on M4. The groups follow
 one another from south to north as listed below, with ``clk`` and ``rst_n``
-among the control pins. The west pair of slices is mirrored, so
-there the same pins face east onto the spine.
+among the control pins. The west pair of slices is mirrored, so there the same
+pins face east onto the spine.
 
 ============================== ===== ===== ================
 Group                          Layer Pins  Span (um)

@@ -57,9 +57,9 @@ the top, were compared with the instances of the SRAM cell in the top's GDS
 (KLayout, by hand). All 16 boxes and orientations
 agree, the mirrored ones as ``m90``.
 
-The target checks were run again on the same build against the corrected
-plan (*Run record: project checks of the targets*, Section 4). The unit's
-size passes at 127,822 cells, and its bad case of 140,000 still fails.
+The target checks were run again on the same build against the corrected plan
+(*Run record: project checks of the targets*, Section 4). The unit's size
+passes at 127,822 cells, and its bad case of 140,000 still fails.
 
 
 3. Not checked
