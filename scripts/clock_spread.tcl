@@ -72,6 +72,7 @@ foreach pin $clock_pins {
     }
     dict lappend arrivals $group $arrival
     dict lappend arrivals "unit" $arrival
+    lappend pin_arrivals [get_full_name $cell] $arrival
 }
 
 # ------------------------------------------------------------------------------
@@ -90,4 +91,12 @@ foreach group [lsort [dict keys $arrivals]] {
         [expr {$high - $low}]]
 }
 close $file
+
+# Arrival at each register by instance, for the clock map
+set csv [open [file rootname $report].csv w]
+puts $csv "instance,arrival_ps"
+foreach {name arrival} $pin_arrivals {
+    puts $csv [format "%s,%.1f" $name $arrival]
+}
+close $csv
 puts [exec cat $report]
