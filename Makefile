@@ -264,17 +264,177 @@ signoff-top: top
 #  Hand-off views
 # ------------------------------------------------------------------------------
 
-HANDOFF = build/handoff
+# Every view comes from the signed-off databases, so make signoff must
+# have run. The flow is not run again here, since that would leave the
+# views newer than their sign-off.
+HANDOFF         = build/handoff
+HANDOFF_TOP    ?= build/hcu
+HANDOFF_SIGNOFF?= build/signoff
+HANDOFF_SCRIPTS = scripts/handoff
+HANDOFF_MODES   = func bist shift
+HANDOFF_RUN     = THREADS=1 timeout 3600
+# Largest difference between the hcu model's port slack and flat timing's,
+# derived in runs/handoff.rst
+HANDOFF_TOLERANCE_PS = 0.025
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-bad
 
-handoff: layout
-	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/hcu $(HANDOFF)/hcu_slice
-	cp $(TOP)/7_final.gds $(TOP)/7_final.v $(TOP)/7_final.spef $(TOP)/7_final.def $(HANDOFF)/hcu/
-	cp $(TOP)/hcu.lef $(foreach corner,$(CORNERS),$(TOP)/hcu_$(corner).lib) $(SDC_DIR)/hcu.sdc $(HANDOFF)/hcu/
-	cp $(SLICE)/7_final.gds $(SLICE)/7_final.v $(SLICE)/7_final.spef $(SLICE)/hcu_slice.lef $(HANDOFF)/hcu_slice/
-	cp $(foreach corner,$(CORNERS),$(SLICE)/hcu_slice_$(corner).lib) $(SDC_DIR)/hcu_slice.sdc $(HANDOFF)/hcu_slice/
-	@cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > manifest.txt && cat manifest.txt
+# $(call handoff_step,NAME,COMMAND)
+define handoff_step
+	@echo "handoff: $(1)"; \
+	if ! ( $(2) ) > $(HANDOFF)/logs/$(1).log 2>&1; then \
+	    tail -n 20 $(HANDOFF)/logs/$(1).log; echo "handoff: $(1) failed, see $(HANDOFF)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+# $(call handoff_sdc,LEVEL)
+define handoff_sdc
+	$(call handoff_step,sdc_$(1),for mode in $(HANDOFF_MODES); do \
+	    LEVEL=$(1) MODE=$$mode DATABASE=$(HANDOFF_SIGNOFF)/$(1)/layout/final.odb \
+	    PARASITICS=$(HANDOFF_SIGNOFF)/$(1)/parasitics BLOCK_VIEWS=$(HANDOFF)/hcu_slice \
+	    SDC=$(HANDOFF)/$(1)/$(1)_$$mode.sdc FIGURES=$(HANDOFF)/work/$(1)_$$mode.figures \
+	    $(HANDOFF_RUN) $(OPENROAD) $(HANDOFF_SCRIPTS)/write_sdc.tcl > $(HANDOFF)/logs/sdc_$(1)_$$mode.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status)
+endef
+
+handoff:
+	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/hcu $(HANDOFF)/hcu_slice $(HANDOFF)/work $(HANDOFF)/logs
+	@for file in $(HANDOFF_TOP)/7_final.gds $(foreach level,hcu hcu_slice,$(HANDOFF_SIGNOFF)/$(level)/layout/final.odb \
+	    $(HANDOFF_SIGNOFF)/$(level)/layout/final.v $(foreach corner,$(CORNERS),$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef)); do \
+	    test -s $$file || { echo "handoff: missing $$file, run make signoff first"; exit 1; }; \
+	done
+	$(call handoff_step,copy,cp $(HANDOFF_TOP)/7_final.gds $(HANDOFF)/hcu/hcu.gds && \
+	    for level in hcu hcu_slice; do \
+	        cp $(HANDOFF_SIGNOFF)/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
+	        for corner in $(CORNERS); do \
+	            cp $(HANDOFF_SIGNOFF)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+	        done; \
+	    done)
+	$(call handoff_sdc,hcu_slice)
+	$(call handoff_step,views_hcu_slice,$(HANDOFF_RUN) tclsh $(HANDOFF_SCRIPTS)/views.tcl hcu_slice \
+	    $(HANDOFF_SIGNOFF)/hcu_slice/layout/final.odb $(HANDOFF_SIGNOFF)/hcu_slice/parasitics \
+	    $(HANDOFF)/hcu_slice/hcu_slice_func.sdc $(HANDOFF)/hcu_slice "$(CORNERS)" $(HANDOFF)/hcu_slice)
+	$(call handoff_sdc,hcu)
+	@mkdir -p $(HANDOFF)/work/nested
+	$(call handoff_step,views_hcu,( $(HANDOFF_RUN) tclsh $(HANDOFF_SCRIPTS)/views.tcl hcu \
+	    $(HANDOFF_SIGNOFF)/hcu/layout/final.odb $(HANDOFF_SIGNOFF)/hcu/parasitics \
+	    $(HANDOFF)/hcu/hcu_func.sdc $(HANDOFF)/hcu_slice SS $(HANDOFF)/work/nested > $(HANDOFF)/logs/lef_hcu.log 2>&1 & \
+	    pids=$$!; \
+	    for corner in SS FF; do \
+	        CORNER=$$corner HANDOFF=$(HANDOFF) SDC=$(HANDOFF)/hcu/hcu_func.sdc OUTPUT=$(HANDOFF)/hcu/hcu_$$corner.lib \
+	        $(HANDOFF_RUN) $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/unit_model.tcl > $(HANDOFF)/logs/model_hcu_$$corner.log 2>&1 & \
+	        pids="$$pids $$!"; \
+	    done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	    CORNER=TT HANDOFF=$(HANDOFF) SDC=$(HANDOFF)/hcu/hcu_func.sdc OUTPUT=$(HANDOFF)/hcu/hcu_TT.lib \
+	    $(HANDOFF_RUN) $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/unit_model.tcl > $(HANDOFF)/logs/model_hcu_TT.log 2>&1 || status=1; \
+	    mv $(HANDOFF)/work/nested/hcu.lef $(HANDOFF)/hcu/hcu.lef || status=1; \
+	    exit $$status ))
+	@cd $(HANDOFF) && find hcu hcu_slice -type f | sort | xargs sha256sum > manifest.txt
+	@cd $(HANDOFF) && find hcu hcu_slice -type f | sort | xargs ls -l | awk '{printf "%12d  %s\n", $$5, $$9}'
+
+# ------------------------------------------------------------------------------
+#  Hand-off checks
+# ------------------------------------------------------------------------------
+
+HANDOFF_CHECK = $(HANDOFF)/check
+HANDOFF_BAD   = build/handoff_bad
+HANDOFF_ITEMS = lef liberty_sta_hcu_slice liberty_sta_hcu liberty_openroad_hcu_slice liberty_openroad_hcu \
+                $(foreach level,hcu_slice hcu,$(foreach mode,$(HANDOFF_MODES),sdc_$(level)_$(mode))) slack gds
+
+# $(call handoff_check,NAME,COMMAND)
+# Every check runs and leaves its verdict in its own log.
+define handoff_check
+	@start=$$(date +%s); if ( $(2) ) > $(HANDOFF_CHECK)/$(1).log 2>&1; then result=pass; else result=FAIL; fi; \
+	echo "$$result $(1) $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_CHECK)/summary.txt
+endef
+
+# $(call handoff_liberty,TOOL,LEVEL)
+define handoff_liberty
+	$(call handoff_check,liberty_$(1)_$(2),MODULE=$(2) NETLIST=$(HANDOFF)/$(2)/$(2).v SDC=$(HANDOFF)/$(2)/$(2)_func.sdc \
+	    LIBERTY="$(foreach corner,$(CORNERS),$(HANDOFF)/$(2)/$(2)_$(corner).lib)" \
+	    $(HANDOFF_RUN) $(if $(filter sta,$(1)),$(STA) -no_splash -exit,$(OPENROAD)) $(HANDOFF_SCRIPTS)/check_liberty.tcl)
+endef
+
+# $(call handoff_slack,ROLE,CORNER)
+handoff_slack = ROLE=$(1) CORNER=$(2) HANDOFF=$(HANDOFF) OUTPUT=$(HANDOFF_CHECK)/slack/$(1)_$(2).txt \
+    $(HANDOFF_RUN) $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/port_slack.tcl > $(HANDOFF_CHECK)/slack/$(1)_$(2).log 2>&1
+
+handoff-check:
+	@test -s $(HANDOFF)/manifest.txt || { echo "handoff-check: no hand-off in $(HANDOFF), run make handoff"; exit 1; }
+	@rm -rf $(HANDOFF_CHECK); mkdir -p $(HANDOFF_CHECK)/slack
+	$(call handoff_check,lef,LEFS="$(HANDOFF)/hcu_slice/hcu_slice.lef $(HANDOFF)/hcu/hcu.lef" \
+	    NETLISTS="$(HANDOFF)/hcu_slice/hcu_slice.v $(HANDOFF)/hcu/hcu.v" \
+	    $(HANDOFF_RUN) $(OPENROAD) $(HANDOFF_SCRIPTS)/check_lef.tcl)
+	$(call handoff_liberty,sta,hcu_slice)
+	$(call handoff_liberty,sta,hcu)
+	$(call handoff_liberty,openroad,hcu_slice)
+	$(call handoff_liberty,openroad,hcu)
+	@for mode in $(HANDOFF_MODES); do ( \
+	    start=$$(date +%s); \
+	    if LEVEL=hcu_slice MODE=$$mode HANDOFF=$(HANDOFF) $(HANDOFF_RUN) $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/check_sdc.tcl \
+	        > $(HANDOFF_CHECK)/sdc_hcu_slice_$$mode.log 2>&1; then result=pass; else result=FAIL; fi; \
+	    echo "$$result sdc_hcu_slice_$$mode $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_CHECK)/summary.txt ) & \
+	done; wait
+	@for mode in $(HANDOFF_MODES); do ( \
+	    start=$$(date +%s); \
+	    if LEVEL=hcu MODE=$$mode HANDOFF=$(HANDOFF) $(HANDOFF_RUN) $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/check_sdc.tcl \
+	        > $(HANDOFF_CHECK)/sdc_hcu_$$mode.log 2>&1; then result=pass; else result=FAIL; fi; \
+	    echo "$$result sdc_hcu_$$mode $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_CHECK)/summary.txt ) & \
+	done; wait
+	$(call handoff_check,slack,\
+	    ( $(call handoff_slack,flat,SS) ) & pids=$$!; ( $(call handoff_slack,flat,FF) ) & pids="$$pids $$!"; \
+	    $(call handoff_slack,model,SS) && $(call handoff_slack,model,FF) || status=1; \
+	    for pid in $$pids; do wait $$pid || status=1; done; test -z "$$status" && \
+	    tclsh $(HANDOFF_SCRIPTS)/compare_slack.tcl $(HANDOFF)/hcu/hcu_func.sdc $(HANDOFF_TOLERANCE_PS) \
+	        $(foreach corner,SS FF,$(HANDOFF_CHECK)/slack/flat_$(corner).txt $(HANDOFF_CHECK)/slack/model_$(corner).txt))
+	$(call handoff_check,gds,$(KLAYOUT) -zz -rd gds=$(HANDOFF)/hcu/hcu.gds \
+	    -rd lefs="$(HANDOFF)/hcu_slice/hcu_slice.lef $(HANDOFF)/hcu/hcu.lef" -rd netlist=$(HANDOFF)/hcu/hcu.v \
+	    -r $(HANDOFF_SCRIPTS)/check_gds.py)
+	@status=0; for item in $(HANDOFF_ITEMS); do \
+	    grep -q "^pass $$item " $(HANDOFF_CHECK)/summary.txt || { echo "handoff-check: $$item failed, see $(HANDOFF_CHECK)/$$item.log"; status=1; }; \
+	done; exit $$status
+
+# $(call handoff_bad,NAME,COMMAND,PATTERN)
+# A case passes when its check exits non-zero and prints the line that
+# PATTERN matches, so a crash or a miss on another item does not count.
+define handoff_bad
+	@log=$(HANDOFF_BAD)/$(1).log; \
+	if ( $(2) ) > $$log 2>&1; then \
+	    echo "FAIL $(1): the check passed a broken view" | tee -a $(HANDOFF_BAD)/summary.txt; \
+	elif grep -q -E '$(strip $(3))' $$log; then \
+	    echo "pass $(1): $$(grep -E '$(strip $(3))' $$log | head -n 1 | cut -c1-120)" | tee -a $(HANDOFF_BAD)/summary.txt; \
+	else \
+	    tail -n 5 $$log; echo "FAIL $(1): the check failed for another reason" | tee -a $(HANDOFF_BAD)/summary.txt; \
+	fi
+endef
+
+# The broken model is compared with the flat slack of the last handoff-check.
+handoff-check-bad:
+	@for file in $(foreach corner,SS FF,$(HANDOFF_CHECK)/slack/flat_$(corner).txt) $(HANDOFF_CHECK)/slack/model_FF.txt; do \
+	    test -s $$file || { echo "handoff-check-bad: missing $$file, run make handoff-check"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)
+	tclsh $(HANDOFF_SCRIPTS)/make_bad.tcl $(HANDOFF) $(HANDOFF_BAD)/views
+	$(call handoff_bad,liberty_truncated,MODULE=hcu_slice NETLIST=$(HANDOFF)/hcu_slice/hcu_slice.v \
+	    SDC=$(HANDOFF)/hcu_slice/hcu_slice_func.sdc LIBERTY=$(HANDOFF_BAD)/views/liberty/hcu_slice_SS.lib \
+	    $(HANDOFF_RUN) $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/check_liberty.tcl,hcu_slice_SS.lib line [0-9]+. syntax error)
+	$(call handoff_bad,lef_pin_removed,LEFS="$(HANDOFF)/hcu_slice/hcu_slice.lef $(HANDOFF_BAD)/views/lef/hcu.lef" \
+	    NETLISTS="$(HANDOFF)/hcu_slice/hcu_slice.v $(HANDOFF)/hcu/hcu.v" \
+	    $(HANDOFF_RUN) $(OPENROAD) $(HANDOFF_SCRIPTS)/check_lef.tcl,^FAIL hcu.lef: port lane_bin.49. of the netlist has no pin)
+	$(call handoff_bad,model_arc_shifted,ROLE=model CORNER=SS HANDOFF=$(HANDOFF) MODEL=$(HANDOFF_BAD)/views/model/hcu_SS.lib \
+	    OUTPUT=$(HANDOFF_BAD)/model_SS.txt $(HANDOFF_RUN) $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/port_slack.tcl && \
+	    tclsh $(HANDOFF_SCRIPTS)/compare_slack.tcl $(HANDOFF)/hcu/hcu_func.sdc $(HANDOFF_TOLERANCE_PS) \
+	        $(HANDOFF_CHECK)/slack/flat_SS.txt $(HANDOFF_BAD)/model_SS.txt \
+	        $(HANDOFF_CHECK)/slack/flat_FF.txt $(HANDOFF_CHECK)/slack/model_FF.txt,^FAIL setup lane_bin.49.: .*difference -1.000 ps)
+	$(call handoff_bad,sdc_missing_pin,LEVEL=hcu_slice MODE=func HANDOFF=$(HANDOFF) SDC=$(HANDOFF_BAD)/views/sdc/hcu_slice_func.sdc \
+	    $(HANDOFF_RUN) $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/check_sdc.tcl,^FAIL hcu_slice_func.sdc: .*missing_reg)
+	$(call handoff_bad,spef_net_removed,LEVEL=hcu_slice MODE=func HANDOFF=$(HANDOFF) SPEF_SS=$(HANDOFF_BAD)/views/spef/hcu_slice_SS.spef \
+	    $(HANDOFF_RUN) $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/check_sdc.tcl,^FAIL SS: [0-9]+ nets without parasitics)
+	$(call handoff_bad,gds_slice_empty,$(KLAYOUT) -zz -rd gds=$(HANDOFF_BAD)/views/gds/hcu.gds \
+	    -rd lefs="$(HANDOFF)/hcu_slice/hcu_slice.lef $(HANDOFF)/hcu/hcu.lef" -rd netlist=$(HANDOFF)/hcu/hcu.v \
+	    -r $(HANDOFF_SCRIPTS)/check_gds.py,^FAIL hcu_slice has no die area shape|^FAIL hcu_slice holds 0)
+	@! grep -q '^FAIL' $(HANDOFF_BAD)/summary.txt
 
 # ------------------------------------------------------------------------------
 #  Flat timing

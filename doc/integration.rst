@@ -12,27 +12,51 @@ and its structure, floorplan and clocking in the *Chindwin-HCU specification*.
 1. Hand-off views
 =================
 
-The Makefile builds every view from a clean checkout and the installed tools.
-The views are listed below.
+``make handoff`` writes the views into ``build/handoff`` from the databases,
+netlists and parasitics that sign-off exported, with a manifest of their
+checksums. It runs after ``make signoff`` and does not run the flow. The
+views are listed below.
 
-============== ====================== ==========================================
+============== ====================== ==============================================
 View           Levels                 Content
-============== ====================== ==========================================
-GDS            ``hcu``                assembled layout, slices and SRAMs included
+============== ====================== ==============================================
+GDS            ``hcu``                assembled layout, the four slices merged in
 LEF abstract   ``hcu``, ``hcu_slice`` outline, pins, blockages, supply pins
-Liberty model  ``hcu``, ``hcu_slice`` port timing, one file per corner
-netlist        ``hcu``, ``hcu_slice`` Verilog, scan stitched
+Liberty model  ``hcu``, ``hcu_slice`` port timing in func mode, one file per corner
+netlist        ``hcu``, ``hcu_slice`` Verilog, scan stitched, no fill or tap cells
 SPEF           ``hcu``, ``hcu_slice`` extracted parasitics, one file per corner
-SDC            ``hcu``, ``hcu_slice`` one file, the mode set by ``SIGNOFF_MODE``
-============== ====================== ==========================================
+SDC            ``hcu``, ``hcu_slice`` one file per mode (func, bist, shift)
+============== ====================== ==============================================
 
-``make handoff`` builds both levels and collects these views in
-``build/handoff``, with a manifest of their checksums.
+The SDC files are written by ``write_sdc`` from a session with all three
+corners loaded, so they need none of the project's procedures. Times are in
+ps, the unit of the kit's Liberty. Port delays count from the clock pin of
+one register inside the level (``-reference_pin``), the one nearest the mean
+clock arrival over the three corners. The written reason for each exception
+stands in the project's own constraints.
 
-The Liberty models are written with no driving cell on ``clk``, and each in a
-session with one corner loaded. The chip's own clock driver is added by the
-chip's timing. The outline and pin sides are given in the *Chindwin-HCU
-specification*, Section 10.
+The Liberty models are written by ``write_timing_model`` from the func SDC
+without its driving cells, each in a session with one corner loaded. The
+model of ``hcu`` is written from both levels' netlists and parasitics, and
+the model of ``hcu_slice`` from the slice alone. The chip's own drivers and
+clock are added by the chip's timing. Note the following limits of the
+models:
+
+* Their setup and hold checks carry no on-chip variation, because the tool
+  leaves the SDC's 5% derates out. Timed with the unit's derates, the model's
+  input checks are optimistic by 5% of the internal data and clock delay
+  (at most 33 ps at SS), and a chip must budget that margin at the inputs.
+* Each output has one clock-to-output arc, the late one, which is used for
+  hold as well. Output hold is met inside the unit against its budget and
+  must not be judged from the model.
+* ``rst_n`` is bounded inside the unit by a maximum delay that ignores clock
+  latency. The model times it as a synchronous input, so its arc must not be
+  used.
+* ``test_mode`` and ``scan_en`` are held at 0 in func mode and have no arcs.
+  Shift is timed on the netlist and SPEF with the shift SDC.
+
+The outline and pin sides are given in the *Chindwin-HCU specification*,
+Section 10.
 
 
 2. Clock and reset
