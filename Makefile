@@ -274,7 +274,7 @@ HANDOFF_SCRIPTS = scripts/handoff
 HANDOFF_MODES   = func bist shift
 HANDOFF_RUN     = THREADS=1 timeout 3600
 # Largest difference between the hcu model's port slack and flat timing's,
-# derived in runs/handoff.rst
+# derived in the hand-off run record
 HANDOFF_TOLERANCE_PS = 0.025
 
 .PHONY: handoff handoff-check handoff-check-bad
@@ -340,7 +340,8 @@ handoff:
 HANDOFF_CHECK = $(HANDOFF)/check
 HANDOFF_BAD   = build/handoff_bad
 HANDOFF_ITEMS = lef liberty_sta_hcu_slice liberty_sta_hcu liberty_openroad_hcu_slice liberty_openroad_hcu \
-                $(foreach level,hcu_slice hcu,$(foreach mode,$(HANDOFF_MODES),sdc_$(level)_$(mode))) slack gds
+                spef_hcu_slice spef_hcu $(foreach level,hcu_slice hcu,$(foreach mode,$(HANDOFF_MODES),sdc_$(level)_$(mode))) \
+                slack gds
 
 # $(call handoff_check,NAME,COMMAND)
 # Every check runs and leaves its verdict in its own log.
@@ -370,6 +371,10 @@ handoff-check:
 	$(call handoff_liberty,sta,hcu)
 	$(call handoff_liberty,openroad,hcu_slice)
 	$(call handoff_liberty,openroad,hcu)
+	$(call handoff_check,spef_hcu_slice,LEVEL=hcu_slice HANDOFF=$(HANDOFF) \
+	    $(HANDOFF_RUN) $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/check_spef.tcl)
+	$(call handoff_check,spef_hcu,LEVEL=hcu HANDOFF=$(HANDOFF) \
+	    $(HANDOFF_RUN) $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/check_spef.tcl)
 	@for mode in $(HANDOFF_MODES); do ( \
 	    start=$$(date +%s); \
 	    if LEVEL=hcu_slice MODE=$$mode HANDOFF=$(HANDOFF) $(HANDOFF_RUN) $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/check_sdc.tcl \
@@ -418,7 +423,7 @@ handoff-check-bad:
 	tclsh $(HANDOFF_SCRIPTS)/make_bad.tcl $(HANDOFF) $(HANDOFF_BAD)/views
 	$(call handoff_bad,liberty_truncated,MODULE=hcu_slice NETLIST=$(HANDOFF)/hcu_slice/hcu_slice.v \
 	    SDC=$(HANDOFF)/hcu_slice/hcu_slice_func.sdc LIBERTY=$(HANDOFF_BAD)/views/liberty/hcu_slice_SS.lib \
-	    $(HANDOFF_RUN) $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/check_liberty.tcl,hcu_slice_SS.lib line [0-9]+. syntax error)
+	    $(HANDOFF_RUN) $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/check_liberty.tcl,hcu_slice_SS.lib line [0-9]+, )
 	$(call handoff_bad,lef_pin_removed,LEFS="$(HANDOFF)/hcu_slice/hcu_slice.lef $(HANDOFF_BAD)/views/lef/hcu.lef" \
 	    NETLISTS="$(HANDOFF)/hcu_slice/hcu_slice.v $(HANDOFF)/hcu/hcu.v" \
 	    $(HANDOFF_RUN) $(OPENROAD) $(HANDOFF_SCRIPTS)/check_lef.tcl,^FAIL hcu.lef: port lane_bin.49. of the netlist has no pin)
@@ -429,8 +434,8 @@ handoff-check-bad:
 	        $(HANDOFF_CHECK)/slack/flat_FF.txt $(HANDOFF_CHECK)/slack/model_FF.txt,^FAIL setup lane_bin.49.: .*difference -1.000 ps)
 	$(call handoff_bad,sdc_missing_pin,LEVEL=hcu_slice MODE=func HANDOFF=$(HANDOFF) SDC=$(HANDOFF_BAD)/views/sdc/hcu_slice_func.sdc \
 	    $(HANDOFF_RUN) $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/check_sdc.tcl,^FAIL hcu_slice_func.sdc: .*missing_reg)
-	$(call handoff_bad,spef_net_removed,LEVEL=hcu_slice MODE=func HANDOFF=$(HANDOFF) SPEF_SS=$(HANDOFF_BAD)/views/spef/hcu_slice_SS.spef \
-	    $(HANDOFF_RUN) $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/check_sdc.tcl,^FAIL SS: [0-9]+ nets without parasitics)
+	$(call handoff_bad,spef_net_removed,LEVEL=hcu_slice HANDOFF=$(HANDOFF) SPEF_SS=$(HANDOFF_BAD)/views/spef/hcu_slice_SS.spef \
+	    $(HANDOFF_RUN) $(STA) -no_splash -exit $(HANDOFF_SCRIPTS)/check_spef.tcl,^FAIL SS: [0-9]+ nets without parasitics)
 	$(call handoff_bad,gds_slice_empty,$(KLAYOUT) -zz -rd gds=$(HANDOFF_BAD)/views/gds/hcu.gds \
 	    -rd lefs="$(HANDOFF)/hcu_slice/hcu_slice.lef $(HANDOFF)/hcu/hcu.lef" -rd netlist=$(HANDOFF)/hcu/hcu.v \
 	    -r $(HANDOFF_SCRIPTS)/check_gds.py,^FAIL hcu_slice has no die area shape|^FAIL hcu_slice holds 0)

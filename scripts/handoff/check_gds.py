@@ -51,7 +51,7 @@ for lef in lefs.split():
     if die_layer is None or cell.shapes(die_layer).is_empty():
         fail("%s has no die area shape" % name)
         continue
-    box = cell.shapes(die_layer).bbox().to_dtype(layout.dbu)
+    box = cell.bbox_per_layer(die_layer).to_dtype(layout.dbu)
     if abs(box.left) > 1e-3 or abs(box.bottom) > 1e-3 or abs(box.width() - width) > 1e-3 or abs(box.height() - height) > 1e-3:
         fail("%s die area %s, its abstract %.3f x %.3f um" % (name, box, width, height))
     else:

@@ -14,6 +14,8 @@ set module $::env(MODULE)
 source scripts/handoff/ports.tcl
 set ports [netlist_ports $::env(NETLIST) $module]
 set held [held_ports $::env(SDC)]
+set unread [unread_inputs $::env(NETLIST) $module]
+set hold_free [hold_free_ports $::env(SDC)]
 set voltages {SS 0.63 TT 0.70 FF 0.77}
 
 set failures 0
@@ -93,13 +95,16 @@ foreach liberty $::env(LIBERTY) {
     set inputs 0
     set outputs 0
     dict for {name direction} $ports {
-        if {$name eq "clk" || $name in $held} {
+        if {$name eq "clk" || $name in $held || $name in $unread} {
             continue
         }
         set found [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
         if {$direction eq "input"} {
             incr inputs
             foreach role {setup hold} {
+                if {$role eq "hold" && $name in $hold_free} {
+                    continue
+                }
                 if {[list clk $role] ni $found} {
                     fail "$label: input $name has no $role arc"
                 }
@@ -111,7 +116,8 @@ foreach liberty $::env(LIBERTY) {
             }
         }
     }
-    puts [format "%-24s %d inputs and %d outputs with arcs, %d held" $label $inputs $outputs [llength $held]]
+    puts [format "%-24s %d inputs and %d outputs with arcs, %d held, %d unread" $label $inputs $outputs \
+        [llength $held] [llength $unread]]
 }
 
 if {$failures} {

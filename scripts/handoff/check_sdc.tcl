@@ -1,10 +1,10 @@
 # ==============================================================================
-#  check_sdc.tcl  Hand-off netlist, SPEF and SDC read back in sta
+#  check_sdc.tcl  Hand-off netlist and SDC read back in sta
 # ==============================================================================
 
-# One level and mode: the netlist is linked, every corner's SPEF must
-# annotate every net, and the written SDC must read without a warning and
-# give the slack that the writing session found.
+# One level and mode: the netlist is linked with every corner's SPEF, and
+# the written SDC must read without a warning and give the slack that the
+# writing session found.
 foreach name {LEVEL MODE HANDOFF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "check_sdc: $name is not set"
@@ -27,7 +27,7 @@ proc fail {text} {
 }
 
 # ------------------------------------------------------------------------------
-#  Netlist and parasitics
+#  Design at every corner
 # ------------------------------------------------------------------------------
 
 define_corners {*}$corners
@@ -43,17 +43,7 @@ read_verilog $handoff/$level/$level.v
 link_design $level
 
 foreach corner $corners {
-    set spef $handoff/$level/${level}_$corner.spef
-    if {[info exists ::env(SPEF_$corner)] && $::env(SPEF_$corner) ne ""} {
-        set spef $::env(SPEF_$corner)
-    }
-    read_spef -corner $corner $spef
-    set report [with_output_to_variable report_parasitic_annotation -corner $corner]
-    if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
-        fail "$corner: no annotation report"
-    } elseif {$unannotated > 0} {
-        fail "$corner: $unannotated nets without parasitics from [file tail $spef]"
-    }
+    read_spef -corner $corner $handoff/$level/${level}_$corner.spef
 }
 
 # ------------------------------------------------------------------------------

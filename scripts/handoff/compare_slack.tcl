@@ -34,6 +34,10 @@ set bounded [regexp -all -inline {set_max_delay[^\n]*\n?\s*-from \[get_ports \{(
 close $in
 set excluded [lmap {match port} $bounded {set port}]
 
+# Ports held by case analysis have no path in the mode.
+source [file join [file dirname [info script]] ports.tcl]
+lappend excluded {*}[held_ports $sdc]
+
 set failures 0
 set compared 0
 foreach {check corner flat_file model_file column} [list setup SS $flat_ss $model_ss 3 hold FF $flat_ff $model_ff 4] {

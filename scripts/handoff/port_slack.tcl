@@ -85,7 +85,7 @@ foreach derate {ocv nominal} {
         }
         # An input that the netlist does not read has no path, so no slack.
         set port [get_ports $name]
-        if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+        if {[llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} {
             dict lappend slacks $name INF INF
         } else {
             dict lappend slacks $name [get_property $port slack_max] [get_property $port slack_min]

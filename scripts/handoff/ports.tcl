@@ -42,3 +42,28 @@ proc held_ports {sdc} {
     close $file
     return $held
 }
+
+# Inputs that no instance of the module reads
+proc unread_inputs {netlist module} {
+    set file [open $netlist]
+    set text [read $file]
+    close $file
+    set start [string first "module $module " $text]
+    set end [string first "endmodule" $text $start]
+    set body [string range $text $start $end]
+    set unread {}
+    dict for {name direction} [netlist_ports $netlist $module] {
+        if {$direction eq "input" && [string first "($name)" $body] < 0} {
+            lappend unread $name
+        }
+    }
+    return $unread
+}
+
+# Inputs whose hold check an SDC written by write_sdc removes
+proc hold_free_ports {sdc} {
+    set file [open $sdc]
+    set text [string map [list "\\\n" ""] [read $file]]
+    close $file
+    return [lmap {match port} [regexp -all -inline {set_false_path -hold\s+-from \[get_ports \{([^\}]+)\}\]} $text] {set port}]
+}

@@ -3,8 +3,8 @@
 # ==============================================================================
 
 # The unit's model is written from both levels' netlists and parasitics,
-# not from the slices' own models, because a nested model is timed with an
-# ideal edge at every slice pin (up to 37 ps off at scan_out in trials).
+# not from the slices' own models. A model built on the slice models times
+# every slice pin with an ideal edge, which put scan_out 37 ps off.
 foreach name {CORNER HANDOFF SDC OUTPUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "unit_model: $name is not set"
