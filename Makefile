@@ -267,12 +267,12 @@ signoff-top: top
 # Every view comes from the signed-off databases, so make signoff must
 # have run. The flow is not run again here, since that would leave the
 # views newer than their sign-off.
-HANDOFF         = build/handoff
-HANDOFF_TOP    ?= build/hcu
-HANDOFF_SIGNOFF?= build/signoff
-HANDOFF_SCRIPTS = scripts/handoff
-HANDOFF_MODES   = func bist shift
-HANDOFF_RUN     = THREADS=1 timeout 3600
+HANDOFF          = build/handoff
+HANDOFF_TOP     ?= build/hcu
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_SCRIPTS  = scripts/handoff
+HANDOFF_MODES    = func bist shift
+HANDOFF_RUN      = THREADS=1 timeout 3600
 # Largest difference between the hcu model's port slack and flat timing's,
 # derived in the hand-off run record
 HANDOFF_TOLERANCE_PS = 0.025
@@ -317,6 +317,8 @@ handoff:
 	    $(HANDOFF)/hcu_slice/hcu_slice_func.sdc $(HANDOFF)/hcu_slice "$(CORNERS)" $(HANDOFF)/hcu_slice)
 	$(call handoff_sdc,hcu)
 	@mkdir -p $(HANDOFF)/work/nested
+# The flow's abstract script runs at SS for the top's LEF alone. Its model
+# of the top rests on the slice models and stays in the work folder.
 	$(call handoff_step,views_hcu,( $(HANDOFF_RUN) tclsh $(HANDOFF_SCRIPTS)/views.tcl hcu \
 	    $(HANDOFF_SIGNOFF)/hcu/layout/final.odb $(HANDOFF_SIGNOFF)/hcu/parasitics \
 	    $(HANDOFF)/hcu/hcu_func.sdc $(HANDOFF)/hcu_slice SS $(HANDOFF)/work/nested > $(HANDOFF)/logs/lef_hcu.log 2>&1 & \

@@ -43,12 +43,14 @@ clock are added by the chip's timing. Note the following limits of the
 models:
 
 * Their setup and hold checks carry no on-chip variation, because the tool
-  leaves the SDC's 5% derates out. Timed with the unit's derates, the model's
-  input checks are optimistic by 5% of the internal data and clock delay
-  (at most 33 ps at SS), and a chip must budget that margin at the inputs.
+  leaves the SDC's 5% derates out. Against flat timing with the derates, the
+  ``hcu`` model's input checks are optimistic by up to 45 ps for setup and
+  37 ps for hold at SS (26 ps and 23 ps at FF), and a chip must budget that
+  margin at the inputs.
 * Each output has one clock-to-output arc, the late one, which is used for
   hold as well. Output hold is met inside the unit against its budget and
-  must not be judged from the model.
+  must not be judged from the model. The late arcs of the west-edge outputs
+  (``scan_out``, ``reg_rdata``) are up to 15 ps faster than flat timing's.
 * ``rst_n`` is bounded inside the unit by a maximum delay that ignores clock
   latency. The model times it as a synchronous input, so its arc must not be
   used.

@@ -41,7 +41,7 @@ ECO, top routed anew     hcu       global route n/r       n/r       n/r    2,197
 second pass, Vt swap     hcu       final        +0.007    0         -0.050 0         0     4,272      top_route.rst
 sign-off, second pass    hcu       final        +0.007    0         -0.050 0         n/r   4,272      signoff_top.rst
 flat, second pass        unit      final        +0.008    0         -0.049 n/r       n/r   n/r        flat_timing.rst
-slice rebuilt, sign-off   hcu_slice final        +0.009    0         +0.006 0         0     3,606      slice_utilization.rst
+slice rebuilt, sign-off  hcu_slice final        +0.009    0         +0.006 0         0     3,606      slice_utilization.rst
 trial slice at 53%       hcu_slice final        +0.009    0         +0.004 0         0     3,606      slice_utilization.rst
 top on trial slice, ECO  hcu       final        n/r       n/r       n/r    0         2,243 n/r        slice_utilization.rst
 sign-off, pass 3a        hcu       final        +0.011    0         -0.004 0         0     4,326      signoff_top.rst
@@ -50,6 +50,7 @@ sign-off, pass 3c        hcu       final        +0.005    0         -0.001 0    
 pass 3d, Vt swap         hcu       final        +0.005    0         +0.007 0         0     4,300      top_route.rst
 sign-off, pass 3d (PASS) hcu       final        +0.005    0         +0.003 0         0     4,300      signoff_top.rst
 flat, third pass         unit      final        +0.006    0         -0.017 n/r       n/r   n/r        flat_timing.rst
+hand-off views           unit      hand-off     n/r       n/r       n/r    n/r       n/r   n/r        handoff.rst
 ======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
 
 ``n/r`` marks a figure that the stage does not reach. Hold is the worse of SS

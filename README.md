@@ -57,6 +57,12 @@ Open, each in `signoff/pending` with its figure:
   takes in the slices' earlier registers (runs/flat_timing.rst). The top's
   own sign-off meets them.
 
+Hand-off: `make handoff`, `make handoff-check` and `make handoff-check-bad`
+pass on the build of the flow of commit bdcea17 (runs/handoff.rst). The
+`hcu` timing model matches flat timing at every input to 0.025 ps without
+derates, but carries no on-chip variation, which puts its input checks up to
+45 ps on the optimistic side (doc/integration.rst, Section 1).
+
 Other known weaknesses:
 
 - The flow's finish and Vt-swap sessions hold SS and FF together, and read
@@ -113,7 +119,8 @@ KLayout, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in
 | --- | --- |
 | `make` | builds both levels to GDS and views (`make slice`, `make top`) |
 | `make signoff` | builds both levels, runs `signoff` on each, flat timing, scan shift, reset and target checks with their bad cases |
-| `make handoff` | collects GDS, LEF, Liberty, netlists, SPEF and SDC in `build/handoff` |
+| `make handoff` | writes GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff` from sign-off's outputs (after `make signoff`) |
+| `make handoff-check` | reads every hand-off view back and compares the `hcu` model with flat timing (`handoff-check-bad`: each check on a broken copy) |
 | `make flat-timing` | times the assembled unit flat in `sta`, every mode at SS and FF |
 | `make scan-sim` | shifts a pattern through every chain of the netlists at 100 MHz |
 | `make reset-sim` | four-state reset simulation of the unit in Icarus |
