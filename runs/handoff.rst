@@ -8,7 +8,7 @@ the databases, netlists and parasitics that sign-off exported
 ``make handoff-check`` read every view back, and ``make handoff-check-bad``
 ran each check on a broken copy. The figures below are development figures.
 They come from the build of the flow of commit bdcea17 (both levels signed
-off) and the hand-off scripts of commit 41d816f. The final views will be
+off) and the hand-off scripts of commit 6400eec. The final views will be
 written from a rebuilt layout by the same targets.
 
 
@@ -139,8 +139,8 @@ hcu         shift  +4,913.37  +24.51     +8.24
 The top's session times the slices by the hand-off slice models, so its
 figures are not sign-off's, which stand in the sign-off records.
 
-``make handoff`` took 283 s, ``make handoff-check`` 229 s and
-``make handoff-check-bad`` 73 s, with at most three tools running at once.
+``make handoff`` took 281 s, ``make handoff-check`` 227 s and
+``make handoff-check-bad`` 70 s, with at most three tools running at once.
 
 
 4. Model against flat timing
