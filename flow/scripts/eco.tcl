@@ -1,0 +1,157 @@
+# ==============================================================================
+#  eco.tcl  Hold ECO on the final database, one corner loaded
+# ==============================================================================
+
+source flow/common/session.tcl
+source flow/$level/final.tcl
+source flow/$level/eco.tcl
+source flow/scripts/slew.tcl
+
+# Two steps, each in a session of its own: slew is repaired at SS and hold at
+# FF. Sign-off times one corner at a time, and the SDC takes its port reference
+# from the register nearest the mean arrival of the corners loaded. With SS
+# and FF together, as in the finish and swap stages, that reference is not
+# sign-off's at FF, and input hold read up to 7 ps better there. This stage
+# loads the ECO corner alone, so it reads hold as sign-off does.
+set step $::env(ECO_STEP)
+set eco_corner [dict get $eco_corners $step]
+read_db $build/7_final.odb
+read_timing_views $eco_corner
+set ::clock_tree_built 1
+read_constraints $eco_mode
+set_wire_rc -clock -layer M5
+read_spef $build/7_final.spef
+
+proc report_step {label} {
+    if {$::step eq "slew"} {
+        set misses [llength [dict keys [slow_loads]]]
+        set worst 0.0
+    } else {
+        set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
+        set misses 0
+        foreach end [find_timing_paths -path_delay min -slack_max [expr {$::eco_hold_margin_ps * 1e-12}] \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            incr misses
+        }
+    }
+    set file [open $::build/reports/7_eco.rpt a]
+    puts $file [format "%-30s %.1f" hold_wns_${label}_ps $worst]
+    puts $file [format "%-30s %d" ${::step}_misses_${label} $misses]
+    close $file
+    puts [format "eco: %s %s, hold %.1f ps at %s, %d misses" $::step $label $worst $::eco_corner $misses]
+    return $misses
+}
+
+proc route_eco {report} {
+    utl::teeStringBegin
+    detailed_route -output_drc $::build/reports/$report.drc.rpt -drc_report_iter_step 5 -verbose 1
+    set messages [utl::teeStringEnd]
+    file copy -force $::build/reports/$report.drc.rpt $::build/reports/7_eco.drc.rpt
+    return [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
+}
+
+if {$step eq "slew"} {
+    file delete $build/reports/7_eco.rpt
+}
+set misses [report_step before]
+
+# ------------------------------------------------------------------------------
+#  Repair
+# ------------------------------------------------------------------------------
+
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [$inst getMaster]
+}
+set changed {}
+set rerouted 0
+set violations 0
+
+if {$misses > 0} {
+    remove_fillers
+    global_route -start_incremental
+    if {$step eq "slew"} {
+        split_slow_nets [cell_name BUFx4] [cell_name BUFx6f]
+    } else {
+        # Only buffers here: a delay cell takes 115 ps at SS, which this
+        # session cannot see, and one on a lane input cost 74 ps of setup.
+        repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0
+    }
+
+    # New cells are legalised around the others, which stay locked.
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
+            $inst setPlacementStatus LOCKED
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+    puts "eco: [llength $changed] cells added or resized"
+
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    set violations [route_eco 7_eco_$step]
+
+    # The router can leave a short that it repairs in no iteration. The
+    # nets of each marker lose their wires and are routed again.
+    for {set round 1} {$round <= 2 && $violations ne "" && $violations > 0} {incr round} {
+        set names [lsort -unique [regexp -all -inline {net:\S+} [exec cat $build/reports/7_eco.drc.rpt]]]
+        global_route -start_incremental
+        foreach name $names {
+            set net [[ord::get_db_block] findNet [string range $name 4 end]]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental -allow_congestion
+        puts "eco: [llength $names] nets of the router's markers routed again"
+        set violations [route_eco 7_eco_${step}_$round]
+    }
+    if {$violations eq "" || $violations > 0} {
+        write_db $build/7_eco_failed.odb
+        error "eco: the router left [expr {$violations eq "" ? "no count of" : $violations}] violations"
+    }
+
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+}
+
+# ------------------------------------------------------------------------------
+#  Results
+# ------------------------------------------------------------------------------
+
+write_db $build/7_final.odb
+write_def $build/7_final.def
+write_verilog $build/7_final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/7_final.spef
+read_spef $build/7_final.spef
+report_step after
+
+set file [open $build/reports/7_eco.rpt a]
+puts $file [format "%-30s %d" ${step}_eco_cells [llength $changed]]
+puts $file [format "%-30s %d" ${step}_rerouted_nets $rerouted]
+puts $file [format "%-30s %s" ${step}_router_violations $violations]
+close $file
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $build/reports/7_eco_${step}_hold.rpt
+puts [exec cat $build/reports/7_eco.rpt]
