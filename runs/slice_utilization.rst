@@ -83,9 +83,20 @@ The unit therefore stays on the 51.2% slice, and the target stays open in
 source; the slice's port timing views changed with its wires, and the
 top's tree was balanced to the new views' latency.
 
+The 53% slice as the unit's slice
+=================================
+
+The slice of the 10% growth trial became the unit's slice once the top's
+tree was rebuilt (runs/clock_tree.rst). ``make slice THREADS=8`` on the flow
+of commit a705354 gave 53.0% utilization on the final database, a die of
+9,618.1 um2 against the goal of 9,700 um2, and ``signoff run
+signoff/hcu_slice.toml --record`` ended SIGNOFF PASS with 28 checks (setup
++9.3 ps at SS, hold +3.8 ps at FF). A second build of the same commit from
+an empty build folder gave the same netlist, DEF, LEF and Liberty. The top
+built on it routed with no marker left (runs/top_route.rst, Section 7).
+
 Not checked
 ===========
 
 Utilizations between the two were not built. The 53.0% slice's hold margin
-at FF is 3.8 ps, against 5.7 ps before. The top on it was not routed to the
-end, so no sign-off of the unit on it exists.
+at FF is 3.8 ps, against 5.7 ps before.

@@ -7,6 +7,10 @@ CI_OUT      ?= build/ci
 CI_THREADS  ?= 4
 CI_FUNCTION ?= lock,design,bench,coverage,mutants,goals
 
+# The slice's goals include its die area, which only a layout measures, so
+# its function run leaves goals to sign-off.
+CI_SLICE_FUNCTION ?= lock,design,bench,coverage,mutants
+
 CI_STEPS = function slice-function reset-sim reset-sim-bad \
            slice-flow slice-flow-reports slice-early slice-scan slice-floorplan slice-floorplan-bad \
            top-synth top-early
@@ -49,7 +53,7 @@ ci:
 
 ci-function:
 	$(call ci_step,function,$(SIGNOFF) run signoff/hcu.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff_function)
-	$(call ci_step,slice-function,$(SIGNOFF) run signoff/hcu_slice.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff_slice_function)
+	$(call ci_step,slice-function,$(SIGNOFF) run signoff/hcu_slice.toml --only $(CI_SLICE_FUNCTION) --out $(CI_OUT)/signoff_slice_function)
 	$(call ci_step,reset-sim,$(MAKE) --no-print-directory reset-sim)
 	$(call ci_step,reset-sim-bad,$(MAKE) --no-print-directory reset-sim-bad)
 
