@@ -118,7 +118,36 @@ them against its own reference, and which reference a chip's input timing
 will use is left to integration (*Chindwin-HCU integration notes*, Section 3).
 
 
-5. Not checked
+5. Balanced tree on the 53% slice
+=================================
+
+``make flat-timing`` ran on the top of the balanced tree (flow of commit
+a705354, the top's sign-off export from before its routed ECO stage) and the
+53% slice, with the unit's own port reference, the mean over every register
+of the flat unit. Every mode passes at both corners, so the command exits 0.
+The figures are in ps.
+
+====== ====== ========== ========= ========== ========= ========
+Corner Mode   Setup WNS  Setup TNS Hold WNS   Hold TNS  Hold
+                                                        misses
+====== ====== ========== ========= ========== ========= ========
+SS     func   +9.3       0         +22.0      0         0
+SS     bist   +9.3       0         +22.0      0         0
+SS     shift  +4,879.7   0         +28.4      0         0
+FF     func   +258.8     0         +0.6       0         0
+FF     bist   +258.8     0         +0.6       0         0
+FF     shift  +5,119.9   0         +3.8       0         0
+====== ====== ========== ========= ========== ========= ========
+
+The paths through the slices' pins meet hold by 97.0 ps at SS and 36.5 ps at
+FF (port hold skew -111.4 to -56.4 ps at SS). With the slices' registers
+balanced to the spine's (runs/clock_tree.rst), the flat reference and the
+top's own lie within a few ps, and the 694 input misses of the third pass
+are gone. The top's own sign-off on the same database still reads hold at
+-2.8 ps at FF on 57 inputs of the first color station, against its own
+reference and the slice views (runs/signoff_top.rst).
+
+6. Not checked
 ==============
 
 Paths that touch the SRAMs rest on their typical-only view.

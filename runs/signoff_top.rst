@@ -242,3 +242,20 @@ The last run's lines were as follows (``signoff run signoff/hcu.toml --record
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS hcu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+
+Fourth pass: balanced tree on the 53% slice
+===========================================
+
+``signoff run signoff/hcu.toml -j 8`` on the top of the flow of commit
+a705354, before its routed ECO stage::
+
+    FAIL  electrical   16 of 19 items passed
+            fail slew/func/SS: 15 pins over; worst place8644/A 0.3843 ns (at most 0.32)
+    FAIL  slack        54 of 57 items passed
+            fail hold/func/FF: -0.002797 ns (at least 0), color_in_data[39] to color_mid_data[39]_reg/D; 57 of 9444 endpoints miss
+    SIGNOFF FAIL hcu (not signed off): 27 passed; failed: slack, electrical, record
+
+DRC, LVS, IR, clocks (port skew among them), crossings, equivalence and the
+gate-level simulation pass. Setup is +20.2 ps at SS. The record check fails
+because the area and wire figures moved with the new slice.

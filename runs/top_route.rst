@@ -310,3 +310,40 @@ sign-off (3d, func)         +0.005      +0.023      +0.285      +0.003
 The routed row is in the flow's own mode. In the sign-off of 3d the rst_n
 removal check in shift is +9.3 ps at FF, the worst slew at SS 0.3184 ns
 (``wire6016/A``) against 0.32 ns, and the port skew 50.0 ps against 58.8 ps.
+
+
+7. Fourth pass: balanced tree on the 53% slice
+==============================================
+
+The top was built again on the 53% slice with the tree of the
+*Chindwin-HCU specification*, Section 8.1 (``make top THREADS=8``, flow of
+commit a705354). Global route had no overflow, and detailed route and the
+finish ECO ended with no marker. The finish stage's report::
+
+    placed_cells 27739   eco_hold_buffers 638   router_violations 0
+    setup_wns_func_SS_ns 0.022   hold_wns_func_FF_ns -0.010
+
+After the Vt swaps (1,257), the two-corner session read hold at -6 ps at FF,
+and an FF-only session on the same database read -12.9 ps, on the inputs of
+the first color station and the lane register. Sign-off read -2.8 ps on 57
+endpoints, and 15 pins over the slew limit at SS.
+
+The routed ECO stage (``flow/scripts/eco.tcl`` with ``flow/hcu/eco.tcl``,
+commit ec6fd27) repairs slew in a session with SS alone and then hold in a
+session with FF alone, as sign-off reads each corner, and checks setup at
+SS after. Its trials on the final database:
+
+============================================ ============= ================ =================
+Trial                                        Cells added   Hold at FF after Result
+============================================ ============= ================ =================
+hold with HB delay cells                     406           +3.7 ps          setup -74.2 ps at SS
+slew at SS                                   5             (6 nets to 0)    routed clean
+hold with buffers only, after the slew step  613           not reached      router markers
+============================================ ============= ================ =================
+
+A delay cell on a lane input takes 115 ps at SS, which an FF-only session
+cannot see, so the hold step was limited to buffers. Its 613 buffers crowd
+the lane pins at the spine's south edge, where the detailed router stalled
+between 20 and 300 markers, also after the markers' nets were routed
+again. The top's sign-off therefore stands on the database from before the
+ECO stage, which fails on the hold and slew figures above.

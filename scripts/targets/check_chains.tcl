@@ -94,8 +94,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The source of a scan input, behind any buffers that hold repair or the
-# port put in its way: a flop's QN or an input port.
+# The source of a scan input, behind any buffers or HB delay cells that
+# hold repair or the port put in its way: a flop's QN or an input port.
 proc scan_source {net} {
     while {$net ne "NULL"} {
         set driver [net_driver $net]
@@ -108,7 +108,8 @@ proc scan_source {net} {
             return "nothing"
         }
         set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match HB* $master]} {
             return "[plain_name $inst]/[[$driver getMTerm] getName]"
         }
         set net [[$inst findITerm A] getNet]

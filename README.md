@@ -17,45 +17,33 @@ the spine column.
 
 ## Status
 
-Both levels are **signed off**:
+The unit was rebuilt on the 53% slice with a top clock tree designed from
+the floorplan (*Chindwin-HCU specification*, Section 8.1; runs/clock_tree.rst).
 
-- `hcu_slice`: `signoff run signoff/hcu_slice.toml` ends with SIGNOFF PASS in
-  func, bist and shift at SS, TT and FF (flow of commit 7182d4e; rebuilt
-  from an empty build folder on the flow of commit 118b9f4 and signed off
-  again with the same figures, runs/signoff_slice.rst,
-  runs/slice_utilization.rst). The finish and Vt-swap scripts changed after
-  that run only in options that the slice does not set; its finish, swap and
-  view stages run again on the flow of commit 481431e gave the same
-  database, netlist, Liberty, LEF and GDS, and SPEF that differs only in its
-  date line.
-- `hcu`: `signoff run signoff/hcu.toml --record` ends with SIGNOFF PASS, all
-  29 checks that apply, DRC, LVS, IR and every mode at every corner among
-  them (flow of commit bdcea17, runs/signoff_top.rst). Its figures are in
-  `runs/signoff.csv`.
+- `hcu_slice` is **signed off** at 53.0% utilization: `signoff run
+  signoff/hcu_slice.toml --record` ends SIGNOFF PASS, 28 checks (flow of
+  commit a705354; setup +9.3 ps at SS, hold +3.8 ps at FF, die 9,618 um2
+  against the goal of 9,700). A build of the same commit from an empty build
+  folder gave the same netlist, DEF, LEF and Liberty.
+- Flat timing of the unit **passes** in func, bist and shift at SS and FF
+  with the unit's own port reference (setup +9.3 ps at SS, hold +0.6 ps at
+  FF), on the top from before its routed ECO stage (runs/flat_timing.rst,
+  Section 5).
+- Every register of the unit, SRAM clock pins included, lies within 96.0 ps
+  of every other at SS and 76.4 ps at FF (115.0 and 69.2 before). The top
+  has 2,345 hold cells before its ECO stage, against 4,469 hold buffers
+  before, and 27,739 placed cells against 29,958.
+- `hcu` is **not signed off**: `signoff run signoff/hcu.toml` passes 27
+  checks and fails hold at FF by 2.8 ps on 57 inputs of the first color
+  station, 15 slew pins at SS, and the record (runs/signoff_top.rst). The
+  routed ECO stage that reads each corner alone was written for these, but
+  its hold step did not route clean in time (runs/top_route.rst, Section 7).
+  The figures of the signed-off top of the flow of commit bdcea17 on the
+  51.2% slice remain in `runs/signoff.csv` for the top.
 
-`make signoff` on the checkout of commit 87faf63 ran every step: both
-sign-off runs pass (the top's with its record compared), as do flat timing's
-bad case, the scan shift runs, the reset simulations and the targets' bad
-cases; `flat-timing` and `targets` fail on the open items below, so the
-command exits 1. CI (`.ci/run`, which runs `make ci`) passed 12 of 12 from a
-fresh clone of commit 481431e with an empty HOME in 7.5 minutes.
-
-Open, each in `signoff/pending` with its figure:
-
-- The slice's utilization is 51.2% against 53% (`targets:slice_utilization`).
-  A trial slice sized for 10% growth reached 53.0% and signed off alone, but
-  the top built on it left its finish ECO at 2,243 router markers, and was
-  stopped (runs/slice_utilization.rst).
-- The unit is 127,822 placed cells against about 107,000
-  (`targets:unit_cells`). The top alone is 29,958 cells against an estimate
-  of 15,000 for the spine, mostly the 16-to-4 crossbar and 4,469 hold
-  buffers.
-- Flat timing of the unit (`flat:hold`) meets setup everywhere and hold at
-  SS in func, but 694 input endpoints miss hold at FF by up to 16.8 ps, and
-  five in shift. Every one starts at an input port: the SDC's port reference
-  is the register nearest the mean clock arrival, and timed flat that mean
-  takes in the slices' earlier registers (runs/flat_timing.rst). The top's
-  own sign-off meets them.
+Open, each in `signoff/pending` with its figure: the top's hold and slew
+misses and its record. `make signoff` was not run from an empty build
+folder on this flow, and release 1.0 is not declared.
 
 Hand-off: `make handoff`, `make handoff-check` and `make handoff-check-bad`
 pass on the build of the flow of commit bdcea17 (runs/handoff.rst). The
