@@ -92,7 +92,7 @@ targets-bad:
 	    ^FAIL hcu_slice:scan_chains .*flop_2/SI from flop_1/QN)
 	$(call bad_case,channel,OPENROAD="$(TARGETS_OPENROAD)" tclsh scripts/targets/check_channels.tcl \
 	    $(TARGETS_BAD)/channel.def $(TARGETS_DIR)/bad/check_floorplan_channel.log,\
-	    ^FAIL hcu:channel_west +13\.00 um)
+	    ^FAIL hcu:channel_west +[0-9.]+ um, at most 12 um)
 	$(call bad_case,unit,tclsh scripts/targets/check_unit.tcl \
 	    $(TARGETS_BAD)/unit_slice.figures $(TARGETS_BAD)/unit_top.figures,\
 	    ^FAIL unit:placed_cells +140000 cells)

@@ -53,10 +53,17 @@ derates, but carries no on-chip variation, which puts its input checks up to
 
 Other known weaknesses:
 
-- The flow's finish and Vt-swap sessions hold SS and FF together, and read
-  input paths up to 5 ps better at FF than sign-off does, which reads one
-  corner at a time; the top's Vt-swap stage takes hold to a margin of 8 ps
-  for that reason, and removal checks are read in a session of their own.
+- The finish and Vt-swap sessions hold SS and FF together and read input
+  hold at FF up to 7 ps better than a session with FF alone. The routed ECO
+  stage reads each corner alone, but its hold step, limited to buffers
+  because a delay cell's SS delay is invisible there, stalled the router at
+  the lane pins.
+- The gated branches missed their aims on the routed wires (lane register
+  27 ps late at FF against 18 ps early planned), since the tree stage's wire
+  estimate runs faster than the lower metals.
+- The session set-up code is still repeated across the flow's scripts.
+- The Murphi model of the cache starts evictions on a simpler rule than the
+  specification's reserve rule.
 - One mutant survives at the top, a redundant term of the lane intake's
   ready logic that no reachable state exercises; the slice has none
   (runs/function_checks.rst).
@@ -68,7 +75,9 @@ since). From here on, an RTL change needs a reason from a report, a review or
 a failing test, named in its commit message.
 
 The table below gives each target of the requirements against the figure
-measured. Slice figures come from its sign-off run, function figures from
+measured. Layout, timing and size figures come from the build of the flow of
+commit a705354 on the 53% slice (`make targets` of commit dbfc57c), the rest
+as named. Slice figures come from its sign-off run, function figures from
 the RTL of commit 3618736 with the bench of commit 2f4e4f8 (mutants with
 that of commit f116141, which gives the same rates and coverage), and top, flat
 and unit figures from the top's sign-off run and flat timing of the third
@@ -77,20 +86,20 @@ view are estimates.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| clock, func and bist | 1.176 ns at SS with OCV | slice signed off: setup +8.7 ps at SS, hold +5.7 ps at FF; top signed off: setup +5.0 ps at SS, hold +2.9 ps at FF; flat unit: setup +6.1 ps at SS, **hold -16.8 ps at FF** (input ports) | runs/signoff_slice.rst, runs/signoff_top.rst, runs/flat_timing.rst |
-| scan shift | 10 ns | top signed off in shift (removal of `rst_n` +9.3 ps at FF); flat: setup +4.91 ns at SS, **hold -11.7 ps** (input ports); all 60 chains shift in netlist simulation | runs/signoff_top.rst, runs/flat_timing.rst, runs/scan_shift.rst |
+| clock, func and bist | 1.176 ns at SS with OCV | slice signed off: setup +9.3 ps at SS, hold +3.8 ps at FF; top before its ECO stage: setup +20.2 ps at SS, **hold -2.8 ps at FF** (57 inputs); flat unit: setup +9.3 ps at SS, hold +0.6 ps at FF | runs/signoff_slice.rst, runs/signoff_top.rst, runs/flat_timing.rst |
+| scan shift | 10 ns | flat unit: setup +4.88 ns at SS, hold +3.8 ps at FF; all 60 chains shift in netlist simulation (flow of commit bdcea17) | runs/flat_timing.rst, runs/scan_shift.rst |
 | hot rate | 16 updates a cycle | 16.000 (RTL) | bench run `workload` |
 | random rate | at least 6 updates a cycle | 7.62 | bench run `random` |
 | BIST on all 16 macros | at most 3,000 cycles | 1,294 (RTL); 1,296 from start write to the `BIST_DONE` read on the final netlists of both levels (flow of commit bdcea17) | bench run `bist`, runs/bist.rst |
 | corrupted macro flagged alone | one bit of `BIST_FAIL` | stuck-at and two coupling faults, each flagged alone on RTL; on the final netlists a stuck-at in each of the 16 macros and both coupling faults in an R0 and an MY slice, each flagged alone | bench runs `bist_fault`, `bist_coupling`, `bist_coupling_down`, runs/bist.rst |
 | scan chain length | at most 400 flops | slice 328, top 372, all inside one level | runs/targets.rst |
 | SLVT share | at most 35% of cells | slice 3.5%, top 5.7% | runs/targets.rst |
-| slice utilization | 53% on the routed database | **51.2%** (miss) | runs/targets.rst, runs/slice_utilization.rst |
+| slice utilization | 53% on the routed database | 53.0%, die 9,618 um2 (goal at most 9,700) | runs/targets.rst, runs/slice_utilization.rst |
 | plain channel | at most 12 um | 5.4 um | runs/targets.rst |
 | routing layers | slice M1 to M5, top to M7, M8 and M9 power | slice M2 to M5, top M2 to M7 with M8 and M9 straps, no router marker | runs/signoff_slice.rst, runs/top_route.rst |
-| static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.55%, top 1.68%, unit 2.23% | runs/signoff_top.rst, runs/targets.rst |
-| hold buffers | under 10% of cell area | slice 3.7%, top 7.6% | runs/targets.rst |
-| size | about 107,000 cells | **127,822** placed (+19.5%, miss) | runs/targets.rst |
+| static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.37%, top 1.53%, unit 1.90% | runs/targets.rst |
+| hold buffers | under 10% of cell area | slice 3.6%, top 5.7% (before its ECO stage) | runs/targets.rst, runs/clock_tree.rst |
+| size | about 107,000 cells (requirements); plan 122,000 (specification, Section 1) | 125,447 placed: +2.8% of the plan, +17.2% of the requirements' estimate | runs/targets.rst |
 | mutants | 85% of 30, 70% of 20 control | top 100% and 95%, slice 100% and 100% | runs/function_checks.rst |
 | coverage | 90% lines and branches | top 99.5% and 98.6%, slice 99.3% and 98.4% | runs/function_checks.rst |
 | reset, four-state | no unknown control output | none in 5,599 cycles after two resets, one in mid-traffic, on RTL and on the final netlists | runs/reset_sim.rst |
