@@ -8,19 +8,18 @@ source flow/$level/eco.tcl
 source flow/scripts/slew.tcl
 
 # Two steps, each in a session of its own: slew is repaired at SS and hold at
-# FF. Sign-off times one corner at a time, and the SDC takes its port reference
-# from the register nearest the mean arrival of the corners loaded. With SS
-# and FF together, as in the finish and swap stages, that reference is not
-# sign-off's at FF, and input hold read up to 7 ps better there. This stage
-# loads the ECO corner alone, so it reads hold as sign-off does.
+# FF. The SDC takes its port reference from the register nearest the mean
+# clock arrival when it is read, so the parasitics are read first, and one
+# corner is loaded, as in sign-off. Read before the parasitics, the
+# reference came 13 ps early at FF and input hold read 10 ps too pessimistic.
 set step $::env(ECO_STEP)
 set eco_corner [dict get $eco_corners $step]
 read_db $build/7_final.odb
 read_timing_views $eco_corner
+read_spef $build/7_final.spef
 set ::clock_tree_built 1
 read_constraints $eco_mode
 set_wire_rc -clock -layer M5
-read_spef $build/7_final.spef
 
 proc report_step {label} {
     if {$::step eq "slew"} {

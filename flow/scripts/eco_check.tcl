@@ -6,10 +6,10 @@ source flow/common/session.tcl
 
 read_db $build/7_final.odb
 read_timing_views SS
+read_spef $build/7_final.spef
 set ::clock_tree_built 1
 read_constraints func
 set_wire_rc -clock -layer M5
-read_spef $build/7_final.spef
 
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set file [open $build/reports/7_eco.rpt a]
