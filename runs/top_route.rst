@@ -345,5 +345,13 @@ A delay cell on a lane input takes 115 ps at SS, which an FF-only session
 cannot see, so the hold step was limited to buffers. Its 613 buffers crowd
 the lane pins at the spine's south edge, where the detailed router stalled
 between 20 and 300 markers, also after the markers' nets were routed
-again. The top's sign-off therefore stands on the database from before the
-ECO stage, which fails on the hold and slew figures above.
+again.
+
+The FF-only session read -12.9 ps where sign-off read -2.8 ps because it
+read the SDC before the parasitics, and the SDC picks its port reference
+when it is read. With the parasitics read first it gives sign-off's figures
+exactly (-2.797 ps, 57 endpoints), and the hold step then added 198 buffers
+instead of 613. Their detailed route was still at 18 to 97 markers near the
+lane pins when the work stopped. The top's sign-off therefore stands on the
+database from before the ECO stage, which fails on the hold and slew figures
+above. The finish and swap stages read the SDC before the parasitics too.

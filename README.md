@@ -53,11 +53,13 @@ derates, but carries no on-chip variation, which puts its input checks up to
 
 Other known weaknesses:
 
-- The finish and Vt-swap sessions hold SS and FF together and read input
-  hold at FF up to 7 ps better than a session with FF alone. The routed ECO
-  stage reads each corner alone, but its hold step, limited to buffers
-  because a delay cell's SS delay is invisible there, stalled the router at
-  the lane pins.
+- The flow's finish and Vt-swap sessions read the SDC before the
+  parasitics, so the port reference is chosen on unannotated wires: at FF
+  it came 13 ps early and input hold read 10 ps off sign-off's. Read in the
+  other order with FF alone, a session gives sign-off's figure exactly
+  (-2.797 ps, 57 misses). The ECO stage reads them so (commit 5cec962); the
+  finish and swap stages do not yet. Its hold step (198 buffers) had not
+  routed clean when the work stopped (18 to 97 markers at the lane pins).
 - The gated branches missed their aims on the routed wires (lane register
   27 ps late at FF against 18 ps early planned), since the tree stage's wire
   estimate runs faster than the lower metals.
