@@ -124,15 +124,20 @@ slice-route: slice-cts
 slice-final: slice-route
 	$(call stage,hcu_slice,6_final,6_final.odb,$(OPENROAD) flow/scripts/final.tcl,\
 	    $(SLICE)/5_route.odb $(SLICE)/5_route.spef flow/scripts/final.tcl flow/scripts/removal.tcl \
-	    flow/scripts/clock_gates.tcl \
+	    flow/scripts/clock_gates.tcl flow/common/corners.tcl \
 	    $(COMMON) $(SDC_DIR)/hcu_slice.sdc flow/hcu_slice/setup.tcl flow/hcu_slice/final.tcl)
 
-# The last setup misses are taken by Vt swaps, which keep the wires.
+# The last setup misses are taken by Vt swaps, which keep the wires, then
+# the routed ECO repairs slew at SS and hold at FF, each read alone as
+# sign-off reads it.
 slice-swap: slice-final
-	$(call stage,hcu_slice,7_final,7_final.odb,$(OPENROAD) flow/scripts/swap.tcl && $(OPENROAD) flow/scripts/swap_apply.tcl,\
+	$(call stage,hcu_slice,7_final,7_final.odb,$(OPENROAD) flow/scripts/swap.tcl && $(OPENROAD) flow/scripts/swap_apply.tcl \
+	    && ECO_STEP=slew $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=hold $(OPENROAD) flow/scripts/eco.tcl \
+	    && $(OPENROAD) flow/scripts/eco_check.tcl,\
 	    $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.spef flow/scripts/swap.tcl \
-	    flow/scripts/swap_apply.tcl $(COMMON) \
-	    $(SDC_DIR)/hcu_slice.sdc flow/hcu_slice/setup.tcl flow/hcu_slice/final.tcl)
+	    flow/scripts/swap_apply.tcl flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow/scripts/slew.tcl \
+	    flow/common/corners.tcl $(COMMON) \
+	    $(SDC_DIR)/hcu_slice.sdc flow/hcu_slice/setup.tcl flow/hcu_slice/final.tcl flow/hcu_slice/eco.tcl)
 
 slice-gds: slice-swap
 	$(call gds,hcu_slice,$(KIT_LEFS),)
@@ -186,7 +191,7 @@ top-route: top-cts
 top-final: top-route
 	$(call stage,hcu,6_final,6_final.odb,$(OPENROAD) flow/scripts/final.tcl,\
 	    $(TOP)/5_route.odb $(TOP)/5_route.spef $(SLICE_VIEWS) flow/scripts/final.tcl flow/scripts/removal.tcl \
-	    flow/scripts/clock_gates.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl)
+	    flow/scripts/clock_gates.tcl flow/common/corners.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl)
 
 # The Vt swaps, then the hold ECO read at FF alone as sign-off reads it.
 top-swap: top-final
@@ -194,8 +199,8 @@ top-swap: top-final
 	    && ECO_STEP=slew $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=hold $(OPENROAD) flow/scripts/eco.tcl \
 	    && $(OPENROAD) flow/scripts/eco_check.tcl,\
 	    $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef $(SLICE_VIEWS) flow/scripts/swap.tcl \
-	    flow/scripts/swap_apply.tcl flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow/scripts/slew.tcl $(COMMON) \
-	    $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl flow/hcu/eco.tcl)
+	    flow/scripts/swap_apply.tcl flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow/scripts/slew.tcl \
+	    flow/common/corners.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl flow/hcu/eco.tcl)
 
 top-gds: top-swap slice-gds
 	$(call gds,hcu,$(KIT_LEFS) $(SLICE)/hcu_slice.lef,$(SLICE)/7_final.gds)

@@ -489,6 +489,26 @@ The collar select is held at 0 in ``func`` only. In ``bist`` it is not held, and
 both collar inputs and the switching of the select itself are timed at 850 MHz,
 from the select register through the muxes to the macro pins.
 
+8.3 Partition timing views
+--------------------------
+
+The top is built and timed against the slice's timing models at SS, TT and
+FF. Each is written in a session with its own corner alone, from the routed
+slice and its extracted parasitics, so that the fast model carries the fast
+corner's clock-to-output and hold arcs. The parasitics are read before the
+SDC, which picks its port reference from the clock arrivals when it is read.
+The model is written without driving cells on its inputs, the clock
+included, since the model writer would count a driver's delay into every
+arc: with its data inputs driven, the FF model gave hold arcs 2.4 to 5.9 ps
+shorter than undriven.
+
+A routed session that judges setup and hold together loads SS and FF and
+reads the parasitics of each before the SDC. Its port reference is then the
+register nearest the mean arrival at both corners, which can differ from
+the one that a single-corner sign-off session picks. The finish stage's hold
+margin covers the difference, and a last ECO stage reads hold at FF alone,
+as sign-off does, and repairs what is left on the routed database.
+
 
 9. Scan
 =======

@@ -122,6 +122,17 @@ if {$misses > 0} {
         puts "eco: [llength $names] nets of the router's markers routed again"
         set violations [route_eco 7_eco_${step}_$round]
     }
+    # Where markers remain, every signal wire goes and the router works
+    # from the global route's guides alone, as on a fresh database.
+    if {$violations eq "" || $violations > 0} {
+        foreach net [[ord::get_db_block] getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco: every signal wire routed again from the guides"
+        set violations [route_eco 7_eco_${step}_all]
+    }
     if {$violations eq "" || $violations > 0} {
         write_db $build/7_eco_failed.odb
         error "eco: the router left [expr {$violations eq "" ? "no count of" : $violations}] violations"

@@ -3,40 +3,14 @@
 # ==============================================================================
 
 source flow/common/session.tcl
+source flow/common/corners.tcl
 source flow/$level/final.tcl
 
-set timing_corners {SS FF}
 read_db $build/5_route.odb
-define_corners {*}$timing_corners
-foreach corner $timing_corners {
-    foreach lib [concat [cell_libs $corner] [list $macro_lib]] {
-        read_liberty -corner $corner $lib
-    }
-    foreach block $hardened_blocks {
-        read_liberty -corner $corner build/$block/${block}_$corner.lib
-    }
-}
-set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -layer M5
-
-proc report_corners {report label} {
-    set file [open $::build/reports/$report.rpt a]
-    foreach corner $::timing_corners {
-        set setup [sta::time_ui_sta [sta::worst_slack -corner $corner -max]]
-        set tns   [sta::time_ui_sta [sta::total_negative_slack -corner $corner -max]]
-        set hold  [sta::time_ui_sta [sta::worst_slack -corner $corner -min]]
-        puts $file [format "%-30s %.3f" setup_wns_${label}_${corner}_ns [expr {$setup * 1e9}]]
-        puts $file [format "%-30s %.3f" setup_tns_${label}_${corner}_ns [expr {$tns * 1e9}]]
-        puts $file [format "%-30s %.3f" hold_wns_${label}_${corner}_ns [expr {$hold * 1e9}]]
-    }
-    close $file
-}
+read_corner_views
 
 # The route stage's extraction gives the slack that the ECO starts from.
-foreach corner $timing_corners {
-    read_spef -corner $corner $build/5_route.spef
-}
+read_corner_timing $build/5_route.spef
 file delete $build/reports/6_0_routed.rpt
 report_corners 6_0_routed routed
 
@@ -155,6 +129,8 @@ if {[info exists final_balance_gates] && $final_balance_gates} {
         error "final: clock ECO left [expr {$violations eq "" ? "no count of" : $violations}] router violations"
     }
     extract_corners $build/6_0_clock.spef
+    # The clock ECO moved the arrivals, so the reference is picked again.
+    read_routed_constraints
     if {[info exists final_removal_modes]} {
         write_db $build/6_0_clock.odb
         set removal_db $build/6_0_clock.odb
@@ -346,8 +322,7 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $build/reports/6_final_hold.rpt
 
 # Sign-off's functional mode holds the test controls low.
-read_constraints func
-set_wire_rc -clock -layer M5
+read_routed_constraints func
 report_corners 6_final func
 
 puts [exec cat $build/reports/6_final.rpt]

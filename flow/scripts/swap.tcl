@@ -3,38 +3,12 @@
 # ==============================================================================
 
 source flow/common/session.tcl
+source flow/common/corners.tcl
 source flow/$level/final.tcl
 
-set timing_corners {SS FF}
 read_db $build/6_final.odb
-define_corners {*}$timing_corners
-foreach corner $timing_corners {
-    foreach lib [concat [cell_libs $corner] [list $macro_lib]] {
-        read_liberty -corner $corner $lib
-    }
-    foreach block $hardened_blocks {
-        read_liberty -corner $corner build/$block/${block}_$corner.lib
-    }
-}
-set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -layer M5
-foreach corner $timing_corners {
-    read_spef -corner $corner $build/6_final.spef
-}
-
-proc report_corners {report label} {
-    set file [open $::build/reports/$report.rpt a]
-    foreach corner $::timing_corners {
-        set setup [sta::time_ui_sta [sta::worst_slack -corner $corner -max]]
-        set tns   [sta::time_ui_sta [sta::total_negative_slack -corner $corner -max]]
-        set hold  [sta::time_ui_sta [sta::worst_slack -corner $corner -min]]
-        puts $file [format "%-30s %.3f" setup_wns_${label}_${corner}_ns [expr {$setup * 1e9}]]
-        puts $file [format "%-30s %.3f" setup_tns_${label}_${corner}_ns [expr {$tns * 1e9}]]
-        puts $file [format "%-30s %.3f" hold_wns_${label}_${corner}_ns [expr {$hold * 1e9}]]
-    }
-    close $file
-}
+read_corner_views
+read_corner_timing $build/6_final.spef
 
 file delete $build/reports/7_final.rpt
 report_corners 7_final before

@@ -3,8 +3,7 @@
 # ==============================================================================
 
 source flow/common/session.tcl
-
-set timing_corners {SS FF}
+source flow/common/corners.tcl
 
 # ------------------------------------------------------------------------------
 #  DEF edit
@@ -67,37 +66,16 @@ file copy -force $build/6_final.spef $build/7_final.spef
 #  Reports
 # ------------------------------------------------------------------------------
 
-define_corners {*}$timing_corners
-foreach corner $timing_corners {
-    foreach lib [concat [cell_libs $corner] [list $macro_lib]] {
-        read_liberty -corner $corner $lib
-    }
-    foreach block $hardened_blocks {
-        read_liberty -corner $corner build/$block/${block}_$corner.lib
-    }
-}
-set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -layer M5
-foreach corner $timing_corners {
-    read_spef -corner $corner $build/7_final.spef
-}
+read_corner_views
+read_corner_timing $build/7_final.spef
 
 set file [open $build/reports/7_final.rpt a]
 puts $file [format "%-30s %d" vt_swaps $done]
-foreach mode {flow func} {
-    read_constraints $mode
-    set_wire_rc -clock -layer M5
-    foreach corner $timing_corners {
-        set setup [sta::time_ui_sta [sta::worst_slack -corner $corner -max]]
-        set tns   [sta::time_ui_sta [sta::total_negative_slack -corner $corner -max]]
-        set hold  [sta::time_ui_sta [sta::worst_slack -corner $corner -min]]
-        puts $file [format "%-30s %.3f" setup_wns_${mode}_${corner}_ns [expr {$setup * 1e9}]]
-        puts $file [format "%-30s %.3f" setup_tns_${mode}_${corner}_ns [expr {$tns * 1e9}]]
-        puts $file [format "%-30s %.3f" hold_wns_${mode}_${corner}_ns [expr {$hold * 1e9}]]
-    }
-}
 close $file
+foreach mode {flow func} {
+    read_routed_constraints $mode
+    report_corners 7_final $mode
+}
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $build/reports/7_final_setup.rpt
