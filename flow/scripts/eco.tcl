@@ -67,6 +67,10 @@ set rerouted 0
 set violations 0
 
 if {$misses > 0} {
+    # The database comes from the swapped DEF, which does not carry the
+    # routing layers: without them the ECO's nets were routed up to M9.
+    set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+    set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
     remove_fillers
     global_route -start_incremental
     if {$step eq "slew"} {
