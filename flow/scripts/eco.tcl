@@ -142,7 +142,12 @@ if {$misses > 0} {
         error "eco: the router left [expr {$violations eq "" ? "no count of" : $violations}] violations"
     }
 
+    # The swapped database comes from a DEF, which keeps the supply
+    # connections of the cells in it but not the rules that make them, so
+    # the rules are given again for the new cells and fillers.
     filler_placement $fill_cells
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
     global_connect
     check_placement -verbose
 }
