@@ -355,3 +355,58 @@ instead of 613. Their detailed route was still at 18 to 97 markers near the
 lane pins when the work stopped. The top's sign-off therefore stands on the
 database from before the ECO stage, which fails on the hold and slew figures
 above. The finish and swap stages read the SDC before the parasitics too.
+
+
+8. Fifth pass: sign-off's view in every routed session
+======================================================
+
+Three causes kept the fourth pass from closing, and each was fixed at its
+source before the top was built again (``make top THREADS=8``, flow of
+commit 68f590c).
+
+- The slice's timing models were written with the SDC's driving cell on
+  every data input, and ``set_drive 0`` does not remove a driving cell. The
+  model writer counted that driver into every arc, and the FF model gave
+  hold arcs 2.4 to 5.9 ps shorter than the same model written undriven.
+  ``flow/scripts/abstract.tcl`` now writes each corner's model from a copy
+  of the SDC without ``set_driving_cell``, after the parasitics.
+- The finish and Vt-swap sessions read the SDC before the parasitics, so
+  the port reference was picked on unannotated wires. They now read the
+  parasitics of both corners first (``flow/common/corners.tcl``), and the
+  clock ECO reads the SDC again after its extraction.
+- The ECO stage works on a database read from the swapped DEF, which
+  carries neither the routing layers nor the supply connection rules. Its
+  new nets were routed up to M9, where the router stalled at 7 to 82
+  markers (M9 minimum step and the pad layer's cut rule), and its new cells
+  and fillers were left off the supply nets. The stalls of the fourth
+  pass's hold step may have had the same cause; their markers were not read
+  by layer. The stage now sets both before it routes and
+  connects.
+
+The stages, in the flow's own two-corner session unless named otherwise:
+
+============================================ ============ ============ =========== ============
+Stage                                        Setup SS     Hold FF      Cells added Markers
+============================================ ============ ============ =========== ============
+tree and repair (``4_cts``)                  +0.036 ns    -0.028 ns    1,835 hold  
+global route (``5_1_groute``, no overflow)   -0.020 ns    -0.074 ns                
+routed and extracted (``5_route``)           -0.006 ns    -0.087 ns                0
+clock ECO (74 nets routed again)             +0.021 ns    -0.064 ns                0
+timing ECO (``6_final``)                     +0.006 ns    -0.004 ns    1,051 hold  0
+Vt swap (399 swaps, hold margin 8 ps)        +0.006 ns    +0.008 ns                
+ECO slew step, SS alone                                                2           0
+ECO hold step, FF alone                      +0.010 ns    -0.004 to    1           0
+                                                          +0.008 ns
+============================================ ============ ============ =========== ============
+
+The FF-only hold step found one endpoint under its 3 ps margin, at -4.0 ps,
+where the two-corner session had read +8 ps after the swaps. That gap is
+the choice of reference: with both corners loaded, the SDC takes the
+register nearest the mean at both, and sign-off, one corner at a time,
+takes another at FF. The ECO stage covers it.
+
+The top now holds 2,887 hold cells (1,835 from the tree stage's repair,
+1,051 from the finish stage, one from the ECO), against 2,345 in the
+fourth pass and 4,469 in the third. The rise against the fourth pass is
+the hold that the driven slice views and the early reference had hidden.
+Detailed route took 23 minutes and the finish stage 16.
