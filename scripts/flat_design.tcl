@@ -31,6 +31,14 @@ read_verilog $slice_netlist
 read_verilog $top_netlist
 link_design hcu
 
+# Parasitics before the SDC, which picks its port reference from the
+# clock arrivals when it is read. The top's come first, then each slice's
+# under its instance.
+read_spef $top_spef
+foreach slice $slices {
+    read_spef -path $slice $slice_spef
+}
+
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc constraints/hcu.sdc
@@ -52,10 +60,4 @@ if {$mode eq "func"} {
             set_case_analysis [expr {[get_property $pin lib_pin_name] eq "QN"}] $pin
         }
     }
-}
-
-# The top's parasitics first, then each slice's under its instance
-read_spef $top_spef
-foreach slice $slices {
-    read_spef -path $slice $slice_spef
 }
