@@ -7,11 +7,13 @@ the top's netlist with its four copies of the slice's netlist, in Icarus Verilog
 13.0 without delays. Every run flagged its own corrupted macro alone, the
 fault-free run flagged none, and the march took 1,296 cycles from the start
 write to the read of ``BIST_DONE``, against the limit of 3,000. The figures
-below came from the netlists of the flow of commit bdcea17, the signed-off top
-and slice. The final table is made again on a rebuilt layout by ``make
-bist-sim``, which reads ``build/signoff/hcu/layout/final.v`` and
+below come from the final netlists of the flow of commit 68f590c, the top and
+slice that sign-off passed on that build. ``make bist-sim`` reads
+``build/signoff/hcu/layout/final.v`` and
 ``build/signoff/hcu_slice/layout/final.v`` unless ``FINAL_TOP_NETLIST`` and
-``FINAL_SLICE_NETLIST`` name others.
+``FINAL_SLICE_NETLIST`` name others, and was run with ``NETLIST_COMMIT=68f590c``
+so that the table names the flow's commit. The earlier netlists of the flow
+of commit bdcea17 gave the same cycle count and flags.
 
 
 1. Method
@@ -88,19 +90,21 @@ every run, failing rows included.
 .. include:: bist_table.rst
 
 The cycle count was the same in every run, because the march does not depend
-on the data read. The run times are given in the following table, for one
-simulator process each.
+on the data read. The run times on the final netlists are given in the
+following table, for one simulator process each, with a layout build of eight
+threads sharing the machine.
 
 ============================================= ============
 Step                                          Time
 ============================================= ============
-compile of both netlists and the testbench    9 to 10 s
-one run (1,450 cycles from reset)             48 to 55 s
-``make bist-sim``, 21 runs on 3 cores         6.1 to 6.7 min
-``make bist-sim-bad``, 2 runs                 1.1 min
+compile of both netlists and the testbench    10 to 12 s
+one run (1,450 cycles from reset)             55 to 76 s
+``make bist-sim``, 21 runs on 3 cores         7.7 min
+``make bist-sim-bad``, 2 runs                 1.3 min
 ============================================= ============
 
-A run took up to 87 s while other simulations shared the machine.
+On the netlists of the flow of commit bdcea17, on a quieter machine, a run
+took 48 to 55 s and ``make bist-sim`` 6.1 to 6.7 minutes.
 
 
 3. Bad case
@@ -110,8 +114,8 @@ A run took up to 87 s while other simulations shared the machine.
 whose two expectations are wrong on purpose. The stuck-at fault in
 ``u_slice_se.u_bank_0`` is expected at bit 8, the bit of the mirrored slice's
 macro, and the fault-free run is expected to flag bit 6. The target passes only
-when the check exits 1 with one mismatch for every run. On the netlists of the
-flow of commit bdcea17 it did::
+when the check exits 1 with one mismatch for every run. On the final
+netlists of the flow of commit 68f590c it did::
 
     BIST CHECK MISMATCH u_slice_se_u_bank_0_stuck: flagged 12, expected 8
     BIST CHECK MISMATCH none: no bit flagged, expected 6
