@@ -5,8 +5,11 @@ Run record: four-state reset simulation
 The whole unit was simulated in Icarus Verilog 13.0 with ``-g2012``, four-state,
 on RTL (``hcu`` with its four slices, from ``rtl/files.f``) and on the final
 netlists of both levels, the top's netlist with its four copies of the slice's
-netlist. The netlists were those of the flow of commit bdcea17, the signed-off
-top and slice. The same testbench ``tests/reset/hcu_reset_tb.sv`` runs in both,
+netlist. The netlist runs were made again on the final netlists of the flow of
+commit 68f590c, the top and slice that sign-off passed on that build, and gave
+the same cycles and counts as the earlier netlists of commit bdcea17. The RTL
+runs (``make reset-sim`` and ``make reset-sim-bad``) were not run again, since
+the RTL has not changed. The same testbench ``tests/reset/hcu_reset_tb.sv`` runs in both,
 with ``NETLIST`` defined for the netlists. ``make reset-sim`` runs the RTL and
 ``make reset-sim-netlist`` the netlists, which it reads from
 ``build/signoff/hcu/layout/final.v`` and
@@ -109,7 +112,8 @@ rises within 200 cycles of each release, and the register values read.
 3. Results
 ==========
 
-All three runs passed. The summary of the netlist run is reproduced below::
+All three runs passed. The summary of the netlist run on the final netlists
+is reproduced below::
 
     reset  asserted  released  lane_ready high  first reg_ack
     1      4         14        154              154
@@ -145,11 +149,13 @@ macro words zero after each clear             2,048       2,048      2,048      
 readout beats compared                        4,096       4,096      4,096         n/r
 ``scan_out`` unknown from shift cycle 401     0           0          0             0
 flops unknown at the start of the shift                   n/r        3,208         13,529
-run time, one core                                        14 to 16 s 282 to 399 s  121 to 169 s
+run time, one core                                        14 to 16 s 487 s         193 s
 ============================================= =========== ========== ============= ===============
 
-``make reset-sim-netlist`` takes 4.7 to 6.6 minutes on two cores, and compiles
-each netlist run in about 15 s. The held ``ID`` read was acknowledged in the
+``make reset-sim-netlist`` took 8.1 minutes on two cores on the final
+netlists, with a layout build of eight threads sharing the machine, against
+4.7 to 6.6 minutes on the netlists of commit bdcea17. The RTL figures come from
+the earlier run. The held ``ID`` read was acknowledged in the
 cycle in which ``lane_ready`` rose after each reset. The three gated outputs
 were low in every cycle with ``rst_n`` low, also in the mid-traffic reset,
 which came while 27 of the 48 driven beats had been accepted.
@@ -163,8 +169,8 @@ select or enable spreads X where RTL would take one branch. The unload of the
 scan chains names the flops that held X when the shift began.
 ``tests/reset/unload_flops.py`` maps each unknown unload bit to its flop by
 the chain files of both levels and groups the flops by register. The largest
-groups after the clear from power-up are listed below, for the four slices
-together.
+groups after the clear from power-up on the final netlists are listed below,
+for the four slices together.
 
 ============= ========================================== ======= =====
 Level         Register                                   Unknown Flops
@@ -213,14 +219,18 @@ synchronizer flops high in a copy of the top's netlist, with
 ``tests/reset/tie_pins.py`` and ``tests/cases/reset_bad/netlist_ties.txt``.
 The synchronizer then releases two edges after power-up and the unit's
 synchronous reset is never asserted. Each target passes only when the verdict
-names ``lane_ready`` as unknown. Both did, the RTL case in 2 s::
+names ``lane_ready`` as unknown. Both did, the RTL case in 2 s in its earlier
+run::
 
     RESET SIM FAIL lane_ready unknown in 199 of 201 cycles, first in cycle 16
     RESET SIM FAIL reg_ack unknown in 199 of 201 cycles, first in cycle 16
     RESET SIM FAIL reg_rdata unknown in 199 of 201 cycles, first in cycle 16
     RESET SIM FAIL
 
-and the netlist case in 32 s::
+and the netlist case in 36 s on the final netlists, where
+``tests/reset/tie_pins.py`` tied the ``RESETN`` pins of
+``u_reset_sync.sync_stage[0]_reg`` and ``u_reset_sync.sync_stage[1]_reg``
+(net ``net10256``)::
 
     RESET SIM FAIL lane_ready unknown in 201 of 201 cycles, first in cycle 14
     RESET SIM FAIL rdo_valid unknown in 201 of 201 cycles, first in cycle 14
