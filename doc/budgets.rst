@@ -202,66 +202,53 @@ the commands.
 The worst slack of every path through each slice port is listed below, in ps,
 setup at SS and hold at FF, the worse of modes func and bist. The slice
 columns time the slice alone against the budgets of Section 3.5. The unit
-columns time the assembled unit flat, over all four slice copies, as
-``make flat-timing`` does, so they give the whole crossing from the spine's
-register to the slice's or back. Both come from the netlists and parasitics
-that sign-off exported for the flow of commit bdcea17 (``make port-slack``,
-``scripts/slice_port_slack.tcl``). ``scan_en`` is held by case analysis in
-every mode and has no timed path.
+columns time the assembled unit flat, over all four slice copies, so they give
+the whole crossing from the spine's register to the slice's or back. Both come
+from the netlists and parasitics that sign-off exported for the flow of commit
+68f590c (``make port-slack``, ``scripts/slice_port_slack.tcl``), and both read
+the parasitics before the SDC, as sign-off does, so that the port reference is
+chosen on extracted wires. ``scan_en`` is held by case analysis in every mode
+and has no timed path.
 
 ============== ====== ==== =========== ========== ========== =========
 Port           Dir    Bits Slice setup Slice hold Unit setup Unit hold
 ============== ====== ==== =========== ========== ========== =========
-``bist_fail``  output 4    +355.0      +15.5      +764.1     +30.2
-``cmd_bist``   input  1    +381.9      +31.5      +645.4     +105.5
-``cmd_done``   output 1    +377.0      +14.2      +832.0     +28.8
-``cmd_valid``  input  1    +369.1      +36.2      +622.7     +106.2
-``evt_evict``  output 2    +370.8      +12.8      +821.3     +28.0
-``evt_hit``    output 3    +381.8      +9.8       +813.5     +25.0
-``evt_miss``   output 3    +364.7      +10.1      +794.4     +25.6
-``rdo_credit`` input  1    +353.4      +45.0      +689.8     +53.2
-``rdo_data``   output 64   +330.9      +10.7      +766.3     +24.3
-``rdo_valid``  output 1    +343.1      +27.0      +787.6     +40.9
-``rst_n``      input  1    +353.9      +41.9      +363.2     +178.9
+``bist_fail``  output 4    +353.1      +30.9      +776.3     +53.1
+``cmd_bist``   input  1    +403.4      +11.0      +710.5     +88.8
+``cmd_done``   output 1    +385.3      +20.2      +807.5     +58.8
+``cmd_valid``  input  1    +383.1      +18.6      +677.6     +104.7
+``evt_evict``  output 2    +387.8      +12.0      +788.6     +70.1
+``evt_hit``    output 3    +380.0      +14.1      +776.8     +76.4
+``evt_miss``   output 3    +369.5      +13.8      +796.4     +73.3
+``rdo_credit`` input  1    +405.7      +11.3      +766.6     +31.2
+``rdo_data``   output 64   +375.7      +9.9       +802.5     +57.8
+``rdo_valid``  output 1    +404.8      +14.1      +807.9     +63.7
+``rst_n``      input  1    +390.8      +14.1      +430.0     +117.4
 ``scan_en``    input  1    held        held       held       held
-``scan_in``    input  12   +181.5      +29.4      +165.0     +61.4
-``scan_out``   output 12   +151.7      +43.3      +90.4      +165.0
-``upd_credit`` output 1    +371.8      +15.1      +893.2     +18.6
-``upd_inc``    input  64   +328.2      +33.1      +713.4     +51.5
-``upd_index``  input  40   +329.2      +36.0      +679.8     +50.1
-``upd_valid``  input  4    +346.7      +41.7      +742.8     +58.3
+``scan_in``    input  12   +186.8      +8.3       +184.9     +62.7
+``scan_out``   output 12   +137.1      +49.0      +124.2     +130.3
+``upd_credit`` output 1    +380.6      +24.6      +797.6     +65.2
+``upd_inc``    input  64   +351.4      +9.8       +737.9     +30.0
+``upd_index``  input  40   +363.8      +9.4       +767.4     +32.4
+``upd_valid``  input  4    +365.4      +15.7      +764.5     +42.3
 ============== ====== ==== =========== ========== ========== =========
 
-Every port meets its budget. The slice keeps at least 328 ps of setup slack at
-its functional ports, against the margins of 390 to 460 ps estimated in
-Section 3.2, and the assembled crossings keep at least 363 ps (``rst_n``) and
-623 ps at the update and command inputs. The least hold slack is 9.8 ps at the
-slice's ``evt_hit`` against its output minimum of -40 ps, and 18.6 ps in the
-unit (``upd_credit``). The scan ports keep 151.7 ps at the slice and 90.4 ps in
-the unit at 850 MHz.
+Every port meets its budget. The slice keeps at least 351 ps of setup slack at
+its functional ports (``upd_inc``), against the margins of 390 to 460 ps
+estimated in Section 3.2, and the assembled crossings keep at least 430 ps
+(``rst_n``) and 678 ps at the update and command inputs. The least hold slack
+is 8.3 ps at the slice's ``scan_in`` and 9.4 ps at its functional inputs
+(``upd_index``), and 30.0 ps in the unit (``upd_inc``). The scan ports keep
+137.1 ps at the slice and 124.2 ps in the unit at 850 MHz.
 
 In mode shift the test ports have a budget of their own. Their slack is listed
-below, in the same way.
+below in the same way. The other ports have the functional budgets in shift
+too and are covered by the table above.
 
-============== ====== ==== =========== ========== ========== =========
-Port           Dir    Bits Slice setup Slice hold Unit setup Unit hold
-============== ====== ==== =========== ========== ========== =========
-``bist_fail``  output 4    +9179.0     +15.5      +9588.1    +30.2
-``cmd_bist``   input  1    +9205.9     +31.5      +9469.4    +105.5
-``cmd_done``   output 1    +9201.0     +14.2      +9656.0    +28.8
-``cmd_valid``  input  1    +9193.1     +36.2      +9446.7    +106.2
-``evt_evict``  output 2    +9194.8     +12.8      +9645.3    +28.0
-``evt_hit``    output 3    +9205.8     +9.8       +9637.5    +25.0
-``evt_miss``   output 3    +9188.7     +10.1      +9618.4    +25.6
-``rdo_credit`` input  1    +9177.4     +45.0      +9513.8    +53.2
-``rdo_data``   output 64   +9154.9     +10.7      +9590.3    +24.3
-``rdo_valid``  output 1    +9167.1     +27.0      +9611.6    +40.9
-``rst_n``      input  1    +9178.0     +41.9      +9187.2    +178.9
-``scan_en``    input  1    held        held       held       held
-``scan_in``    input  12   +5455.5     +29.4      +5475.2    +71.0
-``scan_out``   output 12   +5425.7     +43.3      +5368.2    +155.3
-``upd_credit`` output 1    +9195.8     +15.1      +9717.2    +18.6
-``upd_inc``    input  64   +9152.2     +33.1      +9537.4    +51.5
-``upd_index``  input  40   +9153.2     +36.0      +9503.8    +50.1
-``upd_valid``  input  4    +9170.7     +41.7      +9566.8    +58.3
-============== ====== ==== =========== ========== ========== =========
+============ ====== ==== =========== ========== ========== =========
+Port         Dir    Bits Slice setup Slice hold Unit setup Unit hold
+============ ====== ==== =========== ========== ========== =========
+``scan_en``  input  1    held        held       held       held
+``scan_in``  input  12   +5460.8     +8.3       +5478.4    +63.1
+``scan_out`` output 12   +5411.1     +49.0      +5418.7    +129.9
+============ ====== ==== =========== ========== ========== =========

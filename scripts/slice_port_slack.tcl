@@ -45,13 +45,19 @@ read_verilog $slice_netlist
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 
+# The SDC picks its port reference from the clock arrivals when it is read,
+# so the parasitics are read first, as in sign-off.
 if {$view eq "slice"} {
     link_design hcu_slice
-    read_sdc constraints/hcu_slice.sdc
     read_spef $slice_spef
+    read_sdc constraints/hcu_slice.sdc
 } else {
     read_verilog $top_netlist
     link_design hcu
+    read_spef $top_spef
+    foreach slice $slices {
+        read_spef -path $slice $slice_spef
+    }
     read_sdc constraints/hcu.sdc
 
     # The slice's own SDC holds its collar select register in func mode.
@@ -65,10 +71,6 @@ if {$view eq "slice"} {
                 set_case_analysis [expr {[get_property $pin lib_pin_name] eq "QN"}] $pin
             }
         }
-    }
-    read_spef $top_spef
-    foreach slice $slices {
-        read_spef -path $slice $slice_spef
     }
 }
 
