@@ -10,8 +10,9 @@ copies, and no chain leaves its partition. The SRAMs are off the chains. Each
 has a collar and is tested by a March C- controller in its slice, started
 through the register port. The ports and registers named here are specified
 in the *Chindwin-HCU interface specification*, and the floorplan in the
-*Chindwin-HCU specification*. Figures are from the build of the flow of
-commit bdcea17 unless another run is named.
+*Chindwin-HCU specification*. Figures are from the final build of the flow
+of commit 68f590c, on which both levels are signed off, unless another run is
+named.
 
 
 1. Test ports and modes
@@ -176,19 +177,23 @@ The results behind this section are listed below.
 =============================================== =========================================
 Check                                           Result
 =============================================== =========================================
-sign-off of ``hcu`` in mode shift               pass, setup +4,913 ps at SS, hold +2.9 ps
+sign-off of ``hcu`` in mode shift               pass, setup +4,881 ps at SS, hold +5.8 ps
                                                 at FF
-sign-off of ``hcu_slice`` in mode shift         pass
-shift simulation of all 60 chains, zero delay   pass (final top of commit bdcea17 with
-                                                the signed-off slice)
-flat timing of the unit in mode shift           setup met, hold -11.7 ps at SS and
-                                                -1.8 ps at FF at input ports
+sign-off of ``hcu_slice`` in mode shift         pass, setup +5,411 ps at SS, hold +4.1 ps
+                                                at FF
+shift simulation of all 60 chains, zero delay   pass on the final top of commit bdcea17
+                                                with its slice, not run again on the
+                                                final build
+flat timing of the unit in mode shift           pass, setup +4,880 ps at SS, hold +3.8 ps
+                                                at FF, on the top of commit a705354
+                                                before its routed ECO stage, not run
+                                                again on the final build
 =============================================== =========================================
 
-The flat hold misses start at input ports (``color_in_valid`` and the removal
-check of ``rst_n``). The top's sign-off meets them against its own clock
-reference, and flat timing counts the slices' earlier registers into that
-reference.
+The flat figures come from the last flat timing run, on the balanced clock
+tree. On the earlier build of commit bdcea17, before the tree was balanced,
+flat timing missed hold in shift at input ports (``color_in_valid`` and the
+removal check of ``rst_n``), by up to 11.7 ps at SS and 1.8 ps at FF.
 
 
 4. Memory BIST
@@ -243,8 +248,10 @@ BIST takes 1,294 cycles on an idle unit, against the limit of 3,000. The
 testbench's ``bist`` run measures this figure (``FIGURE bist_cycles``) and
 fails above 3,000. It gave 1,294 on the RTL and in the gate-level runs of
 both sign-offs, each on its level's synthesized and final netlist with the
-other level as RTL. The unit with both levels' netlists at once was not
-simulated.
+other level as RTL. The unit was also simulated with both levels' final
+netlists at once (``make bist-sim``, flow of commit 68f590c). There
+``lane_ready`` rose again 1,294 cycles after the start was acknowledged, and
+the read of ``BIST_DONE`` came 1,296 cycles after the start write.
 
 4.4 Fail bits and macro placement
 ---------------------------------
@@ -253,7 +260,7 @@ Bit ``4s + bank`` of ``BIST_FAIL`` belongs to bank ``bank`` of slice ``s``,
 with the slices numbered 0 (``u_slice_nw``), 1 (``u_slice_ne``), 2
 (``u_slice_sw``) and 3 (``u_slice_se``). Each macro and its place in the
 unit's layout are listed below, in um from the die's lower left corner
-(257.904 x 214.920 um). The orientation is the macro's in the unit, after its
+(252.720 x 210.600 um). The orientation is the macro's in the unit, after its
 slice's own. A macro in R0 has its pins on its west edge on M4, and one in MY
 on its east edge. The table is written by ``make dft-tables`` from the slice's
 and the top's final databases.
@@ -261,27 +268,31 @@ and the top's final databases.
 === =============================== =========== ================== ==================
 Bit Macro                           Orientation x (um)             y (um)
 === =============================== =========== ================== ==================
-0   ``u_slice_nw.u_bank_0.u_macro`` R0          46.690 to 55.050   175.920 to 209.520
-1   ``u_slice_nw.u_bank_1.u_macro`` MY          27.530 to 35.890   175.920 to 209.520
-2   ``u_slice_nw.u_bank_2.u_macro`` R0          19.170 to 27.530   175.920 to 209.520
-3   ``u_slice_nw.u_bank_3.u_macro`` MY          0.010 to 8.370     175.920 to 209.520
-4   ``u_slice_ne.u_bank_0.u_macro`` MY          202.854 to 211.214 175.920 to 209.520
-5   ``u_slice_ne.u_bank_1.u_macro`` R0          222.014 to 230.374 175.920 to 209.520
-6   ``u_slice_ne.u_bank_2.u_macro`` MY          230.374 to 238.734 175.920 to 209.520
-7   ``u_slice_ne.u_bank_3.u_macro`` R0          249.534 to 257.894 175.920 to 209.520
-8   ``u_slice_sw.u_bank_0.u_macro`` R0          46.690 to 55.050   65.760 to 99.360
-9   ``u_slice_sw.u_bank_1.u_macro`` MY          27.530 to 35.890   65.760 to 99.360
-10  ``u_slice_sw.u_bank_2.u_macro`` R0          19.170 to 27.530   65.760 to 99.360
-11  ``u_slice_sw.u_bank_3.u_macro`` MY          0.010 to 8.370     65.760 to 99.360
-12  ``u_slice_se.u_bank_0.u_macro`` MY          202.854 to 211.214 65.760 to 99.360
-13  ``u_slice_se.u_bank_1.u_macro`` R0          222.014 to 230.374 65.760 to 99.360
-14  ``u_slice_se.u_bank_2.u_macro`` MY          230.374 to 238.734 65.760 to 99.360
-15  ``u_slice_se.u_bank_3.u_macro`` R0          249.534 to 257.894 65.760 to 99.360
+0   ``u_slice_nw.u_bank_0.u_macro`` R0          46.690 to 55.050   171.600 to 205.200
+1   ``u_slice_nw.u_bank_1.u_macro`` MY          27.530 to 35.890   171.600 to 205.200
+2   ``u_slice_nw.u_bank_2.u_macro`` R0          19.170 to 27.530   171.600 to 205.200
+3   ``u_slice_nw.u_bank_3.u_macro`` MY          0.010 to 8.370     171.600 to 205.200
+4   ``u_slice_ne.u_bank_0.u_macro`` MY          197.670 to 206.030 171.600 to 205.200
+5   ``u_slice_ne.u_bank_1.u_macro`` R0          216.830 to 225.190 171.600 to 205.200
+6   ``u_slice_ne.u_bank_2.u_macro`` MY          225.190 to 233.550 171.600 to 205.200
+7   ``u_slice_ne.u_bank_3.u_macro`` R0          244.350 to 252.710 171.600 to 205.200
+8   ``u_slice_sw.u_bank_0.u_macro`` R0          46.690 to 55.050   63.600 to 97.200
+9   ``u_slice_sw.u_bank_1.u_macro`` MY          27.530 to 35.890   63.600 to 97.200
+10  ``u_slice_sw.u_bank_2.u_macro`` R0          19.170 to 27.530   63.600 to 97.200
+11  ``u_slice_sw.u_bank_3.u_macro`` MY          0.010 to 8.370     63.600 to 97.200
+12  ``u_slice_se.u_bank_0.u_macro`` MY          197.670 to 206.030 63.600 to 97.200
+13  ``u_slice_se.u_bank_1.u_macro`` R0          216.830 to 225.190 63.600 to 97.200
+14  ``u_slice_se.u_bank_2.u_macro`` MY          225.190 to 233.550 63.600 to 97.200
+15  ``u_slice_se.u_bank_3.u_macro`` R0          244.350 to 252.710 63.600 to 97.200
 === =============================== =========== ================== ==================
 
 The testbench corrupts one named macro in its fault runs, and each run must
 set that macro's bit alone. The faults and the bits they set are listed below.
-Each run passed on the RTL and in the gate-level runs of both sign-offs.
+Each run passed on the RTL and in the gate-level runs of both sign-offs. On
+the final netlists of both levels at once, a stuck-at fault in each of the
+16 macros and the two coupling kinds in a slice of each orientation set the
+faulty macro's bit alone, and the fault-free run set none (``make
+bist-sim``, 21 of 21 runs passed).
 
 ========================== =========================================== =======
 Run                        Fault                                       Bit set
