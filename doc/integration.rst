@@ -8,8 +8,8 @@ of the partition ``hcu_slice``, the west pair mirrored, with 16 SRAMs in all. It
 ports and registers are specified in the *Chindwin-HCU interface specification*,
 its structure, floorplan and clocking in the *Chindwin-HCU specification*, and
 its scan chains and memory BIST in the *Chindwin-HCU scan and BIST
-description*. Figures are from the build of the flow of commit bdcea17, whose
-two levels are signed off, unless another run is named.
+description*. Figures are from the final build of the flow of commit 68f590c,
+whose two levels are signed off, unless another run is named.
 
 
 1. Hand-off views
@@ -48,13 +48,14 @@ models:
 
 * Their setup and hold checks carry no on-chip variation, because the tool
   leaves the SDC's 5% derates out. Against flat timing with the derates, the
-  ``hcu`` model's input checks are optimistic by up to 45 ps for setup and
-  37 ps for hold at SS (26 ps and 23 ps at FF), and a chip must budget that
+  ``hcu`` model's input checks are optimistic by up to 44 ps for setup and
+  34 ps for hold at SS (26 ps and 22 ps at FF), and a chip must budget that
   margin at the inputs.
 * Each output has one clock-to-output arc, the late one, which is used for
   hold as well. Output hold is met inside the unit against its budget and
   must not be judged from the model. The late arcs of the west-edge outputs
-  (``scan_out``, ``reg_rdata``) are up to 15 ps faster than flat timing's.
+  (``reg_rdata``) are up to 11 ps faster than flat timing's at SS and 12 ps
+  at FF.
 * ``rst_n`` is bounded inside the unit by a maximum delay that ignores clock
   latency. The model times it as a synchronous input, so its arc must not be
   used.
@@ -68,7 +69,7 @@ Section 10.
 2. Outline and pins
 ===================
 
-The unit is 257.904 um wide and 214.920 um tall. Every signal pin lies on the
+The unit is 252.720 um wide and 210.600 um tall. Every signal pin lies on the
 south, north or west edge, and none on the east edge. The pins of the final
 top are listed below by edge, interface and layer, with their span along the
 edge in um from the die's lower left corner.
@@ -76,17 +77,17 @@ edge in um from the die's lower left corner.
 ====== ============================== ===== ===== ==================
 Edge   Interface                      Layer Pins  Span (um)
 ====== ============================== ===== ===== ==================
-south  lane link                      M7    465   101.200 to 135.312
-south  ``color_in``                   M7    289   135.376 to 156.752
-north  readout link                   M7    67    115.600 to 121.296
-north  ``color_out``                  M7    289   121.360 to 141.264
-west   register port                  M6    75    77.968 to 105.680
-west   ``rst_n``                      M6    1     106.960
-west   ``clk``                        M6    1     107.472
-west   test ports                     M6    122   107.984 to 153.808
+south  lane link                      M7    465   97.872 to 133.456
+south  ``color_in``                   M7    289   133.520 to 154.896
+north  readout link                   M7    67    113.552 to 117.776
+north  ``color_out``                  M7    289   117.840 to 139.216
+west   register port                  M6    75    75.600 to 104.144
+west   ``rst_n``                      M6    1     104.784
+west   ``clk``                        M6    1     105.296
+west   test ports                     M6    122   106.576 to 151.504
 ====== ============================== ===== ===== ==================
 
-The south and north pins take every M7 track over the spine (x 95.04 to 162.86
+The south and north pins take every M7 track over the spine (x 93.744 to 158.976
 um) that is free of the top's M7 supply straps. The west pins take every fourth
 free M6 track, since their wires cross the west slices on M6 to reach the
 spine. The top routes signals on M2 to M7, and M8 and M9 carry its supply. The
@@ -101,16 +102,16 @@ pins face east onto the spine.
 ============================== ===== ===== ================
 Group                          Layer Pins  Span (um)
 ============================== ===== ===== ================
-update link                    M4    109   40.284 to 50.652
-control and status             M4    15    51.612 to 53.148
-``clk``                        M4    1     52.380
-``rst_n``                      M4    1     52.956
-test ports                     M4    25    57.852 to 68.892
-readout link                   M4    66    68.988 to 75.228
+update link                    M4    109   39.132 to 49.500
+control and status             M4    15    50.556 to 52.092
+``clk``                        M4    1     51.324
+``rst_n``                      M4    1     51.804
+test ports                     M4    25    56.604 to 67.356
+readout link                   M4    66    67.452 to 73.692
 ============================== ===== ===== ================
 
 Both tables are written by ``make pin-sides`` (``scripts/pin_sides.tcl``) from
-the final databases.
+the final databases. The slice is 93.744 um wide and 102.600 um tall.
 
 
 3. Clock and reset
@@ -118,34 +119,35 @@ the final databases.
 
 ``clk`` is the only clock, at 850 MHz (1.176 ns) in operation and BIST and at
 100 MHz in scan shift. Its pin is on the west edge on the centre line, and its
-input capacitance is 22.0 fF at SS. The unit's timing assumes 35 ps of setup
+input capacitance is 20.7 fF at SS. The unit's timing assumes 35 ps of setup
 and 10 ps of hold uncertainty at the pin, on top of 5% on-chip variation.
 
 The unit builds its own tree from ``clk`` to the spine's registers and to the
-``clk`` pin of each slice, where each slice's own tree starts. The chip's tree
+``clk`` pin of each slice, where each slice's own tree starts. The pin drives
+one ``BUFx12_ASAP7_75t_L`` ahead of the tree's root buffer, inserted by the
+flow's finish stage. The chip's tree
 must balance ``clk`` against the insertion delay listed below, in ps. The
 Liberty model gives the earliest and latest clock path inside the unit,
-without a driver at the pin. Sign-off's mean is the mean arrival at the top's
-registers, which is also the reference of the port budgets (Section 4). Flat
-timing gives the mean arrival at the registers of the spine and of each slice
-copy, with all levels' parasitics. Sign-off and flat timing drive ``clk`` with
-``BUFx2_ASAP7_75t_R``.
+without a driver at the pin and without derates. Sign-off's mean is the mean
+arrival at the top's registers, which is also the reference of the port
+budgets (Section 4). Sign-off drives ``clk`` with ``BUFx2_ASAP7_75t_R`` and
+applies the 5% derate, so its mean at SS lies above the model's latest path.
 
-====== ============ ============ ============= ============== =================
-Corner Liberty, min Liberty, max Sign-off mean Flat, spine    Flat, slices
-                                               (min to max)   (means)
-====== ============ ============ ============= ============== =================
-SS     280.0        580.6        523.7         490.1 (328.5   446.2 to 463.6
-                                               to 536.7)
-TT     202.8        428.9        379.8         n/r            n/r
-FF     162.0        345.0        300.6         281.6 (183.2   265.9 to 275.8
-                                               to 318.9)
-====== ============ ============ ============= ============== =================
+====== ============ ============ =============
+Corner Liberty, min Liberty, max Sign-off mean
+====== ============ ============ =============
+SS     339.2        428.9        440.9
+TT     258.7        342.6        320.8
+FF     212.1        291.2        255.0
+====== ============ ============ =============
 
 The Liberty figures are the rising edge of ``hcu_SS.lib``, ``hcu_TT.lib`` and
-``hcu_FF.lib``. Sign-off's mean is its figure ``clock_arrival_clk_func`` of the
-top, and the flat figures come from ``make flat-timing`` in mode func. Flat
-timing was run at SS and FF only.
+``hcu_FF.lib`` of ``make handoff``. Sign-off's mean is its figure
+``clock_arrival_clk_func`` of the top at each corner. Flat timing, which gives
+the arrival at the registers of each slice copy, was not run on the final
+build. Its last run, on the balanced tree before the top's routed ECO stage
+(flow of commit a705354), found the flat reference within a few ps of the
+top's own.
 
 ``rst_n`` is active low. It may be asserted at any time and is released through
 a two-stage synchronizer inside the unit. It must be held low for at least 8
@@ -169,12 +171,13 @@ The port delays count from the clock at one of the top's own registers, the one
 nearest the mean clock arrival of the top's registers at the corner timed
 (Section 3, sign-off's mean). A budget of 530 ps at the lane inputs therefore
 lets the data arrive up to 530 ps after the clock edge reaches that register,
-or about 523.7 + 530 = 1,054 ps after the edge at ``clk`` at SS. The hold margin of the inputs is met
-against that reference. Timed flat, with the slices' registers counted in the
-mean, the reference lies earlier, and 694 input endpoints miss hold at FF by
-up to 16.8 ps (``make flat-timing``, flow of commit bdcea17). A chip that
-times the unit's inputs from another point of its tree must budget the
-difference.
+or about 440.9 + 530 = 971 ps after the edge at ``clk`` at SS. The hold
+margin of the inputs is met against that reference. Timed flat, with the
+slices' registers counted in the mean, the reference lay within a few ps of
+the top's own on the balanced tree, and every input met hold (``make
+flat-timing``, flow of commit a705354, hold +0.6 ps at FF). Flat timing was
+not run on the final build. A chip that times the unit's inputs from another
+point of its tree must budget the difference.
 
 
 5. Scan and BIST
@@ -193,7 +196,7 @@ protocol, the BIST sequence and the place of each macro are given in the
 6. Power
 ========
 
-The unit's supply pins are its M9 straps, 24 for each of ``VDD`` and ``VSS``.
+The unit's supply pins are its M9 straps, 23 of ``VDD`` and 24 of ``VSS``.
 They run the full height of the die, 1.6 um wide, with the straps of one rail
 10.8 um apart. They feed a mesh on M8 and M9 that reaches the spine's rows and
 the slices' M5 straps through M7 and M6 straps. A slice's own supply pins are
@@ -207,13 +210,14 @@ Sign-off measured the drops listed below, with the workload run's activity.
 ====== ============ ============ ============
 Rail   Slice        Top          Unit
 ====== ============ ============ ============
-VDD    0.55%        1.49%        2.05%
-VSS    0.54%        1.68%        2.21%
+VDD    0.31%        1.53%        1.83%
+VSS    0.37%        1.48%        1.85%
 ====== ============ ============ ============
 
 The unit's figure adds the two levels' drops, which bounds every path from a
-top pin to a cell inside a slice. The target check adds the worst rail of each
-level, 0.55% and 1.68%, and reports 2.23%. Each SRAM is counted at 1.5 mW. The
+top pin to a cell inside a slice. The worst rails of the two levels, 0.37%
+and 1.53%, add to 1.90%. The target check, which adds them in the same way,
+was not run again on the final build. Each SRAM is counted at 1.5 mW. The
 power of the cells is given in the *Chindwin-HCU specification*, Section 11.
 
 
