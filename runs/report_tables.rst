@@ -130,3 +130,5 @@ was not repeated on the final GDS.
   follow the chains through the flops, which ``check_chains.tcl`` and the shift
   simulation do.
 - The target checks (``make targets``) were not run again on the final build.
+- The size section of the specification still gives the cell counts of the
+  build of commit bdcea17 and was not updated with those of Section 1.
