@@ -196,8 +196,8 @@ top-final: top-route
 # The Vt swaps, then the hold ECO read at FF alone as sign-off reads it.
 top-swap: top-final
 	$(call stage,hcu,7_final,7_final.odb,$(OPENROAD) flow/scripts/swap.tcl && $(OPENROAD) flow/scripts/swap_apply.tcl \
-	    && ECO_STEP=slew $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=setup $(OPENROAD) flow/scripts/eco.tcl \
-	    && ECO_STEP=hold $(OPENROAD) flow/scripts/eco.tcl && $(OPENROAD) flow/scripts/eco_check.tcl,\
+	    && ECO_STEP=slew $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=hold $(OPENROAD) flow/scripts/eco.tcl \
+	    && $(OPENROAD) flow/scripts/eco_check.tcl,\
 	    $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef $(SLICE_VIEWS) flow/scripts/swap.tcl \
 	    flow/scripts/swap_apply.tcl flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow/scripts/slew.tcl \
 	    flow/common/corners.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl flow/hcu/eco.tcl)

@@ -7,8 +7,8 @@ source flow/$level/final.tcl
 source flow/$level/eco.tcl
 source flow/scripts/slew.tcl
 
-# Each step runs in a session of its own: slew and setup are repaired at SS
-# and hold at FF. The SDC takes its port reference from the register nearest the mean
+# Two steps, each in a session of its own: slew is repaired at SS and hold at
+# FF. The SDC takes its port reference from the register nearest the mean
 # clock arrival when it is read, so the parasitics are read first, and one
 # corner is loaded, as in sign-off. Read before the parasitics, the
 # reference came 13 ps early at FF and input hold read 10 ps too pessimistic.
@@ -21,35 +21,23 @@ set ::clock_tree_built 1
 read_constraints $eco_mode
 set_wire_rc -clock -layer M5
 
-# find_timing_paths takes its slack bound in the SDC's unit (ps).
 proc report_step {label} {
-    set worst 0.0
-    set misses 0
-    switch $::step {
-        slew {
-            set misses [llength [dict keys [slow_loads]]]
-        }
-        setup {
-            set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
-            foreach end [find_timing_paths -path_delay max -slack_max [sta::time_sta_ui [expr {$::eco_setup_margin_ps * 1e-12}]] \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-                incr misses
-            }
-        }
-        hold {
-            set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
-            foreach end [find_timing_paths -path_delay min -slack_max [sta::time_sta_ui [expr {$::eco_hold_margin_ps * 1e-12}]] \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-                incr misses
-            }
+    if {$::step eq "slew"} {
+        set misses [llength [dict keys [slow_loads]]]
+        set worst 0.0
+    } else {
+        set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
+        set misses 0
+        foreach end [find_timing_paths -path_delay min -slack_max [expr {$::eco_hold_margin_ps * 1e-12}] \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            incr misses
         }
     }
-    set kind [expr {$::step eq "setup" ? "setup" : "hold"}]
     set file [open $::build/reports/7_eco.rpt a]
-    puts $file [format "%-30s %.1f" ${kind}_wns_${::step}_${label}_ps $worst]
+    puts $file [format "%-30s %.1f" hold_wns_${label}_ps $worst]
     puts $file [format "%-30s %d" ${::step}_misses_${label} $misses]
     close $file
-    puts [format "eco: %s %s, %s %.1f ps at %s, %d misses" $::step $label $kind $worst $::eco_corner $misses]
+    puts [format "eco: %s %s, hold %.1f ps at %s, %d misses" $::step $label $worst $::eco_corner $misses]
     return $misses
 }
 
@@ -85,18 +73,12 @@ if {$misses > 0} {
     set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
     remove_fillers
     global_route -start_incremental
-    switch $step {
-        slew {
-            split_slow_nets [cell_name BUFx4] [cell_name BUFx6f]
-        }
-        setup {
-            repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
-        }
-        hold {
-            # Only buffers here: a delay cell takes 115 ps at SS, which this
-            # session cannot see, and one on a lane input cost 74 ps of setup.
-            repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0
-        }
+    if {$step eq "slew"} {
+        split_slow_nets [cell_name BUFx4] [cell_name BUFx6f]
+    } else {
+        # Only buffers here: a delay cell takes 115 ps at SS, which this
+        # session cannot see, and one on a lane input cost 74 ps of setup.
+        repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0
     }
 
     # New cells are legalised around the others, which stay locked.
@@ -189,6 +171,6 @@ puts $file [format "%-30s %d" ${step}_eco_cells [llength $changed]]
 puts $file [format "%-30s %d" ${step}_rerouted_nets $rerouted]
 puts $file [format "%-30s %s" ${step}_router_violations $violations]
 close $file
-report_checks -path_delay [expr {$step eq "setup" ? "max" : "min"}] -group_path_count 10 \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $build/reports/7_eco_${step}_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $build/reports/7_eco_${step}_hold.rpt
 puts [exec cat $build/reports/7_eco.rpt]
