@@ -96,7 +96,41 @@ asks for (runs/top_route.rst). The placed cell count of the top fell from
 29,958 to 27,739 before the ECO.
 
 
-5. Not checked
+5. Final build
+==============
+
+The top was built again on the same tree with slice views written without
+driving cells and every routed session reading the parasitics first (flow
+of commit 68f590c, runs/top_route.rst, Section 8). ``scripts/clock_spread.tcl``
+on its sign-off exports, in func mode, in ps:
+
+============================ ================ ================
+Group                        SS               FF
+============================ ================ ================
+top free registers           459.8 to 498.7   258.7 to 288.8
+top gated registers          455.6 to 536.1   256.7 to 333.2
+slice registers (4 slices)   458.6 to 501.0   267.7 to 305.1
+SRAM clock pins              500.8 to 528.4   298.0 to 320.9
+unit, spread                 **80.5**         **76.4**
+unit, mean                   471.4            276.8
+============================ ================ ================
+
+Every register of the unit lies within 81 ps of every other at SS and 77 ps
+at FF (115.0 and 69.2 ps on the flow of commit bdcea17). The latest
+registers are still the crossbar's first slot group (up to 536.1 ps at SS).
+The lane register's branch comes 18 ps after the free registers at FF and
+the first color station 13 ps after, where both aim 25 ps before them. The
+map ``runs/hcu_clock_map.png`` is drawn from this run at SS.
+
+The top holds 2,887 hold cells: 2,886 ``HB4xp67`` delay cells (1,835 from
+the tree stage, 1,051 from the finish stage) and one buffer from the ECO
+stage, among 28,311 placed cells. The hold cell count fell from 4,469 by a factor of
+1.5, not by the large factor aimed at, because the input registers still
+need their reference's derates at FF and the gated branches still come
+late on the routed wires.
+
+
+6. Not checked
 ==============
 
 The trials of Section 2 were judged at the tree stage only. No trial

@@ -147,6 +147,38 @@ are gone. The top's own sign-off on the same database still reads hold at
 -2.8 ps at FF on 57 inputs of the first color station, against its own
 reference and the slice views (runs/signoff_top.rst).
 
+6. Final build
+==============
+
+``make flat-timing`` ran on sign-off's exports of the final build (top of
+the flow of commit 68f590c, slice of commit 98cb850), with
+``scripts/flat_design.tcl`` of commit d2cf084. Every mode passes at both
+corners, and ``make flat-timing-bad`` fails its tightened clock as it must.
+The figures are in ps.
+
+====== ====== ========== ========= ========== ========= ========
+Corner Mode   Setup WNS  Setup TNS Hold WNS   Hold TNS  Hold
+                                                        misses
+====== ====== ========== ========= ========== ========= ========
+SS     func   +7.3       0         +24.4      0         0
+SS     bist   +7.3       0         +24.4      0         0
+SS     shift  +4,881.0   0         +26.4      0         0
+FF     func   +248.6     0         +4.1       0         0
+FF     bist   +248.6     0         +4.1       0         0
+FF     shift  +5,110.5   0         +4.1       0         0
+====== ====== ========== ========= ========== ========= ========
+
+The first run on this build read setup at -4.6 ps at SS on five lane inputs
+(``lane_bin[41]`` to ``beat_slice[6]_reg``, behind two ``HB4xp67`` hold
+cells). The script read the SDC before the parasitics, so the unit's port
+reference was picked on unannotated wires and came at 482.8 ps
+(``u_slice_ne/u_front.head_inc[27]_reg/CLK``, late arrival). With the
+parasitics read first, as sign-off reads them, the reference is
+``u_slice_ne/u_readout.capture_word[23]_reg/CLK`` at 470.9 ps, 2.7 ps after
+the top's own (``u_crossbar.upd_inc[29]_reg/CLK`` at 468.2 ps), and the
+same path meets setup by 7.3 ps. The runs of Sections 1 to 5 read in the
+old order, so their port figures carry the same kind of offset.
+
 6. Not checked
 ==============
 

@@ -90,3 +90,22 @@ signoff/hcu_slice.toml -j 4`` on it ended as before::
 
 Its finish, Vt-swap and view stages, run again on the flow of commit
 481431e, gave the same database, netlist, Liberty, LEF and GDS.
+
+
+Views and routed sessions in sign-off's order
+=============================================
+
+The slice was finished again on the flow of commit 98cb850, whose finish
+and Vt-swap sessions read the parasitics before the SDC and whose timing
+views are written without driving cells. The routed ECO stage of
+``flow/hcu_slice/eco.tcl`` found no slew or hold miss. ``signoff run
+signoff/hcu_slice.toml --record`` ended::
+
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... die_area_um2=9618.1 core_area_um2=9010.7 cell_area_um2=3596.4 wire_length_um=1.6777e+05 power_mw=34.442 period_ns=1.176 setup_slack_ns=0.007924 hold_slack_ns=0.004084 ...
+    SIGNOFF PASS hcu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A second build in a fresh clone with an empty build folder (flow of commit
+68f590c, whose changes touch only the top's ECO stage) gave the same
+netlist and the same FF view, byte for byte.

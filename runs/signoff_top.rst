@@ -259,3 +259,58 @@ a705354, before its routed ECO stage::
 DRC, LVS, IR, clocks (port skew among them), crossings, equivalence and the
 gate-level simulation pass. Setup is +20.2 ps at SS. The record check fails
 because the area and wire figures moved with the new slice.
+
+
+Fifth pass: sign-off's view in every routed session
+====================================================
+
+``signoff run signoff/hcu.toml --record`` on the top of the flow of commit
+68f590c (runs/top_route.rst, Section 8), with the slice of commit 98cb850.
+An earlier run on the same flow but for the ECO stage's supply connections
+failed ``grid`` (623,272 filler and ECO cell supply pins on no net) and
+could not count ``ir``; commit 68f590c fixed the stage. The lines of the
+passing run::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  design       14 of 14 items passed, 57 s
+    PASS  crossings    6 of 6 items passed, 68 s
+    PASS  equiv        6 of 6 items passed, 82 s
+    PASS  grid         7 of 7 items passed, 89 s
+    PASS  bench        15 of 15 items passed, 116 s
+    PASS  macros       7 of 7 items passed, 117 s
+    PASS  parasitics   3 of 3 items passed, 145 s
+    PASS  electrical   19 of 19 items passed, 146 s
+    PASS  slack        57 of 57 items passed, 147 s
+    PASS  corners      14 of 14 items passed, 149 s
+    PASS  coverage     3 of 3 items passed, 155 s
+    PASS  gatesim      24 of 24 items passed, 247 s
+    PASS  routing      6 of 6 items passed, 335 s
+    PASS  rtl          6 of 6 items passed, 335 s
+    PASS  power        3 of 3 items passed, 390 s
+    PASS  clocks       15 of 15 items passed, 419 s
+    PASS  exceptions   3 of 3 items passed, 420 s
+    PASS  constrained  26 of 26 items passed, 420 s
+    PASS  sdc          29 of 29 items passed, 427 s
+    PASS  lvs          7 of 7 items passed, 477 s
+    PASS  mutants      2 of 2 items passed, 514 s
+    PASS  ir           2 of 2 items passed, 535 s
+    PASS  drc          3 of 3 items passed, 914 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hcu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures: setup +10.0 ps at SS (``lane_bin[41]`` to ``beat_slice[6]_reg``),
+hold +7.8 ps at FF in func and bist and +5.8 ps in shift, 28,314 placed
+cells, 521,957 um of wire, IR drop 1.53%, port skew 44.9 ps, clock
+insertion 440.9 ps at SS, 320.8 ps at TT and 255.0 ps at FF, power
+147.7 mW (137.8 mW of it the SRAMs' view). DRC ran on the windows that the
+command draws and found no marker outside the rules that stock blocks
+break.

@@ -155,7 +155,31 @@ only on ``hcu_slice:utilization`` (1 of 11 items). All nine bad cases failed
 on their own items, as required.
 
 
-5. Not checked
+5. Final build
+==============
+
+``make targets`` on the final build (top of the flow of commit 68f590c,
+slice of commit 98cb850) passes every item, and ``make targets-bad`` reports
+every bad case failing for its own reason::
+
+    PASS hcu_slice:utilization        52.9%, target 53% (52.5 to 53.5)
+    PASS hcu_slice:slvt_share         3.6% (864 of 24297 cells), at most 35% of cells
+    PASS hcu_slice:hold_buffer_share  3.37% (1662 buffers, 121.2 of 3596.4 um2), under 10% of cell area
+    PASS hcu_slice:scan_chains        12 chains, longest 328, at most 400, 3928 of 3928 scan flops linked as listed
+    PASS hcu:slvt_share               6.0% (1702 of 28314 cells), at most 35% of cells
+    PASS hcu:hold_buffer_share        6.92% (2887 buffers, 294.6 of 4258.9 um2), under 10% of cell area
+    PASS hcu:scan_chains              12 chains, longest 372, at most 400, 4463 of 4463 scan flops linked as listed, 48 block chains closed
+    PASS hcu:channel_west             5.40 um, at most 12 um
+    PASS hcu:channel_east             5.40 um, at most 12 um
+    PASS unit:placed_cells            125502 cells (+2.9%, top 28314 + 4 x 24297), 16 SRAMs, plan 122000 (109800 to 134200) and 16 SRAMs, requirements about 107000 (+17.3%)
+    PASS unit:ir_drop                 1.90% (slice 0.37% of its 1%, top 1.53% of its 2%), at most 3% per rail
+
+The slice reads 52.9% where its sign-off run of the flow of commit a705354
+read 53.0%, since its cells came out 9.5 um2 smaller on the new finish
+stage. The top's hold cells take 6.92% of its cell area.
+
+
+6. Not checked
 ==============
 
 An earlier run, before the top had a sign-off report and a routed database,

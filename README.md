@@ -11,59 +11,59 @@ cache, four read-modify-write pipelines and four 128x64 SRAMs with BIST collars.
 
 ![hcu routed](runs/hcu_final.png)
 
-The assembled unit (flow of commit bdcea17), metals M2 to M7: four slices
-with their SRAM rows along their north edges, the west pair mirrored, around
-the spine column.
+The assembled unit (flow of commit 68f590c), metals M2 to M7 with the M8 and
+M9 straps: four slices with their SRAM rows along their north edges, the
+west pair mirrored, around the spine column.
 
 ## Status
 
-The unit was rebuilt on the 53% slice with a top clock tree designed from
-the floorplan (*Chindwin-HCU specification*, Section 8.1; runs/clock_tree.rst).
+Both levels are signed off on the final build, and flat timing of the unit
+passes in every mode at SS and FF.
 
-- `hcu_slice` is **signed off** at 53.0% utilization: `signoff run
-  signoff/hcu_slice.toml --record` ends SIGNOFF PASS, 28 checks (flow of
-  commit a705354; setup +9.3 ps at SS, hold +3.8 ps at FF, die 9,618 um2
-  against the goal of 9,700). A build of the same commit from an empty build
-  folder gave the same netlist, DEF, LEF and Liberty.
-- Flat timing of the unit **passes** in func, bist and shift at SS and FF
-  with the unit's own port reference (setup +9.3 ps at SS, hold +0.6 ps at
-  FF), on the top from before its routed ECO stage (runs/flat_timing.rst,
-  Section 5).
-- Every register of the unit, SRAM clock pins included, lies within 96.0 ps
-  of every other at SS and 76.4 ps at FF (115.0 and 69.2 before). The top
-  has 2,345 hold cells before its ECO stage, against 4,469 hold buffers
-  before, and 27,739 placed cells against 29,958.
-- `hcu` is **not signed off**: `signoff run signoff/hcu.toml` passes 27
-  checks and fails hold at FF by 2.8 ps on 57 inputs of the first color
-  station, 15 slew pins at SS, and the record (runs/signoff_top.rst). The
-  routed ECO stage that reads each corner alone was written for these, but
-  its hold step did not route clean in time (runs/top_route.rst, Section 7).
-  The figures of the signed-off top of the flow of commit bdcea17 on the
-  51.2% slice remain in `runs/signoff.csv` for the top.
+- `hcu_slice`: `signoff run signoff/hcu_slice.toml --record` ends SIGNOFF
+  PASS, 28 checks (flow of commit 98cb850; setup +7.9 ps at SS, hold +4.1 ps
+  at FF, die 9,618 um2 against the goal of 9,700). Its finish stages are
+  unchanged up to commit 68f590c (runs/signoff_slice.rst).
+- `hcu`: `signoff run signoff/hcu.toml --record` ends SIGNOFF PASS, 29
+  checks (flow of commit 68f590c; setup +10.0 ps at SS, hold +7.8 ps at FF in
+  func and +5.8 ps in shift, IR drop 1.53%, port skew 44.9 ps;
+  runs/signoff_top.rst). `signoff/pending` is empty.
+- Flat timing (`make flat-timing`, scripts of commit d2cf084) on sign-off's
+  exports of both levels: setup +7.3 ps at SS, hold +4.1 ps at FF, shift
+  +26.4 ps of hold at SS and +4.1 ps at FF (runs/flat_timing.rst, Section 6).
+- Every register of the unit lies within 80.5 ps of every other at SS and
+  76.4 ps at FF (115.0 and 69.2 ps before the tree was designed;
+  runs/clock_tree.rst, runs/hcu_clock_map.png).
+- `make targets` passes 11 of 11 on the final build, and `make targets-bad`
+  catches every bad case.
+- BIST and reset on the final netlists of both levels (flow of commit
+  68f590c): 21 of 21 BIST runs pass, each fault flagged alone in 1,296
+  cycles (runs/bist.rst); no control output unknown after either reset
+  (runs/reset_sim.rst). `make handoff`, `handoff-check` and
+  `handoff-check-bad` pass on the same build (runs/handoff.rst).
 
-Open, each in `signoff/pending` with its figure: the top's hold and slew
-misses and its record. `make signoff` was not run from an empty build
-folder on this flow, and release 1.0 is not declared.
+The build from an empty folder and the release runs are recorded in
+runs/release.rst.
 
-Hand-off: `make handoff`, `make handoff-check` and `make handoff-check-bad`
-pass on the build of the flow of commit bdcea17 (runs/handoff.rst). The
-`hcu` timing model matches flat timing at every input to 0.025 ps without
-derates, but carries no on-chip variation, which puts its input checks up to
-45 ps on the optimistic side (doc/integration.rst, Section 1).
+Known weaknesses:
 
-Other known weaknesses:
-
-- The flow's finish and Vt-swap sessions read the SDC before the
-  parasitics, so the port reference is chosen on unannotated wires: at FF
-  it came 13 ps early and input hold read 10 ps off sign-off's. Read in the
-  other order with FF alone, a session gives sign-off's figure exactly
-  (-2.797 ps, 57 misses). The ECO stage reads them so (commit 5cec962); the
-  finish and swap stages do not yet. Its hold step (198 buffers) had not
-  routed clean when the work stopped (18 to 97 markers at the lane pins).
-- The gated branches missed their aims on the routed wires (lane register
-  27 ps late at FF against 18 ps early planned), since the tree stage's wire
-  estimate runs faster than the lower metals.
-- The session set-up code is still repeated across the flow's scripts.
+- The top's hold cells fell from 4,469 to 2,887, not by the large factor
+  aimed at. The input registers still need their reference's derates at
+  FF, and the lane and first color station branches come 18 and 13 ps after
+  the free registers at FF, where they aim 25 ps before them.
+- A session with SS and FF loaded picks another port reference than
+  sign-off does at FF, so the top's input hold read +8 ps there and -4.0 ps
+  in a session at FF alone. The routed ECO stage, which reads FF alone,
+  repairs what is left.
+- The ECO stage counts the endpoints under its margin with a bound given in
+  seconds where `find_timing_paths` takes ps, so its hold step starts only
+  on a negative endpoint, then repairs with its 3 ps margin.
+- The top's tree stage is not repeatable to the cell: two builds of the same
+  commit mirrored 12,136 and 12,137 cells in legalisation, and their routed
+  databases differ. The slice's build is repeatable byte for byte.
+- The tree and routing sessions before the finish stage still read the SDC
+  before the parasitics, and the session set-up of the tree and routing
+  scripts is still repeated.
 - The Murphi model of the cache starts evictions on a simpler rule than the
   specification's reserve rule.
 - One mutant survives at the top, a redundant term of the lane intake's
@@ -71,40 +71,40 @@ Other known weaknesses:
   (runs/function_checks.rst).
 - The four-state reset simulation covers a reset from power-up and one in
   mid-traffic, not a reset during a flush or a BIST (runs/reset_sim.rst).
+- Sign-off reports 137.8 mW for the unit's SRAMs from their view, against
+  1.5 mW a macro in the specification's power estimate.
 
 RTL freeze: the RTL of commit 3618736 is frozen (`rtl/` has not changed
 since). From here on, an RTL change needs a reason from a report, a review or
 a failing test, named in its commit message.
 
 The table below gives each target of the requirements against the figure
-measured. Layout, timing and size figures come from the build of the flow of
-commit a705354 on the 53% slice (`make targets` of commit dbfc57c), the rest
-as named. Slice figures come from its sign-off run, function figures from
-the RTL of commit 3618736 with the bench of commit 2f4e4f8 (mutants with
-that of commit f116141, which gives the same rates and coverage), and top, flat
-and unit figures from the top's sign-off run and flat timing of the third
-pass (flow of commit bdcea17). Figures that rest on the SRAM's typical-only
-view are estimates.
+measured. Layout, timing and size figures come from the final build (top of
+the flow of commit 68f590c, slice of commit 98cb850) with its sign-off runs,
+`make targets` and `make flat-timing`; function figures from the RTL of
+commit 3618736 with the bench of commit 2f4e4f8 (mutants with that of commit
+f116141, which gives the same rates and coverage). Figures that rest on the
+SRAM's typical-only view are estimates.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| clock, func and bist | 1.176 ns at SS with OCV | slice signed off: setup +9.3 ps at SS, hold +3.8 ps at FF; top before its ECO stage: setup +20.2 ps at SS, **hold -2.8 ps at FF** (57 inputs); flat unit: setup +9.3 ps at SS, hold +0.6 ps at FF | runs/signoff_slice.rst, runs/signoff_top.rst, runs/flat_timing.rst |
-| scan shift | 10 ns | flat unit: setup +4.88 ns at SS, hold +3.8 ps at FF; all 60 chains shift in netlist simulation (flow of commit bdcea17) | runs/flat_timing.rst, runs/scan_shift.rst |
+| clock, func and bist | 1.176 ns at SS with OCV | slice: setup +7.9 ps at SS, hold +4.1 ps at FF; top: setup +10.0 ps at SS, hold +7.8 ps at FF; flat unit: setup +7.3 ps at SS, hold +4.1 ps at FF | runs/signoff_slice.rst, runs/signoff_top.rst, runs/flat_timing.rst |
+| scan shift | 10 ns | flat unit: setup +4.88 ns at SS, hold +4.1 ps at FF; all 60 chains shift in netlist simulation (flow of commit bdcea17, not rerun) | runs/flat_timing.rst, runs/scan_shift.rst |
 | hot rate | 16 updates a cycle | 16.000 (RTL) | bench run `workload` |
 | random rate | at least 6 updates a cycle | 7.62 | bench run `random` |
-| BIST on all 16 macros | at most 3,000 cycles | 1,294 (RTL); 1,296 from start write to the `BIST_DONE` read on the final netlists of both levels (flow of commit bdcea17) | bench run `bist`, runs/bist.rst |
-| corrupted macro flagged alone | one bit of `BIST_FAIL` | stuck-at and two coupling faults, each flagged alone on RTL; on the final netlists a stuck-at in each of the 16 macros and both coupling faults in an R0 and an MY slice, each flagged alone | bench runs `bist_fault`, `bist_coupling`, `bist_coupling_down`, runs/bist.rst |
+| BIST on all 16 macros | at most 3,000 cycles | 1,294 (RTL); 1,296 from start write to the `BIST_DONE` read on the final netlists of both levels | bench run `bist`, runs/bist.rst |
+| corrupted macro flagged alone | one bit of `BIST_FAIL` | on the final netlists a stuck-at in each of the 16 macros and both coupling faults in an R0 and an MY slice, each flagged alone | runs/bist.rst |
 | scan chain length | at most 400 flops | slice 328, top 372, all inside one level | runs/targets.rst |
-| SLVT share | at most 35% of cells | slice 3.5%, top 5.7% | runs/targets.rst |
-| slice utilization | 53% on the routed database | 53.0%, die 9,618 um2 (goal at most 9,700) | runs/targets.rst, runs/slice_utilization.rst |
+| SLVT share | at most 35% of cells | slice 3.6%, top 6.0% | runs/targets.rst |
+| slice utilization | 53% on the routed database | 52.9%, die 9,618 um2 (goal at most 9,700) | runs/targets.rst |
 | plain channel | at most 12 um | 5.4 um | runs/targets.rst |
 | routing layers | slice M1 to M5, top to M7, M8 and M9 power | slice M2 to M5, top M2 to M7 with M8 and M9 straps, no router marker | runs/signoff_slice.rst, runs/top_route.rst |
 | static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.37%, top 1.53%, unit 1.90% | runs/targets.rst |
-| hold buffers | under 10% of cell area | slice 3.6%, top 5.7% (before its ECO stage) | runs/targets.rst, runs/clock_tree.rst |
-| size | about 107,000 cells (requirements); plan 122,000 (specification, Section 1) | 125,447 placed: +2.8% of the plan, +17.2% of the requirements' estimate | runs/targets.rst |
+| hold buffers | under 10% of cell area | slice 3.37%, top 6.92% (2,887 cells) | runs/targets.rst, runs/clock_tree.rst |
+| size | about 107,000 cells (requirements); plan 122,000 (specification, Section 1) | 125,502 placed: +2.9% of the plan, +17.3% of the requirements' estimate | runs/targets.rst |
 | mutants | 85% of 30, 70% of 20 control | top 100% and 95%, slice 100% and 100% | runs/function_checks.rst |
 | coverage | 90% lines and branches | top 99.5% and 98.6%, slice 99.3% and 98.4% | runs/function_checks.rst |
-| reset, four-state | no unknown control output | none in 5,599 cycles after two resets, one in mid-traffic, on RTL and on the final netlists | runs/reset_sim.rst |
+| reset, four-state | no unknown control output | none after two resets, one in mid-traffic, on RTL and on the final netlists | runs/reset_sim.rst |
 
 ## Tools
 
