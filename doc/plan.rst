@@ -30,17 +30,18 @@ slice and 15,000 in the spine, 107,000 in all. The slice comes within 7% of its
 estimate at the planned cache depth, but the spine synthesizes at 20,816 cells, so its
 planned size is derived again from its parts in Sections 1.1 and 1.2. The
 plan column is the size against which the placed unit is checked, within 10%.
-Final counts are those of the routed databases of the flow of commit bdcea17.
+Final counts are those of the routed databases of the final build (top of
+the flow of commit 68f590c, slice of commit 98cb850), as sign-off counts them.
 
 ============= ========= ============ =========== ======== ======== ======
 Partition     Instances Requirements Synthesized Plan     Final    SRAMs
 ============= ========= ============ =========== ======== ======== ======
-spine (hcu)   1         15,000       20,816      30,000   29,958   0
-``hcu_slice`` 4         23,000       21,389      23,000   24,466   4
-unit          1         107,000      106,372     122,000  127,822  16
+spine (hcu)   1         15,000       20,816      30,000   28,314   0
+``hcu_slice`` 4         23,000       21,389      23,000   24,297   4
+unit          1         107,000      106,372     122,000  125,502  16
 ============= ========= ============ =========== ======== ======== ======
 
-The unit's final count lies 4.8% above the plan and 19.5% above the
+The unit's final count lies 2.9% above the plan and 17.3% above the
 requirements' estimate.
 
 1.1 Spine parts
@@ -79,29 +80,30 @@ counted the spine's flops (Section 9) but not this selection logic.
 Between synthesis and the routed database each level loses the synthesis
 buffers and gains port buffers, repair buffers, its clock tree and hold
 padding. The cells of the final databases are listed below by origin
-(``make cell-kinds``, flow of commit bdcea17).
+(``make cell-kinds`` on the final build). The script counts three cells
+fewer in the spine than sign-off does.
 
 =================================== ========= =========
 Origin                              Spine     Slice
 =================================== ========= =========
 synthesized logic kept              19,415    20,214
-port buffers                        1,236     215
-repair buffers                      4,173     1,637
-clock tree                          664       578
-hold and removal padding            4,470     1,822
-total                               29,958    24,466
+port buffers                        1,241     215
+repair buffers                      4,129     1,607
+clock tree                          640       599
+hold and removal padding            2,886     1,662
+total                               28,311    24,297
 =================================== ========= =========
 
-The spine grows by 44% from synthesis and a slice by 14%. The spine's ports
-take 1,236 buffers. The lane, color and readout buses run the full height of the 215 um column, and repair buffers them along
+The spine grows by 36% from synthesis and a slice by 14%. The spine's ports
+take 1,241 buffers. The lane, color and readout buses run the full height of the 215 um column, and repair buffers them along
 it. Hold padding sits mostly ahead of the readout buffers, the lane register,
 the crossbar and color station A, whose data come from the slices' outputs or
 from input ports and whose clocks come later than the free registers'
 (Section 8).
 
 The plan takes the spine at its synthesized 20,816 cells with that growth of
-44%, about 30,000 cells, and the slice at the requirements' 23,000, which its
-final count exceeds by 6.4%. The unit is then 30,000 + 4 x 23,000 = 122,000
+44% of an earlier build (29,958 cells), about 30,000 cells, and the slice at
+the requirements' 23,000, which its final count exceeds by 5.6%. The unit is then 30,000 + 4 x 23,000 = 122,000
 cells. The spine's figure is a correction from measured growth and not an
 estimate made ahead of the layout.
 

@@ -129,6 +129,6 @@ was not repeated on the final GDS.
   and takes each chain's length and parity from the chain lists. It does not
   follow the chains through the flops, which ``check_chains.tcl`` and the shift
   simulation do.
-- The target checks (``make targets``) were not run again on the final build.
-- The size section of the specification still gives the cell counts of the
-  build of commit bdcea17 and was not updated with those of Section 1.
+- The target checks (``make targets``) ran on the final build after these
+  tables (runs/targets.rst, Section 5), and the size section of the
+  specification now gives the counts of Section 1.

@@ -143,5 +143,6 @@ that content, since routing repeats exactly only at a fixed count.
 - `doc/budgets.rst`: constraints by mode and port budgets
 - `doc/models.rst`: the Murphi models of the cache and pipelines
 - `doc/design_review.rst`: faults found in the plan and the tests that cover them
-- `doc/integration.rst`: notes for chip integration, scan and BIST
+- `doc/integration.rst`: notes for chip integration: pins, budgets, clock insertion, supplies
+- `doc/dft.rst`: scan chains, the test-mode protocol and the BIST sequence for the DFT team
 - `runs/`: the table of runs and a record of each run that decided something
