@@ -184,10 +184,8 @@ sign-off of ``hcu_slice`` in mode shift         pass, setup +5,411 ps at SS, hol
 shift simulation of all 60 chains, zero delay   pass on the final top of commit bdcea17
                                                 with its slice, not run again on the
                                                 final build
-flat timing of the unit in mode shift           pass, setup +4,880 ps at SS, hold +3.8 ps
-                                                at FF, on the top of commit a705354
-                                                before its routed ECO stage, not run
-                                                again on the final build
+flat timing of the unit in mode shift           pass, setup +4,881 ps at SS, hold +4.1 ps
+                                                at FF, on the final build
 =============================================== =========================================
 
 The flat figures come from the last flat timing run, on the balanced clock

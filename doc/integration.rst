@@ -143,11 +143,9 @@ FF     212.1        291.2        255.0
 
 The Liberty figures are the rising edge of ``hcu_SS.lib``, ``hcu_TT.lib`` and
 ``hcu_FF.lib`` of ``make handoff``. Sign-off's mean is its figure
-``clock_arrival_clk_func`` of the top at each corner. Flat timing, which gives
-the arrival at the registers of each slice copy, was not run on the final
-build. Its last run, on the balanced tree before the top's routed ECO stage
-(flow of commit a705354), found the flat reference within a few ps of the
-top's own.
+``clock_arrival_clk_func`` of the top at each corner. Flat timing of the
+final build puts its reference, the register nearest the mean over every
+register of the unit, 2.7 ps after the top's own at SS.
 
 ``rst_n`` is active low. It may be asserted at any time and is released through
 a two-stage synchronizer inside the unit. It must be held low for at least 8
@@ -173,11 +171,11 @@ nearest the mean clock arrival of the top's registers at the corner timed
 lets the data arrive up to 530 ps after the clock edge reaches that register,
 or about 440.9 + 530 = 971 ps after the edge at ``clk`` at SS. The hold
 margin of the inputs is met against that reference. Timed flat, with the
-slices' registers counted in the mean, the reference lay within a few ps of
-the top's own on the balanced tree, and every input met hold (``make
-flat-timing``, flow of commit a705354, hold +0.6 ps at FF). Flat timing was
-not run on the final build. A chip that times the unit's inputs from another
-point of its tree must budget the difference.
+slices' registers counted in the mean, the reference lies 2.7 ps after the
+top's own at SS, and every input meets setup and hold (``make flat-timing``
+on the final build, setup +7.3 ps at SS, hold +4.1 ps at FF). A chip that
+times the unit's inputs from another point of its tree must budget the
+difference.
 
 
 5. Scan and BIST
