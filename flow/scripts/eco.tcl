@@ -108,14 +108,23 @@ if {$misses > 0} {
         repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0
     }
 
-    # New cells are legalised around the others, which stay locked.
+    # New cells are legalised around the others, which stay locked. Each
+    # new cell keeps a site free on either side: a split buffer placed
+    # against its register left a short on M3 that no reroute removed.
+    set added {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
             $inst setPlacementStatus LOCKED
         } else {
             lappend changed $inst
+            if {![dict exists $before $name]} {
+                lappend added [sta::find_instance $name]
+            }
         }
+    }
+    if {[llength $added] > 0} {
+        set_placement_padding -instances $added -left 1 -right 1
     }
     detailed_placement
     foreach inst [[ord::get_db_block] getInsts] {
