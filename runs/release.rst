@@ -1,0 +1,43 @@
+============================
+Run record: release build
+============================
+
+The release is built by ``make signoff`` in a fresh clone of the repository
+whose build folder starts empty, and judged by ``signoff run --release`` on
+both levels, which fails on any open item. Both ran at 8 threads on the
+15-core machine.
+
+
+1. Build from an empty folder
+=============================
+
+The first build (flow of commit ed18171) rebuilt the slice byte for byte as
+the main build had it: the same netlist and the same FF view. The top did
+not repeat: its tree stage's legalisation mirrored 12,136 cells where the
+main build's mirrored 12,137, and the routed databases differ from there.
+That build's ECO stage stopped twice:
+
+- on DRT-1231, a pin without access point (``color_mid_data[203]_reg/SE``)
+  on a net that the ECO had not touched, which commit ed18171 answers by
+  routing that net again, and
+- on one short on M3 between ``_01010_`` and ``net8999``, beside the slew
+  step's split buffer, which two rounds on the markers' nets and a full
+  route from the guides left in place. Commit b255303 keeps a free site on
+  either side of each new cell.
+
+The second build, on commit b255303, was still running when this record
+was written.
+
+
+2. Release runs
+===============
+
+``signoff run signoff/hcu_slice.toml --release`` on the first build's slice
+(checkout of commit 0712880) ended SIGNOFF PASS in 454 s::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hcu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check does not apply in the clone, since it lies outside the
+project's workspace. ``signoff run signoff/hcu.toml --release`` was not run
+yet.
