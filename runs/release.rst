@@ -25,8 +25,16 @@ That build's ECO stage stopped twice:
   route from the guides left in place. Commit b255303 keeps a free site on
   either side of each new cell.
 
-The second build, on commit b255303, was still running when this record
-was written.
+The second build, on commit b255303, took the slice again from the first
+(its stages' inputs had not changed), ran the top's swap and ECO stages
+again, met DRT-1231 on the same pin, routed that net again, and then stood
+at the same short on M3 in its rounds on the markers' nets, so the padding
+did not cure it. Its full route from the guides had not ended when the work
+stopped, and ``make signoff`` from an empty folder has not exited 0 on this
+flow. The short lies beside the split buffer that the
+slew step puts on ``_01010_``; the next step is to read that spot's pin
+access and tracks in the layout, or to let the slew step choose another
+place for the split, and it was not taken here.
 
 
 2. Release runs

@@ -429,3 +429,13 @@ The ECO steps count the endpoints under their margin with
 script passes it in seconds. The hold step therefore starts only on a
 negative endpoint, and then repairs with the 3 ps margin. This is left as
 it stands in the release.
+
+The ECO stage then gained two guards for a build from an empty folder, whose
+tree stage had mirrored one cell fewer in legalisation and whose routed
+database therefore differed: a route again of a net whose pin the router
+could not reach (DRT-1231, commit ed18171), and a free site on either side of
+each new cell (commit b255303). On the main build neither changes the
+stage's outcome: the top of commit b255303 (the same three ECO cells,
+placed with the padding) signed off again with ``--record`` at the same
+figures, SIGNOFF PASS, 29 checks, setup +10.0 ps at SS and hold +5.8 ps at
+FF. The padding did not cure the other build's short (runs/release.rst).

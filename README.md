@@ -11,7 +11,7 @@ cache, four read-modify-write pipelines and four 128x64 SRAMs with BIST collars.
 
 ![hcu routed](runs/hcu_final.png)
 
-The assembled unit (flow of commit 68f590c), metals M2 to M7 with the M8 and
+The assembled unit (flow of commit b255303), metals M2 to M7 with the M8 and
 M9 straps: four slices with their SRAM rows along their north edges, the
 west pair mirrored, around the spine column.
 
@@ -27,7 +27,9 @@ passes in every mode at SS and FF.
 - `hcu`: `signoff run signoff/hcu.toml --record` ends SIGNOFF PASS, 29
   checks (flow of commit 68f590c; setup +10.0 ps at SS, hold +7.8 ps at FF in
   func and +5.8 ps in shift, IR drop 1.53%, port skew 44.9 ps;
-  runs/signoff_top.rst). `signoff/pending` is empty.
+  runs/signoff_top.rst), and again at the same figures on the flow of
+  commit b255303, whose ECO stage pads its new cells. `signoff/pending`
+  holds no sign-off row.
 - Flat timing (`make flat-timing`, scripts of commit d2cf084) on sign-off's
   exports of both levels: setup +7.3 ps at SS, hold +4.1 ps at FF, shift
   +26.4 ps of hold at SS and +4.1 ps at FF (runs/flat_timing.rst, Section 6).
@@ -42,8 +44,14 @@ passes in every mode at SS and FF.
   (runs/reset_sim.rst). `make handoff`, `handoff-check` and
   `handoff-check-bad` pass on the same build (runs/handoff.rst).
 
-The build from an empty folder and the release runs are recorded in
-runs/release.rst.
+Release 1.0 is **not declared**. `make signoff` in a fresh clone with an
+empty build folder rebuilt the slice byte for byte, but the top's tree stage
+did not repeat to the cell (12,136 against 12,137 cells mirrored in
+legalisation), and on that differing top the ECO stage's slew step left one
+short on M3 beside its split buffer on `_01010_` that no reroute removed.
+`signoff run signoff/hcu_slice.toml --release` passed (454 s); the top's
+release run is recorded in runs/release.rst. The open item stands in
+`signoff/pending` as `unit:empty_build`.
 
 Known weaknesses:
 
