@@ -47,5 +47,27 @@ place for the split, and it was not taken here.
     SIGNOFF PASS hcu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The lock check does not apply in the clone, since it lies outside the
-project's workspace. ``signoff run signoff/hcu.toml --release`` was not run
-yet.
+project's workspace.
+
+``signoff run signoff/hcu.toml --release`` ran on the main build, not on
+the build from an empty folder, whose top had not finished: the top of the
+flow of commit b255303 with the slice above, from the checkout of commit
+b255303 with its records. It ended SIGNOFF PASS in 1,382 s, the record
+check within its bounds::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hcu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both release runs shared the machine with the build in the clone, so their
+times are longer than a run alone.
+
+
+3. Open
+=======
+
+Release 1.0 is not declared. It needs ``make signoff`` to exit 0 from an
+empty build folder on the release commit, which the top's ECO stage
+prevents on a top that differs from the main build, and both release runs
+on that build.

@@ -49,8 +49,9 @@ empty build folder rebuilt the slice byte for byte, but the top's tree stage
 did not repeat to the cell (12,136 against 12,137 cells mirrored in
 legalisation), and on that differing top the ECO stage's slew step left one
 short on M3 beside its split buffer on `_01010_` that no reroute removed.
-`signoff run signoff/hcu_slice.toml --release` passed (454 s); the top's
-release run is recorded in runs/release.rst. The open item stands in
+`signoff run signoff/hcu_slice.toml --release` passed (454 s) on the clone's
+slice, and `signoff run signoff/hcu.toml --release` passed (1,382 s) on the
+main build of commit b255303 (runs/release.rst). The open item stands in
 `signoff/pending` as `unit:empty_build`.
 
 Known weaknesses:
