@@ -110,13 +110,14 @@ slice-groute: slice-place
 
 # Clock tree with setup and hold repair at SS and FF, then routing.
 slice-cts: slice-place
-	$(call stage,hcu_slice,4_cts,4_cts.odb,$(OPENROAD) flow/scripts/cts.tcl,\
-	    $(SLICE)/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_gates.tcl $(COMMON) \
+	$(call stage,hcu_slice,4_cts,4_cts.odb,$(OPENROAD) flow/scripts/cts.tcl \
+	    && MIRROR_STAGE=4_cts $(OPENROAD) flow/scripts/mirror.tcl,\
+	    $(SLICE)/3_place.odb flow/scripts/cts.tcl flow/scripts/mirror.tcl flow/scripts/clock_gates.tcl flow/common/corners.tcl $(COMMON) \
 	    $(SDC_DIR)/hcu_slice.sdc flow/hcu_slice/setup.tcl flow/hcu_slice/cts.tcl)
 
 slice-route: slice-cts
 	$(call stage,hcu_slice,5_route,5_route.odb,$(OPENROAD) flow/scripts/route.tcl,\
-	    $(SLICE)/4_cts.odb flow/scripts/route.tcl $(COMMON) $(SDC_DIR)/hcu_slice.sdc \
+	    $(SLICE)/4_cts.odb flow/scripts/route.tcl flow/common/corners.tcl $(COMMON) $(SDC_DIR)/hcu_slice.sdc \
 	    flow/hcu_slice/setup.tcl flow/hcu_slice/route.tcl)
 
 # Hold ECO on the extracted wires, fill, and the final database, DEF,
@@ -179,13 +180,14 @@ top-place: top-floorplan
 # The tree balances the spine's registers against the slices' clock pins,
 # whose views carry the routed slice's insertion delay.
 top-cts: top-place
-	$(call stage,hcu,4_cts,4_cts.odb,$(OPENROAD) flow/scripts/cts.tcl,\
-	    $(TOP)/3_place.odb $(SLICE_VIEWS) flow/scripts/cts.tcl flow/scripts/clock_gates.tcl $(COMMON) \
+	$(call stage,hcu,4_cts,4_cts.odb,$(OPENROAD) flow/scripts/cts.tcl \
+	    && MIRROR_STAGE=4_cts $(OPENROAD) flow/scripts/mirror.tcl,\
+	    $(TOP)/3_place.odb $(SLICE_VIEWS) flow/scripts/cts.tcl flow/scripts/mirror.tcl flow/scripts/clock_gates.tcl flow/common/corners.tcl $(COMMON) \
 	    $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/cts.tcl)
 
 top-route: top-cts
 	$(call stage,hcu,5_route,5_route.odb,$(OPENROAD) flow/scripts/route.tcl,\
-	    $(TOP)/4_cts.odb $(SLICE_VIEWS) flow/scripts/route.tcl $(COMMON) $(SDC_DIR)/hcu.sdc \
+	    $(TOP)/4_cts.odb $(SLICE_VIEWS) flow/scripts/route.tcl flow/common/corners.tcl $(COMMON) $(SDC_DIR)/hcu.sdc \
 	    flow/hcu/setup.tcl flow/hcu/route.tcl)
 
 top-final: top-route

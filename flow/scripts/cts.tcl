@@ -3,20 +3,12 @@
 # ==============================================================================
 
 source flow/common/session.tcl
+source flow/common/corners.tcl
 source flow/$level/cts.tcl
 
 # Repair and reports cover the slow and the fast corner in one session.
-set timing_corners {SS FF}
 read_db $build/3_place.odb
-define_corners {*}$timing_corners
-foreach corner $timing_corners {
-    foreach lib [concat [cell_libs $corner] [list $macro_lib]] {
-        read_liberty -corner $corner $lib
-    }
-    foreach block $hardened_blocks {
-        read_liberty -corner $corner build/$block/${block}_$corner.lib
-    }
-}
+read_corner_views
 read_constraints
 
 # The SDC's setRC.tcl puts clock wires at the platform's 51 ohm/um, where
@@ -30,19 +22,6 @@ set_clock_wire_rc
 # ------------------------------------------------------------------------------
 #  Reports
 # ------------------------------------------------------------------------------
-
-proc report_corners {report label} {
-    set file [open $::build/reports/$report.rpt a]
-    foreach corner $::timing_corners {
-        set setup [sta::time_ui_sta [sta::worst_slack -corner $corner -max]]
-        set tns   [sta::time_ui_sta [sta::total_negative_slack -corner $corner -max]]
-        set hold  [sta::time_ui_sta [sta::worst_slack -corner $corner -min]]
-        puts $file [format "%-30s %.3f" setup_wns_${label}_${corner}_ns [expr {$setup * 1e9}]]
-        puts $file [format "%-30s %.3f" setup_tns_${label}_${corner}_ns [expr {$tns * 1e9}]]
-        puts $file [format "%-30s %.3f" hold_wns_${label}_${corner}_ns [expr {$hold * 1e9}]]
-    }
-    close $file
-}
 
 proc report_tree {report label} {
     set file [open $::build/reports/$report.rpt a]
@@ -215,7 +194,8 @@ if {[catch {detailed_placement} message]} {
     write_db $build/4_cts_failed.odb
     error $message
 }
-optimize_mirroring
+# Mirroring runs on the written database in a session of its own
+# (mirror.tcl), where it is repeatable.
 check_placement -verbose
 global_connect
 

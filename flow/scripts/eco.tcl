@@ -28,7 +28,7 @@ proc report_step {label} {
     } else {
         set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
         set misses 0
-        foreach end [find_timing_paths -path_delay min -slack_max [expr {$::eco_hold_margin_ps * 1e-12}] \
+        foreach end [find_timing_paths -path_delay min -slack_max [sta::time_sta_ui [expr {$::eco_hold_margin_ps * 1e-12}]] \
                 -group_path_count 100000 -endpoint_path_count 1] {
             incr misses
         }
@@ -162,15 +162,18 @@ if {$misses > 0} {
         puts "eco: [llength $names] nets of the router's markers routed again"
         set violations [route_eco 7_eco_${step}_$round]
     }
-    # Where markers remain, every signal wire goes and the router works
-    # from the global route's guides alone, as on a fresh database.
+    # Where markers remain, every signal wire goes, the design is routed
+    # globally anew and the router starts as on a fresh database. Routed
+    # again from the old guides alone, a short beside a split buffer had
+    # stayed where it was.
     if {$violations eq "" || $violations > 0} {
         foreach net [[ord::get_db_block] getNets] {
             if {![$net isSpecial] && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        puts "eco: every signal wire routed again from the guides"
+        global_route -allow_congestion
+        puts "eco: every signal wire routed again from a new global route"
         set violations [route_eco 7_eco_${step}_all]
     }
     if {$violations eq "" || $violations > 0} {

@@ -3,36 +3,13 @@
 # ==============================================================================
 
 source flow/common/session.tcl
+source flow/common/corners.tcl
 source flow/$level/route.tcl
 
-set timing_corners {SS FF}
 read_db $build/4_cts.odb
-define_corners {*}$timing_corners
-foreach corner $timing_corners {
-    foreach lib [concat [cell_libs $corner] [list $macro_lib]] {
-        read_liberty -corner $corner $lib
-    }
-    foreach block $hardened_blocks {
-        read_liberty -corner $corner build/$block/${block}_$corner.lib
-    }
-}
-set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -layer M5
+read_corner_views
+read_routed_constraints
 global_connect
-
-proc report_corners {report label} {
-    set file [open $::build/reports/$report.rpt a]
-    foreach corner $::timing_corners {
-        set setup [sta::time_ui_sta [sta::worst_slack -corner $corner -max]]
-        set tns   [sta::time_ui_sta [sta::total_negative_slack -corner $corner -max]]
-        set hold  [sta::time_ui_sta [sta::worst_slack -corner $corner -min]]
-        puts $file [format "%-30s %.3f" setup_wns_${label}_${corner}_ns [expr {$setup * 1e9}]]
-        puts $file [format "%-30s %.3f" setup_tns_${label}_${corner}_ns [expr {$tns * 1e9}]]
-        puts $file [format "%-30s %.3f" hold_wns_${label}_${corner}_ns [expr {$hold * 1e9}]]
-    }
-    close $file
-}
 
 # ------------------------------------------------------------------------------
 #  Global routing
@@ -136,14 +113,14 @@ close $file
 estimate_parasitics -global_routing
 report_corners 5_route estimate
 
-# The platform gives one set of extraction rules, used at both corners.
+# The platform gives one set of extraction rules, used at both corners. The
+# SDC is read again after the parasitics, since its port reference comes
+# from the clock arrivals that it measures when it is read.
 if {[catch {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build/5_route.spef
-    foreach corner $timing_corners {
-        read_spef -corner $corner $build/5_route.spef
-    }
+    read_corner_timing $build/5_route.spef
 } message]} {
     puts "route: extraction failed, slack stays estimated: $message"
 } else {
