@@ -9,3 +9,6 @@
 set eco_corners        {slew SS hold FF}
 set eco_mode           func
 set eco_hold_margin_ps 3
+# Iterations of the global router where the ECO routes the whole design
+# again, as in the routing stage
+set eco_congestion_iterations 50

@@ -172,7 +172,7 @@ if {$misses > 0} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        global_route -allow_congestion
+        global_route -congestion_iterations $eco_congestion_iterations -allow_congestion
         puts "eco: every signal wire routed again from a new global route"
         set violations [route_eco 7_eco_${step}_all]
     }
