@@ -97,8 +97,9 @@ slice-floorplan: slice-synth
 	    $(addprefix flow/hcu_slice/,setup.tcl floorplan.tcl pdn.tcl))
 
 slice-place: slice-floorplan
-	$(call stage,hcu_slice,3_place,3_place.odb,$(OPENROAD) flow/scripts/place.tcl,\
-	    $(SLICE)/2_floorplan.odb flow/scripts/place.tcl $(COMMON) $(SDC_DIR)/hcu_slice.sdc \
+	$(call stage,hcu_slice,3_place,3_place.odb,$(OPENROAD) flow/scripts/place.tcl \
+	    && MIRROR_STAGE=3_place $(OPENROAD) flow/scripts/mirror.tcl,\
+	    $(SLICE)/2_floorplan.odb flow/scripts/place.tcl flow/scripts/mirror.tcl $(COMMON) $(SDC_DIR)/hcu_slice.sdc \
 	    flow/hcu_slice/setup.tcl)
 	$(call picture,hcu_slice,$(KIT_LEFS))
 
@@ -172,8 +173,9 @@ top-floorplan: top-synth slice-abstract
 	    $(addprefix flow/hcu/,setup.tcl floorplan.tcl pdn.tcl))
 
 top-place: top-floorplan
-	$(call stage,hcu,3_place,3_place.odb,$(OPENROAD) flow/scripts/place.tcl,\
-	    $(TOP)/2_floorplan.odb $(SLICE_VIEWS) flow/scripts/place.tcl $(COMMON) $(SDC_DIR)/hcu.sdc \
+	$(call stage,hcu,3_place,3_place.odb,$(OPENROAD) flow/scripts/place.tcl \
+	    && MIRROR_STAGE=3_place $(OPENROAD) flow/scripts/mirror.tcl,\
+	    $(TOP)/2_floorplan.odb $(SLICE_VIEWS) flow/scripts/place.tcl flow/scripts/mirror.tcl $(COMMON) $(SDC_DIR)/hcu.sdc \
 	    flow/hcu/setup.tcl)
 	$(call picture,hcu,$(KIT_LEFS) $(SLICE)/hcu_slice.lef)
 

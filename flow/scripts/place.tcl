@@ -47,7 +47,8 @@ if {[catch {detailed_placement} message]} {
     write_db $build/3_place_failed.odb
     error $message
 }
-optimize_mirroring
+# Mirroring runs on the written database in a session of its own
+# (mirror.tcl), where it is repeatable.
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
