@@ -308,6 +308,26 @@ if {$final_eco} {
         global_route -congestion_iterations $final_congestion_iterations -allow_congestion -verbose
         set messages [route_detailed 6_final]
     }
+
+    # A route can stall at markers that no iteration clears (210 at the
+    # top's south edge, from its fifth iteration on). The nets of each
+    # marker lose their wires and are routed again, up to twice.
+    for {set round 1} {$round <= 2} {incr round} {
+        set count [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
+        if {$count eq "" || $count == 0} {
+            break
+        }
+        set names [lsort -unique [regexp -all -inline {net:\S+} [exec cat $build/reports/6_final_drc.rpt]]]
+        global_route -start_incremental
+        foreach name $names {
+            set net [[ord::get_db_block] findNet [string range $name 4 end]]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "final: $count markers, [llength $names] of their nets routed again"
+        set messages [route_changed 6_final]
+    }
     write_db $build/6_1_eco.odb
 }
 report_stage 6_final
