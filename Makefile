@@ -126,7 +126,7 @@ slice-route: slice-cts
 slice-final: slice-route
 	$(call stage,hcu_slice,6_final,6_final.odb,$(OPENROAD) flow/scripts/final.tcl,\
 	    $(SLICE)/5_route.odb $(SLICE)/5_route.spef flow/scripts/final.tcl flow/scripts/removal.tcl \
-	    flow/scripts/clock_gates.tcl flow/common/corners.tcl \
+	    flow/scripts/clock_gates.tcl flow/scripts/slew.tcl flow/common/corners.tcl flow/common/routing.tcl \
 	    $(COMMON) $(SDC_DIR)/hcu_slice.sdc flow/hcu_slice/setup.tcl flow/hcu_slice/final.tcl)
 
 # The last setup misses are taken by Vt swaps, which keep the wires, then
@@ -138,7 +138,7 @@ slice-swap: slice-final
 	    && $(OPENROAD) flow/scripts/eco_check.tcl,\
 	    $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.spef flow/scripts/swap.tcl \
 	    flow/scripts/swap_apply.tcl flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow/scripts/slew.tcl \
-	    flow/common/corners.tcl $(COMMON) \
+	    flow/common/corners.tcl flow/common/routing.tcl $(COMMON) \
 	    $(SDC_DIR)/hcu_slice.sdc flow/hcu_slice/setup.tcl flow/hcu_slice/final.tcl flow/hcu_slice/eco.tcl)
 
 slice-gds: slice-swap
@@ -195,7 +195,7 @@ top-route: top-cts
 top-final: top-route
 	$(call stage,hcu,6_final,6_final.odb,$(OPENROAD) flow/scripts/final.tcl,\
 	    $(TOP)/5_route.odb $(TOP)/5_route.spef $(SLICE_VIEWS) flow/scripts/final.tcl flow/scripts/removal.tcl \
-	    flow/scripts/clock_gates.tcl flow/common/corners.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl)
+	    flow/scripts/clock_gates.tcl flow/scripts/slew.tcl flow/common/corners.tcl flow/common/routing.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl)
 
 # The Vt swaps, then the hold ECO read at FF alone as sign-off reads it.
 top-swap: top-final
@@ -204,7 +204,7 @@ top-swap: top-final
 	    && $(OPENROAD) flow/scripts/eco_check.tcl,\
 	    $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef $(SLICE_VIEWS) flow/scripts/swap.tcl \
 	    flow/scripts/swap_apply.tcl flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow/scripts/slew.tcl \
-	    flow/common/corners.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl flow/hcu/eco.tcl)
+	    flow/common/corners.tcl flow/common/routing.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl flow/hcu/eco.tcl)
 
 top-gds: top-swap slice-gds
 	$(call gds,hcu,$(KIT_LEFS) $(SLICE)/hcu_slice.lef,$(SLICE)/7_final.gds)

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common/session.tcl
+source flow/common/routing.tcl
 source flow/$level/final.tcl
 source flow/$level/eco.tcl
 source flow/scripts/slew.tcl
@@ -41,37 +42,8 @@ proc report_step {label} {
     return $misses
 }
 
-# The router can stop with DRT-1231 on a pin of a net that the ECO did not
-# touch, whose old wires block the pin's access points. That net loses its
-# wires and the route starts again, up to five times.
 proc route_eco {report} {
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $::build/reports/$report.drc.rpt \
-            -drc_report_iter_step 5 -verbose 1} error]
-        set messages [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin]} {
-            error $error
-        }
-        set name [file dirname $pin]
-        set inst [[ord::get_db_block] findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
-        }
-        if {$inst eq "NULL"} {
-            error "eco: instance $name of the router's pin $pin not found"
-        }
-        set net [[$inst findITerm [file tail $pin]] getNet]
-        global_route -start_incremental
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        global_route -end_incremental -allow_congestion
-        puts "eco: [$net getName] routed again for the access of $pin"
-    }
+    set messages [route_detailed $::build/reports/$report.drc.rpt]
     file copy -force $::build/reports/$report.drc.rpt $::build/reports/7_eco.drc.rpt
     return [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
 }

@@ -1,0 +1,80 @@
+# ==============================================================================
+#  routing.tcl  Legalisation and detailed routing on a routed database
+# ==============================================================================
+
+# Cells that are new or have another master since the snapshot are
+# legalised, the others stay where they are. Returns the changed cells.
+proc place_changed {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    return $changed
+}
+
+# The detailed router can stop with DRT-1231 on a pin without an access
+# point, after a repair that legalised new cells beside it. The top's timing
+# ECO stopped so on a crossbar register's SI pin, in the second iteration of
+# a route from a fresh global route, and its routed ECO on a register's SE
+# pin beside a split buffer. The pin's cell is shifted by a site more at
+# each attempt and legalised again among the others, which stay where they
+# are, with as many free sites on either side. Its nets lose their wires,
+# and the router starts again, up to five times. Returns the router's
+# messages.
+proc route_detailed {drc_report} {
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report \
+            -drc_report_iter_step 5 -verbose 1} error]
+        set messages [utl::teeStringEnd]
+        if {!$failed} {
+            return $messages
+        }
+        if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin]} {
+            error $error
+        }
+        set name [file dirname $pin]
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "route: instance $name of the router's pin $pin not found"
+        }
+        global_route -start_incremental
+        set others {}
+        foreach other [[ord::get_db_block] getInsts] {
+            if {$other ne $inst} {
+                dict set others [$other getName] [$other getMaster]
+            }
+        }
+        set_placement_padding -instances [sta::find_instance [$inst getName]] -left $attempt -right $attempt
+        set origin [$inst getLocation]
+        set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+        lassign $origin x y
+        $inst setLocation [expr {$x + $attempt * $site_width}] $y
+        place_changed $others
+        check_placement -verbose
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental -allow_congestion
+        puts "route: [$inst getName] moved from $origin to [$inst getLocation] for the access of $pin"
+    }
+}
