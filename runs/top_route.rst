@@ -439,3 +439,17 @@ stage's outcome: the top of commit b255303 (the same three ECO cells,
 placed with the padding) signed off again with ``--record`` at the same
 figures, SIGNOFF PASS, 29 checks, setup +10.0 ps at SS and hold +5.8 ps at
 FF. The padding did not cure the other build's short (runs/release.rst).
+
+
+9. Repeatable builds
+====================
+
+Cell mirroring now runs on the written database in a session of its own
+after placement and after the tree (commits 9e22e5e and 605ab17), since at
+the end of those stages' own sessions it mirrored a different count of
+cells from run to run. Two builds of the top from empty folders then gave
+the same placed, tree and routed databases to the byte. On that top the
+finish stage's full route stops on DRT-1231 at
+``u_crossbar.slot_inc[37]_reg/SI`` and, after the retry, stalls at 210
+markers below y = 40 um between x = 100 and 150 um. The runs and the next
+step are in runs/release.rst. The signed-off top of Section 8 is unchanged.

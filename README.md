@@ -44,15 +44,18 @@ passes in every mode at SS and FF.
   (runs/reset_sim.rst). `make handoff`, `handoff-check` and
   `handoff-check-bad` pass on the same build (runs/handoff.rst).
 
-Release 1.0 is **not declared**. `make signoff` in a fresh clone with an
-empty build folder rebuilt the slice byte for byte, but the top's tree stage
-did not repeat to the cell (12,136 against 12,137 cells mirrored in
-legalisation), and on that differing top the ECO stage's slew step left one
-short on M3 beside its split buffer on `_01010_` that no reroute removed.
-`signoff run signoff/hcu_slice.toml --release` passed (454 s) on the clone's
-slice, and `signoff run signoff/hcu.toml --release` passed (1,382 s) on the
-main build of commit b255303 (runs/release.rst). The open item stands in
-`signoff/pending` as `unit:empty_build`.
+Release 1.0 is **not declared**. Builds from an empty folder repeat the
+slice byte for byte, but the top did not repeat until cell mirroring moved
+into a session of its own (commits 9e22e5e and 605ab17). Two builds of the
+flow since then gave the same top to the byte through routing, and the
+slice of that flow signs off again (SIGNOFF PASS, 29 checks). The top's
+finish stage stops on a pin without access point (DRT-1231), and after the
+retry of commit ae4700c its route stalls at 210 router markers on the
+spine's south edge. Two rounds on the markers' nets in the same session
+(commit a2a70f2) left all 210, while one round in a new session on the
+written database cleared them. No build has yet run `make signoff` from an
+empty folder to the end, so `unit:empty_build` stays in `signoff/pending`
+(runs/release.rst).
 
 Known weaknesses:
 
@@ -64,15 +67,10 @@ Known weaknesses:
   sign-off does at FF, so the top's input hold read +8 ps there and -4.0 ps
   in a session at FF alone. The routed ECO stage, which reads FF alone,
   repairs what is left.
-- The ECO stage counts the endpoints under its margin with a bound given in
-  seconds where `find_timing_paths` takes ps, so its hold step starts only
-  on a negative endpoint, then repairs with its 3 ps margin.
-- The top's tree stage is not repeatable to the cell: two builds of the same
-  commit mirrored 12,136 and 12,137 cells in legalisation, and their routed
-  databases differ. The slice's build is repeatable byte for byte.
-- The tree and routing sessions before the finish stage still read the SDC
-  before the parasitics, and the session set-up of the tree and routing
-  scripts is still repeated.
+- The top's figures in the table come from the flow of commit b255303. The
+  flow has changed since (cell mirroring, router retries, the ECO's
+  fallback and its miss count), which leaves the slice byte for byte as it
+  was but gives another top.
 - The Murphi model of the cache starts evictions on a simpler rule than the
   specification's reserve rule.
 - One mutant survives at the top, a redundant term of the lane intake's
