@@ -79,7 +79,9 @@ pin, the same shift, 210 markers from the fifth iteration on) and then made
 both rounds in its own session. Each round routed 136 nets again, went
 from 1,275 markers to 288 and 256, and stalled at the same 210 markers of
 the same kinds. The same round in a new session, on the database that the
-first stop had written, went from 1,065 markers to 78, 46 and none. The
+first stop had written, went from 1,065 markers to 78, 46 and none. A
+new session on the database of the second stop, after both rounds, did the
+same in one round (134 nets). The
 router's state after the stop on DRT-1231 therefore differs from the one
 that it builds from a written database, as the placer's did for mirroring,
 and the finish stage's route after such a stop belongs in a session of its
