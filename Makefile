@@ -122,10 +122,13 @@ slice-route: slice-cts
 	    flow/hcu_slice/setup.tcl flow/hcu_slice/route.tcl)
 
 # Hold ECO on the extracted wires, fill, and the final database, DEF,
-# netlist and parasitics.
+# netlist and parasitics. Where the ECO's route ends with markers, their nets
+# are routed again in a session of its own (markers.tcl), which then ends
+# the stage.
 slice-final: slice-route
-	$(call stage,hcu_slice,6_final,6_final.odb,$(OPENROAD) flow/scripts/final.tcl,\
-	    $(SLICE)/5_route.odb $(SLICE)/5_route.spef flow/scripts/final.tcl flow/scripts/removal.tcl \
+	$(call stage,hcu_slice,6_final,6_final.odb,$(OPENROAD) flow/scripts/final.tcl \
+	    && $(OPENROAD) flow/scripts/markers.tcl,\
+	    $(SLICE)/5_route.odb $(SLICE)/5_route.spef flow/scripts/final.tcl flow/scripts/finish.tcl flow/scripts/markers.tcl flow/scripts/removal.tcl \
 	    flow/scripts/clock_gates.tcl flow/scripts/slew.tcl flow/common/corners.tcl flow/common/routing.tcl \
 	    $(COMMON) $(SDC_DIR)/hcu_slice.sdc flow/hcu_slice/setup.tcl flow/hcu_slice/final.tcl)
 
@@ -193,8 +196,9 @@ top-route: top-cts
 	    flow/hcu/setup.tcl flow/hcu/route.tcl)
 
 top-final: top-route
-	$(call stage,hcu,6_final,6_final.odb,$(OPENROAD) flow/scripts/final.tcl,\
-	    $(TOP)/5_route.odb $(TOP)/5_route.spef $(SLICE_VIEWS) flow/scripts/final.tcl flow/scripts/removal.tcl \
+	$(call stage,hcu,6_final,6_final.odb,$(OPENROAD) flow/scripts/final.tcl \
+	    && $(OPENROAD) flow/scripts/markers.tcl,\
+	    $(TOP)/5_route.odb $(TOP)/5_route.spef $(SLICE_VIEWS) flow/scripts/final.tcl flow/scripts/finish.tcl flow/scripts/markers.tcl flow/scripts/removal.tcl \
 	    flow/scripts/clock_gates.tcl flow/scripts/slew.tcl flow/common/corners.tcl flow/common/routing.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl)
 
 # The Vt swaps, then the hold ECO read at FF alone as sign-off reads it.

@@ -78,3 +78,13 @@ proc route_detailed {drc_report} {
         puts "route: [$inst getName] moved from $origin to [$inst getLocation] for the access of $pin"
     }
 }
+
+# Parasitics of the routed design, read at each corner loaded.
+proc extract_corners {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $::timing_corners {
+        read_spef -corner $corner $spef
+    }
+}

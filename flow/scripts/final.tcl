@@ -30,15 +30,6 @@ proc route_changed {report} {
     return [route_detailed $::build/reports/${report}_drc.rpt]
 }
 
-proc extract_corners {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $spef
-    foreach corner $::timing_corners {
-        read_spef -corner $corner $spef
-    }
-}
-
 
 if {[info exists final_balance_gates] && $final_balance_gates} {
     source flow/scripts/clock_gates.tcl
@@ -235,48 +226,11 @@ if {$final_eco} {
         set messages [route_detailed $build/reports/6_final_drc.rpt]
     }
 
-    # A route can stall at markers that no iteration clears (210 at the
-    # top's south edge, from its fifth iteration on). The nets of each
-    # marker lose their wires and are routed again, up to twice.
-    for {set round 1} {$round <= 2} {incr round} {
-        set count [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
-        if {$count eq "" || $count == 0} {
-            break
-        }
-        set names [lsort -unique [regexp -all -inline {net:\S+} [exec cat $build/reports/6_final_drc.rpt]]]
-        global_route -start_incremental
-        foreach name $names {
-            set net [[ord::get_db_block] findNet [string range $name 4 end]]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        puts "final: $count markers, [llength $names] of their nets routed again"
-        set messages [route_changed 6_final]
-    }
     write_db $build/6_1_eco.odb
 }
 report_stage 6_final
 
-# ------------------------------------------------------------------------------
-#  Fill
-# ------------------------------------------------------------------------------
-
-# Fillers carry only the rails, so they are placed after routing.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# The database and the DEF are written before extraction, which drops the
-# router's patches.
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
-
-# ------------------------------------------------------------------------------
-#  Reports
-# ------------------------------------------------------------------------------
-
+# The ECO's counts go to the stage's report once the route is clean.
 set setup_count 0
 set hold_count 0
 set hold_area 0.0
@@ -293,28 +247,30 @@ foreach inst $changed {
     incr hold_count
     set hold_area [expr {$hold_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set file [open $build/reports/6_final.rpt a]
+set eco_counts [list eco_setup_new_cells $setup_count eco_hold_buffers $hold_count \
+                    eco_hold_buffer_area_um2 [format %.1f $hold_area] eco_rerouted_nets $rerouted]
+
+# A route can stall at markers that no further iteration in the same session
+# clears: the top's full route stalled at 210 markers at the spine's south
+# edge from its fifth iteration on, and two rounds on their nets in this
+# session left all 210, where one round in a new session on the written
+# database cleared them. The database and the counts are written, and
+# markers.tcl routes the markers' nets and finishes the stage in a session of
+# its own.
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
-puts $file [format "%-30s %s" eco_setup_new_cells $setup_count]
-puts $file [format "%-30s %s" eco_hold_buffers $hold_count]
-puts $file [format "%-30s %.1f" eco_hold_buffer_area_um2 $hold_area]
-puts $file [format "%-30s %s" eco_rerouted_nets $rerouted]
-puts $file [format "%-30s %s" router_violations $violations]
-close $file
-
-extract_corners $build/6_final.spef
-report_corners 6_final extracted
-
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $build/reports/6_final_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $build/reports/6_final_hold.rpt
-
-# Sign-off's functional mode holds the test controls low.
-read_routed_constraints func
-report_corners 6_final func
-
-puts [exec cat $build/reports/6_final.rpt]
-if {$violations eq "" || $violations > 0} {
-    error "final: [expr {$violations eq "" ? "no" : $violations}] router violations, see $build/reports/6_final_drc.rpt"
+if {$violations eq ""} {
+    error "final: the router gave no count of violations"
 }
+file delete $build/6_1_markers.rpt
+if {$violations > 0} {
+    set file [open $build/6_1_markers.rpt w]
+    puts $file [format "%-30s %s" router_violations $violations]
+    foreach {key value} $eco_counts {
+        puts $file [format "%-30s %s" $key $value]
+    }
+    close $file
+    puts "final: $violations router markers left, routed again by markers.tcl in a new session"
+    exit
+}
+
+source flow/scripts/finish.tcl
