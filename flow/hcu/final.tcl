@@ -26,6 +26,14 @@ set final_repair_design         1
 # port's long wire to the tree's first buffers missed by 10 ps at SS, and
 # the clock ECO puts a buffer at the port.
 set final_split_slow_nets       1
+
+# Far loads of a clock buffer get a sibling buffer of their own where their
+# wire delay exceeds the nearest load's by more than 30 ps, half of
+# sign-off's port skew bound (clock_split.tcl). On the repeatable top this
+# takes the lane intake's four north leaf buffers, 35 ps after its south
+# ones, whose registers missed port skew by 4 ps.
+set final_far_clock_spread_ps   30
+set final_far_clock_buffer      [cell_name BUFx12]
 set final_root_buffer           [cell_name BUFx12]
 set final_groute                incremental
 set final_congestion_iterations 50

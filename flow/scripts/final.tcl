@@ -54,6 +54,10 @@ if {[info exists final_balance_gates] && $final_balance_gates} {
         lappend clock_nets $port_net
         puts "final: clock root buffer $final_root_buffer at $location"
     }
+    if {[info exists final_far_clock_spread_ps]} {
+        source flow/scripts/clock_split.tcl
+        lappend clock_nets {*}[split_far_clock_loads $final_far_clock_buffer $final_far_clock_spread_ps]
+    }
     if {[info exists final_split_slow_nets] && $final_split_slow_nets} {
         puts "final: [split_slow_nets [cell_name BUFx4] [cell_name BUFx6f]] nets split or drivers sized for slew"
     }
