@@ -42,8 +42,54 @@ proc report_step {label} {
     return $misses
 }
 
+# Signal nets with two pins or more and no wire
+proc unrouted_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# The router counts no open net as a violation. On the repeatable top, the
+# slew step split net6332 with insert_buffer on a single load pin
+# (RSZ-0069), and the incremental route then left that net without any
+# wire or guide while the router reported no violation; sign-off found it
+# open. Taking a pin off the net and putting it back gave it no guide
+# either. A net left so is replaced by a new net of the same name with the
+# same pins, which the incremental global route routes, and the router
+# runs again, up to twice.
 proc route_eco {report} {
     set messages [route_detailed $::build/reports/$report.drc.rpt]
+    for {set round 1} {[llength [set open [unrouted_nets]]] > 0} {incr round} {
+        if {$round > 2} {
+            error "eco: [llength $open] nets left without wires: [lmap net $open {$net getName}]"
+        }
+        global_route -start_incremental
+        foreach net $open {
+            set name [$net getName]
+            puts "eco: $name left without wires, replaced and routed again"
+            if {[llength [$net getBTerms]] > 0} {
+                error "eco: $name left without wires reaches a port"
+            }
+            set fresh [odb::dbNet_create [ord::get_db_block] ${name}_unrouted]
+            $fresh setSigType [$net getSigType]
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $fresh
+            }
+            odb::dbNet_destroy $net
+            $fresh rename $name
+        }
+        global_route -end_incremental -allow_congestion
+        set messages [route_detailed $::build/reports/${report}_open_$round.drc.rpt]
+        file copy -force $::build/reports/${report}_open_$round.drc.rpt $::build/reports/$report.drc.rpt
+    }
     file copy -force $::build/reports/$report.drc.rpt $::build/reports/7_eco.drc.rpt
     return [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
 }
