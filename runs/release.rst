@@ -85,8 +85,7 @@ same in one round (134 nets). The
 router's state after the stop on DRT-1231 therefore differs from the one
 that it builds from a written database, as the placer's did for mirroring,
 and the finish stage's route after such a stop belongs in a session of its
-own. That change is not made here, and the build stopped a second time in
-the finish stage.
+own (Section 3), and the build stopped a second time in the finish stage.
 
 ``signoff run signoff/hcu_slice.toml`` on this build ended SIGNOFF PASS with
 29 checks, the lock check included, at the recorded figures (setup +7.9 ps
@@ -98,24 +97,166 @@ function run, whose bench script the sign-off command could not start
 ("Text file busy") while the machine carried the top's build.
 
 
-3. Release runs
-===============
+3. The finish stage's markers in a session of their own
+=======================================================
 
-None on this flow. The release runs of the earlier flow, both SIGNOFF PASS,
-are these: ``signoff run signoff/hcu_slice.toml --release`` in 454 s on the
-slice (which this flow rebuilds byte for byte), and ``signoff run
-signoff/hcu.toml --release`` in 1,382 s on the top of commit b255303.
+Commit c40cc8e splits the finish stage. ``final.tcl`` writes the ECO's
+database (``6_1_eco.odb``) and its counts (``6_1_markers.rpt``) where its
+route ends with markers, and ``flow/scripts/markers.tcl``, in a new
+session on that database, routes the markers' nets again (up to three
+rounds) and ends the stage with fill, files and reports
+(``flow/scripts/finish.tcl``). Where the route is clean, ``final.tcl``
+ends the stage itself as before. The in-session rounds of commit a2a70f2
+are gone.
+
+On the second stop's database of the build above (210 markers), one round
+of ``markers.tcl`` routed 134 nets again and went from 1,062 markers to 58,
+25 and none, at 6 threads. A build on c40cc8e from an empty folder gave
+the slice byte for byte again, up to the date line of its parasitics, and
+its slice ``signoff run signoff/hcu_slice.toml --release`` ended SIGNOFF
+PASS (29 checks) in 423 s. Its top was stopped in the finish stage once
+the next finding was read.
 
 
-4. Open
+4. Port skew on the repeatable top
+==================================
+
+``signoff run signoff/hcu.toml`` on the top carried on from that trial
+ended SIGNOFF FAIL on ``clocks`` alone: port skew 62.3 ps at TT and 63.4 ps
+at FF in func and bist, against a bound of 58.8 ps, at 28 of 1,179 port
+registers. Every other check passed, ``record`` included.
+
+The 28 registers are ``beat_slice`` registers behind the lane intake's
+port clock gate, on four leaf buffers at y = 132 to 138 um. Their feeding
+buffer, ``clkbuf_2_0_0_u_lane_intake.port_clk`` at (111.9, 52.2) um, also
+fed four leaves at the spine's south end. On the routed wires at TT its
+north leaves' inputs came 61 ps after its output and its south leaves' 27
+to 28 ps after, so their registers reached 416 to 419 ps against the port
+registers' mean of 331 ps. The routed database of the route stage showed
+the same (433 ps at that leaf before the finish stage), so the cause is the
+tree's clustering on the wire estimate, not the finish stage's routing.
+
+Commit 62113fc answers it in the finish stage's clock ECO, which already
+balances the gates on the extracted wires: on a net that a clock buffer
+drives and that loads only clock buffers, the loads more than 30 ps past
+the nearest get a sibling buffer at their centroid, fed from the driver's
+input net (``flow/scripts/clock_split.tcl``; 30 ps is half the port skew
+bound). On this top it split two nets: the four north leaves above (61.7
+to 62.2 ps against 27.2 ps at SS) and one leaf of the first crossbar slot
+gate (36.8 against 6.6 ps).
+
+A trial of the finish stage with it, on the same routed database at 6
+threads, ended clean: its ECO added 603 hold buffers (969 before the
+split), its route stopped on DRT-1231 at the same pin, shifted the cell and
+stalled at 102 markers, and ``markers.tcl`` cleared them in one round (67
+nets; 915, 57, 29, 9, 9 and no marker). On that top, sign-off passed
+``clocks`` (15 of 15) and failed ``routing``, ``lvs`` and ``parasitics``
+on one open net, ``net6332``.
+
+
+5. An open net after the slew ECO
+=================================
+
+In the ECO stage's slew step, ``split_slow_nets`` split ``net6332`` on a
+single load pin (``insert_buffer`` warned RSZ-0069), and the incremental
+route then left the net with neither wire nor guide while the router
+reported no violation. Taking one pin off the net and putting it back gave
+it no guide either (tried twice in the release build below). Commit 75e3dbe
+replaces such a net by a new net of the same name and pins, which the
+incremental global route takes, and routes again; the ECO stage stops if a
+net stays without wires after two rounds. In the release build the
+replaced net was routed and the router ended with no marker.
+
+
+6. Release build
+================
+
+``make signoff THREADS=8`` started from an empty build folder on commit
+62113fc. It stopped once, in the top's ECO stage, on the open net of
+Section 5, and ``make signoff THREADS=8`` ran again in the same folder with
+the ECO stage's script of commit 75e3dbe. Every stage of that second run
+but the ECO stages was up to date by its inputs' hashes; the slice's ECO
+stage, which lists ``eco.tcl`` among its inputs, ran again and wrote the
+same database to the byte. A single uninterrupted ``make signoff`` on
+commit 75e3dbe from an empty folder has not run.
+
+Stage times of the build (the slice's ECO stage and views from the second
+run; the top's finish stage while a trial shared the machine):
+
+========================== ========== ==========
+Stage                      hcu_slice  hcu
+========================== ========== ==========
+synthesis                  23 s       21 s
+floorplan                  8 s        7 s
+placement and mirroring    108 s      136 s
+tree and mirroring         73 s       219 s
+route                      539 s      1,402 s
+finish                     659 s      3,304 s
+ECO                        194 s      1,176 s
+GDS and views              61 s       98 s
+========================== ========== ==========
+
+The slice is byte for byte the signed-off slice (every database, netlist
+and view). The top's routed database equals that of the trials of Sections
+3 and 4 to the byte, and its final DEF that of the trial of Section 4.
+
+Sign-off steps of ``make signoff`` (``build/signoff.summary``; a first
+try of them was killed by the kernel when three sign-off runs of the top
+shared the machine's 47 GB with the build's own, and they ran again in a
+third ``make signoff`` with nothing to rebuild):
+
+============================ ======== =====================================
+Step                         Result   Figures
+============================ ======== =====================================
+signoff-slice                pass     SIGNOFF PASS, 29 checks, at the
+                                      recorded figures
+signoff-top                  pass     SIGNOFF PASS, 30 checks: setup +10.0
+                                      ps at SS (``lane_bin[155]`` to
+                                      ``beat_slice[24]_reg/D``), hold +3.1
+                                      ps at FF in func and shift, removal
+                                      +0.8 ps in shift at FF, port skew
+                                      42.3, 29.3 and 22.0 ps at SS, TT and
+                                      FF, IR drop 1.53% (VDD)
+flat-timing                  **FAIL** setup -6.8 ps at SS in func and bist,
+                                      3 endpoints; hold +3.1 ps at FF,
+                                      shift +4.1 ps of hold at FF
+flat-timing-bad              pass
+scan-sim-unit, scan-sim-bad  pass
+reset-sim, reset-sim-bad     pass
+targets, targets-bad         pass     11 of 11; top hold buffers 2,438
+                                      (5.90% of cell area); unit 125,058
+                                      placed cells
+============================ ======== =====================================
+
+``make signoff`` therefore exits 1. The three flat setup misses are the
+top's own limiting paths, from ``lane_bin`` inputs through three XNOR
+stages to ``beat_slice`` registers (-6.8, -5.0 and -4.2 ps). Those
+registers are the far loads that the clock split of Section 4 moved about
+45 ps earlier; the top's sign-off, on its own port reference, leaves them
++10.0 ps, and flat timing, whose reference is the mean over every
+register of the unit (the slices' registers come 15 to 29 ps after the
+top's at SS), takes 16.8 ps more from them. The split fixed port skew with
+far more than the 4 ps that it lacked. The next run should bring the far
+loads only to the branch's aim (a sibling on the same net, or a delay on
+the new buffer), and let the finish ECO's setup repair see the flat
+reference on input paths as its hold repair does. Neither is tried here.
+
+``signoff run signoff/hcu_slice.toml --release`` on this build ended
+SIGNOFF PASS (29 checks) in 613 s while the top's sign-off shared the
+machine. ``signoff run signoff/hcu.toml --record`` renewed
+``runs/signoff.csv`` for the top (SIGNOFF PASS in 1,085 s; cell area 4,214.1 um2, wire length 518,320 um, power 147.63 mW, hold slack 0.8 ps, the removal check of shift at FF). The top's release run was
+not made: it would be judged on a build whose flat timing fails.
+
+The BIST, reset and hand-off runs on final netlists (runs/bist.rst,
+runs/reset_sim.rst, runs/handoff.rst) stand on the netlists of commit
+68f590c; they were not run again on this build.
+
+
+7. Open
 =======
 
-Release 1.0 is not declared. It needs ``make signoff`` to run from an empty
-build folder to the end on the release commit, and both release runs on
-that build. The flow is now repeatable through routing, and the finish
-stage of the top stops at 210 router markers after its retry on DRT-1231.
-The next step is to write the database at that point and route the
-markers' nets in a new session, which cleared them in the trial above.
-Commit 38d5c6b moved the retry and the legalisation into
-``flow/common/routing.tcl`` after these builds, so no build has run it
-whole.
+Release 1.0 is not declared. Flat timing of the release build misses
+setup by 6.8 ps at SS (Section 6), so ``make signoff`` exits 1, and a
+single uninterrupted ``make signoff`` on one commit from an empty folder
+has still not run. Both stand in ``signoff/pending`` as ``unit:flat_timing``
+and ``unit:empty_build``.

@@ -453,3 +453,33 @@ finish stage's full route stops on DRT-1231 at
 ``u_crossbar.slot_inc[37]_reg/SI`` and, after the retry, stalls at 210
 markers below y = 40 um between x = 100 and 150 um. The runs and the next
 step are in runs/release.rst. The signed-off top of Section 8 is unchanged.
+
+
+10. The release build's top
+===========================
+
+The finish stage now routes the markers' nets in a session of its own
+(commit c40cc8e) and splits clock nets whose far loads come more than 30
+ps after the nearest (commit 62113fc), and the ECO stage routes again a
+net that its route leaves without wires (commit 75e3dbe). On the repeatable
+top these took the finish stage through its DRT-1231 retry and 102
+markers to a clean route, cut its ECO's hold buffers from 969 to 603, and
+brought port skew under sign-off's bound. Finish stage report
+(``build/hcu/reports/6_final.rpt``) and ECO stage report
+(``build/hcu/reports/7_eco.rpt``) of the release build:
+
+============================================ ============
+Figure                                       Value
+============================================ ============
+placed cells after the finish stage          27,868
+finish ECO: hold buffers, new setup cells    603, 3
+finish ECO: nets routed again                605
+router markers after the markers' round      0
+setup WNS at SS, extracted (func)            +8 ps
+hold WNS at FF, extracted, two corners       -7 ps
+ECO stage: slew splits, hold misses at FF    3, none
+ECO stage: hold WNS at FF alone              +3.1 ps
+ECO stage: setup WNS at SS in func           +10.0 ps
+============================================ ============
+
+The runs, their times and their sign-off are in runs/release.rst.

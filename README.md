@@ -11,56 +11,52 @@ cache, four read-modify-write pipelines and four 128x64 SRAMs with BIST collars.
 
 ![hcu routed](runs/hcu_final.png)
 
-The assembled unit (flow of commit b255303), metals M2 to M7 with the M8 and
+The assembled unit (release build, flow of commit 75e3dbe), metals M2 to M7 with the M8 and
 M9 straps: four slices with their SRAM rows along their north edges, the
 west pair mirrored, around the spine column.
 
 ## Status
 
-Both levels are signed off on the final build, and flat timing of the unit
-passes in every mode at SS and FF.
+The flow of commit 75e3dbe builds both levels from an empty folder, and
+both sign off on that build; flat timing of the unit does not yet pass on
+it, so release 1.0 is not declared (runs/release.rst, Sections 6 and 7).
 
-- `hcu_slice`: `signoff run signoff/hcu_slice.toml --record` ends SIGNOFF
-  PASS, 28 checks (flow of commit 98cb850; setup +7.9 ps at SS, hold +4.1 ps
-  at FF, die 9,618 um2 against the goal of 9,700). Its finish stages are
-  unchanged up to commit 68f590c (runs/signoff_slice.rst).
-- `hcu`: `signoff run signoff/hcu.toml --record` ends SIGNOFF PASS, 29
-  checks (flow of commit 68f590c; setup +10.0 ps at SS, hold +7.8 ps at FF in
-  func and +5.8 ps in shift, IR drop 1.53%, port skew 44.9 ps;
-  runs/signoff_top.rst), and again at the same figures on the flow of
-  commit b255303, whose ECO stage pads its new cells. `signoff/pending`
-  holds no sign-off row.
-- Flat timing (`make flat-timing`, scripts of commit d2cf084) on sign-off's
-  exports of both levels: setup +7.3 ps at SS, hold +4.1 ps at FF, shift
-  +26.4 ps of hold at SS and +4.1 ps at FF (runs/flat_timing.rst, Section 6).
-- Every register of the unit lies within 80.5 ps of every other at SS and
-  76.4 ps at FF (115.0 and 69.2 ps before the tree was designed;
-  runs/clock_tree.rst, runs/hcu_clock_map.png).
-- `make targets` passes 11 of 11 on the final build, and `make targets-bad`
-  catches every bad case.
-- BIST and reset on the final netlists of both levels (flow of commit
-  68f590c): 21 of 21 BIST runs pass, each fault flagged alone in 1,296
-  cycles (runs/bist.rst); no control output unknown after either reset
-  (runs/reset_sim.rst). `make handoff`, `handoff-check` and
-  `handoff-check-bad` pass on the same build (runs/handoff.rst).
-
-Release 1.0 is **not declared**. Builds from an empty folder repeat the
-slice byte for byte, but the top did not repeat until cell mirroring moved
-into a session of its own (commits 9e22e5e and 605ab17). Two builds of the
-flow since then gave the same top to the byte through routing, and the
-slice of that flow signs off again (SIGNOFF PASS, 29 checks). The top's
-finish stage stops on a pin without access point (DRT-1231), and after the
-retry of commit ae4700c its route stalls at 210 router markers on the
-spine's south edge. Two rounds on the markers' nets in the same session
-(commit a2a70f2) left all 210, while one round in a new session on the
-written database cleared them. No build has yet run `make signoff` from an
-empty folder to the end, so `unit:empty_build` stays in `signoff/pending`
-(runs/release.rst).
+- Release build (`make signoff THREADS=8` from an empty folder on commit
+  62113fc, carried on in the same folder on 75e3dbe after the ECO stage
+  stopped on an open net; every other stage up to date by its inputs'
+  hashes):
+  - `hcu_slice`: SIGNOFF PASS, 29 checks, byte for byte the signed-off
+    slice (setup +7.9 ps at SS, hold +4.1 ps at FF, die 9,618 um2 against
+    the goal of 9,700); `signoff run signoff/hcu_slice.toml --release`
+    SIGNOFF PASS in 613 s.
+  - `hcu`: SIGNOFF PASS, 30 checks (setup +10.0 ps at SS, hold +3.1 ps at
+    FF, removal +0.8 ps in shift at FF, port skew 42.3 ps at SS, IR drop
+    1.53%); `runs/signoff.csv` renewed from its `--record` run.
+  - `make flat-timing`: **fails**, setup -6.8 ps at SS in func and bist on
+    three `lane_bin` to `beat_slice` paths (hold +3.1 ps at FF, shift
+    passes). The finish stage's clock split, which brought port skew under
+    its bound, took those registers about 45 ps earlier. Listed as
+    `unit:flat_timing` in `signoff/pending`.
+  - `make targets` 11 of 11 (top hold buffers 2,438, 5.90% of its cell
+    area; unit 125,058 placed cells); scan and reset simulations pass.
+- The finish stage routes the router's markers in a session of its own
+  (commit c40cc8e), which cleared the 210 and later 102 markers that had
+  stopped every build of the top since cell mirroring became repeatable.
+- The earlier signed-off build (top of the flow of commit b255303, slice
+  of 98cb850) passed flat timing in every mode (setup +7.3 ps at SS, hold
+  +4.1 ps at FF; runs/flat_timing.rst), with every register of the unit
+  within 80.5 ps of every other at SS (runs/clock_tree.rst). BIST (21 of
+  21 runs, 1,296 cycles), reset and hand-off results stand on the
+  netlists of commit 68f590c and were not run again on the release build
+  (runs/bist.rst, runs/reset_sim.rst, runs/handoff.rst).
+- `signoff/pending` holds `unit:flat_timing` and `unit:empty_build` (no
+  single uninterrupted `make signoff` on one commit has yet run from an
+  empty folder to exit 0).
 
 Known weaknesses:
 
-- The top's hold cells fell from 4,469 to 2,887, not by the large factor
-  aimed at. The input registers still need their reference's derates at
+- The top's hold cells fell from 4,469 to 2,887 (2,438 in the release
+  build), not by the large factor aimed at. The input registers still need their reference's derates at
   FF, and the lane and first color station branches come 18 and 13 ps after
   the free registers at FF, where they aim 25 ps before them.
 - A session with SS and FF loaded picks another port reference than
@@ -68,9 +64,13 @@ Known weaknesses:
   in a session at FF alone. The routed ECO stage, which reads FF alone,
   repairs what is left.
 - The top's figures in the table come from the flow of commit b255303. The
-  flow has changed since (cell mirroring, router retries, the ECO's
-  fallback and its miss count), which leaves the slice byte for byte as it
-  was but gives another top.
+  flow has changed since (cell mirroring, router retries, the markers'
+  session, the clock split, the ECO's open-net repair), which leaves the
+  slice byte for byte as it was but gives another top, whose figures are
+  in runs/release.rst, Section 6.
+- The far-load clock split (flow/scripts/clock_split.tcl) moves the far
+  registers by the whole wire delay it removes, not to their branch's aim,
+  which costs the lane inputs flat setup.
 - The Murphi model of the cache starts evictions on a simpler rule than the
   specification's reserve rule.
 - One mutant survives at the top, a redundant term of the lane intake's
