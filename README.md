@@ -23,8 +23,8 @@ it, so release 1.0 is not declared (runs/release.rst, Sections 6 and 7).
 
 - Release build (`make signoff THREADS=8` from an empty folder on commit
   62113fc, carried on in the same folder on 75e3dbe after the ECO stage
-  stopped on an open net; every other stage up to date by its inputs'
-  hashes):
+  stopped on an open net; every stage but the two ECO stages up to date
+  by its inputs' hashes, the slice's ECO stage again byte for byte):
   - `hcu_slice`: SIGNOFF PASS, 29 checks, byte for byte the signed-off
     slice (setup +7.9 ps at SS, hold +4.1 ps at FF, die 9,618 um2 against
     the goal of 9,700); `signoff run signoff/hcu_slice.toml --release`
