@@ -76,37 +76,58 @@ switch $mode {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# In the flow's mode, a session may give the flat unit's reference as its
+# offset from the top's own at SS and at FF, in ps (flat_reference_offset_ps,
+# set by the top's finish settings). Flat timing counts the port budgets from
+# the mean clock arrival over every register of the unit, the slices'
+# included, where the top's own SDC takes the top's registers alone. The
+# budgets then move on the sides that the flat reference makes harder: a
+# later reference takes the offset from input setup and output hold, an
+# earlier one from output setup and input hold. Sign-off and every other
+# session count from the top's own reference.
+set input_max_offset  0
+set input_min_offset  0
+set output_max_offset 0
+set output_min_offset 0
+if {$mode eq "flow" && [info exists ::flat_reference_offset_ps]} {
+    lassign $::flat_reference_offset_ps setup_offset hold_offset
+    set input_max_offset  [expr {max(0.0, $setup_offset)}]
+    set output_max_offset [expr {max(0.0, -$setup_offset)}]
+    set input_min_offset  [expr {min(0.0, $hold_offset)}]
+    set output_min_offset [expr {-max(0.0, $hold_offset)}]
+}
+
 # ---------------------------------------------------------------- lane link, south
 set lane_inputs  [get_ports {lane_valid* lane_bin* lane_inc*}]
 set lane_outputs [get_ports lane_ready]
-set_input_delay  {*}$outside -max 530 $lane_inputs
-set_input_delay  {*}$outside -min 0   $lane_inputs
-set_output_delay {*}$outside -max 530 $lane_outputs
-set_output_delay {*}$outside -min 0   $lane_outputs
+set_input_delay  {*}$outside -max [expr {530 + $input_max_offset}] $lane_inputs
+set_input_delay  {*}$outside -min [expr {0 + $input_min_offset}]   $lane_inputs
+set_output_delay {*}$outside -max [expr {530 + $output_max_offset}] $lane_outputs
+set_output_delay {*}$outside -min [expr {0 + $output_min_offset}]   $lane_outputs
 
 # ---------------------------------------------------------------- color bus, south to north
 set color_inputs  [get_ports {color_in_valid color_in_data*}]
 set color_outputs [get_ports {color_out_valid color_out_data*}]
-set_input_delay  {*}$outside -max 590 $color_inputs
-set_input_delay  {*}$outside -min 0   $color_inputs
-set_output_delay {*}$outside -max 590 $color_outputs
-set_output_delay {*}$outside -min 0   $color_outputs
+set_input_delay  {*}$outside -max [expr {590 + $input_max_offset}] $color_inputs
+set_input_delay  {*}$outside -min [expr {0 + $input_min_offset}]   $color_inputs
+set_output_delay {*}$outside -max [expr {590 + $output_max_offset}] $color_outputs
+set_output_delay {*}$outside -min [expr {0 + $output_min_offset}]   $color_outputs
 
 # ---------------------------------------------------------------- readout link, north
 set readout_inputs  [get_ports rdo_ready]
 set readout_outputs [get_ports {rdo_valid rdo_data* rdo_last}]
-set_input_delay  {*}$outside -max 645 $readout_inputs
-set_input_delay  {*}$outside -min 0   $readout_inputs
-set_output_delay {*}$outside -max 645 $readout_outputs
-set_output_delay {*}$outside -min 0   $readout_outputs
+set_input_delay  {*}$outside -max [expr {645 + $input_max_offset}] $readout_inputs
+set_input_delay  {*}$outside -min [expr {0 + $input_min_offset}]   $readout_inputs
+set_output_delay {*}$outside -max [expr {645 + $output_max_offset}] $readout_outputs
+set_output_delay {*}$outside -min [expr {0 + $output_min_offset}]   $readout_outputs
 
 # ---------------------------------------------------------------- register port, west
 set register_inputs  [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
-set_input_delay  {*}$outside -max 470 $register_inputs
-set_input_delay  {*}$outside -min 0   $register_inputs
-set_output_delay {*}$outside -max 470 $register_outputs
-set_output_delay {*}$outside -min 0   $register_outputs
+set_input_delay  {*}$outside -max [expr {470 + $input_max_offset}] $register_inputs
+set_input_delay  {*}$outside -min [expr {0 + $input_min_offset}]   $register_inputs
+set_output_delay {*}$outside -max [expr {470 + $output_max_offset}] $register_outputs
+set_output_delay {*}$outside -min [expr {0 + $output_min_offset}]   $register_outputs
 
 # ---------------------------------------------------------------- test port, west
 # The shift budget gives the tester 40% of the shift period on each side.
@@ -117,10 +138,10 @@ if {$mode eq "shift"} {
 }
 set test_inputs  [get_ports {test_mode scan_en scan_in*}]
 set test_outputs [get_ports scan_out*]
-set_input_delay  {*}$outside -max $test_budget $test_inputs
-set_input_delay  {*}$outside -min 0            $test_inputs
-set_output_delay {*}$outside -max $test_budget $test_outputs
-set_output_delay {*}$outside -min 0            $test_outputs
+set_input_delay  {*}$outside -max [expr {$test_budget + $input_max_offset}] $test_inputs
+set_input_delay  {*}$outside -min [expr {0 + $input_min_offset}]            $test_inputs
+set_output_delay {*}$outside -max [expr {$test_budget + $output_max_offset}] $test_outputs
+set_output_delay {*}$outside -min [expr {0 + $output_min_offset}]            $test_outputs
 
 # scan_en switches only in shift, at the shift period. In the flow's mode it is
 # free at the functional period, so its setup budget there is set to zero to
