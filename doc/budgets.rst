@@ -20,6 +20,17 @@ clock with ``test_mode`` (top) held low, and ``scan_en`` and the collar select
 ones. In ``flow`` the setup budget of ``scan_en`` is zero, because it switches
 only at the shift period, and ``rst_n`` is bounded as in ``func``.
 
+Flat timing of the unit counts the top's port budgets from the register
+nearest the mean over every register of the unit, the slices' included,
+which came 16.8 ps after the top's own reference at SS on the first release
+build (flow of commit 62113fc). The top's finish settings give that offset
+to the SDC's ``flow`` mode (``flat_reference_offset_ps``, 16.8 ps at SS and
+0 at FF), which then takes it from the inputs' setup budget; a negative
+offset would take it from the outputs' setup budget, and an offset at FF
+from the outputs' or, if negative, the inputs' hold budget. Only the
+finish and Vt-swap sessions read ``flow`` with it; sign-off's modes count
+from the top's own reference, unchanged.
+
 
 1. Modes
 ========

@@ -8,8 +8,10 @@ of the partition ``hcu_slice``, the west pair mirrored, with 16 SRAMs in all. It
 ports and registers are specified in the *Chindwin-HCU interface specification*,
 its structure, floorplan and clocking in the *Chindwin-HCU specification*, and
 its scan chains and memory BIST in the *Chindwin-HCU scan and BIST
-description*. Figures are from the final build of the flow of commit 68f590c,
-whose two levels are signed off, unless another run is named.
+description*. The clock figures of Section 3 and the reference of Section 4
+are from the release build of the flow of commit 2bbd035; every other
+figure is from the final build of the flow of commit 68f590c, whose two
+levels are signed off, unless another run is named.
 
 
 1. Hand-off views
@@ -136,16 +138,17 @@ applies the 5% derate, so its mean at SS lies above the model's latest path.
 ====== ============ ============ =============
 Corner Liberty, min Liberty, max Sign-off mean
 ====== ============ ============ =============
-SS     339.2        428.9        440.9
-TT     258.7        342.6        320.8
-FF     212.1        291.2        255.0
+SS     309.6        442.6        452.4
+TT     241.2        349.7        325.8
+FF     201.3        296.4        256.3
 ====== ============ ============ =============
 
 The Liberty figures are the rising edge of ``hcu_SS.lib``, ``hcu_TT.lib`` and
-``hcu_FF.lib`` of ``make handoff``. Sign-off's mean is its figure
-``clock_arrival_clk_func`` of the top at each corner. Flat timing of the
-final build puts its reference, the register nearest the mean over every
-register of the unit, 2.7 ps after the top's own at SS.
+``hcu_FF.lib`` of ``make handoff`` on the release build's exports. Sign-off's
+mean is its figure ``clock_arrival_clk_func`` of the top at each corner.
+Flat timing of the release build puts its reference, the register nearest
+the mean over every register of the unit, 16.1 ps after the top's own at SS
+(late arrivals, 497.3 against 481.2 ps).
 
 ``rst_n`` is active low. It may be asserted at any time and is released through
 a two-stage synchronizer inside the unit. It must be held low for at least 8
@@ -169,11 +172,13 @@ The port delays count from the clock at one of the top's own registers, the one
 nearest the mean clock arrival of the top's registers at the corner timed
 (Section 3, sign-off's mean). A budget of 530 ps at the lane inputs therefore
 lets the data arrive up to 530 ps after the clock edge reaches that register,
-or about 440.9 + 530 = 971 ps after the edge at ``clk`` at SS. The hold
+or about 452.4 + 530 = 982 ps after the edge at ``clk`` at SS. The hold
 margin of the inputs is met against that reference. Timed flat, with the
-slices' registers counted in the mean, the reference lies 2.7 ps after the
-top's own at SS, and every input meets setup and hold (``make flat-timing``
-on the final build, setup +7.3 ps at SS, hold +4.1 ps at FF). A chip that
+slices' registers counted in the mean, the reference lies 16.1 ps after the
+top's own at SS on the release build, and every input meets setup and hold
+(``make flat-timing`` of the release build, setup +7.9 ps at SS, hold
++3.5 ps at FF). The flow's finish and Vt-swap sessions count input setup
+from the later of the two (*Chindwin-HCU port budgets*, introduction). A chip that
 times the unit's inputs from another point of its tree must budget the
 difference.
 

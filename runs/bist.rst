@@ -7,13 +7,17 @@ the top's netlist with its four copies of the slice's netlist, in Icarus Verilog
 13.0 without delays. Every run flagged its own corrupted macro alone, the
 fault-free run flagged none, and the march took 1,296 cycles from the start
 write to the read of ``BIST_DONE``, against the limit of 3,000. The figures
-below come from the final netlists of the flow of commit 68f590c, the top and
-slice that sign-off passed on that build. ``make bist-sim`` reads
+below come from the final netlists of the flow of commit 2bbd035, the
+release build's (runs/release.rst, Section 8). ``make bist-sim`` and
+``make bist-sim-bad`` ran in a worktree of that commit on a build whose
+sign-off exports are those of the release build to the byte
+(``final.v`` sha256 68c70a058ad5 for the top, f702c524491e for the slice),
+and took 434 and 82 s. ``make bist-sim`` reads
 ``build/signoff/hcu/layout/final.v`` and
 ``build/signoff/hcu_slice/layout/final.v`` unless ``FINAL_TOP_NETLIST`` and
-``FINAL_SLICE_NETLIST`` name others, and was run with ``NETLIST_COMMIT=68f590c``
-so that the table names the flow's commit. The earlier netlists of the flow
-of commit bdcea17 gave the same cycle count and flags.
+``FINAL_SLICE_NETLIST`` name others, and the table names the commit of the
+worktree it runs in (``NETLIST_COMMIT``). The earlier netlists of the flows
+of commits bdcea17 and 68f590c gave the same cycle count and flags.
 
 
 1. Method

@@ -130,7 +130,45 @@ need their reference's derates at FF and the gated branches still come
 late on the routed wires.
 
 
-6. Not checked
+6. Release build
+================
+
+``scripts/clock_spread.tcl`` ran on the sign-off exports of the flow of
+commit 2bbd035 (netlists equal to the release build's to the byte,
+runs/release.rst, Section 8), in func mode, in ps:
+
+============================ ================ ================
+Group                        SS               FF
+============================ ================ ================
+top free registers           479.3 to 512.8   267.7 to 292.4
+top gated registers          436.1 to 505.0   249.2 to 294.3
+slice registers (4 slices)   482.4 to 537.0   279.1 to 326.5
+SRAM clock pins              524.6 to 564.3   309.3 to 342.3
+unit, spread                 **128.2**        **93.1**
+unit, mean                   497.4            290.0
+============================ ================ ================
+
+The unit's registers span 128.2 ps at SS, over the aim of 100 ps and
+wider than the 80.5 ps of the final build of Section 5; at FF they span
+93.1 ps, within it. Two ends set the figure. The earliest registers are
+the lane intake's far loads (436.1 ps), which the finish stage's clock
+split (``flow/scripts/clock_split.tcl``) takes off their buffer's long
+wire to meet sign-off's port skew bound, and which it moves by the whole
+wire delay rather than to their branch's aim. The latest are the SRAM
+clock pins of the two south slices (up to 564.3 ps), whose registers come
+14 ps after the north slices' (496.8 to 537.0 against 482.4 to 522.6 ps);
+against the build of Section 5 the slices' registers come 24 to 36 ps
+later and the top's free registers 14 to 20 ps later, on the top that the
+changes of runs/release.rst, Sections 1 to 5, made repeatable. Which
+branch of the top's tree took the slices' pins later was not traced. No attempt was made on this build to
+bring the spread back under 100 ps; it stands as an open item. The map
+``runs/hcu_clock_map.png`` is drawn from this run at SS.
+
+The top holds 2,438 hold cells, 5.90% of its cell area (``make targets``
+of the release build).
+
+
+7. Not checked
 ==============
 
 The trials of Section 2 were judged at the tree stage only. No trial

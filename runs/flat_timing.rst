@@ -179,7 +179,39 @@ the top's own (``u_crossbar.upd_inc[29]_reg/CLK`` at 468.2 ps), and the
 same path meets setup by 7.3 ps. The runs of Sections 1 to 5 read in the
 old order, so their port figures carry the same kind of offset.
 
-6. Not checked
+7. Release build
+================
+
+``make flat-timing`` ran inside ``make signoff`` of the release build, on
+sign-off's exports of both levels (flow of commit 2bbd035, from an empty
+build folder; runs/release.rst, Section 8). The top's finish and Vt-swap
+sessions counted input setup from the flat reference there (16.8 ps after
+the top's own at SS), where the first release build of commit 62113fc had
+missed setup by 6.8 ps at SS on three lane inputs. Every mode passes at
+both corners, and ``make flat-timing-bad`` fails its tightened clock as it
+must. The figures are in ps.
+
+====== ====== ========== ========= ========== ========= ========
+Corner Mode   Setup WNS  Setup TNS Hold WNS   Hold TNS  Hold
+                                                        misses
+====== ====== ========== ========= ========== ========= ========
+SS     func   +7.9       0         +25.8      0         0
+SS     bist   +7.9       0         +25.8      0         0
+SS     shift  +4,859.3   0         +29.2      0         0
+FF     func   +242.0     0         +3.5       0         0
+FF     bist   +242.0     0         +3.5       0         0
+FF     shift  +5,103.5   0         +4.1       0         0
+====== ====== ========== ========= ========== ========= ========
+
+The worst setup path is ``lane_bin[40]`` to ``beat_slice[7]_reg`` (+7.9 ps
+at SS); the top's own sign-off reads it at +24.0 ps. The 16.1 ps between
+them is the difference of the two references on this build
+(``u_slice_ne/u_pipe_2.word_c4[26]_reg/CLK`` at 497.3 ps against the top's
+at 481.2 ps, late arrivals at SS), 0.7 ps less than the offset that the
+finish sessions used.
+
+
+8. Not checked
 ==============
 
 Paths that touch the SRAMs rest on their typical-only view.

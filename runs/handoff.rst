@@ -6,11 +6,20 @@ Run record: hand-off views
 the databases, netlists and parasitics that sign-off exported
 (``build/signoff/<level>/layout`` and ``parasitics``) and from the top's GDS.
 ``make handoff-check`` read every view back, and ``make handoff-check-bad``
-ran each check on a broken copy. The figures below come from the final build
-of the flow of commit 68f590c, on which sign-off passed at both levels, and
-from the hand-off scripts as last changed in commit 41d816f. Every check
-passed, and every broken copy was caught. The views of the earlier build of
-commit bdcea17 are replaced.
+ran each check on a broken copy. The three ran again on the release build's exports (flow of commit
+2bbd035, runs/release.rst, Section 8), in a worktree of that commit whose
+sign-off exports equal the release build's to the byte (netlists; the SPEF
+files differ in their ``*DATE`` line alone). Every check passed, and every
+broken copy was caught. ``make handoff`` took 373 s, ``make handoff-check``
+292 s and ``make handoff-check-bad`` 90 s, with a sign-off run of the top
+sharing the machine. The model's input slack matched flat timing's at all
+1,658 checks within the tolerance of Section 4, with the largest
+difference 0.0004 ps for setup at SS and 0.0001 ps for hold at FF.
+
+The figures of Sections 2 to 4 below come from the earlier final build of
+the flow of commit 68f590c, on which sign-off passed at both levels, and
+from the hand-off scripts as last changed in commit 41d816f; they were not
+written out again for the release build.
 
 
 1. Contents

@@ -168,8 +168,8 @@ net stays without wires after two rounds. In the release build the
 replaced net was routed and the router ended with no marker.
 
 
-6. Release build
-================
+6. First release build
+======================
 
 ``make signoff THREADS=8`` started from an empty build folder on commit
 62113fc. It stopped once, in the top's ECO stage, on the open net of
@@ -252,11 +252,165 @@ runs/reset_sim.rst, runs/handoff.rst) stand on the netlists of commit
 68f590c; they were not run again on this build.
 
 
-7. Open
-=======
+7. The flat reference in the finish sessions
+============================================
 
-Release 1.0 is not declared. Flat timing of the release build misses
-setup by 6.8 ps at SS (Section 6), so ``make signoff`` exits 1, and a
-single uninterrupted ``make signoff`` on one commit from an empty folder
-has still not run. Both stand in ``signoff/pending`` as ``unit:flat_timing``
-and ``unit:empty_build``.
+The three misses of Section 6 come from the port reference. Flat timing
+took ``u_slice_ne/u_pipe_0.valid_c4_reg/CLK`` at 497.5 ps (late arrival at
+SS) as the unit's reference, and the top's sign-off took
+``u_readout_merge.g_queue[0].entry_data[142]_reg/CLK`` at 480.7 ps: 16.8 ps
+apart. The finish stage repaired setup at the top's own reference with a
+5 ps margin, so its repair saw ``lane_bin[155]`` to
+``beat_slice[24]_reg/D`` at +8.8 ps and left it. On that path the port
+stem carries two ``HB4xp67`` hold cells (one from the tree stage, one from
+the finish stage), 223 ps at SS; the path's worst hold endpoint,
+``beat_index[129]_reg`` on a near leaf of the same port clock, met hold by
+37.6 ps at FF.
+
+Commit 2bbd035 gives the SDC's flow mode a level's offset of the flat
+reference from its own at SS and at FF (``flat_reference_offset_ps``), and
+moves the budgets on the sides that the offset makes harder: a later flat
+reference takes it from input setup and output hold. The top's finish
+settings give 16.8 ps at SS, the figure measured above, and 0 at FF, where
+the flat hold slack equalled the top's (+3.1 ps). Only the finish and
+Vt-swap sessions read the flow's mode with it; sign-off's modes and the ECO
+stage, which reads func, are unchanged. A session on the first release
+build's top read ``lane_bin[155]`` at -8.0 ps in the flow's mode with the
+offset and +8.8 ps in func.
+
+The offset is a figure measured on one build, not computed by the flow. A
+first attempt computed it from the mean clock arrival of the top's
+registers and of each slice's registers (from the slice's own session,
+counted from its clock pin) and gave 7.6 ps at SS: the slice's own session
+drives its clock port with no slew, and the reference is one register
+nearest the mean, not the mean, so the estimate missed the flat reference
+by 9 ps and was dropped.
+
+A trial on the first release build's routed top (the same routed database
+to the byte) ran the finish, ECO and view stages of commit 2bbd035, the
+top's sign-off and ``make flat-timing``:
+
+================================ ============== ==============
+Figure                           62113fc        2bbd035
+================================ ============== ==============
+finish: setup at SS, func        +8 ps          +23 ps
+finish: hold buffers added       603            603
+Vt swaps                         (not read)     413
+top sign-off: setup at SS        +10.0 ps       +24.0 ps
+top sign-off: hold at FF         +3.1 ps        +3.5 ps
+top sign-off: port skew at SS    42.3 ps        42.6 ps
+flat: setup at SS, func and bist -6.8 ps        +7.9 ps
+flat: hold at FF, func and bist  +3.1 ps        +3.5 ps
+================================ ============== ==============
+
+The finish stage's setup repair found no endpoint under its margin in
+either build; the difference is in its hold repair, which keeps setup at
+the flow's mode. On ``lane_bin[155]`` it put its ``HB4xp67`` on the
+branch to ``beat_index[129]_reg`` instead of the port stem, so the path to
+``beat_slice[24]_reg/D`` meets setup by 130.6 ps in func at SS, and
+``beat_index[129]_reg`` holds by 36.5 ps at FF (a session on the trial's
+final database). ``lane_bin[186]`` went the same way. Flat timing's worst
+setup path is now ``lane_bin[40]`` to ``beat_slice[7]_reg`` at +7.9 ps.
+
+
+8. Release build
+================
+
+``make signoff THREADS=8`` ran once, uninterrupted, from an empty build
+folder on commit 2bbd035 (worktree of that commit, ``build/`` a link to an
+empty folder) and exited 0 after 10,021 s. The layout of both levels was
+done after 7,811 s. The trial of Section 7, its sign-off and release runs
+and the netlist simulations of Section 9 shared the machine until the end
+of the top's sign-off step.
+
+========================== ========== ==========
+Stage                      hcu_slice  hcu
+========================== ========== ==========
+synthesis                  16 s       25 s
+floorplan                  7 s        9 s
+placement and mirroring    105 s      174 s
+tree and mirroring         99 s       246 s
+route                      574 s      1,579 s
+finish                     783 s      2,891 s
+ECO                        218 s      876 s
+GDS and views              82 s       115 s
+========================== ========== ==========
+
+The slice's netlist and routed database are those of the first release
+build to the byte, and the top's routed database too
+(``5_route.odb``, md5 6ee4468200e452cb). The top's finish and final
+netlists equal those of the trial of Section 7 to the byte.
+
+Sign-off steps (``build/signoff.summary``); times are from the steps' logs:
+
+============================ ======== ======= ===================================
+Step                         Result   Time    Figures
+============================ ======== ======= ===================================
+signoff-slice                pass     609 s   SIGNOFF PASS, 29 checks: setup
+                                              +7.9 ps at SS, hold +4.1 ps at FF
+signoff-top                  pass     1,094 s SIGNOFF PASS, 30 checks: setup
+                                              +24.0 ps at SS (``lane_bin[40]``
+                                              to ``beat_slice[7]_reg/D``), hold
+                                              +3.5 ps at FF, removal +2.3 ps in
+                                              shift at FF, port skew 42.6, 29.5
+                                              and 22.2 ps at SS, TT and FF, IR
+                                              drop 1.53% (VDD)
+flat-timing                  pass     195 s   setup +7.9 ps at SS, hold +3.5 ps
+                                              at FF; shift hold +4.1 ps at FF
+flat-timing-bad              pass     96 s
+scan-sim-unit, scan-sim-bad  pass     147 s   all 60 chains shift
+reset-sim, reset-sim-bad     pass     16 s
+targets, targets-bad         pass     53 s    11 of 11; top hold buffers 2,438
+                                              (5.90% of cell area); unit
+                                              125,057 placed cells
+============================ ======== ======= ===================================
+
+``make signoff`` exited 0. The slice's and the top's sign-off exports
+(netlists, parasitics) equal those of the trial of Section 7 to the byte,
+the SPEF files but for their ``*DATE`` line.
+
+
+9. Release runs
+===============
+
+On the release build, in its worktree, after ``make signoff``:
+
+================================================= ============= ======
+Run                                               Verdict       Time
+================================================= ============= ======
+``signoff run signoff/hcu.toml --record``         SIGNOFF PASS  956 s
+``signoff run signoff/hcu_slice.toml --release``  SIGNOFF PASS  513 s
+``signoff run signoff/hcu.toml --release``        SIGNOFF PASS  835 s
+================================================= ============= ======
+
+The slice's release run shared the machine with the top's record run; the
+top's release run ran alone. ``signoff`` refuses ``--record`` and
+``--release`` in one run, so the record ran first. It renewed
+``runs/signoff.csv`` for the top (cell area 4,213.96 um2, wire length
+518,269 um, power 147.634 mW, setup slack 24.0 ps, hold slack 2.3 ps, the
+removal check of shift at FF); the slice's figures were unchanged. The
+release runs wrote to ``build/release/<level>``, apart from sign-off's
+exports.
+
+On the trial's build, whose netlists equal the release build's, the top's
+``--release`` run also ended SIGNOFF PASS (1,828 s, sharing the machine
+with the release build), and ``make bist-sim``, ``bist-sim-bad``,
+``reset-sim-netlist``, ``reset-sim-netlist-bad``, ``handoff``,
+``handoff-check`` and ``handoff-check-bad`` all passed (434, 82, 409, 33,
+373, 292 and 90 s; runs/bist.rst, runs/reset_sim.rst, runs/handoff.rst).
+The first ``reset-sim-netlist`` and ``handoff`` there stopped at once on a
+chain list that the trial's folder lacked (``build/hcu/scan_chains.txt``,
+written by the placement stage, which the trial did not run); with the
+file copied from the first release build, whose placement is the same to
+the byte, both passed.
+
+
+10. Open
+========
+
+Release 1.0 is declared on this build. One item stays open, in
+``signoff/pending`` as ``unit:clock_spread``: the unit's registers span
+128.2 ps at SS (93.1 ps at FF) against the aim of 100 ps, with the best
+figure 80.5 ps at SS on the final build of commit 68f590c
+(runs/clock_tree.rst, Section 6). The other weaknesses are listed in the
+README.

@@ -6,10 +6,13 @@ The whole unit was simulated in Icarus Verilog 13.0 with ``-g2012``, four-state,
 on RTL (``hcu`` with its four slices, from ``rtl/files.f``) and on the final
 netlists of both levels, the top's netlist with its four copies of the slice's
 netlist. The netlist runs were made again on the final netlists of the flow of
-commit 68f590c, the top and slice that sign-off passed on that build, and gave
-the same cycles and counts as the earlier netlists of commit bdcea17. The RTL
-runs (``make reset-sim`` and ``make reset-sim-bad``) were not run again, since
-the RTL has not changed. The same testbench ``tests/reset/hcu_reset_tb.sv`` runs in both,
+commit 2bbd035, the release build's (runs/release.rst, Section 8; ``make
+reset-sim-netlist`` 409 s and ``make reset-sim-netlist-bad`` 33 s, in a
+worktree of that commit on sign-off exports equal to the release build's to
+the byte), and gave the same cycles and counts as the earlier netlists of
+commits bdcea17 and 68f590c. The RTL
+runs (``make reset-sim`` and ``make reset-sim-bad``) passed again as steps of
+the release build's ``make signoff``. The same testbench ``tests/reset/hcu_reset_tb.sv`` runs in both,
 with ``NETLIST`` defined for the netlists. ``make reset-sim`` runs the RTL and
 ``make reset-sim-netlist`` the netlists, which it reads from
 ``build/signoff/hcu/layout/final.v`` and

@@ -11,66 +11,66 @@ cache, four read-modify-write pipelines and four 128x64 SRAMs with BIST collars.
 
 ![hcu routed](runs/hcu_final.png)
 
-The assembled unit (release build, flow of commit 75e3dbe), metals M2 to M7 with the M8 and
+The assembled unit (release build, flow of commit 2bbd035), metals M2 to M7 with the M8 and
 M9 straps: four slices with their SRAM rows along their north edges, the
 west pair mirrored, around the spine column.
 
 ## Status
 
-The flow of commit 75e3dbe builds both levels from an empty folder, and
-both sign off on that build; flat timing of the unit does not yet pass on
-it, so release 1.0 is not declared (runs/release.rst, Sections 6 and 7).
+**Release 1.0** is the commit that declares it here ("Release 1.0:
+declared on the release build of commit 2bbd035"). Its flow, constraints
+and RTL are those of commit 2bbd035, on which the release build ran; the
+declaring commit adds only run records, documents, pictures,
+`runs/signoff.csv` and `signoff/pending`. One item stays open (below).
 
-- Release build (`make signoff THREADS=8` from an empty folder on commit
-  62113fc, carried on in the same folder on 75e3dbe after the ECO stage
-  stopped on an open net; every stage but the two ECO stages up to date
-  by its inputs' hashes, the slice's ECO stage again byte for byte):
-  - `hcu_slice`: SIGNOFF PASS, 29 checks, byte for byte the signed-off
-    slice (setup +7.9 ps at SS, hold +4.1 ps at FF, die 9,618 um2 against
-    the goal of 9,700); `signoff run signoff/hcu_slice.toml --release`
-    SIGNOFF PASS in 613 s.
-  - `hcu`: SIGNOFF PASS, 30 checks (setup +10.0 ps at SS, hold +3.1 ps at
-    FF, removal +0.8 ps in shift at FF, port skew 42.3 ps at SS, IR drop
-    1.53%); `runs/signoff.csv` renewed from its `--record` run.
-  - `make flat-timing`: **fails**, setup -6.8 ps at SS in func and bist on
-    three `lane_bin` to `beat_slice` paths (hold +3.1 ps at FF, shift
-    passes). The finish stage's clock split, which brought port skew under
-    its bound, took those registers about 45 ps earlier. Listed as
-    `unit:flat_timing` in `signoff/pending`.
-  - `make targets` 11 of 11 (top hold buffers 2,438, 5.90% of its cell
-    area; unit 125,058 placed cells); scan and reset simulations pass.
-- The finish stage routes the router's markers in a session of its own
-  (commit c40cc8e), which cleared the 210 and later 102 markers that had
-  stopped every build of the top since cell mirroring became repeatable.
-- The earlier signed-off build (top of the flow of commit b255303, slice
-  of 98cb850) passed flat timing in every mode (setup +7.3 ps at SS, hold
-  +4.1 ps at FF; runs/flat_timing.rst), with every register of the unit
-  within 80.5 ps of every other at SS (runs/clock_tree.rst). BIST (21 of
-  21 runs, 1,296 cycles), reset and hand-off results stand on the
-  netlists of commit 68f590c and were not run again on the release build
+- Release build: `make signoff THREADS=8` from an empty build folder on
+  commit 2bbd035, in one uninterrupted invocation, exited 0 after 10,021 s
+  (runs/release.rst, Section 8):
+  - `hcu_slice`: SIGNOFF PASS, 29 checks (setup +7.9 ps at SS, hold +4.1
+    ps at FF, die 9,618 um2 against the goal of 9,700), the slice of the
+    earlier builds to the byte; `signoff run signoff/hcu_slice.toml
+    --release` SIGNOFF PASS in 513 s.
+  - `hcu`: SIGNOFF PASS, 30 checks (setup +24.0 ps at SS, hold +3.5 ps at
+    FF, removal +2.3 ps in shift at FF, port skew 42.6 ps at SS against
+    58.8, IR drop 1.53%); `--record` SIGNOFF PASS in 956 s, which renewed
+    `runs/signoff.csv`; `signoff run signoff/hcu.toml --release` SIGNOFF
+    PASS in 835 s.
+  - `make flat-timing`: every mode passes at SS and FF (setup +7.9 ps at
+    SS in func and bist, hold +3.5 ps at FF, shift hold +4.1 ps at FF).
+  - `make targets` 11 of 11; scan shift of all 60 chains and the reset
+    simulations pass.
+- On the release build's netlists: BIST 21 of 21 runs (1,296 cycles, each
+  corrupted macro flagged alone), the four-state reset simulation, and the
+  hand-off views with their load checks and broken copies
   (runs/bist.rst, runs/reset_sim.rst, runs/handoff.rst).
-- `signoff/pending` holds `unit:flat_timing` and `unit:empty_build` (no
-  single uninterrupted `make signoff` on one commit has yet run from an
-  empty folder to exit 0).
+- The top's finish and Vt-swap sessions count input setup from the flat
+  unit's reference (commit 2bbd035): the first release build of commit
+  62113fc had missed flat setup by 6.8 ps at SS on three lane inputs
+  (runs/release.rst, Sections 6 and 7).
+- Open, in `signoff/pending` as `unit:clock_spread`: the unit's registers
+  span 128.2 ps at SS on the release build (93.1 ps at FF), over the aim of
+  100 ps; the best figure was 80.5 ps at SS on the final build of commit
+  68f590c (runs/clock_tree.rst, Sections 5 and 6).
 
 Known weaknesses:
 
-- The top's hold cells fell from 4,469 to 2,887 (2,438 in the release
-  build), not by the large factor aimed at. The input registers still need their reference's derates at
-  FF, and the lane and first color station branches come 18 and 13 ps after
-  the free registers at FF, where they aim 25 ps before them.
+- The top's hold cells fell from 4,469 to 2,438 (5.90% of its cell area),
+  not by the large factor aimed at. The input registers still need their
+  reference's derates at FF, and the gated branches still come late on the
+  routed wires.
+- The flat reference's offset that the finish sessions use (16.8 ps at SS)
+  is a figure measured on the first release build, set in
+  `flow/hcu/final.tcl`, not computed by the flow. On the release build the
+  two references lay 16.1 ps apart. A top whose tree changes needs it
+  measured again; an estimate from the slices' own mean arrivals missed it
+  by 9 ps (runs/release.rst, Section 7).
 - A session with SS and FF loaded picks another port reference than
   sign-off does at FF, so the top's input hold read +8 ps there and -4.0 ps
   in a session at FF alone. The routed ECO stage, which reads FF alone,
   repairs what is left.
-- The top's figures in the table come from the flow of commit b255303. The
-  flow has changed since (cell mirroring, router retries, the markers'
-  session, the clock split, the ECO's open-net repair), which leaves the
-  slice byte for byte as it was but gives another top, whose figures are
-  in runs/release.rst, Section 6.
 - The far-load clock split (flow/scripts/clock_split.tcl) moves the far
-  registers by the whole wire delay it removes, not to their branch's aim,
-  which costs the lane inputs flat setup.
+  registers by the whole wire delay it removes, not to their branch's aim;
+  those registers set the early end of the unit's clock spread.
 - The Murphi model of the cache starts evictions on a simpler rule than the
   specification's reserve rule.
 - One mutant survives at the top, a redundant term of the lane intake's
@@ -80,38 +80,43 @@ Known weaknesses:
   mid-traffic, not a reset during a flush or a BIST (runs/reset_sim.rst).
 - Sign-off reports 137.8 mW for the unit's SRAMs from their view, against
   1.5 mW a macro in the specification's power estimate.
+- The hand-off notes' model limits and the hand-off record's detailed
+  tables (doc/integration.rst, runs/handoff.rst, Sections 2 to 4) still give
+  the figures of the final build of commit 68f590c; the hand-off checks
+  themselves ran again on the release build.
 
 RTL freeze: the RTL of commit 3618736 is frozen (`rtl/` has not changed
 since). From here on, an RTL change needs a reason from a report, a review or
 a failing test, named in its commit message.
 
 The table below gives each target of the requirements against the figure
-measured. Layout, timing and size figures come from the final build (top of
-the flow of commit 68f590c, slice of commit 98cb850) with its sign-off runs,
-`make targets` and `make flat-timing`; function figures from the RTL of
-commit 3618736 with the bench of commit 2f4e4f8 (mutants with that of commit
-f116141, which gives the same rates and coverage). Figures that rest on the
-SRAM's typical-only view are estimates.
+measured. Layout, timing and size figures come from the release build (flow
+of commit 2bbd035, `make signoff` from an empty folder) with its sign-off
+runs, `make targets` and `make flat-timing`; BIST from the netlists of that
+build; function figures from the RTL of commit 3618736 with the bench of
+commit 2f4e4f8 (mutants with that of commit f116141, which gives the same
+rates and coverage). Figures that rest on the SRAM's typical-only view are
+estimates.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| clock, func and bist | 1.176 ns at SS with OCV | slice: setup +7.9 ps at SS, hold +4.1 ps at FF; top: setup +10.0 ps at SS, hold +7.8 ps at FF; flat unit: setup +7.3 ps at SS, hold +4.1 ps at FF | runs/signoff_slice.rst, runs/signoff_top.rst, runs/flat_timing.rst |
-| scan shift | 10 ns | flat unit: setup +4.88 ns at SS, hold +4.1 ps at FF; all 60 chains shift in netlist simulation (flow of commit bdcea17, not rerun) | runs/flat_timing.rst, runs/scan_shift.rst |
+| clock, func and bist | 1.176 ns at SS with OCV | slice: setup +7.9 ps at SS, hold +4.1 ps at FF; top: setup +24.0 ps at SS, hold +3.5 ps at FF; flat unit: setup +7.9 ps at SS, hold +3.5 ps at FF | runs/release.rst, runs/flat_timing.rst |
+| scan shift | 10 ns | flat unit: setup +4.86 ns at SS, hold +4.1 ps at FF; all 60 chains shift in netlist simulation | runs/flat_timing.rst, runs/release.rst |
 | hot rate | 16 updates a cycle | 16.000 (RTL) | bench run `workload` |
 | random rate | at least 6 updates a cycle | 7.62 | bench run `random` |
-| BIST on all 16 macros | at most 3,000 cycles | 1,294 (RTL); 1,296 from start write to the `BIST_DONE` read on the final netlists of both levels | bench run `bist`, runs/bist.rst |
-| corrupted macro flagged alone | one bit of `BIST_FAIL` | on the final netlists a stuck-at in each of the 16 macros and both coupling faults in an R0 and an MY slice, each flagged alone | runs/bist.rst |
+| BIST on all 16 macros | at most 3,000 cycles | 1,294 (RTL); 1,296 from start write to the `BIST_DONE` read on the release build's netlists of both levels | bench run `bist`, runs/bist.rst |
+| corrupted macro flagged alone | one bit of `BIST_FAIL` | on the release build's netlists a stuck-at in each of the 16 macros and both coupling faults in an R0 and an MY slice, each flagged alone | runs/bist.rst |
 | scan chain length | at most 400 flops | slice 328, top 372, all inside one level | runs/targets.rst |
-| SLVT share | at most 35% of cells | slice 3.6%, top 6.0% | runs/targets.rst |
+| SLVT share | at most 35% of cells | slice 3.6%, top 6.1% | runs/release.rst |
 | slice utilization | 53% on the routed database | 52.9%, die 9,618 um2 (goal at most 9,700) | runs/targets.rst |
 | plain channel | at most 12 um | 5.4 um | runs/targets.rst |
-| routing layers | slice M1 to M5, top to M7, M8 and M9 power | slice M2 to M5, top M2 to M7 with M8 and M9 straps, no router marker | runs/signoff_slice.rst, runs/top_route.rst |
+| routing layers | slice M1 to M5, top to M7, M8 and M9 power | slice M2 to M5, top M2 to M7 with M8 and M9 straps, no router marker | runs/release.rst, runs/top_route.rst |
 | static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.37%, top 1.53%, unit 1.90% | runs/targets.rst |
-| hold buffers | under 10% of cell area | slice 3.37%, top 6.92% (2,887 cells) | runs/targets.rst, runs/clock_tree.rst |
-| size | about 107,000 cells (requirements); plan 122,000 (specification, Section 1) | 125,502 placed: +2.9% of the plan, +17.3% of the requirements' estimate | runs/targets.rst |
+| hold buffers | under 10% of cell area | slice 3.37%, top 5.90% (2,438 cells) | runs/release.rst, runs/clock_tree.rst |
+| size | about 107,000 cells (requirements); plan 122,000 (specification, Section 1) | 125,057 placed: +2.5% of the plan, +16.9% of the requirements' estimate | runs/release.rst |
 | mutants | 85% of 30, 70% of 20 control | top 100% and 95%, slice 100% and 100% | runs/function_checks.rst |
 | coverage | 90% lines and branches | top 99.5% and 98.6%, slice 99.3% and 98.4% | runs/function_checks.rst |
-| reset, four-state | no unknown control output | none after two resets, one in mid-traffic, on RTL and on the final netlists | runs/reset_sim.rst |
+| reset, four-state | no unknown control output | none after two resets, one in mid-traffic, on RTL and on the release build's netlists | runs/reset_sim.rst |
 
 ## Tools
 
