@@ -17,11 +17,11 @@ west pair mirrored, around the spine column.
 
 ## Status
 
-**Release 1.0** is the commit that declares it here ("Release 1.0:
-declared on the release build of commit 2bbd035"). Its flow, constraints
-and RTL are those of commit 2bbd035, on which the release build ran; the
-declaring commit adds only run records, documents, pictures,
-`runs/signoff.csv` and `signoff/pending`. One item stays open (below).
+**Release 1.0 is commit fcce74a** (tag `v1.0`). Its flow, constraints and
+RTL are those of commit 2bbd035, on which the release build below ran from
+an empty folder; fcce74a adds only run records, documents, pictures,
+`runs/signoff.csv` (from the release build's `--record` run) and
+`signoff/pending`. One item stays open (below).
 
 - Release build: `make signoff THREADS=8` from an empty build folder on
   commit 2bbd035, in one uninterrupted invocation, exited 0 after 10,021 s
