@@ -8,8 +8,9 @@ of the partition ``hcu_slice``, the west pair mirrored, with 16 SRAMs in all. It
 ports and registers are specified in the *Chindwin-HCU interface specification*,
 its structure, floorplan and clocking in the *Chindwin-HCU specification*, and
 its scan chains and memory BIST in the *Chindwin-HCU scan and BIST
-description*. The clock figures of Section 3 and the reference of Section 4
-are from the release build of the flow of commit 2bbd035; every other
+description*. The clock figures of Section 3, the reference of Section 4
+and the model limits of Section 1 are from the release build of the flow of
+commit 2bbd035; every other
 figure is from the final build of the flow of commit 68f590c, whose two
 levels are signed off, unless another run is named.
 
@@ -50,14 +51,16 @@ models:
 
 * Their setup and hold checks carry no on-chip variation, because the tool
   leaves the SDC's 5% derates out. Against flat timing with the derates, the
-  ``hcu`` model's input checks are optimistic by up to 44 ps for setup and
-  34 ps for hold at SS (26 ps and 22 ps at FF), and a chip must budget that
-  margin at the inputs.
+  ``hcu`` model's input checks are optimistic by up to 43 ps for setup and
+  35 ps for hold at SS (23 ps and 23 ps at FF) on the release build's views
+  (44, 34, 26 and 22 ps on the final build of commit 68f590c), and a chip
+  must budget that margin at the inputs.
 * Each output has one clock-to-output arc, the late one, which is used for
   hold as well. Output hold is met inside the unit against its budget and
-  must not be judged from the model. The late arcs of the west-edge outputs
-  (``reg_rdata``) are up to 11 ps faster than flat timing's at SS and 12 ps
-  at FF.
+  must not be judged from the model. The late arcs of the outputs are up
+  to 11 ps faster than flat timing's at SS and 12 ps at FF, on the release
+  build at ``scan_out[22]`` and on the final build of commit 68f590c at the
+  west edge's ``reg_rdata``.
 * ``rst_n`` is bounded inside the unit by a maximum delay that ignores clock
   latency. The model times it as a synchronous input, so its arc must not be
   used.

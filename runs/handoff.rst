@@ -248,6 +248,17 @@ the late one, so the model's output hold slack is up to 194 ps too good at SS
 (``reg_rdata``) and is meaningless. These limits
 are stated in the *Chindwin-HCU integration notes*, Section 1.
 
+On the release build's check (flow of commit 2bbd035), the slack files of
+``build/handoff/check/slack`` were read by a short script outside the
+project, over the 856 inputs listed there other than ``rst_n``,
+``test_mode`` and ``scan_en`` (not narrowed to the 829 with a path): the
+model was optimistic by 20.0 to 43.1 ps for setup at SS (worst
+``lane_valid[12]``), 21.4 to 34.6 ps for hold at SS, 11.7 to 23.3 ps for
+setup at FF and 13.7 to 22.5 ps for hold at FF, and the outputs' setup
+slack with the derates on the model's arcs was 0.2 to 10.9 ps better than
+flat timing's at SS (0.2 to 11.9 ps at FF), the largest at
+``scan_out[22]``.
+
 
 5. Bad cases
 ============
