@@ -80,10 +80,11 @@ Known weaknesses:
   mid-traffic, not a reset during a flush or a BIST (runs/reset_sim.rst).
 - Sign-off reports 137.8 mW for the unit's SRAMs from their view, against
   1.5 mW a macro in the specification's power estimate.
-- The hand-off notes' model limits and the hand-off record's detailed
-  tables (doc/integration.rst, runs/handoff.rst, Sections 2 to 4) still give
-  the figures of the final build of commit 68f590c; the hand-off checks
-  themselves ran again on the release build.
+- The hand-off record's detailed tables (runs/handoff.rst, Sections 2 to
+  4) and the integration notes' figures other than the clock, the port
+  reference and the model limits (doc/integration.rst) still give the
+  final build of commit 68f590c; the hand-off checks themselves ran again
+  on the release build.
 
 RTL freeze: the RTL of commit 3618736 is frozen (`rtl/` has not changed
 since). From here on, an RTL change needs a reason from a report, a review or
