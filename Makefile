@@ -187,7 +187,8 @@ top-place: top-floorplan
 top-cts: top-place
 	$(call stage,hcu,4_cts,4_cts.odb,$(OPENROAD) flow/scripts/cts.tcl \
 	    && MIRROR_STAGE=4_cts $(OPENROAD) flow/scripts/mirror.tcl,\
-	    $(TOP)/3_place.odb $(SLICE_VIEWS) flow/scripts/cts.tcl flow/scripts/mirror.tcl flow/scripts/clock_gates.tcl flow/common/corners.tcl $(COMMON) \
+	    $(TOP)/3_place.odb $(SLICE_VIEWS) flow/scripts/cts.tcl flow/scripts/mirror.tcl flow/scripts/clock_gates.tcl \
+	    flow/scripts/clock_trunk.tcl flow/common/corners.tcl $(COMMON) \
 	    $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/cts.tcl)
 
 top-route: top-cts
@@ -199,14 +200,15 @@ top-final: top-route
 	$(call stage,hcu,6_final,6_final.odb,$(OPENROAD) flow/scripts/final.tcl \
 	    && $(OPENROAD) flow/scripts/markers.tcl,\
 	    $(TOP)/5_route.odb $(TOP)/5_route.spef $(SLICE_VIEWS) flow/scripts/final.tcl flow/scripts/finish.tcl flow/scripts/markers.tcl flow/scripts/removal.tcl \
-	    flow/scripts/clock_gates.tcl flow/scripts/clock_split.tcl flow/scripts/slew.tcl flow/common/corners.tcl flow/common/routing.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl)
+	    flow/scripts/clock_gates.tcl flow/scripts/clock_split.tcl flow/scripts/slew.tcl flow/common/corners.tcl flow/common/routing.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl \
+	    flow/scripts/flat_reference.tcl flow/scripts/port_reference.tcl scripts/flat_design.tcl $(SLICE)/7_final.v $(SLICE)/7_final.spef)
 
 # The Vt swaps, then the hold ECO read at FF alone as sign-off reads it.
 top-swap: top-final
 	$(call stage,hcu,7_final,7_final.odb,$(OPENROAD) flow/scripts/swap.tcl && $(OPENROAD) flow/scripts/swap_apply.tcl \
 	    && ECO_STEP=slew $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=hold $(OPENROAD) flow/scripts/eco.tcl \
 	    && $(OPENROAD) flow/scripts/eco_check.tcl,\
-	    $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef $(SLICE_VIEWS) flow/scripts/swap.tcl \
+	    $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef $(TOP)/flat_reference.txt $(SLICE_VIEWS) flow/scripts/swap.tcl \
 	    flow/scripts/swap_apply.tcl flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow/scripts/slew.tcl \
 	    flow/common/corners.tcl flow/common/routing.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl flow/hcu/eco.tcl)
 

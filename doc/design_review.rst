@@ -6,7 +6,8 @@ The plan of the unit was reviewed before design work by reviewers who had no
 part in it and were given only the requirements and the plan. They worked
 concrete cases through it and reported each fault with the case that shows it.
 The first review gave cases R1 to R10. A second review of the plan gave cases S1
-to S6, each of which also held for the plan. Every fix is now in the
+to S6, each of which also held for the plan. A third review, of the clock and
+scan changes of release 1.1 (Section 3), gave cases U1 to U9. Every fix is now in the
 *Chindwin-HCU specification* or the *Chindwin-HCU interface specification*.
 Results of the runs named here are recorded in runs/.
 
@@ -170,3 +171,102 @@ partial sums stay below 2^20. Caching deltas confines the eviction race to the
 read-modify-write pipelines. A cycle model of the stated rules gave about 7.4
 updates a cycle on uniformly random bins, or 6.5 when a second eviction is taken
 only if the two oldest entries lie in different banks, against the 6 required.
+
+
+3. Clock and scan changes of release 1.1
+========================================
+
+Release 1.1 feeds each SRAM's clock buffer from the tree level that brings
+its clock pins to the slice registers' mean, and stitches the top's scan
+chains again by clock leaf once the tree is built (*Chindwin-HCU
+specification*, Sections 8 and 9). A reviewer given only the requirements
+and the changed plan worked cases through both. The cases, their severity,
+the response and the test or run that covers each are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - U1
+     - The top places each slice by the midpoint of its timing model's
+       earliest and latest clock sinks. With the SRAM pins at the mean, the
+       latest sink becomes a register, so delay buffers sized for the old
+       slice would leave the trunk off its aim.
+     - medium
+     - The trunk is balanced in every build against the views that the same
+       build writes from the routed slice, so it follows the new slice. The
+       midpoint still lies a few ps after the registers' mean, and the trunk
+       is not balanced again on the routed top.
+     - ``scripts/clock_spread.tcl`` on the release build's exports
+   * - U2
+     - Stitched again after the tree, each moved flop can change chain and
+       position parity, so a scan description taken from placement is wrong.
+     - medium
+     - The tree stage writes the chain list again from the database it
+       stitches, and that list travels with the hand-off. The stitch fails
+       unless every flop is placed back on a chain.
+     - ``make scan-sim-unit`` and the chain check of ``make targets`` on the
+       final netlists
+   * - U3
+     - The finish stage can move a gate up one buffer, and a hop between
+       branches padded for the tree's skew can then miss hold in shift.
+     - medium
+     - The finish stage repairs hold on the extracted wires after its gate
+       balance, in the flow's mode, where ``scan_en`` is free and shift paths
+       are timed. Sign-off then times func, bist and shift.
+     - sign-off of the top on the release build
+   * - U4
+     - Ordered by leaf, a chain still crosses gated branches wherever leaves
+       of different gates interleave, and the jumps add scan wire.
+     - low
+     - Ordering by gate first was not taken, because the readout entries'
+       leaves interleave and the chains would cross the spine for each gate.
+       Ordered by leaf, 522 of 4,451 hops change leaf, and the tree stage's
+       hold cells on scan hops fell from about 890 to about 120.
+     - tree-stage trials, runs/clock_tree.rst
+   * - U5
+     - The SRAM pins came 30 to 55 ps late, a spread of 25 ps, so one level
+       up shifts them without narrowing them, and a higher tap adds load to
+       the leaves below it.
+     - low
+     - The level is chosen for each macro, and the figure in the plan is the
+       tree stage's estimate. No trim buffers are added. The routed figures
+       at SS and FF are measured on every release build.
+     - ``scripts/clock_spread.tcl`` on the release build's exports
+   * - U6
+     - Where a gate drives an SRAM's leaf, one level up would clock the SRAM
+       from an ungated net.
+     - low
+     - The search walks up through buffers only and stops at a gate, so a
+       macro never leaves its own branch. The slice has no clock gates.
+     - the tree stage's log
+   * - U7
+     - The rule that no chain ends on a synchronizer flop would allow one in
+       mid-chain.
+     - low
+     - The plan states that the two synchronizer flops are on no chain. The
+       stitch takes scan flops only, and the synchronizers are plain flops.
+     - sign-off's crossing check on the final databases
+   * - U8
+     - The lane register and color station A aim 25 ps ahead of the free
+       registers, which at FF is less than the 35 ps of hold delay that an
+       input needs, and launching early moves hold onto the paths after them.
+     - low
+     - Confirmed by a tree-stage trial. Aiming the lane register at the port
+       reference, 11 ps earlier, left every input's hold cell in place and
+       added 215 cells behind it, so the aims stay as in release 1.0. The
+       inputs keep one delay cell each.
+     - tree-stage trials, runs/clock_tree.rst
+   * - U9
+     - The slice's 25 test pins leave no room for ``test_mode``, which its
+       clock gates would need.
+     - none
+     - Sound: the slice has no clock gates, so ``scan_en`` alone serves its
+       scan flops.
+     - synthesis of the slice
+

@@ -434,6 +434,18 @@ Clock gates are ``ICGx*`` cells behind a wrapper. Their test enable is
 ``scan_en | test_mode``, which lets every flop shift. The 288 data bits of each
 color station are gated by its valid bit.
 
+The SRAMs' clock pins (``rclk`` and ``wclk``, 25 fF each) are left off the
+slice's net while its tree is built, since the tree builder would give them a
+macro tree of their own, clocked well before the registers. Each macro then
+gets a ``BUFx12`` of its own beside its pins, fed from the tree level that
+brings the macro's clock pins nearest to the mean of the slice's registers.
+Fed from the input of the nearest leaf buffer, as in release 1.0, the buffer's
+own delay into 50 fF put the SRAM clock pins 30 to 55 ps after the registers'
+mean at SS, the latest pins of the unit. One level up, they lie within 5 ps
+of it on the tree stage's estimate. The search stops at a clock gate, so a
+macro stays on its own branch. The routed figures are measured on every
+release build.
+
 8.1 Top clock tree
 ------------------
 
@@ -479,7 +491,12 @@ over both levels on the final netlists and parasitics by
 Hold is repaired with the ``HB1xp67`` to ``HB4xp67`` delay cells as well as
 buffers. An input pin needs about 35 ps of hold delay at FF, mostly the
 derates on its reference's clock path, which took three ``BUFx2`` cells
-where one delay cell serves.
+where one delay cell serves. Each of the 288 ``color_in_data`` pins drives
+only its station A register, over no logic and with 590 ps of setup budget,
+so its port buffer is itself an ``HB4xp67``, which carries the hold delay
+that a second cell behind a ``BUFx2`` carried in release 1.0. The lane
+inputs keep a ``BUFx2``, since ``lane_bin`` also feeds the slice hash of
+the lane register, whose setup is the top's tightest.
 
 8.2 Timing modes
 ----------------
@@ -517,8 +534,8 @@ as sign-off does, and repairs what is left on the routed database.
 
 Scan uses mux-D flops (``SDFH*``), whose only output is QN. Every flop inverts,
 so a chain of odd length delivers its input inverted. Each chain holds at most
-400 flops and stays inside one slice or inside the top. No chain ends on a
-synchronizer flop.
+400 flops and stays inside one slice or inside the top. The two reset
+synchronizer flops are plain flops and on no chain.
 
 The chain count follows the flop count. The estimate for one slice is listed
 below, at 16 cache entries.
@@ -548,6 +565,15 @@ partition therefore has 12 chains, for up to 4,800 flops, and the unit has
 within a partition. Synthesis gives 3,928 flops a slice and 4,463 in
 the top, and the longest chain holds 372 flops (328 in a slice). A partition above 4,800
 flops needs more chains, and the scan ports grow with them.
+
+The flow stitches the chains at placement along a snake of horizontal
+bands. In the top, where the readout queue's 16 entries and the crossbar's
+slots sit on gated branches of their own, neighbouring flops often hang on
+different branches, and each such hop needs hold delay in shift. Once the
+tree is built, the top's chains are stitched again along the same snake,
+ordered by the location of each flop's leaf clock buffer and then by the
+flop's own, so that consecutive flops share a leaf wherever the order
+allows. The chains keep their ports, their count and their lengths.
 
 
 10. Floorplan

@@ -52,3 +52,27 @@ proc report_corners {report label} {
     }
     close $file
 }
+
+# Where a level asks for it, the finish stage measures the flat unit's port
+# reference on its clock ECO's database and the slice's, as flat timing
+# picks it (flat_reference.tcl), and the flow's sessions from then on take
+# their offsets from it (hcu.sdc).
+proc read_flat_reference {} {
+    if {![info exists ::final_flat_reference] || !$::final_flat_reference} {
+        return
+    }
+    set path $::build/flat_reference.txt
+    if {![file readable $path]} {
+        error "flat reference: $path not found"
+    }
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^setup_offset_ps\s+(-?[\d.]+)$} $text -> setup]
+        || ![regexp -line {^hold_offset_ps\s+(-?[\d.]+)$} $text -> hold]} {
+        error "flat reference: no offsets in $path"
+    }
+    set ::flat_reference_offset_ps [list $setup $hold]
+    puts "flat reference: $setup ps at SS, $hold ps at FF from the flow's own"
+}
+

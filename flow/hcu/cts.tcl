@@ -29,3 +29,13 @@ set balance_clock_gates 1
 set gate_delay_buffer   [cell_name BUFx4]
 set gate_tolerance_ps   10
 set clock_port          clk
+
+# The tree stage's hold repair put 890 of its 1,835 cells on scan hops on
+# release 1.0, mostly between the readout queue's and the crossbar's gated
+# branches, so the chains are stitched again by clock leaf first.
+set restitch_scan_by_clock 1
+
+# Each color input drives one station A register over no logic, and its
+# port buffer took a hold cell behind it on release 1.0. The buffer itself
+# becomes the delay cell.
+set port_delay_cells {color_in_data* HB4xp67_ASAP7_75t_R}

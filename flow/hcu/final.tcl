@@ -34,16 +34,16 @@ set final_split_slow_nets       1
 # ones, whose registers missed port skew by 4 ps.
 set final_far_clock_spread_ps   30
 set final_far_clock_buffer      [cell_name BUFx12]
+set final_far_clock_delay       [cell_name BUFx2]
 set final_root_buffer           [cell_name BUFx12]
-# Flat timing of the release build (commit 62113fc) counted the port budgets
-# from u_slice_ne/u_pipe_0.valid_c4_reg/CLK at 497.5 ps at SS, 16.8 ps after
-# the top's own reference (480.7 ps, late arrivals), since the slices'
-# registers come 15 to 29 ps after the top's there. Three lane inputs that
-# met setup by 10.0 ps at the top missed it flat by 6.8 ps. The finish and
-# Vt-swap sessions count the inputs' setup from the flat reference: the
-# flow's mode of the SDC takes 16.8 ps from it. At FF the flat hold slack
-# equalled the top's (+3.1 ps), and the hold side is left as it is.
-set flat_reference_offset_ps {16.8 0.0}
+# Flat timing counts the port budgets from the mean clock arrival over
+# every register of the unit, the slices' included, which on release 1.0
+# lay 16.8 ps after the top's own reference at SS on the routed top, and
+# three lane inputs that met setup at the top missed it flat by 6.8 ps
+# (commit 62113fc). The finish stage measures the flat reference on its
+# clock ECO's database, and its ECO and the Vt-swap sessions count the port
+# budgets from it.
+set final_flat_reference 1
 set final_groute                incremental
 set final_congestion_iterations 50
 set final_hold_margin_ps        5

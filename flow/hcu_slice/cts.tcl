@@ -16,3 +16,7 @@ set macro_clock_buffer  [cell_name BUFx12]
 # block alone, so hold is repaired with 6 ps of margin over the SDC.
 set hold_margin_ps 6
 set setup_tns_pct  100
+
+# Each macro buffer is fed from the net up the tree that brings its SRAM's
+# clock pins to the registers' mean.
+set balance_macro_clocks 1

@@ -222,3 +222,61 @@ proc delay_early_gates {clock_port buffer_cell tolerance_ps} {
         }
     }
 }
+
+# ------------------------------------------------------------------------------
+#  Macro clock buffers
+# ------------------------------------------------------------------------------
+
+# Each macro's clock buffer takes its feed from the net up the tree that
+# brings the macro's clock pins nearest to the registers' mean arrival.
+# Returns the names of the nets whose pins changed. With report only, the
+# buffers stay where they are.
+proc balance_macro_buffers {buffers {report_only 0}} {
+    set registers {}
+    foreach pin [all_registers -clock_pins] {
+        if {[clock_cell_kind [get_cells -of_objects $pin]] ne "macro"} {
+            lappend registers $pin
+        }
+    }
+    set register_mean [mean_arrival $registers]
+    set moves {}
+    foreach buffer $buffers {
+        set cell [get_cells $buffer]
+        set input [get_pins -of_objects $cell -filter "direction==input"]
+        set output [get_pins -of_objects $cell -filter "direction==output"]
+        set macro_pins [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+        set late [expr {[mean_arrival $macro_pins] - $register_mean}]
+        set arrival [get_property $input arrival_max_rise]
+
+        set best_net ""
+        set best_error [expr {abs($late)}]
+        set net [get_nets -of_objects $input]
+        for {set hop 1} {$hop <= 4} {incr hop} {
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+            if {$driver eq "" || [clock_cell_kind [get_cells -of_objects $driver]] ne "buffer"} {
+                break
+            }
+            set driver_input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+            set net [get_nets -of_objects $driver_input]
+            set residual [expr {$late - ($arrival - [get_property $driver_input arrival_max_rise])}]
+            if {abs($residual) < $best_error} {
+                set best_error [expr {abs($residual)}]
+                set best_residual $residual
+                set best_net $net
+                set best_hops $hop
+            }
+        }
+        puts [format "cts: %s macro pins %+.1f ps from the registers' mean" $buffer $late]
+        if {$best_net ne "" && !$report_only} {
+            lappend moves [sta::sta_to_db_pin $input] [sta::sta_to_db_net $best_net]
+            puts [format "cts: %s up %d buffers, %+.1f ps expected" $buffer $best_hops $best_residual]
+        }
+    }
+    set touched {}
+    foreach {iterm net} $moves {
+        lappend touched [[$iterm getNet] getName] [$net getName]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return [lsort -unique $touched]
+}

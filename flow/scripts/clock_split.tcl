@@ -10,12 +10,17 @@
 # mean at TT and FF, over sign-off's port skew bound of 58.8 ps. On a net
 # driven by a clock buffer and loading clock buffers only, the loads whose
 # wire delay exceeds the nearest load's by more than the spread given get a
-# buffer of their own at their centroid, fed from the driver's input net,
-# as a sibling of the driver.
+# buffer of their own at their centroid, fed from the driver's input net as
+# a sibling of the driver, behind a delay buffer that stands for the
+# driver's own delay. Without it, as in release 1.0, the lane intake's far
+# registers came 30 ps ahead of its other registers (432 ps at SS), the
+# earliest of the unit. Fed from the driver's output net, beside the driver
+# or at the centroid, they came 45 and 60 ps after them on the routed
+# wires of the clock ECO.
 
 # Arrivals are in the SDC's time unit, ps. Returns the names of the nets
 # whose pins changed.
-proc split_far_clock_loads {buffer_cell spread_ps} {
+proc split_far_clock_loads {buffer_cell delay_cell spread_ps} {
     set candidates {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} {
@@ -72,14 +77,15 @@ proc split_far_clock_loads {buffer_cell spread_ps} {
             set x [expr {$x + $load_x / double([llength $far])}]
             set y [expr {$y + $load_y / double([llength $far])}]
         }
+        set x [ord::dbu_to_microns [expr {round($x)}]]
+        set y [ord::dbu_to_microns [expr {round($y)}]]
         set feed [[[$driver getInst] findITerm A] getNet]
-        set name clkbuf_far_$index
-        add_clock_buffer $name $buffer_cell [ord::dbu_to_microns [expr {round($x)}]] \
-            [ord::dbu_to_microns [expr {round($y)}]] $feed $far
-        lappend touched [$net getName] [$feed getName] clknet_far_$index
+        set sibling [add_clock_buffer clkbuf_far_$index $buffer_cell $x $y $feed $far]
+        add_clock_buffer clkbuf_far_delay_$index $delay_cell $x $y $feed [list [$sibling findITerm A]]
+        lappend touched [$net getName] [$feed getName] clknet_far_$index clknet_far_delay_$index
         puts [format "final: %s, %d of %d loads %.1f to %.1f ps out against %.1f ps, on %s" [$net getName] \
             [llength $far] [llength $loads] [tcl::mathfunc::min {*}$far_delays] \
-            [tcl::mathfunc::max {*}$far_delays] $nearest $name]
+            [tcl::mathfunc::max {*}$far_delays] $nearest clkbuf_far_$index]
         incr index
     }
     puts "final: $index clock nets split for far loads"

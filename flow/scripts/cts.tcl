@@ -11,6 +11,28 @@ read_db $build/3_place.odb
 read_corner_views
 read_constraints
 
+# Where a level names input ports with a delay cell, each such port's
+# buffer becomes that cell, which then carries the hold delay that a hold
+# cell behind the buffer carried before.
+if {[info exists port_delay_cells]} {
+    set swapped 0
+    foreach {pattern master} $port_delay_cells {
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [[$bterm getNet] getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $master] 0]
+                    incr swapped
+                }
+            }
+        }
+    }
+    puts "cts: $swapped port buffers made delay cells"
+}
+
 # The SDC's setRC.tcl puts clock wires at the platform's 51 ohm/um, where
 # the tree's upper levels run on M5 at 19, so every read of it is followed
 # by this setting.
@@ -101,6 +123,7 @@ foreach iterm $detached {
 }
 set block [ord::get_db_block]
 set index 0
+set macro_buffers {}
 dict for {inst iterms} $macro_pins {
     set x 0
     set y 0
@@ -136,12 +159,25 @@ dict for {inst iterms} $macro_pins {
     }
     $buffer setLocation {*}[$nearest getLocation]
     $buffer setPlacementStatus PLACED
+    lappend macro_buffers clkbuf_macro_$index
     puts [format "cts: %s on clkbuf_macro_%d, fed from %s at %.1f um" [$inst getName] $index \
         [$feed getName] [ord::dbu_to_microns $best]]
     incr index
 }
 
 estimate_parasitics -placement
+source flow/scripts/clock_gates.tcl
+
+# The macro buffer adds its own delay into the macros' 50 fF to the leaf's
+# input, and on the routed slice of release 1.0 the SRAMs' clock pins came
+# 30 to 55 ps after the registers' mean at SS, the latest pins of the unit.
+# Where a level asks for it, each macro buffer is fed from higher up the
+# tree instead (clock_gates.tcl).
+if {[info exists balance_macro_clocks] && $balance_macro_clocks} {
+    balance_macro_buffers $macro_buffers
+    estimate_parasitics -placement
+    balance_macro_buffers $macro_buffers 1
+}
 
 # ------------------------------------------------------------------------------
 #  Gated branches
@@ -150,7 +186,6 @@ estimate_parasitics -placement
 # Where a level asks for it, each gate takes its clock from the buffer
 # further up the tree that brings its registers nearest to the free
 # registers' mean arrival (clock_gates.tcl).
-source flow/scripts/clock_gates.tcl
 if {[info exists balance_clock_gates] && $balance_clock_gates} {
     balance_clock_gates $clock_port
     estimate_parasitics -placement
@@ -162,6 +197,21 @@ if {[info exists balance_clock_gates] && $balance_clock_gates} {
 
 if {[llength $slice_clock_pins] > 0} {
     source flow/scripts/clock_trunk.tcl
+}
+
+# Where a level asks for it, the scan chains are stitched again by clock
+# leaf (scan.tcl), ahead of hold repair.
+if {[info exists restitch_scan_by_clock] && $restitch_scan_by_clock} {
+    source flow/common/scan.tcl
+    set unloaded [restitch_scan_chains_by_clock $build/scan_chains.txt]
+    estimate_parasitics -placement
+
+    # A chain's new last flop can stand far from its scan_out buffer, and a
+    # new scan hop can lengthen a flop's output net. After the stitch, 12
+    # pins missed the slew limit by up to 157 ps at SS.
+    repair_design
+    remove_unloaded_buffers $unloaded
+    estimate_parasitics -placement
 }
 
 # ------------------------------------------------------------------------------

@@ -56,7 +56,8 @@ if {[info exists final_balance_gates] && $final_balance_gates} {
     }
     if {[info exists final_far_clock_spread_ps]} {
         source flow/scripts/clock_split.tcl
-        lappend clock_nets {*}[split_far_clock_loads $final_far_clock_buffer $final_far_clock_spread_ps]
+        lappend clock_nets {*}[split_far_clock_loads $final_far_clock_buffer $final_far_clock_delay \
+                                   $final_far_clock_spread_ps]
     }
     if {[info exists final_split_slow_nets] && $final_split_slow_nets} {
         puts "final: [split_slow_nets [cell_name BUFx4] [cell_name BUFx6f]] nets split or drivers sized for slew"
@@ -98,6 +99,23 @@ if {[info exists final_balance_gates] && $final_balance_gates} {
         error "final: clock ECO left [expr {$violations eq "" ? "no count of" : $violations}] router violations"
     }
     extract_corners $build/6_0_clock.spef
+
+    # Where a level asks for it, the flat unit's port reference is measured
+    # on this database and the slice's (flat_reference.tcl), and the timing
+    # ECO counts the port budgets from it.
+    if {[info exists final_flat_reference] && $final_flat_reference} {
+        write_db $build/6_0_clock.odb
+        file delete $build/flat_reference.txt
+        set slice_name [lindex $hardened_blocks 0]
+        set slice_dir build/$slice_name
+        exec -ignorestderr env TOP_DB=$build/6_0_clock.odb TOP_SPEF_SS=$build/6_0_clock.spef \
+            TOP_SPEF_FF=$build/6_0_clock.spef SLICE_NETLIST=$slice_dir/7_final.v \
+            SLICE_SPEF_SS=$slice_dir/7_final.spef SLICE_SPEF_FF=$slice_dir/7_final.spef \
+            SLICE_LIB_SS=$slice_dir/${slice_name}_SS.lib SLICE_LIB_FF=$slice_dir/${slice_name}_FF.lib \
+            REPORT=$build/flat_reference.txt \
+            openroad -no_splash -exit -threads 1 flow/scripts/flat_reference.tcl >@stdout 2>@stderr
+        read_flat_reference
+    }
     # The clock ECO moved the arrivals, so the reference is picked again.
     read_routed_constraints
     if {[info exists final_removal_modes]} {

@@ -11,6 +11,7 @@ source flow/common/session.tcl
 source flow/common/corners.tcl
 source flow/common/routing.tcl
 source flow/$level/final.tcl
+read_flat_reference
 
 set counts_file $build/6_1_markers.rpt
 if {![file exists $counts_file]} {

@@ -5,6 +5,7 @@
 source flow/common/session.tcl
 source flow/common/corners.tcl
 source flow/$level/final.tcl
+read_flat_reference
 
 read_db $build/6_final.odb
 read_corner_views

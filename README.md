@@ -17,7 +17,7 @@ west pair mirrored, around the spine column.
 
 ## Status
 
-**Release 1.0 is commit fcce74a** (tag `v1.0`). Its flow, constraints and
+**Release 1.0 is commit fcce74a.** Its flow, constraints and
 RTL are those of commit 2bbd035, on which the release build below ran from
 an empty folder; fcce74a adds only run records, documents, pictures,
 `runs/signoff.csv` (from the release build's `--record` run) and
