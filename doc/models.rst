@@ -11,8 +11,10 @@ with Rumur. The message model follows every message between the spine, the
 cache, the pipelines and the SRAMs of one slice in any order. The pipeline
 model follows the cache and one bank's pipeline cycle by cycle, with the
 stalls and the forwarding of the *Chindwin-HCU specification* and nothing more.
-Both run at the smallest size at which requests collide. ``make model`` builds
-and runs them, together with the faulty variants of Section 5, outside CI.
+Both run at the smallest size at which requests collide, and the pipeline
+model's cache is the smallest in which the eviction reserve decides. ``make
+model`` builds and runs them, together with the faulty variants of Section 5,
+outside CI.
 
 
 1. Message model
@@ -117,13 +119,27 @@ only when at least two entries are free in that cycle. Each item adds to the
 matching entry or takes a free one. An entry that reaches the retire sum stops
 matching.
 
-Victims are chosen one cycle ahead from registered state, retired entries first
-and then the least recently updated, and leave in the next cycle. Evictions run
-when fewer than the reserve of entries are free, when a retired entry waits,
-and always during a drain, up to two a cycle in different banks. The bank
-modelled holds 4 bins, and one bin of another bank stands for the second
-eviction of a cycle. An entry chosen for eviction stops matching in the cycle in
-which it leaves, and an item of its bin in that cycle takes a new entry.
+Evictions follow the reserve rule of the *Chindwin-HCU specification*,
+Section 3.4. Victims are chosen in every cycle in which the free entries,
+together with the entries leaving in that cycle, are fewer than the reserve
+plus the items of the group merging in that cycle, and in every cycle of a
+drain. Every item of the merging group counts, hit or miss. The candidates
+are the valid entries that are not leaving, retired entries first and then
+the least recently updated, in their order before the merge. The first victim
+is the first candidate, and the second is the first candidate of another bank.
+Both leave in the next cycle, and an entry that takes a hit in the cycle of
+its choice leaves with the hit added. In the cycle in which it leaves an entry
+no longer matches, and an item of its bin takes a new entry. The bank modelled
+holds 4 bins, and one bin of another bank stands for the second eviction of a
+cycle.
+
+The specification sets the reserve to 6, the four free entries that a merge
+needs plus two. The model scales the reserve to the group size plus two, 4 at
+a group of two, the form of the RTL's parameter (``GROUP_LANES + 2``). Below
+that bound a group can wait with one entry fewer than it needs while two
+entries leave, and no victim is chosen behind them (Section 3.2). With 5
+entries a quiet cache keeps one entry, so every term of the rule decides in
+some state. Four covers (Section 2.3) show that each term does.
 
 The pipeline stages are those of the specification, listed below.
 
@@ -143,12 +159,14 @@ in c2 takes the word of the youngest older operation of its row in c3, c4 or
 c5. An update writes its half, a readout clear writes both halves.
 
 After reset the SRAMs hold poison, and the collars write zero to every row
-before the link opens. A flush marker follows the last group through the
-combine register. The cache then drains two entries a cycle, and once c0 to c3
-are empty each row is read, sent to the readout queue and written zero in
-increasing order. The link reopens in the cycle after the last readout
-operation is issued, the earliest that the unit allows. BIST drains the same
-way, waits for c0 to c5 to be empty, and zeroes every row in one step.
+before the link opens. A command marker follows the last group through the
+combine register, and the cache then drains two entries a cycle. A flush and a
+BIST start drain alike, so the model takes the kind of command in the cycle in
+which the drain ends, which explores every drain state once. For a flush, once
+the cache and c0 to c3 are empty, each row is read, sent to the readout queue
+and written zero in increasing order. The link reopens in the cycle after the
+last readout operation is issued, the earliest that the unit allows. For BIST,
+the model waits for c0 to c5 to be empty and zeroes every row in one step.
 
 2.2 Size
 --------
@@ -158,11 +176,11 @@ The constants at the head of the model set the size below.
 ================================= =====================================
 Item                              Size
 ================================= =====================================
-entries, group size, reserve      4, 2, 2
+entries, group size, reserve      5, 2, 4
 rows, halves of the bank          2, 2
 bins of another bank              1
 counter maximum, retire sum       2, 2
-updates accepted between clears   4
+updates accepted between clears   5
 readout queue                     1 word
 forwarding window                 c3 to c5
 ================================= =====================================
@@ -184,26 +202,54 @@ The model checks the properties below.
 * Two evictions of one cycle never go to one bank, and a miss always finds a
   free entry.
 * At most one entry that can still match holds a bin.
-* No state is stuck, and from every state the link can reopen with the combine
-  register empty (``liveness``).
-* Nine cover properties must be reached, among them a read that returns poison
-  and is replaced, forwarding from c5, both halves of one word in flight, a
-  merge that waits for free entries, two evictions in one cycle, a hit racing a
-  leaving entry, a retired entry beside a new entry of its bin and a saturated
-  counter.
+* A group that waits while entries leave, and that has enough entries once they
+  are free, finds a victim chosen behind them whenever a candidate remains.
+  Otherwise the stream of evictions stops for a cycle
+  (``eviction stream broken while a group waits``).
+* No state is stuck, and from every state the link can reopen with the
+  combine register empty (``liveness``). The property is written as normal
+  operation with no group held at the merge stage. Such a state reaches an
+  open link with an empty combine register within a drain at most, and far
+  fewer states are then left to the proof.
+* Thirteen cover properties must be reached, among them a read that returns
+  poison and is replaced, forwarding from c5, both halves of one word in
+  flight, a merge that waits for free entries, two evictions in one cycle, a
+  hit racing a leaving entry, a retired entry beside a new entry of its bin
+  and a saturated counter. Four of them reach the terms of the reserve rule: a
+  quiet cache that keeps an entry, leaving entries that hold back a victim,
+  the items of a merging group that alone start an eviction, and a group that
+  waits behind leaving entries.
 
 2.4 Left out
 ------------
 
-The model has one bank and only one bin of another. The readout queue holds one
-word, so two readout operations are never in the pipeline together. They name
-different rows and cannot forward to each other. A run with a queue of two
-words, made outside ``make model`` with the same commands on a copy of the
-model, found no error in 268,975 states (92 s). The combine stage, the input
-queue and its credits are replaced by the environment's offer into the combine
-register. Items add 1, and the widths, the retire sum of 2^19 and the counter
-maximum of 2^32 - 1 are scaled down to the sizes of Section 2.2. The clear after
-reset and the march are one step each.
+The model leaves out the items below. Each is checked elsewhere or does not
+change the order of reads and writes of a row.
+
+* The bank is one of four, and one bin of another bank stands for the rest.
+* The readout queue holds one word, so two readout operations are never in
+  the pipeline together. They name different rows and cannot forward to each
+  other. A run with a queue of two words, made outside ``make model`` with the
+  same commands on a copy of the model, found no error in 2,316,136 states
+  (273 s).
+* The input queue, the combine stage and the credits are replaced by the
+  environment's offer into the combine register. The items of a group are
+  distinct bins, taken in increasing order, so of two entries written in one
+  cycle the entry of the lower bin is the older.
+* The command reaches the merge stage behind the last group, and the drain
+  starts after every accepted group has merged. In the RTL the drain starts
+  when the command reaches the slice, and the groups still in its input queue
+  merge during the drain, with victims chosen in every cycle.
+* A leaving entry enters c0 in the cycle after it leaves. The RTL passes it
+  through two more registers (the carry resolve and the eviction output)
+  before c0.
+* Items add 1, and the widths, the retire sum of 2^19 and the counter maximum
+  of 2^32 - 1 are scaled down to the sizes of Section 2.2. An entry retires
+  exactly at the retire sum, where the RTL's carry-save test can retire a sum
+  anywhere from 2^19 up to 3 x 2^18.
+* A quiet cache keeps one entry (``ENTRIES`` less the reserve), against 2 to 26
+  at full size (*Chindwin-HCU specification*, Section 3.4).
+* The clear after reset and the march are one step each.
 
 
 3. Results
@@ -212,49 +258,61 @@ reset and the march are one step each.
 3.1 Runs
 --------
 
-The figures below were measured with ``make model`` on the development machine
-(Rumur 2025.02.02, two verifier threads, ``cc -O2 -mcx16``). Each time includes
-the liveness proof. The whole target takes 3 minutes, of which the C
-compilation of the nine verifiers is about 90 seconds.
+The figures below were measured with ``make model`` on the model files of this
+revision, whose RTL is that of commit 70d2d02, with Debian's Rumur 2025.02.02, two
+verifier threads and ``cc -O2 -mcx16`` (gcc 12.4), on a machine shared with a
+place-and-route run (load about 14 on 15 cores). Each time includes the
+liveness proof, which Rumur makes in one thread after the search and which
+takes about 55 s of the pipeline model's time. The whole target took 3 minutes
+5 seconds, the C compilation of its ten verifiers included.
 
 ========================= ============ ============ ========== ======= ========
 Model                     State (bits) States       Rules      Time    Result
 ========================= ============ ============ ========== ======= ========
-``hcu_messages``          233          346,523      1,527,848  40 s    no error
-``hcu_pipeline``          270          85,727       301,595    16 s    no error
+``hcu_messages``          233          346,523      1,527,848  21 s    no error
+``hcu_pipeline``          299          1,417,998    4,381,270  139 s   no error
 ========================= ============ ============ ========== ======= ========
 
-The pipeline model's figures are from its present rule for retired entries
-(D6). With the earlier rule, which evicted a retired entry whatever the
-reserve, it had 111,149 states and also found no error. Every
-faulty variant of Section 5 stops on its own error within one second. With two
-threads the first error found, its state count and its trace can change from
-run to run.
+Every faulty variant of Section 5 stops on its own error within 2 seconds. With
+two threads the first error found, its state count and its trace can change
+from run to run. The tables of Section 5 follow the shortest traces, which a
+run of each variant with one thread finds.
 
 3.2 Eviction reserve
 --------------------
 
 The reserve was varied in the pipeline model with every other constant as in
-Section 2.2. Reserves 1 and 2 are run by ``make model``. Reserves 0, 3 and 4
+Section 2.2. Reserves 1, 3 and 4 are run by ``make model``. Reserves 0, 2 and 5
 were run with the same rumur and cc commands on a copy of the model with
-``RESERVE`` changed, under the earlier rule for retired entries (D6). The results are listed below.
+``RESERVE`` changed. The results are listed below, with the states explored up
+to the first error.
 
-======= ============================================= =========
-Reserve Result                                        States
-======= ============================================= =========
-0       deadlock, evictions never start               303
-1       deadlock, a group waits with one entry free   387
-2       no error                                      85,727
-3       no error                                      243,333
-4       no error                                      705,583
-======= ============================================= =========
+======= ======================================================= =========
+Reserve Result                                                  States
+======= ======================================================= =========
+0       deadlock, evictions never start                         522
+1       deadlock, a group waits with one entry free             2,653
+2       eviction stream broken while a group waits              713
+3       eviction stream broken while a group waits              6,911
+4       no error                                                1,417,998
+5       no error, two covers of the reserve rule not reached    2,916,531
+======= ======================================================= =========
 
-The smallest reserve at which nothing deadlocks and no count is lost is 2,
-the group size. A group waits for as many free entries as the group size, even
-when every item hits. With a reserve below the group size the cache can stop
-with fewer free entries than a group needs and no eviction pending. At full
-size the bound is 4, and the reserve of 6 set in the specification for the hot
-rate meets it.
+A group waits for as many free entries as the group size, even when every item
+hits. With a reserve below the group size the cache can stop with fewer free
+entries than a group needs and no victim chosen. A waiting group sees at most
+one entry fewer than the group size free and two entries leaving. With a
+reserve below the group size plus two these reach the reserve, no victim is
+chosen behind the leaving entries, and the evictions pause for a cycle while
+the group waits. The smallest reserve that passes is therefore the group size
+plus two, 4 in the model and 6 at full size, the reserve of the specification.
+The specification derives its 6 from the four entries of the free-entry test
+and a net loss of two entries in the cycle in which the choice acts late. That
+derivation gives 2 at a group of two, which the model rejects, so the bound
+above is the one that scales. A reserve of 5, equal to the entries, evicts
+whenever a candidate exists, so the leaving entries and the merging items never
+decide. On the RTL a reserve one short lowers the rate on random bins by a
+fifth (Section 5.8).
 
 3.3 Forwarding window
 ---------------------
@@ -281,8 +339,10 @@ keep.
 ==== ============================================================================
 D1   The free-entry test is made at the merge stage on the registered count of
      invalid entries. Entries leaving in that cycle are not free yet.
-D2   The reserve is at least the group size (4 at full size), because a group of
-     hits also waits for four free entries.
+D2   The reserve is at least the group size plus two (6 at full size). Below the
+     group size the cache can stop, because a group of hits also waits for
+     four free entries. Below the group size plus two a waiting group can find
+     no victim chosen behind the two entries leaving.
 D3   The victim choice skips the entries chosen in the cycle before, which are
      still valid while they leave.
 D4   An entry chosen for eviction still matches in the cycle of its choice, and
@@ -290,9 +350,11 @@ D4   An entry chosen for eviction still matches in the cycle of its choice, and
      match, and an item of its bin takes a new entry.
 D5   The second victim of a cycle is the first in priority order among the
      entries of the other banks.
-D6   Evictions run during a drain or below the reserve. A retired entry then
-     goes ahead of the least recently updated entries. A retired entry is not
-     evicted on its own, as in the RTL, and waits without matching.
+D6   Victims are chosen during a drain and whenever the free and leaving
+     entries are fewer than the reserve plus the items of the merging group,
+     hits included. A retired entry then goes ahead of the least recently
+     updated entries. A retired entry is not evicted on its own, as in the RTL,
+     and waits without matching.
 D7   Forwarding covers c3 to c5 on the row, youngest first, with the whole word.
      An update writes its half with the mask, a readout clear both halves.
 D8   The readout clear is an operation of the bank pipeline and forwards like an
@@ -323,7 +385,8 @@ updates of one bin.
 5. Counterexamples
 ==================
 
-Each variant below changes one constant of a model. ``make model`` runs it and
+Each variant below changes one constant of a model, and the variant of
+Section 5.4 also allows 6 updates between clears. ``make model`` runs it and
 requires its error, so the check is seen to fail on every run. Each case is
 also a directed test for the testbench (run ``collide``, ``flush`` or
 ``bist``). The tables use the pipeline model's bins, where bin ``b`` lies in row
@@ -346,28 +409,30 @@ Section Fault in the copy of the RTL                   Result of the bench test
 5.6     command sent before the spine is empty         readout lacks the beat
 5.7     march started with the pipelines busy          passes (Section 5.7)
 5.7     command sent before the spine is empty         bins not zero after BIST
+5.8     eviction reserve of 5, one short               ``HITS`` wrong after the reserve walk
 ======= ============================================== ======================================
 
 5.1 Forwarding window ending at c4
 ----------------------------------
 
 With ``FORWARD_LAST`` at 4 (``pipeline_window_c4``), operation A (row 0,
-half 0, +2 from a retired entry) and operation C (row 0, half 1, +1) enter c0
-three cycles apart, with B (row 1) between them. The cycles are listed below.
+half 0, +2 from an entry that took a hit in the cycle of its choice) and
+operation C (row 0, half 1, +2 from a retired entry) enter c0 three cycles
+apart. The cycles are listed below.
 
 ===== ===== ===== ===== ===== ===== ===== ========================================
 Cycle c0    c1    c2    c3    c4    c5    Event
 ===== ===== ===== ===== ===== ===== ===== ========================================
 0     A                                   A reads row 0
-1     B     A
-2           B     A                       A makes {2, 0}
-3     C           B     A                 row 0 written and read, C gets X
-4           C           B     A
-5                 C           B     A     C must take {2, 0} from c5
+1           A
+2                 A                       A makes {2, 0}
+3     C                 A                 row 0 written and read, C gets X
+4           C                 A
+5                 C                 A     C must take {2, 0} from c5
 ===== ===== ===== ===== ===== ===== ===== ========================================
 
 A window that ends at c4 uses X and the check stops with ``poison read used``.
-The fix is the window of c3 to c5, with which C writes {2, 1}.
+The fix is the window of c3 to c5, with which C writes {2, 2}.
 
 The bench test is in run ``collide``. A drain evicts the entries of one bank
 one a cycle, retired entries first and then the least recently updated, and
@@ -383,10 +448,10 @@ against the reference model.
 ----------------------------------
 
 With ``FORWARD_LAST`` at 3 (``pipeline_window_c3``), A (row 0, half 0, +2)
-enters c0 in cycle 0 and C (row 0, half 1, +1) in cycle 2. C's read at the end
+enters c0 in cycle 0 and C (row 0, half 1, +2) in cycle 2. C's read at the end
 of cycle 2 precedes A's write at the end of cycle 3 and returns the old word
 {0, 0}. In cycle 4 A is in c4, outside the window, and C's whole word becomes
-{0, 1}, without A's add. C writes only half 1, but a later operation of row 0
+{0, 2}, without A's add. C writes only half 1, but a later operation of row 0
 that takes C's word writes half 0 back without A's add, and an operation on A's
 own bin at this distance overwrites it at once. The check stops with
 ``stale word used``. The fix is the same window. The bench test is that of
@@ -402,15 +467,16 @@ stop.
 =========== ============================ ====================================
 Cycle       Combine register             Cache at the start of the cycle
 =========== ============================ ====================================
-0           {1, 2} loaded                4 free
-1           {1, 2} merges, {0} loaded    4 free
-2           {0} merges, {0} loaded       2 free
-3 and on    {0} waits                    1 free, not below the reserve
+0           {0, 1} loaded                5 free
+1           {0, 1} merges, {2, 3} loaded 5 free
+2           {2, 3} merges, {0} loaded    3 free, not below 1 + 2
+3 and on    {0} waits                    1 free, none leaving, not below 1
 =========== ============================ ====================================
 
-The group of one hit waits for two free entries, and no eviction starts because
-one free entry is not below the reserve. Rumur reports ``deadlock``. The fix is
-a reserve of at least the group size (D2). The bench test, in run
+The group of one hit waits for two free entries, and no victim is chosen
+because one free entry is not below the reserve. Rumur reports ``deadlock``. The fix is
+a reserve of at least the group size, and Section 5.8 raises the bound by two
+(D2). The bench test, in run
 ``collide``, sends six groups of four new bins of bank 0 to every slice after
 a flush and reads ``EVICTIONS`` until it stops changing. The entries of one
 bank leave one a cycle, so the free count stops at the reserve exactly. The
@@ -421,21 +487,24 @@ must have grown by exactly 16, so both groups merged and were counted.
 5.4 Free-entry test before the merge stage
 ------------------------------------------
 
-With ``TEST_AT_COMBINE`` set and 5 updates allowed
+With ``TEST_AT_COMBINE`` set and 6 updates allowed
 (``pipeline_test_at_combine``), a group is loaded into the combine register
 only when the registered count shows two free entries, and merges in the next
-cycle without a test. The cycles are listed below.
+cycle without a test. With 5 updates the evictions keep up and no count is
+lost. The cycles are listed below.
 
 ===== ============================ ====================================
 Cycle Combine register             Cache at the start of the cycle
 ===== ============================ ====================================
-0     {0, 2} loaded                4 free
-1     {0, 2} merges, {1, 3} loaded 4 free, test passes
-2     {1, 3} merges, {4} loaded    2 free, test passes
-3     {4} merges                   0 free, the count of bin 4 is lost
+0     {0, 1} loaded                5 free
+1     {0, 1} merges, {2, 3} loaded 5 free, test passes
+2     {2, 3} merges, {0, 4} loaded 3 free, test passes, bin 0 chosen
+3     {0, 4} merges                1 free, bin 0 leaving
 ===== ============================ ====================================
 
-The check stops with ``count lost, no free entry``. The fix is the test at the
+The item of bin 0 no longer matches the leaving entry and takes the only free
+one, and the item of bin 4 finds none. The check stops with ``count lost, no
+free entry``. The fix is the test at the
 merge stage (D1). The bench test, in run ``collide``, sends two groups of four
 new bins of bank 0 to every slice after a flush. ``MISSES`` and ``EVICTIONS``
 then show that every cache holds exactly eight entries. Five groups follow
@@ -451,15 +520,13 @@ matches in the cycle in which it leaves. The cycles are listed below.
 ===== ============================ ============================================
 Cycle Combine register             Cache at the start of the cycle
 ===== ============================ ============================================
-0     {0, 2} loaded                4 free
-1     {0, 2} merges, {1} loaded    4 free
-2     {1} merges, {2} loaded       2 free
-3     {2} waits                    1 free, below the reserve, bin 0 chosen
-4     {2} waits                    1 free, bin 0 leaves, bin 2 chosen
-5     {2} merges                   2 free, bin 2 leaves with its sum of 1
+0     {0, 1} loaded                5 free
+1     {0, 1} merges, {1, 2} loaded 5 free
+2     {1, 2} merges, {0} loaded    3 free, below 4 + 2, bin 0 chosen
+3     {0} merges                   2 free, bin 0 leaves with its sum of 1
 ===== ============================ ============================================
 
-The add of cycle 5 lands in the leaving entry and is freed with it. The check
+The add of cycle 3 lands in the leaving entry and is freed with it. The check
 stops with ``invariant "counts match" failed``. The fix is D4, with which the
 item takes a new entry. The bench test is the third of the five groups of
 Section 5.4, which repeats the bins of the second group at the same lanes. It
@@ -508,15 +575,58 @@ with the pipelines busy therefore still leaves every bin zero and passes the
 test. The test fails when the command overtakes its group, as in Section 5.6.
 
 
+5.8 Reserve one short
+---------------------
+
+With ``RESERVE`` at 3 (``pipeline_reserve_3``), the group size plus one, the
+cycles below lead to a pause in the evictions.
+
+===== ============================ ============================================
+Cycle Combine register             Cache at the start of the cycle
+===== ============================ ============================================
+0     {0, 4} loaded                5 free
+1     {0, 4} merges, {1, 2} loaded 5 free, not below 3 + 2
+2     {1, 2} merges, {0} loaded    3 free, below 3 + 2, bins 0 and 4 chosen
+3     {0} waits                    1 free and 2 leaving, not below 3
+===== ============================ ============================================
+
+In cycle 3 the group waits for two free entries. Bins 1 and 2 are resident, but
+the free entry and the two leaving ones reach the reserve, so no victim is
+chosen behind bins 0 and 4. The check stops with ``eviction stream broken
+while a group waits``. The group merges in cycle 4, and the next victim leaves
+a cycle later than with a reserve of 4, which chooses bin 1 in cycle 3. The
+fix is a reserve of at least the group size plus two (D2).
+
+The bench test is the reserve walk in run ``collide``, whose cache model keeps
+the reserve of 6 and predicts ``HITS``, ``MISSES`` and ``EVICTIONS`` exactly.
+The bench of commit 70d2d02 (Verilator 5.046) was run on a copy of its RTL with
+the reserve at 5, the results of which are listed below.
+
+================ ======================================= =====================================
+Run              RTL, reserve 6                          copy, reserve 5
+================ ======================================= =====================================
+``collide``      pass                                    fails, ``HITS`` reads 0x4C, not 0x48
+``random``       7.560 updates a cycle                   6.064 updates a cycle
+``workload``     16.000 updates a cycle                  16.000 updates a cycle
+================ ======================================= =====================================
+
+Each figure is from one run with the default seed. Random bins nearly always
+miss, so their rate is set by the evictions, and the pauses of this section
+cost a fifth of it. The rate of the hot traffic of run ``workload`` does not
+change.
+
+
 6. Running the models
 =====================
 
 ``make model`` translates each model and variant with ``rumur --threads 2
---deadlock-detection stuttering`` into ``build/model/``, compiles it with
-``cc -O2 -mcx16 ... -lpthread`` and runs it under ``timeout 300``. A model
+--pack-state off --deadlock-detection stuttering`` into ``build/model/``,
+compiles it with ``cc -O2 -mcx16 ... -lpthread`` and runs it under ``timeout
+300``. Rumur comes from Debian's package ``rumur``. A model
 passes with ``No error found``, which requires every cover to be reached and the
 liveness proof to succeed. A variant passes only when it stops on the error
 given in Section 5. A missing tool, a crash or a run longer than five minutes
 fails the target. Each run's output stays in ``build/model/NAME.log``, with
 the error trace at its end. The fields of empty entries, stages and slots are
-undefined in both models, so that idle states compare equal.
+undefined in both models, and the pipeline model clears the age bits of a
+leaving entry, so that states that differ only in them compare equal.

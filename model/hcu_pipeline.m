@@ -4,13 +4,13 @@
 -- ============================================================================
 
 const
-  ENTRIES         : 4;
+  ENTRIES         : 5;
   GROUP           : 2;
-  RESERVE         : 2;
+  RESERVE         : 4;
   ROWS            : 2;
   OTHER_BINS      : 1;
   COUNT_MAX       : 2;
-  UPDATE_BUDGET   : 4;
+  UPDATE_BUDGET   : 5;
   RETIRE_AT       : 2;
   FORWARD_LAST    : 5;
   READOUT_DEPTH   : 1;
@@ -38,8 +38,8 @@ type
   Word    : array[Half] of Value;
   Stage   : 0..LAST_STAGE;
   Kind    : enum { UPDATE, READOUT };
-  Marker  : enum { NO_MARKER, FLUSH, BIST };
-  Mode    : enum { RESET_CLEAR, RUN, FLUSH_DRAIN, FLUSH_READOUT, BIST_DRAIN };
+  Marker  : enum { NO_MARKER, COMMAND };
+  Mode    : enum { RESET_CLEAR, RUN, DRAIN, FLUSH_READOUT, BIST_SETTLE };
 
   CacheEntry : record
     valid   : boolean;
@@ -113,6 +113,18 @@ begin
   return n;
 end;
 
+function leaving_entries() : 0..ENTRIES;
+var n : 0..ENTRIES;
+begin
+  n := 0;
+  for e : Entry do
+    if entry[e].chosen then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 function combine_empty() : boolean;
 begin
   return combine.marker = NO_MARKER & forall s : Slot do combine.item[s] = NONE end;
@@ -127,6 +139,33 @@ end;
 function merges_now() : boolean;
 begin
   return combine_has_items() & (TEST_AT_COMBINE | free_entries() >= GROUP);
+end;
+
+function merging_items() : 0..GROUP;
+var n : 0..GROUP;
+begin
+  n := 0;
+  if merges_now() then
+    for s : Slot do
+      if combine.item[s] != NONE then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function has_candidate() : boolean;
+begin
+  return exists e : Entry do entry[e].valid & !entry[e].chosen end;
+end;
+
+-- A flush and a BIST start drain alike, so the kind of command is chosen
+-- when the drain ends, and every drain state is explored once
+function drain_ends() : boolean;
+begin
+  return mode = DRAIN & free_entries() = ENTRIES
+       & !pipe[0].valid & !pipe[1].valid & !pipe[2].valid & !pipe[3].valid;
 end;
 
 function link_open() : boolean;
@@ -165,6 +204,17 @@ begin
   undefine pipe[s].word;
 end;
 
+-- A chosen entry leaves the age order, and its bits are cleared so that
+-- states differing only in them compare equal
+procedure choose(e : Entry);
+begin
+  entry[e].chosen := true;
+  for f : Entry do
+    older[e][f] := false;
+    older[f][e] := false;
+  end;
+end;
+
 -- Most recently updated goes last in the age order
 procedure touch(e : Entry);
 begin
@@ -174,6 +224,22 @@ begin
       older[f][e] := entry[f].valid;
     end;
   end;
+end;
+
+-- March C- leaves every word zero, and BIST discards every count
+procedure march();
+begin
+  for r : Row do
+    for h : Half do
+      sram[r][h] := 0;
+    end;
+  end;
+  for c : Bin do
+    ghost[c] := 0;
+    other_bank[c] := 0;
+  end;
+  accepted := 0;
+  mode := RUN;
 end;
 
 -- Counts not yet in the stored word of a bin
@@ -213,6 +279,47 @@ end;
 function committed(b : Bin) : Value;
 begin
   return current(bin_row(b), bin_half(b));
+end;
+
+-- Accepted total of every bin of the bank against its stored word and the
+-- counts still on the way, in one pass over the state
+function counts_match() : boolean;
+var
+  total : array[Bin] of Total;
+  word  : Value;
+begin
+  for c : Bin do
+    total[c] := 0;
+  end;
+  for e : Entry do
+    if entry[e].valid then
+      total[entry[e].bin] := total[entry[e].bin] + entry[e].sum;
+    end;
+  end;
+  for s : Slot do
+    if combine.item[s] != NONE then
+      total[combine.item[s]] := total[combine.item[s]] + 1;
+    end;
+  end;
+  for s := 0 to 2 do
+    if pipe[s].valid & pipe[s].kind = UPDATE then
+      total[pipe[s].row * HALVES + pipe[s].half] := total[pipe[s].row * HALVES + pipe[s].half] + pipe[s].delta;
+    end;
+  end;
+
+  for c : Bin do
+    if own_bank(c) & mode != RESET_CLEAR then
+      word := committed(c);
+      if isundefined(expect[c]) then
+        if word = POISON | saturate(word + total[c]) != ghost[c] then
+          return false;
+        end;
+      elsif word != expect[c] | saturate(total[c]) != ghost[c] then
+        return false;
+      end;
+    end;
+  end;
+  return true;
 end;
 
 -- ============================================================================
@@ -255,46 +362,60 @@ end;
 -- One clock cycle
 -- ============================================================================
 
-ruleset first : Item; second : Item; marker : Marker; ready : boolean do
+ruleset first : Item; second : Item; marker : Marker; bist : boolean; ready : boolean do
 rule "cycle"
     (first = NONE -> second = NONE)
   & (second != NONE -> first < second)
   & (marker != NO_MARKER -> first = NONE)
-  & ((first != NONE | marker != NO_MARKER) -> can_load())
-  & accepted + (first != NONE ? 1 : 0) + (second != NONE ? 1 : 0) <= UPDATE_BUDGET
+  & (bist -> first = NONE & marker = NO_MARKER)
   & (ready -> readout_count > 0)
+  & accepted + (first != NONE ? 1 : 0) + (second != NONE ? 1 : 0) <= UPDATE_BUDGET
+  & (bist -> drain_ends())
+  & ((first != NONE | marker != NO_MARKER) -> can_load())
 ==>
 var
-  stage      : array[Stage] of Operation;
-  memory     : array[Row] of Word;
-  cache      : array[Entry] of CacheEntry;
-  age        : array[Entry] of array[Entry] of boolean;
-  free       : 0..ENTRIES;
-  merging    : boolean;
-  loading    : boolean;
-  draining   : boolean;
-  phase      : Mode;
-  issue      : Operation;
-  base       : Word;
-  truth      : Word;
-  result     : Word;
-  found      : boolean;
-  victim     : Entry;
-  has_first  : boolean;
-  first_bank : boolean;
-  in_flight  : 0..7;
-  b          : Bin;
-  target     : Entry;
+  free        : 0..ENTRIES;
+  merging     : boolean;
+  loading     : boolean;
+  draining    : boolean;
+  phase       : Mode;
+  front_busy  : boolean;
+  pipe_busy   : boolean;
+  in_flight   : 0..7;
+  issue       : Operation;
+  modified    : boolean;
+  base        : Word;
+  truth       : Word;
+  result      : Word;
+  read_data   : Word;
+  found       : boolean;
+  leaving     : 0..ENTRIES;
+  items       : 0..GROUP;
+  want        : boolean;
+  has_first   : boolean;
+  has_second  : boolean;
+  victim      : Entry;
+  partner     : Entry;
+  first_bank  : boolean;
+  b           : Bin;
+  target      : Entry;
 begin
-  stage    := pipe;
-  memory   := sram;
-  cache    := entry;
-  age      := older;
+  -- Every test below reads the registered state of the cycle, so each
+  -- register is computed before the one it feeds is overwritten.
   free     := free_entries();
   merging  := merges_now();
   loading  := can_load();
   phase    := mode;
-  draining := phase = FLUSH_DRAIN | phase = BIST_DRAIN;
+  draining := phase = DRAIN;
+
+  front_busy := pipe[0].valid | pipe[1].valid | pipe[2].valid | pipe[3].valid;
+  pipe_busy  := exists s : Stage do pipe[s].valid end;
+  in_flight  := 0;
+  for s := 0 to 1 do
+    if pipe[s].valid & pipe[s].kind = READOUT then
+      in_flight := in_flight + 1;
+    end;
+  end;
 
   issue.valid := false;
   undefine issue.kind;
@@ -305,34 +426,23 @@ begin
   undefine issue.word;
 
   -- ------------------------------------------------------------------
-  -- SRAM write at the edge ending c3
-  -- ------------------------------------------------------------------
-  if stage[3].valid then
-    for h : Half do
-      if stage[3].kind != UPDATE | stage[3].half = h then
-        assert stage[3].word[h] != POISON "poison stored";
-        sram[stage[3].row][h] := stage[3].word[h];
-      end;
-    end;
-  end;
-
-  -- ------------------------------------------------------------------
   -- c2 modify, with forwarding from c3 up to FORWARD_LAST
   -- ------------------------------------------------------------------
-  if stage[2].valid then
-    base := stage[2].data;
+  modified := pipe[2].valid;
+  if modified then
+    base := pipe[2].data;
     found := false;
     for s := 3 to FORWARD_LAST do
-      if !found & stage[s].valid & stage[s].row = stage[2].row then
-        base := stage[s].word;
+      if !found & pipe[s].valid & pipe[s].row = pipe[2].row then
+        base := pipe[s].word;
         found := true;
       end;
     end;
 
-    if stage[3].valid & stage[3].row = stage[2].row then
-      truth := stage[3].word;
+    if pipe[3].valid & pipe[3].row = pipe[2].row then
+      truth := pipe[3].word;
     else
-      truth := memory[stage[2].row];
+      truth := sram[pipe[2].row];
     end;
 
     for h : Half do
@@ -341,105 +451,155 @@ begin
     assert base = truth "stale word used";
 
     result := base;
-    switch stage[2].kind
+    switch pipe[2].kind
     case UPDATE:
-      result[stage[2].half] := saturate(base[stage[2].half] + stage[2].delta);
+      result[pipe[2].half] := saturate(base[pipe[2].half] + pipe[2].delta);
     case READOUT:
-      assert readout_next = stage[2].row "readout out of order";
+      assert readout_next = pipe[2].row "readout out of order";
       for h : Half do
-        assert base[h] = expect[stage[2].row * HALVES + h] "readout count wrong";
-        undefine expect[stage[2].row * HALVES + h];
+        assert base[h] = expect[pipe[2].row * HALVES + h] "readout count wrong";
+        undefine expect[pipe[2].row * HALVES + h];
         result[h] := 0;
       end;
       readout_count := readout_count + 1;
-      if stage[2].row < ROWS - 1 then
-        readout_next := stage[2].row + 1;
+      if pipe[2].row < ROWS - 1 then
+        readout_next := pipe[2].row + 1;
       else
         undefine readout_next;
       end;
     end;
+  end;
 
-    pipe[3] := stage[2];
+  -- ------------------------------------------------------------------
+  -- c0 read, the SRAM reads at the edge ending c0
+  -- ------------------------------------------------------------------
+  if pipe[0].valid then
+    for h : Half do
+      if pipe[3].valid & pipe[3].row = pipe[0].row then
+        read_data[h] := POISON;
+      else
+        read_data[h] := sram[pipe[0].row][h];
+      end;
+    end;
+  end;
+
+  -- ------------------------------------------------------------------
+  -- SRAM write at the edge ending c3
+  -- ------------------------------------------------------------------
+  if pipe[3].valid then
+    for h : Half do
+      if pipe[3].kind != UPDATE | pipe[3].half = h then
+        assert pipe[3].word[h] != POISON "poison stored";
+        sram[pipe[3].row][h] := pipe[3].word[h];
+      end;
+    end;
+  end;
+
+  -- ------------------------------------------------------------------
+  -- Stage registers, c5 down to c1
+  -- ------------------------------------------------------------------
+  pipe[5] := pipe[4];
+  pipe[4] := pipe[3];
+  undefine pipe[4].kind;
+  undefine pipe[4].half;
+  if modified then
+    pipe[3] := pipe[2];
     pipe[3].word := result;
     undefine pipe[3].data;
     undefine pipe[3].delta;
   else
     empty_stage(3);
   end;
+  pipe[2] := pipe[1];
+  pipe[1] := pipe[0];
+  if pipe[1].valid then
+    pipe[1].data := read_data;
+  end;
 
   -- ------------------------------------------------------------------
-  -- Write history c4 and c5
+  -- Victims for the next cycle, from registered state
   -- ------------------------------------------------------------------
-  pipe[5] := stage[4];
-  pipe[4] := stage[3];
-  undefine pipe[4].kind;
-  undefine pipe[4].half;
 
-  -- ------------------------------------------------------------------
-  -- c1 data register and c0 read, the SRAM reads at the edge ending c0
-  -- ------------------------------------------------------------------
-  pipe[2] := stage[1];
-  pipe[1] := stage[0];
-  if stage[0].valid then
-    for h : Half do
-      if stage[3].valid & stage[3].row = stage[0].row then
-        pipe[1].data[h] := POISON;
-      else
-        pipe[1].data[h] := memory[stage[0].row][h];
+  -- Entries leaving now count as free, and every item of the merging group
+  -- counts as a miss. The candidates are the entries not leaving, retired
+  -- ones first, then the least recently updated, in the order before the
+  -- merge.
+  leaving := leaving_entries();
+  items := merging_items();
+  want := draining | free + leaving < RESERVE + items;
+
+  has_first := false;
+  has_second := false;
+  if want then
+    for e : Entry do
+      if entry[e].valid & !entry[e].chosen then
+        if forall f : Entry do
+             (f = e | !entry[f].valid | entry[f].chosen
+              | (entry[e].retired & !entry[f].retired)
+              | (entry[e].retired = entry[f].retired & older[e][f]))
+           end then
+          victim := e;
+          has_first := true;
+        end;
+      end;
+    end;
+  end;
+  if has_first then
+    first_bank := own_bank(entry[victim].bin);
+    for e : Entry do
+      if entry[e].valid & !entry[e].chosen & own_bank(entry[e].bin) != first_bank then
+        if forall f : Entry do
+             (f = e | !entry[f].valid | entry[f].chosen
+              | own_bank(entry[f].bin) = first_bank
+              | (entry[e].retired & !entry[f].retired)
+              | (entry[e].retired = entry[f].retired & older[e][f]))
+           end then
+          partner := e;
+          has_second := true;
+        end;
       end;
     end;
   end;
 
-  -- ------------------------------------------------------------------
-  -- Entries chosen last cycle leave
-  -- ------------------------------------------------------------------
-  for e : Entry do
-    if cache[e].chosen then
-      if own_bank(cache[e].bin) then
-        assert !issue.valid "two evictions to one bank";
-        issue.valid := true;
-        issue.kind  := UPDATE;
-        issue.row   := bin_row(cache[e].bin);
-        issue.half  := bin_half(cache[e].bin);
-        issue.delta := cache[e].sum;
-      else
-        other_bank[cache[e].bin] := saturate(other_bank[cache[e].bin] + cache[e].sum);
-      end;
-      empty_entry(e);
-    end;
+  -- A waiting group that merges once the leaving entries are free needs
+  -- the next victims behind them, or the stream of evictions breaks.
+  if combine_has_items() & !merging & leaving > 0 & free + leaving >= GROUP & has_candidate() then
+    assert has_first "eviction stream broken while a group waits";
   end;
 
   -- ------------------------------------------------------------------
   -- Merge, one group per cycle
   -- ------------------------------------------------------------------
+  -- Entries leaving in this cycle are still valid here, so they are never
+  -- allocated, and they stop matching.
   if merging then
     for s : Slot do
       if combine.item[s] != NONE then
         b := combine.item[s];
         found := false;
         for e : Entry do
-          if cache[e].valid & !cache[e].retired & (LEAVER_MATCHES | !cache[e].chosen) & cache[e].bin = b then
+          if entry[e].valid & !entry[e].retired & (LEAVER_MATCHES | !entry[e].chosen) & entry[e].bin = b then
             target := e;
             found := true;
           end;
         end;
-        if found & cache[target].chosen then
+        if found & entry[target].chosen then
           -- The add lands in the leaving entry and is freed with it
-        elsif found then
-          entry[target].sum := entry[target].sum + 1;
         else
-          for e : Entry do
-            if !found & !cache[e].valid & !entry[e].valid then
-              target := e;
-              found := true;
+          if found then
+            entry[target].sum := entry[target].sum + 1;
+          else
+            for e : Entry do
+              if !found & !entry[e].valid then
+                target := e;
+                found := true;
+              end;
             end;
+            assert found "count lost, no free entry";
+            entry[target].valid := true;
+            entry[target].bin   := b;
+            entry[target].sum   := 1;
           end;
-          assert found "count lost, no free entry";
-          entry[target].valid := true;
-          entry[target].bin   := b;
-          entry[target].sum   := 1;
-        end;
-        if entry[target].valid then
           if entry[target].sum >= RETIRE_AT then
             entry[target].retired := true;
           end;
@@ -453,53 +613,36 @@ begin
   end;
 
   -- ------------------------------------------------------------------
-  -- Victims for the next cycle, from registered state
+  -- Entries chosen last cycle leave
   -- ------------------------------------------------------------------
-
-  -- Evictions run during a drain or below the reserve, retired entries
-  -- first, then the least recently updated. Entries leaving in this cycle
-  -- are still valid here and must be skipped.
-  has_first := false;
   for e : Entry do
-    if cache[e].valid & !cache[e].chosen & (draining | free < RESERVE) then
-      if forall f : Entry do
-           (f = e | !cache[f].valid | cache[f].chosen
-            | !(draining | free < RESERVE)
-            | (cache[e].retired & !cache[f].retired)
-            | (cache[e].retired = cache[f].retired & age[e][f]))
-         end then
-        victim := e;
-        has_first := true;
+    if entry[e].chosen then
+      if own_bank(entry[e].bin) then
+        assert !issue.valid "two evictions to one bank";
+        issue.valid := true;
+        issue.kind  := UPDATE;
+        issue.row   := bin_row(entry[e].bin);
+        issue.half  := bin_half(entry[e].bin);
+        issue.delta := entry[e].sum;
+      else
+        other_bank[entry[e].bin] := saturate(other_bank[entry[e].bin] + entry[e].sum);
       end;
+      empty_entry(e);
     end;
   end;
+
   if has_first then
-    entry[victim].chosen := true;
-    first_bank := own_bank(cache[victim].bin);
-    for e : Entry do
-      if cache[e].valid & !cache[e].chosen & own_bank(cache[e].bin) != first_bank
-         & (draining | free < RESERVE) then
-        if forall f : Entry do
-             (f = e | !cache[f].valid | cache[f].chosen
-              | own_bank(cache[f].bin) = first_bank
-              | !(draining | free < RESERVE)
-              | (cache[e].retired & !cache[f].retired)
-              | (cache[e].retired = cache[f].retired & age[e][f]))
-           end then
-          entry[e].chosen := true;
-        end;
-      end;
-    end;
+    choose(victim);
+  end;
+  if has_second then
+    choose(partner);
   end;
 
   -- ------------------------------------------------------------------
   -- Marker at the merge stage
   -- ------------------------------------------------------------------
-  if combine.marker = FLUSH then
-    mode := FLUSH_DRAIN;
-    combine.marker := NO_MARKER;
-  elsif combine.marker = BIST then
-    mode := BIST_DRAIN;
+  if combine.marker = COMMAND then
+    mode := DRAIN;
     combine.marker := NO_MARKER;
   end;
 
@@ -521,16 +664,16 @@ begin
   -- ------------------------------------------------------------------
   -- Clear, flush and BIST sequencing
   -- ------------------------------------------------------------------
-  in_flight := readout_count;
-  for s := 0 to 1 do
-    if stage[s].valid & stage[s].kind = READOUT then
-      in_flight := in_flight + 1;
-    end;
-  end;
-
   switch phase
-  case FLUSH_DRAIN:
-    if free = ENTRIES & !stage[0].valid & !stage[1].valid & !stage[2].valid & !stage[3].valid then
+  case DRAIN:
+    if bist then
+      -- The collars switch only when c0 to c5 are empty
+      if pipe_busy then
+        mode := BIST_SETTLE;
+      else
+        march();
+      end;
+    elsif free = ENTRIES & !front_busy then
       mode := FLUSH_READOUT;
       sweep_row := 0;
       readout_next := 0;
@@ -548,20 +691,9 @@ begin
       accepted := 0;
     end;
 
-  case BIST_DRAIN:
-    if free = ENTRIES & forall s : Stage do !stage[s].valid end then
-      -- March C- leaves every word zero
-      for r : Row do
-        for h : Half do
-          sram[r][h] := 0;
-        end;
-      end;
-      for c : Bin do
-        ghost[c] := 0;
-        other_bank[c] := 0;
-      end;
-      accepted := 0;
-      mode := RUN;
+  case BIST_SETTLE:
+    if !pipe_busy then
+      march();
     end;
 
   case RESET_CLEAR:
@@ -574,7 +706,8 @@ begin
     mode := RUN;
 
   case FLUSH_READOUT:
-    if in_flight < READOUT_DEPTH then
+    -- Words leaving c2 now are already counted in the readout queue
+    if in_flight + readout_count < READOUT_DEPTH then
       assert !issue.valid "readout meets an eviction";
       issue.valid := true;
       issue.kind  := READOUT;
@@ -604,13 +737,7 @@ end;
 -- ============================================================================
 
 invariant "counts match"
-  forall b : Bin do
-    (own_bank(b) & mode != RESET_CLEAR)
-      -> (isundefined(expect[b])
-            -> (committed(b) != POISON & saturate(committed(b) + pending(b)) = ghost[b]))
-       & (!isundefined(expect[b])
-            -> (committed(b) = expect[b] & saturate(pending(b)) = ghost[b]))
-  end;
+  counts_match();
 
 invariant "other bank counts match"
   forall b : Bin do
@@ -625,7 +752,7 @@ invariant "one live entry per bin"
     end
   end;
 
-liveness "link reopens" mode = RUN & combine_empty();
+liveness "link reopens" mode = RUN & !(combine_has_items() & !merges_now());
 
 -- ============================================================================
 -- Cases that must be reached
@@ -664,6 +791,22 @@ cover "retired entry beside a new entry of its bin"
 cover "counter saturates"
   pipe[2].valid & pipe[2].kind = UPDATE
   & current(pipe[2].row, pipe[2].half) + pipe[2].delta > COUNT_MAX;
+
+cover "entry kept by a quiet cache"
+  mode = RUN & combine_empty() & leaving_entries() = 0 & has_candidate();
+
+cover "leaving entries hold back a victim"
+  mode = RUN & free_entries() < RESERVE & has_candidate()
+  & free_entries() + leaving_entries() >= RESERVE + merging_items();
+
+cover "merging items alone start an eviction"
+  mode = RUN & has_candidate()
+  & free_entries() + leaving_entries() >= RESERVE
+  & free_entries() + leaving_entries() < RESERVE + merging_items();
+
+cover "group waits behind leaving entries"
+  mode = RUN & combine_has_items() & !merges_now() & leaving_entries() > 0
+  & free_entries() + leaving_entries() >= GROUP & has_candidate();
 
 cover "readout held by the port"
   mode = FLUSH_READOUT & readout_count = READOUT_DEPTH;

@@ -13,6 +13,7 @@ MODEL_CHECKS  := hcu_messages hcu_pipeline
 MODEL_FAULTS  := messages_command_out_of_band \
                  messages_bist_early \
                  pipeline_reserve_1 \
+                 pipeline_reserve_3 \
                  pipeline_window_c4 \
                  pipeline_window_c3 \
                  pipeline_test_at_combine \
@@ -38,6 +39,7 @@ $(MODEL_DIR)/hcu_%.m: model/hcu_%.m
 FAULT_messages_command_out_of_band := group arrives outside normal operation|drained count wrong
 FAULT_messages_bist_early          := during BIST|invariant "counts match" failed
 FAULT_pipeline_reserve_1           := deadlock
+FAULT_pipeline_reserve_3           := eviction stream broken while a group waits
 FAULT_pipeline_window_c4           := poison read used
 FAULT_pipeline_window_c3           := stale word used
 FAULT_pipeline_test_at_combine     := count lost, no free entry
@@ -55,6 +57,10 @@ $(MODEL_DIR)/pipeline_reserve_1.m: model/hcu_pipeline.m
 	mkdir -p $(MODEL_DIR)
 	sed -e 's/^\(  RESERVE *:\).*/\1 1;/' $< > $@
 
+$(MODEL_DIR)/pipeline_reserve_3.m: model/hcu_pipeline.m
+	mkdir -p $(MODEL_DIR)
+	sed -e 's/^\(  RESERVE *:\).*/\1 3;/' $< > $@
+
 $(MODEL_DIR)/pipeline_window_c4.m: model/hcu_pipeline.m
 	mkdir -p $(MODEL_DIR)
 	sed -e 's/^\(  FORWARD_LAST *:\).*/\1 4;/' $< > $@
@@ -65,7 +71,7 @@ $(MODEL_DIR)/pipeline_window_c3.m: model/hcu_pipeline.m
 
 $(MODEL_DIR)/pipeline_test_at_combine.m: model/hcu_pipeline.m
 	mkdir -p $(MODEL_DIR)
-	sed -e 's/^\(  TEST_AT_COMBINE *:\).*/\1 true;/' -e 's/^\(  UPDATE_BUDGET *:\).*/\1 5;/' $< > $@
+	sed -e 's/^\(  TEST_AT_COMBINE *:\).*/\1 true;/' -e 's/^\(  UPDATE_BUDGET *:\).*/\1 6;/' $< > $@
 
 $(MODEL_DIR)/pipeline_leaver_matches.m: model/hcu_pipeline.m
 	mkdir -p $(MODEL_DIR)
@@ -75,8 +81,9 @@ $(MODEL_DIR)/pipeline_leaver_matches.m: model/hcu_pipeline.m
 # Verifiers
 # =============================================================================
 
+# Unpacked states make the pipeline model's verifier about a fifth faster
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
-	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $@ $<
+	$(RUMUR) --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuttering --output $@ $<
 
 $(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c
 	$(MODEL_CC) -O2 -mcx16 -o $@ $< -lpthread
