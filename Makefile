@@ -252,6 +252,26 @@ check-floorplan-bad:
 	fi
 
 # ------------------------------------------------------------------------------
+#  Unit picture
+# ------------------------------------------------------------------------------
+
+# Placed cells of both levels coloured by unit, with every slice copy drawn
+# from the slice's own database. It reads a finished build and does not
+# run the flow, so PICTURE_BUILD can name the folder of another build.
+PICTURE_BUILD ?= build
+PICTURE_STAGE ?= 7_final
+PICTURE_DIR   ?= build/picture
+
+.PHONY: unit-picture
+
+unit-picture:
+	@mkdir -p $(PICTURE_DIR)
+	@TOP_DB=$(PICTURE_BUILD)/hcu/$(PICTURE_STAGE).odb SLICE_DB=$(PICTURE_BUILD)/hcu_slice/$(PICTURE_STAGE).odb \
+	    OUTPUT=$(PICTURE_DIR)/hcu_units.png $(OPENROAD) -python scripts/unit_picture.py \
+	    > $(PICTURE_DIR)/unit_picture.log 2>&1 || { tail -n 20 $(PICTURE_DIR)/unit_picture.log; exit 1; }
+	@grep '^unit_picture:' $(PICTURE_DIR)/unit_picture.log
+
+# ------------------------------------------------------------------------------
 #  Sign-off
 # ------------------------------------------------------------------------------
 
