@@ -264,9 +264,16 @@ unit. It must be held low for at least 8 cycles with ``clk`` running.
 * After ``rst_n`` is released the unit writes zero to every bin. This takes at
   most 200 cycles. Until it is complete, ``lane_ready`` and ``reg_ack`` stay low.
   A register request held from the first cycle after release is taken when the
-  clear is complete.
+  clear is complete, and a read returns the state after the clear (``STATUS``
+  and ``BIST_FAIL`` zero). A lane beat held from that cycle is accepted in the
+  first cycle with ``lane_ready`` high and is counted.
 * After the clear every bin is zero, whatever the macros held before, and
   whatever counts were in flight when reset was asserted.
+* A flush or a BIST that a reset cuts short is abandoned and does not resume.
+  ``rdo_valid`` stays low until the next flush, which streams all 2,048 beats
+  from beat 0. ``STATUS.FLUSH_DONE`` and ``STATUS.BIST_DONE`` read zero after
+  the reset, and so does ``BIST_FAIL``, also for a macro that miscompared
+  before the reset.
 
 The color bus stations have no reset. The bus keeps its two-cycle latency through
 a reset, and a beat presented while ``rst_n`` is low appears at ``color_out``
@@ -314,6 +321,10 @@ Counter event and ``CLEAR_COUNTERS``        events of the eight cycles before th
                                             or may not be counted, order free
 Reset in mid-traffic                        every bin is zero after the clear, counters and flags
                                             are zero, a readout in progress is abandoned
+Reset during a flush                        the readout is abandoned, ``FLUSH_DONE`` reads zero and
+                                            the next flush streams all 2,048 beats (Section 7)
+Reset during a BIST                         the BIST is abandoned, ``BIST_DONE`` and ``BIST_FAIL``
+                                            read zero, every bin is zero after the clear (Section 7)
 Access in the first cycle after reset       lanes are not accepted and a register request waits
                                             until the clear is complete
 Color beat during reset                     passed through with its two-cycle latency

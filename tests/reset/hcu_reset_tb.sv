@@ -12,7 +12,7 @@ module hcu_reset_tb;
   localparam real SHIFT_PERIOD   = 10.0;
   localparam int  POWER_CYCLES   = 4;
   localparam int  RESET_CYCLES   = 10;
-  localparam int  RESETS         = 2;
+  localparam int  RESETS         = 4;
   localparam int  CLEAR_LIMIT    = 200;
   localparam int  ACCESS_LIMIT   = 20;
   localparam int  FLUSH_LIMIT    = 3000;
@@ -20,9 +20,11 @@ module hcu_reset_tb;
   localparam int  TAIL_CYCLES    = 20;
   localparam int  SCAN_FILL      = 400;
   localparam int  SHIFT_CYCLES   = SCAN_FILL + 64;
-  localparam int  CYCLE_LIMIT    = 8000;
+  localparam int  CYCLE_LIMIT    = 14000;
   localparam int  POKE_BEATS     = 4;
   localparam int  MACROS         = SLICES * BANKS;
+  localparam int  FLUSH_CUT_BEAT = 320;
+  localparam int  BIST_CUT_CYCLE = 500;
 
   // ==========================================================================
   // Ports and unit
@@ -100,14 +102,18 @@ module hcu_reset_tb;
   int release_cycle [RESETS];
   int clear_cycle [RESETS];
   int ack_cycle [RESETS];
+  int ack_zero_words [RESETS];
+  string reset_case [RESETS];
   int errors = 0;
 
   initial begin
     for (int k = 0; k < RESETS; k++) begin
-      assert_cycle[k]  = -1;
-      release_cycle[k] = -1;
-      clear_cycle[k]   = -1;
-      ack_cycle[k]     = -1;
+      assert_cycle[k]   = -1;
+      release_cycle[k]  = -1;
+      clear_cycle[k]    = -1;
+      ack_cycle[k]      = -1;
+      ack_zero_words[k] = -1;
+      reset_case[k]     = "-";
     end
   end
 
@@ -119,6 +125,39 @@ module hcu_reset_tb;
 
   task automatic next_cycle();
     @(negedge clk);
+  endtask
+
+  // ---------------------------------------------------------------- named rules
+  localparam int ACK_BEFORE_CLEAR      = 0;
+  localparam int REGISTER_AFTER_RESET  = 1;
+  localparam int LANE_READY_IN_COMMAND = 2;
+  localparam int RDO_VALID_OUTSIDE     = 3;
+  localparam int CASE_NOT_REACHED      = 4;
+  localparam int RULES                 = 5;
+
+  string rule_name  [RULES];
+  int    rule_count [RULES];
+  int    rule_first [RULES];
+
+  initial begin
+    rule_name[ACK_BEFORE_CLEAR]      = "ack_before_clear";
+    rule_name[REGISTER_AFTER_RESET]  = "register_after_reset";
+    rule_name[LANE_READY_IN_COMMAND] = "lane_ready_in_command";
+    rule_name[RDO_VALID_OUTSIDE]     = "rdo_valid_outside_flush";
+    rule_name[CASE_NOT_REACHED]      = "case_not_reached";
+    for (int k = 0; k < RULES; k++) begin
+      rule_count[k] = 0;
+      rule_first[k] = -1;
+    end
+  end
+
+  task automatic violation(int rule, string message);
+    errors += 1;
+    if (rule_count[rule] == 0)
+      rule_first[rule] = cycle;
+    rule_count[rule] += 1;
+    if (rule_count[rule] <= 3)
+      $display("RESET SIM ERROR cycle %0d: %s: %s", cycle, rule_name[rule], message);
   endtask
 
   // ==========================================================================
@@ -200,6 +239,25 @@ module hcu_reset_tb;
   bit traffic = 0;
   int traffic_beats = 0;
 
+  // lane_closed is set from the cycle after a command's acknowledge, and
+  // readout_open from a flush write until its last beat. A reset clears both.
+  bit lane_closed = 0;
+  bit readout_open = 0;
+  logic rdo_valid_before = 1'b0;
+  logic rdo_valid_at_assert [RESETS];
+  int   beats_at_assert [RESETS];
+  int   zero_at_assert [RESETS];
+  int   flush_cut_reset = -1;
+  int   bist_cut_reset = -1;
+  int   bist_ack_cycle = -1;
+  int   bist_cut_flags = -1;
+  bit   flush_done = 0;
+
+  // Macro word counts
+  int known_words;
+  int zero_words;
+  int known_outputs;
+
   // With +shift_after_clear the shift follows the clear after the reset from
   // power-up, and its unload shows the flops that reset leaves unknown.
   bit shift_after_clear = 0;
@@ -239,8 +297,15 @@ module hcu_reset_tb;
 
     // Outputs held low by reset
     if (rst_n === 1'b0 && !in_shift) begin
-      if (assert_cycle[resets] < 0)
-        assert_cycle[resets] = cycle;
+      if (assert_cycle[resets] < 0) begin
+        assert_cycle[resets]        = cycle;
+        rdo_valid_at_assert[resets] = rdo_valid_before;
+        beats_at_assert[resets]     = beats_seen;
+        count_macro_words();
+        zero_at_assert[resets]      = zero_words;
+      end
+      lane_closed  = 0;
+      readout_open = 0;
       if (lane_ready !== 1'b0) error("lane_ready not low while rst_n is low");
       if (rdo_valid !== 1'b0)  error("rdo_valid not low while rst_n is low");
       if (reg_ack !== 1'b0)    error("reg_ack not low while rst_n is low");
@@ -258,9 +323,20 @@ module hcu_reset_tb;
         check_known(RDO_DATA, $isunknown(rdo_data));
       if (reg_ack === 1'b0 && reg_rdata !== '0)
         error("reg_rdata not zero while reg_ack is low");
-      if (reg_ack === 1'b1 && ack_cycle[resets - 1] < 0)
+      if (reg_ack === 1'b1 && ack_cycle[resets - 1] < 0) begin
         ack_cycle[resets - 1] = cycle;
+        count_macro_words();
+        ack_zero_words[resets - 1] = zero_words;
+        if (zero_words != MACROS * ROWS)
+          violation(ACK_BEFORE_CLEAR, $sformatf("first reg_ack after release %0d with %0d of %0d macro words zero",
+                                                resets, zero_words, MACROS * ROWS));
+      end
+      if (lane_closed && lane_ready === 1'b1)
+        violation(LANE_READY_IN_COMMAND, "lane_ready high after a command was acknowledged");
+      if (!readout_open && rdo_valid === 1'b1)
+        violation(RDO_VALID_OUTSIDE, "rdo_valid high with no flush running");
     end
+    rdo_valid_before = rdo_valid;
 
     // Color stations have no reset and are checked from the third cycle
     if (cycle >= 2 && !in_shift) begin
@@ -290,6 +366,8 @@ module hcu_reset_tb;
         error($sformatf("rdo_last %b on beat %0d", rdo_last, beats_seen));
       last_seen = rdo_last === 1'b1;
       beats_seen += 1;
+      if (last_seen)
+        readout_open = 0;
     end
 
     if (cycle >= CYCLE_LIMIT) begin
@@ -304,9 +382,6 @@ module hcu_reset_tb;
   // The macro copy that this bench compiles starts every word and the read
   // port at X, as the macro powers up. known_words counts the words that are
   // known, zero_words those that are zero.
-  int known_words;
-  int zero_words;
-  int known_outputs;
 
   // A netlist names each macro with an escaped identifier, whose closing
   // space the preprocessor drops, so the space before .memory is needed.
@@ -347,6 +422,27 @@ module hcu_reset_tb;
 
   `undef COUNT_SLICE
   `undef COUNT_MACRO
+
+  // The collar fail bits are read on RTL only, where their names are fixed.
+  // -1 stands for a netlist.
+  function automatic int collar_flags();
+`ifdef NETLIST
+    return -1;
+`else
+    int flags;
+    flags = 0;
+    `define FLAG_SLICE(SLICE) \
+      flags += int'(dut.SLICE.u_bank_0.fail === 1'b1) + int'(dut.SLICE.u_bank_1.fail === 1'b1) \
+             + int'(dut.SLICE.u_bank_2.fail === 1'b1) + int'(dut.SLICE.u_bank_3.fail === 1'b1);
+    `FLAG_SLICE(u_slice_nw)
+    `FLAG_SLICE(u_slice_ne)
+    `FLAG_SLICE(u_slice_sw)
+    `FLAG_SLICE(u_slice_se)
+    `undef FLAG_SLICE
+    return flags;
+`endif
+  endfunction
+
   `undef MACRO_0
   `undef MACRO_1
   `undef MACRO_2
@@ -457,10 +553,20 @@ module hcu_reset_tb;
     unknown_outputs = 0;
     report_unload();
     $display("");
-    $display("%-6s %-9s %-9s %-16s %s", "reset", "asserted", "released", "lane_ready high", "first reg_ack");
+    $display("%-6s %-9s %-9s %-16s %-14s %-15s %s", "reset", "asserted", "released", "lane_ready high",
+             "first reg_ack", "words zero", "case");
     for (int k = 0; k < RESETS; k++)
-      $display("%-6d %-9s %-9s %-16s %s", k + 1, cycle_text(assert_cycle[k]), cycle_text(release_cycle[k]),
-               cycle_text(clear_cycle[k]), cycle_text(ack_cycle[k]));
+      $display("%-6d %-9s %-9s %-16s %-14s %-15s %s", k + 1, cycle_text(assert_cycle[k]),
+               cycle_text(release_cycle[k]), cycle_text(clear_cycle[k]), cycle_text(ack_cycle[k]),
+               cycle_text(ack_zero_words[k]), reset_case[k]);
+    if (bist_cut_reset >= 0)
+      $display("reset %0d cut a BIST %0d cycles after its acknowledge, collar fail bits set %s, %0d macro words zero",
+               bist_cut_reset + 1, assert_cycle[bist_cut_reset] - bist_ack_cycle, cycle_text(bist_cut_flags),
+               zero_at_assert[bist_cut_reset]);
+    if (flush_cut_reset >= 0)
+      $display("reset %0d cut a flush after %0d readout beats, rdo_valid %b in the cycle before, %0d macro words zero",
+               flush_cut_reset + 1, beats_at_assert[flush_cut_reset], rdo_valid_at_assert[flush_cut_reset],
+               zero_at_assert[flush_cut_reset]);
     $display("%-16s %-6s %-7s %-8s %s", "output", "from", "cycles", "unknown", "first unknown");
     for (int k = 0; k < CHECKS; k++)
       $display("%-16s %-6s %-7d %-8d %s", check_name[k], cycle_text(check_from[k]), check_count[k],
@@ -471,6 +577,10 @@ module hcu_reset_tb;
              unload_unknown_bits, unload_unknown_ports, SCAN_CHAINS, SCAN_FILL);
     $display("traffic beats accepted before the second reset %0d", traffic_beats);
     $display("readout beats %0d, errors %0d", beats_seen, errors);
+    for (int k = 0; k < RULES; k++) begin
+      if (rule_count[k] > 0)
+        $display("RESET SIM FAIL %s %0d times, first in cycle %0d", rule_name[k], rule_count[k], rule_first[k]);
+    end
     for (int k = 0; k < CHECKS; k++) begin
       if (x_count[k] > 0) begin
         unknown_outputs += 1;
@@ -492,24 +602,26 @@ module hcu_reset_tb;
   // Reset and clear
   // ==========================================================================
   // The pulse is asserted and released between clock edges.
-  task automatic reset_pulse();
+  task automatic reset_pulse(string name);
+    reset_case[resets] = name;
     rst_n = 1'b0;
     repeat (RESET_CYCLES) next_cycle();
     rst_n = 1'b1;
+    flush_done = 0;
     release_cycle[resets] = cycle + 1;
     resets += 1;
     for (int b = 0; b < (1 << BIN_BITS); b++)
       expected_bin[b] = '0;
   endtask
 
-  // A read of ID held from the first cycle after release is taken when the
-  // clear is complete, and so is a lane beat when one is waiting. lane_ready
-  // must stay low until then.
-  task automatic clear_after_release(bit beat_waiting);
+  // A register read held from the first cycle after release is taken when
+  // the clear is complete, and so is a lane beat when one is waiting.
+  // lane_ready must stay low until then.
+  task automatic clear_after_release(bit beat_waiting, bit [7:0] address, bit [31:0] expected);
     logic [31:0] rdata;
     int          waited;
     fork
-      access_register(1'b0, REG_ID, '0, CLEAR_LIMIT + ACCESS_LIMIT, rdata);
+      access_register(1'b0, address, '0, CLEAR_LIMIT + ACCESS_LIMIT, rdata);
       if (beat_waiting)
         send_beat(POKE_BEATS, CLEAR_LIMIT + ACCESS_LIMIT);
       begin
@@ -528,8 +640,17 @@ module hcu_reset_tb;
           error($sformatf("%0d of %0d macro words zero after the clear", zero_words, MACROS * ROWS));
       end
     join
-    if (rdata !== HCU_ID)
-      error($sformatf("ID reads %h after the clear", rdata));
+    if (rdata !== expected)
+      violation(REGISTER_AFTER_RESET, $sformatf("register 0x%02h reads %h in the read held from release, expected %h",
+                                                address, rdata, expected));
+  endtask
+
+  task automatic read_after_reset(bit [7:0] address, bit [31:0] expected);
+    logic [31:0] rdata;
+    access_register(1'b0, address, '0, ACCESS_LIMIT, rdata);
+    if (rdata !== expected)
+      violation(REGISTER_AFTER_RESET, $sformatf("register 0x%02h reads %h after the clear, expected %h",
+                                                address, rdata, expected));
   endtask
 
   // ==========================================================================
@@ -554,8 +675,9 @@ module hcu_reset_tb;
   task automatic flush_and_compare();
     logic [31:0] rdata;
     int          waited;
-    beats_seen = 0;
-    last_seen  = 0;
+    beats_seen   = 0;
+    last_seen    = 0;
+    readout_open = 1;
     fork
       access_register(1'b1, REG_CONTROL, 32'(1 << CTRL_FLUSH), ACCESS_LIMIT, rdata);
       begin
@@ -574,8 +696,81 @@ module hcu_reset_tb;
     join
     if (beats_seen != BEATS)
       error($sformatf("%0d readout beats, expected %0d", beats_seen, BEATS));
+    for (int b = 0; b < (1 << BIN_BITS); b++)
+      expected_bin[b] = '0;
     repeat (4) next_cycle();
     read_expect(REG_STATUS, 32'(1 << STAT_FLUSH_DONE));
+    flush_done = 1;
+  endtask
+
+  // ==========================================================================
+  // Reset during a command
+  // ==========================================================================
+  // Booked beats go out in the flush, and the lanes are driven from the
+  // cycle after its acknowledge. rst_n falls once FLUSH_CUT_BEAT beats have
+  // been taken, with rdo_ready high through the reset.
+  task automatic reset_during_flush();
+    logic [31:0] rdata;
+    int          waited;
+    for (int beat = 0; beat < POKE_BEATS; beat++)
+      send_beat(beat, ACCESS_LIMIT);
+    repeat (10) next_cycle();
+    beats_seen   = 0;
+    last_seen    = 0;
+    readout_open = 1;
+    access_register(1'b1, REG_CONTROL, 32'(1 << CTRL_FLUSH), ACCESS_LIMIT, rdata);
+    lane_closed = 1;
+    traffic     = 1;
+    waited      = 0;
+    while (beats_seen < FLUSH_CUT_BEAT) begin
+      next_cycle();
+      rdo_ready = (cycle % 5) != 0;
+      waited += 1;
+      if (waited > FLUSH_LIMIT) begin
+        error($sformatf("%0d readout beats in %0d cycles", beats_seen, FLUSH_LIMIT));
+        finish_run();
+      end
+    end
+    rdo_ready = 1'b1;
+    flush_cut_reset = resets;
+    reset_pulse("flush");
+    traffic    = 0;
+    lane_valid = '0;
+    if (rdo_valid_at_assert[flush_cut_reset] !== 1'b1 || beats_at_assert[flush_cut_reset] >= BEATS)
+      violation(CASE_NOT_REACHED, "no readout beat pending when rst_n fell");
+    clear_after_release(1, REG_STATUS, '0);
+    read_after_reset(REG_BIST_FAIL, '0);
+    repeat (10) next_cycle();
+    read_after_reset(REG_ACCEPTED, 32'(LANES));
+  endtask
+
+  // The lanes are driven from the cycle after the BIST start's acknowledge.
+  // The bench's macro copy carries a coupling fault that the march finds
+  // in its second element, so rst_n falls after that miscompare and before
+  // the march ends. The reset must discard it.
+  task automatic reset_during_bist();
+    logic [31:0] rdata;
+    access_register(1'b1, REG_CONTROL, 32'(1 << CTRL_BIST_START), ACCESS_LIMIT, rdata);
+    bist_ack_cycle = cycle;
+    lane_closed = 1;
+    traffic     = 1;
+    while (cycle + 1 < bist_ack_cycle + BIST_CUT_CYCLE - 12)
+      next_cycle();
+    read_expect(REG_STATUS, 32'(1 << STAT_BUSY) | (32'(flush_done) << STAT_FLUSH_DONE));
+    read_expect(REG_BIST_FAIL, '0);
+    while (cycle + 1 < bist_ack_cycle + BIST_CUT_CYCLE)
+      next_cycle();
+    bist_cut_reset = resets;
+    bist_cut_flags = collar_flags();
+    reset_pulse("BIST");
+    traffic    = 0;
+    lane_valid = '0;
+    if (bist_cut_flags == 0)
+      violation(CASE_NOT_REACHED, "no collar had flagged the faulty macro when rst_n fell");
+    clear_after_release(1, REG_BIST_FAIL, '0);
+    read_after_reset(REG_STATUS, '0);
+    repeat (10) next_cycle();
+    read_after_reset(REG_ACCEPTED, 32'(LANES));
   endtask
 
   // ==========================================================================
@@ -593,8 +788,17 @@ module hcu_reset_tb;
     end
   endtask
 
+  // With +reset_case=flush or +reset_case=bist the run goes from the reset
+  // from power-up straight to that case alone.
+  string only_case = "";
+
   initial begin
     shift_after_clear = $test$plusargs("shift_after_clear");
+    void'($value$plusargs("reset_case=%s", only_case));
+    if (only_case != "" && only_case != "flush" && only_case != "bist") begin
+      error($sformatf("unknown +reset_case=%s", only_case));
+      finish_run();
+    end
 
     // Power-up, every flop and macro word unknown
     next_cycle();
@@ -604,8 +808,8 @@ module hcu_reset_tb;
     repeat (POWER_CYCLES) next_cycle();
 
     // Reset from power-up
-    reset_pulse();
-    clear_after_release(0);
+    reset_pulse("power-up");
+    clear_after_release(0, REG_ID, HCU_ID);
     read_expect(REG_STATUS, '0);
     read_expect(REG_BIST_FAIL, '0);
     read_expect(REG_ACCEPTED, '0);
@@ -613,20 +817,40 @@ module hcu_reset_tb;
       shift_pattern();
       finish_run();
     end
-    for (int beat = 0; beat < POKE_BEATS; beat++)
-      send_beat(beat, ACCESS_LIMIT);
-    repeat (10) next_cycle();
-    read_expect(REG_ACCEPTED, 32'(POKE_BEATS * LANES));
-    flush_and_compare();
 
-    // Reset in mid-traffic, with the lanes driven through it
-    traffic = 1;
-    repeat (TRAFFIC_CYCLES) next_cycle();
-    reset_pulse();
-    traffic = 0;
-    lane_valid = '0;
-    clear_after_release(1);
-    read_expect(REG_STATUS, '0);
+    if (only_case == "") begin
+      for (int beat = 0; beat < POKE_BEATS; beat++)
+        send_beat(beat, ACCESS_LIMIT);
+      repeat (10) next_cycle();
+      read_expect(REG_ACCEPTED, 32'(POKE_BEATS * LANES));
+      flush_and_compare();
+
+      // Reset in mid-traffic, with the lanes driven through it
+      traffic = 1;
+      repeat (TRAFFIC_CYCLES) next_cycle();
+      reset_pulse("traffic");
+      traffic = 0;
+      lane_valid = '0;
+      clear_after_release(1, REG_ID, HCU_ID);
+      read_expect(REG_STATUS, '0);
+      for (int beat = 0; beat < POKE_BEATS; beat++)
+        send_beat(beat, ACCESS_LIMIT);
+      repeat (10) next_cycle();
+      read_expect(REG_ACCEPTED, 32'((POKE_BEATS + 1) * LANES));
+      flush_and_compare();
+    end
+
+    // Reset during a BIST, then during a flush
+    if (only_case != "flush")
+      reset_during_bist();
+    if (only_case != "bist")
+      reset_during_flush();
+
+    // A failed case leaves bins that the bench cannot predict
+    if (errors > 0)
+      finish_run();
+
+    // Bins after the last case's clear
     for (int beat = 0; beat < POKE_BEATS; beat++)
       send_beat(beat, ACCESS_LIMIT);
     repeat (10) next_cycle();

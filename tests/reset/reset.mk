@@ -2,17 +2,23 @@
 # reset.mk : four-state reset simulation in Icarus
 # ============================================================================
 
-IVERILOG        ?= iverilog
-VVP             ?= vvp
-RESET_DIR       := build/reset_sim
+IVERILOG         ?= iverilog
+VVP              ?= vvp
+RESET_DIR        := build/reset_sim
 RESET_RTL        = $(shell grep -v '^\s*\(#\|$$\)' $(or $(FILE_LIST),rtl/files.f))
-RESET_TB        := tests/reset/hcu_reset_tb.sv
-RESET_CELLS     := tb/icg_cell.sv
-RESET_MACRO     := $(RESET_DIR)/fakeregfile_128x64.sv
-RESET_TIMEOUT   ?= 300
-RESET_BAD_PATCH := tests/cases/reset_bad/hcu_sequencer.patch
-RESET_BAD_FILE  := rtl/hcu_sequencer.sv
-RESET_BAD_NAME  := lane_ready
+RESET_TB         := tests/reset/hcu_reset_tb.sv
+RESET_CELLS      := tb/icg_cell.sv
+RESET_MACRO      := $(RESET_DIR)/fakeregfile_128x64.sv
+RESET_TIMEOUT    ?= 300
+RESET_BAD_PATCH  := tests/cases/reset_bad/hcu_sequencer.patch
+RESET_BAD_FILE   := rtl/hcu_sequencer.sv
+RESET_BAD_NAME   := lane_ready
+RESET_HOLD_PATCH := tests/cases/reset_bad/hcu_sequencer_hold.patch
+
+# The reset during a BIST needs a macro that miscompares before rst_n falls.
+# This coupling fault changes a word only when a write sets bit 45 of row 37,
+# which the march does and the bench's counts never reach.
+RESET_FAULT      := +sram_fault=u_slice_ne.u_bank_1 +sram_fault_kind=coupling
 
 FINAL_TOP_NETLIST     ?= build/signoff/hcu/layout/final.v
 FINAL_SLICE_NETLIST   ?= build/signoff/hcu_slice/layout/final.v
@@ -48,7 +54,7 @@ define reset_run
 	    $(2) $(RESET_MACRO) $(RESET_TB) > $(RESET_DIR)/$(1).compile.log 2>&1 \
 	    || { grep -v 'sorry: constant selects' $(RESET_DIR)/$(1).compile.log | tail -n 20; \
 	         echo "$(1): compile failed"; exit 1; }; \
-	timeout $(3) $(VVP) -n $(RESET_DIR)/$(1).vvp $(5) > $(RESET_DIR)/$(1).log 2>&1; \
+	timeout $(3) $(VVP) -n $(RESET_DIR)/$(1).vvp $(RESET_FAULT) $(5) > $(RESET_DIR)/$(1).log 2>&1; \
 	echo "$(1): exit $$?, $$(( $$(date +%s) - start )) s" >> $(RESET_DIR)/$(1).log
 endef
 
@@ -60,17 +66,19 @@ define reset_verdict
 	    || { grep '^RESET SIM' $(RESET_DIR)/$(1).log | head -n 20; echo "$(1) failed"; exit 1; }
 endef
 
-# $(call reset_bad_verdict,NAME,WHAT)
+# $(call reset_bad_verdict,NAME,WHAT,FAILURES)
+# The run must fail and name every output or rule in FAILURES.
 define reset_bad_verdict
 	@if grep -q '^RESET SIM PASS' $(RESET_DIR)/$(1).log; then \
 	    echo "$(1): passed a design $(2)"; exit 1; \
-	elif grep -q '^RESET SIM FAIL $(RESET_BAD_NAME) unknown' $(RESET_DIR)/$(1).log; then \
-	    grep '^RESET SIM FAIL' $(RESET_DIR)/$(1).log; \
-	    echo "$(1): failed on $(RESET_BAD_NAME), as it must"; \
-	else \
-	    tail -n 20 $(RESET_DIR)/$(1).log; \
-	    echo "$(1): did not reach the expected verdict"; exit 1; \
-	fi
+	fi; \
+	for failure in $(3); do \
+	    grep -q "^RESET SIM FAIL $$failure " $(RESET_DIR)/$(1).log || { \
+	        tail -n 20 $(RESET_DIR)/$(1).log; \
+	        echo "$(1): did not fail on $$failure"; exit 1; }; \
+	done; \
+	grep '^RESET SIM FAIL' $(RESET_DIR)/$(1).log; \
+	echo "$(1): failed on $(3), as it must"
 endef
 
 # ---------------------------------------------------------------- good design
@@ -81,15 +89,27 @@ reset-sim:
 
 # ---------------------------------------------------------------- bad design
 # The sequencer state loses its reset in a patched copy, so lane_ready must be
-# reported unknown. The target passes only on that verdict.
+# reported unknown.
+#
+# In the second copy a running flush or BIST holds the sequencer state ahead
+# of reset. It passes the reset from power-up and the one in mid-traffic, so
+# each of its runs goes straight to one command case, where the held read
+# must be acknowledged before the clear is done and, after the BIST, STATUS
+# must read BIST_DONE.
 reset-sim-bad:
 	$(reset_macro)
-	@mkdir -p $(RESET_DIR)/bad
-	@rm -f $(RESET_DIR)/bad/$(notdir $(RESET_BAD_FILE))
+	@mkdir -p $(RESET_DIR)/bad $(RESET_DIR)/bad_hold
+	@rm -f $(RESET_DIR)/bad/$(notdir $(RESET_BAD_FILE)) $(RESET_DIR)/bad_hold/$(notdir $(RESET_BAD_FILE))
 	patch -s -o - $(RESET_BAD_FILE) $(RESET_BAD_PATCH) > $(RESET_DIR)/bad/$(notdir $(RESET_BAD_FILE)).tmp
 	@mv $(RESET_DIR)/bad/$(notdir $(RESET_BAD_FILE)).tmp $(RESET_DIR)/bad/$(notdir $(RESET_BAD_FILE))
+	patch -s -o - $(RESET_BAD_FILE) $(RESET_HOLD_PATCH) > $(RESET_DIR)/bad_hold/$(notdir $(RESET_BAD_FILE)).tmp
+	@mv $(RESET_DIR)/bad_hold/$(notdir $(RESET_BAD_FILE)).tmp $(RESET_DIR)/bad_hold/$(notdir $(RESET_BAD_FILE))
 	$(call reset_run,reset_sim_bad,$(patsubst $(RESET_BAD_FILE),$(RESET_DIR)/bad/$(notdir $(RESET_BAD_FILE)),$(RESET_RTL)) $(RESET_CELLS),$(RESET_TIMEOUT))
-	$(call reset_bad_verdict,reset_sim_bad,whose sequencer state has no reset)
+	$(call reset_bad_verdict,reset_sim_bad,whose sequencer state has no reset,$(RESET_BAD_NAME))
+	$(call reset_run,reset_sim_bad_flush,$(patsubst $(RESET_BAD_FILE),$(RESET_DIR)/bad_hold/$(notdir $(RESET_BAD_FILE)),$(RESET_RTL)) $(RESET_CELLS),$(RESET_TIMEOUT),,+reset_case=flush)
+	$(call reset_bad_verdict,reset_sim_bad_flush,whose flush holds against reset,ack_before_clear)
+	$(call reset_run,reset_sim_bad_bist,$(patsubst $(RESET_BAD_FILE),$(RESET_DIR)/bad_hold/$(notdir $(RESET_BAD_FILE)),$(RESET_RTL)) $(RESET_CELLS),$(RESET_TIMEOUT),,+reset_case=bist)
+	$(call reset_bad_verdict,reset_sim_bad_bist,whose BIST holds against reset,ack_before_clear register_after_reset)
 
 # ---------------------------------------------------------------- final netlists
 # Both levels' netlists with the scan simulation's cell models, which bring
@@ -130,4 +150,4 @@ reset-sim-netlist-bad:
 	python3 tests/reset/tie_pins.py --netlist $(FINAL_TOP_NETLIST) --ties $(RESET_BAD_TIES) \
 	    --out $(RESET_DIR)/bad/hcu.v
 	$(call reset_run,reset_sim_netlist_bad,$(RESET_NETLIST_SOURCES) $(RESET_DIR)/bad/hcu.v,$(RESET_NETLIST_TIMEOUT),-DNETLIST)
-	$(call reset_bad_verdict,reset_sim_netlist_bad,whose reset synchronizer has no reset)
+	$(call reset_bad_verdict,reset_sim_netlist_bad,whose reset synchronizer has no reset,$(RESET_BAD_NAME))
