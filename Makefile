@@ -541,5 +541,5 @@ clean-flow:
 -include tests/bist/bist.mk
 -include scripts/targets/targets.mk
 -include scripts/reports.mk
-
 -include scripts/flat_reference.mk
+-include scripts/records.mk

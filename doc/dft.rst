@@ -10,9 +10,9 @@ copies, and no chain leaves its partition. The SRAMs are off the chains. Each
 has a collar and is tested by a March C- controller in its slice, started
 through the register port. The ports and registers named here are specified
 in the *Chindwin-HCU interface specification*, and the floorplan in the
-*Chindwin-HCU specification*. Figures are from the final build of the flow
-of commit 68f590c, on which both levels are signed off, unless another run is
-named.
+*Chindwin-HCU specification*. The tables of results and of the chains and
+macros are written from the release build by ``make record-tables`` and
+``make bist-sim``, and each names the build and commit it was read from.
 
 
 1. Test ports and modes
@@ -55,91 +55,32 @@ reset synchronizer (``u_reset_sync``) ``rst_n`` asserts at once and releases byp
                                       after two ``clk`` edges                to the reset stages
 gating of ``lane_ready``,             by the synchronizer output             by ``rst_n`` itself
 ``rdo_valid`` and ``reg_ack``
-21 spine clock gates (``ICGx2``)      test enable follows ``scan_en``        test enable high, every gate open
+spine clock gates (``ICGx*``)         test enable follows ``scan_en``        test enable high, every gate open
 ===================================== ====================================== =====================================
 
 The two synchronizer flops (``u_reset_sync.sync_stage[0]_reg`` and
 ``u_reset_sync.sync_stage[1]_reg``) are the only flops off the chains. They
-have an asynchronous clear and no scan twin.
+have an asynchronous clear and no scan twin. The count of clock gates and of
+flops off the chains is given for each partition in Section 2.
 
 
 2. Scan chains
 ==============
 
-The unit holds 20,175 scan flops, 4,463 in the spine and 3,928 in each slice.
-The chains of a partition are balanced, so the spine's hold 371 or 372 flops
-and a slice's 327 or 328, against the limit of 400. Every flop inverts, so a
-chain of odd length delivers its input inverted at ``scan_out``. The chains
-at the unit's pins are listed below. The own chain is the chain's index
-inside its partition, where a slice's ``scan_in[c]`` pin feeds its chain
-``c``. The table is written by ``make dft-tables`` (``scripts/dft_tables.tcl``),
+The flow balances the chains of each partition. The partitions, their chains
+and the flops outside them are listed below, against the limit of 400 flops
+a chain. Other flops are flops without a scan twin.
+
+.. include:: ../runs/tables/scan_partitions.rst
+
+Every flop inverts, so a chain of odd length delivers its input inverted at
+``scan_out``. The chains at the unit's pins are listed below. The own chain is
+the chain's index inside its partition, where a slice's ``scan_in[c]`` pin
+feeds its chain ``c``. Both tables are written by ``scripts/dft_tables.tcl``,
 which follows every top pin through the spine's buffers and inverters to the
 first flop or slice pin, and counts any inversion on the way.
 
-=============== ================ ============== ========= ====== ========
-Scan input      Scan output      Partition      Own chain Length Inverted
-=============== ================ ============== ========= ====== ========
-``scan_in[0]``  ``scan_out[0]``  ``hcu``        0         371    yes
-``scan_in[1]``  ``scan_out[1]``  ``hcu``        1         372    no
-``scan_in[2]``  ``scan_out[2]``  ``hcu``        2         372    no
-``scan_in[3]``  ``scan_out[3]``  ``hcu``        3         372    no
-``scan_in[4]``  ``scan_out[4]``  ``hcu``        4         372    no
-``scan_in[5]``  ``scan_out[5]``  ``hcu``        5         372    no
-``scan_in[6]``  ``scan_out[6]``  ``hcu``        6         372    no
-``scan_in[7]``  ``scan_out[7]``  ``hcu``        7         372    no
-``scan_in[8]``  ``scan_out[8]``  ``hcu``        8         372    no
-``scan_in[9]``  ``scan_out[9]``  ``hcu``        9         372    no
-``scan_in[10]`` ``scan_out[10]`` ``hcu``        10        372    no
-``scan_in[11]`` ``scan_out[11]`` ``hcu``        11        372    no
-``scan_in[12]`` ``scan_out[12]`` ``u_slice_nw`` 0         327    yes
-``scan_in[13]`` ``scan_out[13]`` ``u_slice_nw`` 1         327    yes
-``scan_in[14]`` ``scan_out[14]`` ``u_slice_nw`` 2         328    no
-``scan_in[15]`` ``scan_out[15]`` ``u_slice_nw`` 3         327    yes
-``scan_in[16]`` ``scan_out[16]`` ``u_slice_nw`` 4         327    yes
-``scan_in[17]`` ``scan_out[17]`` ``u_slice_nw`` 5         328    no
-``scan_in[18]`` ``scan_out[18]`` ``u_slice_nw`` 6         327    yes
-``scan_in[19]`` ``scan_out[19]`` ``u_slice_nw`` 7         327    yes
-``scan_in[20]`` ``scan_out[20]`` ``u_slice_nw`` 8         328    no
-``scan_in[21]`` ``scan_out[21]`` ``u_slice_nw`` 9         327    yes
-``scan_in[22]`` ``scan_out[22]`` ``u_slice_nw`` 10        327    yes
-``scan_in[23]`` ``scan_out[23]`` ``u_slice_nw`` 11        328    no
-``scan_in[24]`` ``scan_out[24]`` ``u_slice_ne`` 0         327    yes
-``scan_in[25]`` ``scan_out[25]`` ``u_slice_ne`` 1         327    yes
-``scan_in[26]`` ``scan_out[26]`` ``u_slice_ne`` 2         328    no
-``scan_in[27]`` ``scan_out[27]`` ``u_slice_ne`` 3         327    yes
-``scan_in[28]`` ``scan_out[28]`` ``u_slice_ne`` 4         327    yes
-``scan_in[29]`` ``scan_out[29]`` ``u_slice_ne`` 5         328    no
-``scan_in[30]`` ``scan_out[30]`` ``u_slice_ne`` 6         327    yes
-``scan_in[31]`` ``scan_out[31]`` ``u_slice_ne`` 7         327    yes
-``scan_in[32]`` ``scan_out[32]`` ``u_slice_ne`` 8         328    no
-``scan_in[33]`` ``scan_out[33]`` ``u_slice_ne`` 9         327    yes
-``scan_in[34]`` ``scan_out[34]`` ``u_slice_ne`` 10        327    yes
-``scan_in[35]`` ``scan_out[35]`` ``u_slice_ne`` 11        328    no
-``scan_in[36]`` ``scan_out[36]`` ``u_slice_sw`` 0         327    yes
-``scan_in[37]`` ``scan_out[37]`` ``u_slice_sw`` 1         327    yes
-``scan_in[38]`` ``scan_out[38]`` ``u_slice_sw`` 2         328    no
-``scan_in[39]`` ``scan_out[39]`` ``u_slice_sw`` 3         327    yes
-``scan_in[40]`` ``scan_out[40]`` ``u_slice_sw`` 4         327    yes
-``scan_in[41]`` ``scan_out[41]`` ``u_slice_sw`` 5         328    no
-``scan_in[42]`` ``scan_out[42]`` ``u_slice_sw`` 6         327    yes
-``scan_in[43]`` ``scan_out[43]`` ``u_slice_sw`` 7         327    yes
-``scan_in[44]`` ``scan_out[44]`` ``u_slice_sw`` 8         328    no
-``scan_in[45]`` ``scan_out[45]`` ``u_slice_sw`` 9         327    yes
-``scan_in[46]`` ``scan_out[46]`` ``u_slice_sw`` 10        327    yes
-``scan_in[47]`` ``scan_out[47]`` ``u_slice_sw`` 11        328    no
-``scan_in[48]`` ``scan_out[48]`` ``u_slice_se`` 0         327    yes
-``scan_in[49]`` ``scan_out[49]`` ``u_slice_se`` 1         327    yes
-``scan_in[50]`` ``scan_out[50]`` ``u_slice_se`` 2         328    no
-``scan_in[51]`` ``scan_out[51]`` ``u_slice_se`` 3         327    yes
-``scan_in[52]`` ``scan_out[52]`` ``u_slice_se`` 4         327    yes
-``scan_in[53]`` ``scan_out[53]`` ``u_slice_se`` 5         328    no
-``scan_in[54]`` ``scan_out[54]`` ``u_slice_se`` 6         327    yes
-``scan_in[55]`` ``scan_out[55]`` ``u_slice_se`` 7         327    yes
-``scan_in[56]`` ``scan_out[56]`` ``u_slice_se`` 8         328    no
-``scan_in[57]`` ``scan_out[57]`` ``u_slice_se`` 9         327    yes
-``scan_in[58]`` ``scan_out[58]`` ``u_slice_se`` 10        327    yes
-``scan_in[59]`` ``scan_out[59]`` ``u_slice_se`` 11        328    no
-=============== ================ ============== ========= ====== ========
+.. include:: ../runs/tables/scan_chains.rst
 
 The order of the flops in every chain is written by the flow to
 ``build/hcu/scan_chains.txt`` and ``build/hcu_slice/scan_chains.txt``, in
@@ -154,9 +95,10 @@ spine edge.
 =================
 
 Shift runs at 100 MHz (period 10 ns) with ``test_mode`` and ``scan_en`` high
-and ``rst_n`` held high. The chains shift in parallel, and 372 shifts fill the
-longest. Each chain's ``scan_out`` then carries the bit that was driven at its
-``scan_in`` LENGTH shifts earlier, inverted where the table above says so.
+and ``rst_n`` held high. The chains shift in parallel, so the longest chain of
+Section 2 sets the number of shifts that fill them all. Each chain's
+``scan_out`` then carries the bit that was driven at its ``scan_in`` LENGTH
+shifts earlier, inverted where the table of Section 2 says so.
 
 The shift budget gives the tester and the chip's scan routing 4,000 ps of the
 period on each side of the unit. Every scan input and ``scan_en`` has a maximum
@@ -172,26 +114,12 @@ can therefore be written during shift, and their contents are lost. A reset
 after a scan test writes every bin to zero (*Chindwin-HCU interface
 specification*, Section 7).
 
-The results behind this section are listed below.
+The results behind this section are listed below. Setup and recovery are
+read at SS and hold and removal at FF, each the worst over the mode's input,
+output and internal paths. Flat timing gives the worst setup and hold slack
+of the assembled unit.
 
-=============================================== =========================================
-Check                                           Result
-=============================================== =========================================
-sign-off of ``hcu`` in mode shift               pass, setup +4,881 ps at SS, hold +5.8 ps
-                                                at FF
-sign-off of ``hcu_slice`` in mode shift         pass, setup +5,411 ps at SS, hold +4.1 ps
-                                                at FF
-shift simulation of all 60 chains, zero delay   pass on the final top of commit bdcea17
-                                                with its slice, not run again on the
-                                                final build
-flat timing of the unit in mode shift           pass, setup +4,881 ps at SS, hold +4.1 ps
-                                                at FF, on the final build
-=============================================== =========================================
-
-The flat figures come from the last flat timing run, on the balanced clock
-tree. On the earlier build of commit bdcea17, before the tree was balanced,
-flat timing missed hold in shift at input ports (``color_in_valid`` and the
-removal check of ``rst_n``), by up to 11.7 ps at SS and 1.8 ps at FF.
+.. include:: ../runs/tables/shift_results.rst
 
 
 4. Memory BIST
@@ -241,15 +169,18 @@ reset the register port takes no request until the clear is complete, at most
 4.3 Cycle count
 ---------------
 
-From the acknowledge of the start (cycle A) to ``BIST_DONE`` (cycle D) the
-BIST takes 1,294 cycles on an idle unit, against the limit of 3,000. The
-testbench's ``bist`` run measures this figure (``FIGURE bist_cycles``) and
-fails above 3,000. It gave 1,294 on the RTL and in the gate-level runs of
-both sign-offs, each on its level's synthesized and final netlist with the
-other level as RTL. The unit was also simulated with both levels' final
-netlists at once (``make bist-sim``, flow of commit 68f590c). There
-``lane_ready`` rose again 1,294 cycles after the start was acknowledged, and
-the read of ``BIST_DONE`` came 1,296 cycles after the start write.
+The BIST is counted from the acknowledge of the start (cycle A) to
+``BIST_DONE`` (cycle D) on an idle unit, against the limit of 3,000 cycles.
+The testbench's ``bist`` run measures ``D - A`` (``FIGURE bist_cycles``) and
+fails above 3,000. The simulation of both levels' final netlists at once
+(``make bist-sim``) counts to the acknowledge of the first ``STATUS`` read
+that shows ``BIST_DONE``, 1 to 3 cycles after D, and also gives the cycle in
+which ``lane_ready`` rises again. The counts are listed below. The sign-off
+rows are the ``bist`` run of sign-off's bench on the RTL and of its
+gate-level check on each level's synthesized and final netlist, with the
+other level as RTL, from several start states.
+
+.. include:: ../runs/tables/bist_cycles.rst
 
 4.4 Fail bits and macro placement
 ---------------------------------
@@ -257,40 +188,22 @@ the read of ``BIST_DONE`` came 1,296 cycles after the start write.
 Bit ``4s + bank`` of ``BIST_FAIL`` belongs to bank ``bank`` of slice ``s``,
 with the slices numbered 0 (``u_slice_nw``), 1 (``u_slice_ne``), 2
 (``u_slice_sw``) and 3 (``u_slice_se``). Each macro and its place in the
-unit's layout are listed below, in um from the die's lower left corner
-(252.720 x 210.600 um). The orientation is the macro's in the unit, after its
-slice's own. A macro in R0 has its pins on its west edge on M4, and one in MY
-on its east edge. The table is written by ``make dft-tables`` from the slice's
-and the top's final databases.
+unit's layout are listed below, in um from the die's lower left corner. The
+orientation is the macro's in the unit, after its slice's own. A macro in R0
+has its pins on its west edge on M4, and one in MY on its east edge. The
+table is written by ``scripts/dft_tables.tcl`` from the slice's and the top's
+final databases.
 
-=== =============================== =========== ================== ==================
-Bit Macro                           Orientation x (um)             y (um)
-=== =============================== =========== ================== ==================
-0   ``u_slice_nw.u_bank_0.u_macro`` R0          46.690 to 55.050   171.600 to 205.200
-1   ``u_slice_nw.u_bank_1.u_macro`` MY          27.530 to 35.890   171.600 to 205.200
-2   ``u_slice_nw.u_bank_2.u_macro`` R0          19.170 to 27.530   171.600 to 205.200
-3   ``u_slice_nw.u_bank_3.u_macro`` MY          0.010 to 8.370     171.600 to 205.200
-4   ``u_slice_ne.u_bank_0.u_macro`` MY          197.670 to 206.030 171.600 to 205.200
-5   ``u_slice_ne.u_bank_1.u_macro`` R0          216.830 to 225.190 171.600 to 205.200
-6   ``u_slice_ne.u_bank_2.u_macro`` MY          225.190 to 233.550 171.600 to 205.200
-7   ``u_slice_ne.u_bank_3.u_macro`` R0          244.350 to 252.710 171.600 to 205.200
-8   ``u_slice_sw.u_bank_0.u_macro`` R0          46.690 to 55.050   63.600 to 97.200
-9   ``u_slice_sw.u_bank_1.u_macro`` MY          27.530 to 35.890   63.600 to 97.200
-10  ``u_slice_sw.u_bank_2.u_macro`` R0          19.170 to 27.530   63.600 to 97.200
-11  ``u_slice_sw.u_bank_3.u_macro`` MY          0.010 to 8.370     63.600 to 97.200
-12  ``u_slice_se.u_bank_0.u_macro`` MY          197.670 to 206.030 63.600 to 97.200
-13  ``u_slice_se.u_bank_1.u_macro`` R0          216.830 to 225.190 63.600 to 97.200
-14  ``u_slice_se.u_bank_2.u_macro`` MY          225.190 to 233.550 63.600 to 97.200
-15  ``u_slice_se.u_bank_3.u_macro`` R0          244.350 to 252.710 63.600 to 97.200
-=== =============================== =========== ================== ==================
+.. include:: ../runs/tables/bist_macros.rst
 
 The testbench corrupts one named macro in its fault runs, and each run must
-set that macro's bit alone. The faults and the bits they set are listed below.
-Each run passed on the RTL and in the gate-level runs of both sign-offs. On
-the final netlists of both levels at once, a stuck-at fault in each of the
-16 macros and the two coupling kinds in a slice of each orientation set the
-faulty macro's bit alone, and the fault-free run set none (``make
-bist-sim``, 21 of 21 runs passed).
+set that macro's bit alone. Its fault runs and the bits they must set are
+listed below. They are runs of the bench that sign-off runs on the RTL and on
+each level's netlists. ``make bist-sim`` puts a stuck-at fault in each of the
+16 macros and both coupling kinds in a slice of each orientation into the
+final netlists of both levels at once, and passes only when every run sets
+the faulty macro's bit alone and the fault-free run sets none. Its result is
+given in Section 4.3.
 
 ========================== =========================================== =======
 Run                        Fault                                       Bit set

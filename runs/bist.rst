@@ -2,22 +2,21 @@
 Run record: memory BIST on the final netlists
 =============================================
 
-The march of all 16 macros was simulated on the final netlists of both levels,
-the top's netlist with its four copies of the slice's netlist, in Icarus Verilog
-13.0 without delays. Every run flagged its own corrupted macro alone, the
-fault-free run flagged none, and the march took 1,296 cycles from the start
-write to the read of ``BIST_DONE``, against the limit of 3,000. The figures
-below come from the final netlists of the flow of commit 2bbd035, the
-release build's (runs/release.rst, Section 8). ``make bist-sim`` and
-``make bist-sim-bad`` ran in a worktree of that commit on a build whose
-sign-off exports are those of the release build to the byte
-(``final.v`` sha256 68c70a058ad5 for the top, f702c524491e for the slice),
-and took 434 and 82 s. ``make bist-sim`` reads
-``build/signoff/hcu/layout/final.v`` and
-``build/signoff/hcu_slice/layout/final.v`` unless ``FINAL_TOP_NETLIST`` and
-``FINAL_SLICE_NETLIST`` name others, and the table names the commit of the
-worktree it runs in (``NETLIST_COMMIT``). The earlier netlists of the flows
-of commits bdcea17 and 68f590c gave the same cycle count and flags.
+The march of all 16 macros is simulated on the sign-off netlists of both
+levels, the top's netlist with its four copies of the slice's netlist, in
+Icarus Verilog 13.0 without delays. ``make bist-sim`` runs it once without a
+fault and once for each corrupted macro of its runs file, and passes only
+when every run flags its own macro alone, the fault-free run flags none, and
+each march ends within the limit of 3,000 cycles. The results of Sections 2 and 3 are those
+of the release build. Their tables name the build, its commit and the
+netlists they were read from, with each netlist's sha256.
+
+``make bist-sim`` reads ``build/signoff/hcu/layout/final.v`` and
+``build/signoff/hcu_slice/layout/final.v``, or the netlists that
+``FINAL_TOP_NETLIST`` and ``FINAL_SLICE_NETLIST`` name, with the top's DEF
+beside its netlist. The tables name the commit that ``BUILD_COMMIT`` gives,
+or the checkout's own where it is not set. The working files go to
+``BIST_DIR`` (``build/bist_sim``).
 
 
 1. Method
@@ -38,8 +37,8 @@ The cycle count runs from the cycle of ``reg_ack`` of the start write to the
 cycle of ``reg_ack`` of the first ``STATUS`` read that shows ``BIST_DONE``. A
 read returns the state of the cycle after it is taken and the reads are three
 cycles apart, so the count is 1 to 3 cycles above ``D - A`` of the
-*Chindwin-HCU interface specification*, Section 6. ``lane_ready`` rose again
-1,294 cycles after the start was acknowledged in every run, the figure that the
+*Chindwin-HCU interface specification*, Section 6. The testbench also counts
+the cycles from the same acknowledge to the rise of ``lane_ready``, which the
 testbench's ``bist`` run measures on RTL.
 
 The cell models are those of the scan shift simulation, written from the
@@ -78,37 +77,29 @@ netlist. ``u_slice_ne`` and ``u_slice_se`` are placed ``N`` (R0), and
 ``u_slice_nw`` and ``u_slice_sw`` ``FN`` (MY). Each coupling kind runs in one
 macro of each orientation, and the check fails if a runs file leaves one out.
 
-``tests/bist/bist_runs.py`` runs the simulations three at a time and passes a
-run only when the simulator exits 0 with the testbench's clean verdict, exactly
-one fault was injected and in the named macro, ``BIST_FAIL`` equals the
-expected value and the cycle count is at most 3,000. A flag in the wrong
+``tests/bist/bist_runs.py`` runs the simulations ``BIST_JOBS`` at a time (3
+unless set) and passes a run only when the simulator exits 0 with the
+testbench's clean verdict, exactly one fault was injected and in the named
+macro, ``BIST_FAIL`` equals the expected value and the cycle count is at most
+3,000. A flag in the wrong
 macro, no flag at all or an extra flag is a mismatch and exits 1. A crash, a
 time-out of 900 s, a missing figure or a fault in the wrong instance exits 2.
-Either fails ``make bist-sim``. The script writes the table of Section 2 on
-every run, failing rows included.
+Either fails ``make bist-sim``. The script writes the table of Section 2
+(``runs/tables/bist_runs.rst``) whenever every run could be judged, failing
+rows included. When a run could not be judged it leaves the table as it was
+and says so.
 
 
 2. Results
 ==========
 
-.. include:: bist_table.rst
+The runs on the release build's netlists are listed below. The two cycle
+counts run from the acknowledge of the start write, to the acknowledge of the
+first ``STATUS`` read that shows ``BIST_DONE`` (done read) and to the rise of
+``lane_ready``. The march does not depend on the data read, so every run
+should give the same counts.
 
-The cycle count was the same in every run, because the march does not depend
-on the data read. The run times on the final netlists are given in the
-following table, for one simulator process each, with a layout build of eight
-threads sharing the machine.
-
-============================================= ============
-Step                                          Time
-============================================= ============
-compile of both netlists and the testbench    10 to 12 s
-one run (1,450 cycles from reset)             55 to 76 s
-``make bist-sim``, 21 runs on 3 cores         7.7 min
-``make bist-sim-bad``, 2 runs                 1.3 min
-============================================= ============
-
-On the netlists of the flow of commit bdcea17, on a quieter machine, a run
-took 48 to 55 s and ``make bist-sim`` 6.1 to 6.7 minutes.
+.. include:: tables/bist_runs.rst
 
 
 3. Bad case
@@ -118,13 +109,11 @@ took 48 to 55 s and ``make bist-sim`` 6.1 to 6.7 minutes.
 whose two expectations are wrong on purpose. The stuck-at fault in
 ``u_slice_se.u_bank_0`` is expected at bit 8, the bit of the mirrored slice's
 macro, and the fault-free run is expected to flag bit 6. The target passes only
-when the check exits 1 with one mismatch for every run. On the final
-netlists of the flow of commit 68f590c it did::
+when the check exits 1 with one mismatch for every run, and only then writes
+the check's lines (``runs/tables/bist_bad.rst``). On the release build's
+netlists it gave the following.
 
-    BIST CHECK MISMATCH u_slice_se_u_bank_0_stuck: flagged 12, expected 8
-    BIST CHECK MISMATCH none: no bit flagged, expected 6
-    BIST CHECK FAIL 2 of 2 runs
-    bist-sim-bad: all 2 wrong expectations failed, as they must
+.. include:: tables/bist_bad.rst
 
 The fault runs of Section 2 are the bad inputs of the march itself. Each one
 would fail the check if its macro went unflagged or another bit were set.
