@@ -215,51 +215,24 @@ setup at SS and hold at FF, the worse of modes func and bist. The slice
 columns time the slice alone against the budgets of Section 3.5. The unit
 columns time the assembled unit flat, over all four slice copies, so they give
 the whole crossing from the spine's register to the slice's or back. Both come
-from the netlists and parasitics that sign-off exported for the flow of commit
-68f590c (``make port-slack``, ``scripts/slice_port_slack.tcl``), and both read
-the parasitics before the SDC, as sign-off does, so that the port reference is
-chosen on extracted wires. ``scan_en`` is held by case analysis in every mode
-and has no timed path.
+from the netlists and parasitics that sign-off exported
+(``scripts/slice_port_slack.tcl``), and both read the parasitics before the
+SDC, as sign-off does, so that the port reference is chosen on extracted
+wires. ``scan_en`` is held by case analysis in every mode and has no timed
+path.
 
-============== ====== ==== =========== ========== ========== =========
-Port           Dir    Bits Slice setup Slice hold Unit setup Unit hold
-============== ====== ==== =========== ========== ========== =========
-``bist_fail``  output 4    +353.1      +30.9      +776.3     +53.1
-``cmd_bist``   input  1    +403.4      +11.0      +710.5     +88.8
-``cmd_done``   output 1    +385.3      +20.2      +807.5     +58.8
-``cmd_valid``  input  1    +383.1      +18.6      +677.6     +104.7
-``evt_evict``  output 2    +387.8      +12.0      +788.6     +70.1
-``evt_hit``    output 3    +380.0      +14.1      +776.8     +76.4
-``evt_miss``   output 3    +369.5      +13.8      +796.4     +73.3
-``rdo_credit`` input  1    +405.7      +11.3      +766.6     +31.2
-``rdo_data``   output 64   +375.7      +9.9       +802.5     +57.8
-``rdo_valid``  output 1    +404.8      +14.1      +807.9     +63.7
-``rst_n``      input  1    +390.8      +14.1      +430.0     +117.4
-``scan_en``    input  1    held        held       held       held
-``scan_in``    input  12   +186.8      +8.3       +184.9     +62.7
-``scan_out``   output 12   +137.1      +49.0      +124.2     +130.3
-``upd_credit`` output 1    +380.6      +24.6      +797.6     +65.2
-``upd_inc``    input  64   +351.4      +9.8       +737.9     +30.0
-``upd_index``  input  40   +363.8      +9.4       +767.4     +32.4
-``upd_valid``  input  4    +365.4      +15.7      +764.5     +42.3
-============== ====== ==== =========== ========== ========== =========
+.. include:: tables/budgets_slice_ports.rst
 
-Every port meets its budget. The slice keeps at least 351 ps of setup slack at
-its functional ports (``upd_inc``), against the margins of 390 to 460 ps
-estimated in Section 3.2, and the assembled crossings keep at least 430 ps
-(``rst_n``) and 678 ps at the update and command inputs. The least hold slack
-is 8.3 ps at the slice's ``scan_in`` and 9.4 ps at its functional inputs
-(``upd_index``), and 30.0 ps in the unit (``upd_inc``). The scan ports keep
-137.1 ps at the slice and 124.2 ps in the unit at 850 MHz.
+Every port meets its budget. The slice keeps at least 351 ps of setup slack
+at its functional ports (``upd_inc``), against the margins of 390 to 460 ps
+estimated in Section 3.2, and the assembled crossings keep at least 441 ps
+(``rst_n``) and 651 ps at the update and command inputs. The least hold
+slack is 8.3 ps at the slice's ``scan_in`` and 9.4 ps at its functional
+inputs (``upd_index``), and 24.3 ps in the unit (``upd_inc``). The scan
+ports keep 137.1 ps at the slice and 123.8 ps in the unit at 850 MHz.
 
 In mode shift the test ports have a budget of their own. Their slack is listed
 below in the same way. The other ports have the functional budgets in shift
 too and are covered by the table above.
 
-============ ====== ==== =========== ========== ========== =========
-Port         Dir    Bits Slice setup Slice hold Unit setup Unit hold
-============ ====== ==== =========== ========== ========== =========
-``scan_en``  input  1    held        held       held       held
-``scan_in``  input  12   +5460.8     +8.3       +5478.4    +63.1
-``scan_out`` output 12   +5411.1     +49.0      +5418.7    +129.9
-============ ====== ==== =========== ========== ========== =========
+.. include:: tables/budgets_slice_ports_shift.rst

@@ -8,11 +8,9 @@ of the partition ``hcu_slice``, the west pair mirrored, with 16 SRAMs in all. It
 ports and registers are specified in the *Chindwin-HCU interface specification*,
 its structure, floorplan and clocking in the *Chindwin-HCU specification*, and
 its scan chains and memory BIST in the *Chindwin-HCU scan and BIST
-description*. The clock figures of Section 3, the reference of Section 4
-and the model limits of Section 1 are from the release build of the flow of
-commit 2bbd035; every other
-figure is from the final build of the flow of commit 68f590c, whose two
-levels are signed off, unless another run is named.
+description*. Each table that is written from a build names that build,
+and the figures in the text come from the same build unless another run is
+named.
 
 
 1. Hand-off views
@@ -51,21 +49,23 @@ models:
 
 * Their setup and hold checks carry no on-chip variation, because the tool
   leaves the SDC's 5% derates out. Against flat timing with the derates, the
-  ``hcu`` model's input checks are optimistic by up to 43 ps for setup and
-  35 ps for hold at SS (23 ps and 23 ps at FF) on the release build's views
-  (44, 34, 26 and 22 ps on the final build of commit 68f590c), and a chip
-  must budget that margin at the inputs.
+  ``hcu`` model's input checks are optimistic by the input figures of the
+  table below, and a chip must budget that margin at the inputs.
 * Each output has one clock-to-output arc, the late one, which is used for
   hold as well. Output hold is met inside the unit against its budget and
-  must not be judged from the model. The late arcs of the outputs are up
-  to 11 ps faster than flat timing's at SS and 12 ps at FF, on the release
-  build at ``scan_out[22]`` and on the final build of commit 68f590c at the
-  west edge's ``reg_rdata``.
+  must not be judged from the model. The late arcs of the outputs are faster
+  than flat timing's by the output setup figures of the table below.
 * ``rst_n`` is bounded inside the unit by a maximum delay that ignores clock
   latency. The model times it as a synchronous input, so its arc must not be
   used.
 * ``test_mode`` and ``scan_en`` are held at 0 in func mode and have no arcs.
   Shift is timed on the netlist and SPEF with the shift SDC.
+
+The model's slack less flat timing's at every port with a path is listed
+below in ps, both with the SDC's derates. A positive figure is optimism of
+the model.
+
+.. include:: tables/integration_model_limits.rst
 
 The outline and pin sides are given in the *Chindwin-HCU specification*,
 Section 10.
@@ -74,49 +74,28 @@ Section 10.
 2. Outline and pins
 ===================
 
-The unit is 252.720 um wide and 210.600 um tall. Every signal pin lies on the
-south, north or west edge, and none on the east edge. The pins of the final
-top are listed below by edge, interface and layer, with their span along the
-edge in um from the die's lower left corner.
+Every signal pin lies on the south, north or west edge, and none on the east
+edge. The pins of the final top are listed below by edge, interface and
+layer, with their span along the edge in um from the die's lower left
+corner.
 
-====== ============================== ===== ===== ==================
-Edge   Interface                      Layer Pins  Span (um)
-====== ============================== ===== ===== ==================
-south  lane link                      M7    465   97.872 to 133.456
-south  ``color_in``                   M7    289   133.520 to 154.896
-north  readout link                   M7    67    113.552 to 117.776
-north  ``color_out``                  M7    289   117.840 to 139.216
-west   register port                  M6    75    75.600 to 104.144
-west   ``rst_n``                      M6    1     104.784
-west   ``clk``                        M6    1     105.296
-west   test ports                     M6    122   106.576 to 151.504
-====== ============================== ===== ===== ==================
+.. include:: tables/integration_pins_hcu.rst
 
-The south and north pins take every M7 track over the spine (x 93.744 to 158.976
-um) that is free of the top's M7 supply straps. The west pins take every fourth
-free M6 track, since their wires cross the west slices on M6 to reach the
-spine. The top routes signals on M2 to M7, and M8 and M9 carry its supply. The
-LEF abstract blocks M1 to M9 over the whole die, so the chip routes no wire
-across the unit.
+The south and north pins take every M7 track over the spine, between the
+west and east slices, that is free of the top's M7 supply straps. The west
+pins take every fourth free M6 track, since their wires cross the west slices
+on M6 to reach the spine. The top routes signals on M2 to M7, and M8 and M9
+carry its supply. The LEF abstract blocks M1 to M9 over the whole die, so the
+chip routes no wire across the unit.
 
 The slice abstract has all its pins on its west edge on M4. The groups follow
 one another from south to north as listed below, with ``clk`` and ``rst_n``
 among the control pins. The west pair of slices is mirrored, so there the same
 pins face east onto the spine.
 
-============================== ===== ===== ================
-Group                          Layer Pins  Span (um)
-============================== ===== ===== ================
-update link                    M4    109   39.132 to 49.500
-control and status             M4    15    50.556 to 52.092
-``clk``                        M4    1     51.324
-``rst_n``                      M4    1     51.804
-test ports                     M4    25    56.604 to 67.356
-readout link                   M4    66    67.452 to 73.692
-============================== ===== ===== ================
+.. include:: tables/integration_pins_slice.rst
 
-Both tables are written by ``make pin-sides`` (``scripts/pin_sides.tcl``) from
-the final databases. The slice is 93.744 um wide and 102.600 um tall.
+Both tables are written from the final databases by ``scripts/pin_sides.tcl``.
 
 
 3. Clock and reset
@@ -124,33 +103,24 @@ the final databases. The slice is 93.744 um wide and 102.600 um tall.
 
 ``clk`` is the only clock, at 850 MHz (1.176 ns) in operation and BIST and at
 100 MHz in scan shift. Its pin is on the west edge on the centre line, and its
-input capacitance is 20.7 fF at SS. The unit's timing assumes 35 ps of setup
-and 10 ps of hold uncertainty at the pin, on top of 5% on-chip variation.
+input capacitance at each corner is listed below. The unit's timing assumes
+35 ps of setup and 10 ps of hold uncertainty at the pin, on top of 5%
+on-chip variation.
 
 The unit builds its own tree from ``clk`` to the spine's registers and to the
 ``clk`` pin of each slice, where each slice's own tree starts. The pin drives
 one ``BUFx12_ASAP7_75t_L`` ahead of the tree's root buffer, inserted by the
-flow's finish stage. The chip's tree
-must balance ``clk`` against the insertion delay listed below, in ps. The
-Liberty model gives the earliest and latest clock path inside the unit,
+flow's finish stage. The chip's tree must balance ``clk`` against the
+insertion delay listed below, in ps. The Liberty model gives the earliest and latest clock path inside the unit,
 without a driver at the pin and without derates. Sign-off's mean is the mean
 arrival at the top's registers, which is also the reference of the port
 budgets (Section 4). Sign-off drives ``clk`` with ``BUFx2_ASAP7_75t_R`` and
 applies the 5% derate, so its mean at SS lies above the model's latest path.
 
-====== ============ ============ =============
-Corner Liberty, min Liberty, max Sign-off mean
-====== ============ ============ =============
-SS     309.6        442.6        452.4
-TT     241.2        349.7        325.8
-FF     201.3        296.4        256.3
-====== ============ ============ =============
+.. include:: tables/integration_clock.rst
 
-The Liberty figures are the rising edge of ``hcu_SS.lib``, ``hcu_TT.lib`` and
-``hcu_FF.lib`` of ``make handoff`` on the release build's exports. Sign-off's
-mean is its figure ``clock_arrival_clk_func`` of the top at each corner.
-Flat timing of the release build puts its reference, the register nearest
-the mean over every register of the unit, 16.1 ps after the top's own at SS
+Flat timing of the same build puts its reference, the register nearest the
+mean over every register of the unit, 16.1 ps after the top's own at SS
 (late arrivals, 497.3 against 481.2 ps).
 
 ``rst_n`` is active low. It may be asserted at any time and is released through
@@ -175,15 +145,15 @@ The port delays count from the clock at one of the top's own registers, the one
 nearest the mean clock arrival of the top's registers at the corner timed
 (Section 3, sign-off's mean). A budget of 530 ps at the lane inputs therefore
 lets the data arrive up to 530 ps after the clock edge reaches that register,
-or about 452.4 + 530 = 982 ps after the edge at ``clk`` at SS. The hold
-margin of the inputs is met against that reference. Timed flat, with the
-slices' registers counted in the mean, the reference lies 16.1 ps after the
-top's own at SS on the release build, and every input meets setup and hold
-(``make flat-timing`` of the release build, setup +7.9 ps at SS, hold
-+3.5 ps at FF). The flow's finish and Vt-swap sessions count input setup
-from the later of the two (*Chindwin-HCU port budgets*, introduction). A chip that
-times the unit's inputs from another point of its tree must budget the
-difference.
+or, counted from the edge at the ``clk`` pin, up to sign-off's mean of
+Section 3 plus 530 ps. The hold margin of the inputs is met against that
+reference. Timed flat, with the slices' registers counted in the mean, the
+reference lies 16.1 ps after the top's own at SS, and every input meets
+setup and hold (``make flat-timing`` of the same build, setup +7.9 ps at SS,
+hold +3.5 ps at FF). The flow's finish and Vt-swap sessions count input
+setup from the later of the two (*Chindwin-HCU port budgets*,
+introduction). A chip that times the unit's inputs from another point of
+its tree must budget the difference.
 
 
 5. Scan and BIST
@@ -202,29 +172,25 @@ protocol, the BIST sequence and the place of each macro are given in the
 6. Power
 ========
 
-The unit's supply pins are its M9 straps, 23 of ``VDD`` and 24 of ``VSS``.
-They run the full height of the die, 1.6 um wide, with the straps of one rail
-10.8 um apart. They feed a mesh on M8 and M9 that reaches the spine's rows and
-the slices' M5 straps through M7 and M6 straps. A slice's own supply pins are
-its 18 M5 straps of each rail, 0.12 um wide and 5.4 um apart.
+The unit's supply pins are its M9 straps, which run the full height of the
+die. They feed a mesh on M8 and M9 that reaches the spine's rows and the
+slices' M5 straps through M7 and M6 straps. A slice's own supply pins are
+its M5 straps. Both are listed below, with the pitch of one rail's straps.
+
+.. include:: tables/integration_supply_pins.rst
 
 The static IR limit of 3% per rail is measured from the M9 pins and is shared
 between the levels, because their drops add. A slice may drop 1% inside itself
 and the top 2%. The drop of the chip's own grid comes on top of the unit's.
 Sign-off measured the drops listed below, with the workload run's activity.
 
-====== ============ ============ ============
-Rail   Slice        Top          Unit
-====== ============ ============ ============
-VDD    0.31%        1.53%        1.83%
-VSS    0.37%        1.48%        1.85%
-====== ============ ============ ============
+.. include:: tables/integration_ir_drop.rst
 
 The unit's figure adds the two levels' drops, which bounds every path from a
-top pin to a cell inside a slice. The worst rails of the two levels, 0.37%
-and 1.53%, add to 1.90%. The target check, which adds them in the same way,
-was not run again on the final build. Each SRAM is counted at 1.5 mW. The
-power of the cells is given in the *Chindwin-HCU specification*, Section 11.
+top pin to a cell inside a slice. The target check ``unit:ir_drop`` adds the
+worst rails of the two levels in the same way, and its figure is the last
+row's. Each SRAM is counted at 1.5 mW. The power of the cells is given in
+the *Chindwin-HCU specification*, Section 11.
 
 
 7. Estimated figures

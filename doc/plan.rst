@@ -30,42 +30,19 @@ slice and 15,000 in the spine, 107,000 in all. The slice comes within 7% of its
 estimate at the planned cache depth, but the spine synthesizes at 20,816 cells, so its
 planned size is derived again from its parts in Sections 1.1 and 1.2. The
 plan column is the size against which the placed unit is checked, within 10%.
-Final counts are those of the routed databases of the final build (top of
-the flow of commit 68f590c, slice of commit 98cb850), as sign-off counts them.
+Final counts are those of the routed databases, as sign-off counts them.
 
-============= ========= ============ =========== ======== ======== ======
-Partition     Instances Requirements Synthesized Plan     Final    SRAMs
-============= ========= ============ =========== ======== ======== ======
-spine (hcu)   1         15,000       20,816      30,000   28,314   0
-``hcu_slice`` 4         23,000       21,389      23,000   24,297   4
-unit          1         107,000      106,372     122,000  125,502  16
-============= ========= ============ =========== ======== ======== ======
-
-The unit's final count lies 2.9% above the plan and 17.3% above the
-requirements' estimate.
+.. include:: tables/plan_partitions.rst
 
 1.1 Spine parts
 ---------------
 
 The spine's parts at synthesis are listed below, counted with the hierarchy
-kept (``make spine-parts``, on the RTL of commit 3618736). The flow
-synthesizes the spine flat, which shares some logic between the parts and
-gives 20,816 cells with the same 4,465 flops.
+kept (``scripts/spine_parts.tcl``). The flow synthesizes the spine flat,
+which shares some logic between the parts and gives 20,816 cells with the
+same 4,465 flops.
 
-================================================ =================== ====== =====
-Part                                             Instance            Cells  Flops
-================================================ =================== ====== =====
-lane register, slice hash and beat ranks         ``u_lane_intake``   2,191  467
-beat buffers, group multiplexers, pin registers  ``u_crossbar``      13,315 1,641
-readout buffers and output register              ``u_readout_merge`` 2,986  1,456
-color station A                                  ``u_color_a``       579    289
-color station B                                  ``u_color_b``       579    289
-register file and event counters                 ``u_registers``     1,194  291
-flush and BIST sequencer                         ``u_sequencer``     100    29
-reset synchronizer                               ``u_reset_sync``    6      2
-reset stages and port gating                     ``hcu``             52     1
-total                                                                21,002 4,465
-================================================ =================== ====== =====
+.. include:: tables/plan_spine_parts.rst
 
 The crossbar is most of the spine. Each of its 16 group positions (four lanes
 for each of four slices) picks one of the 32 lanes held in the two beat
@@ -80,31 +57,21 @@ counted the spine's flops (Section 9) but not this selection logic.
 Between synthesis and the routed database each level loses the synthesis
 buffers and gains port buffers, repair buffers, its clock tree and hold
 padding. The cells of the final databases are listed below by origin
-(``make cell-kinds`` on the final build). The script counts three cells
-fewer in the spine than sign-off does.
+(``scripts/cell_kinds.tcl``), with their growth from synthesis.
 
-=================================== ========= =========
-Origin                              Spine     Slice
-=================================== ========= =========
-synthesized logic kept              19,415    20,214
-port buffers                        1,241     215
-repair buffers                      4,129     1,607
-clock tree                          640       599
-hold and removal padding            2,886     1,662
-total                               28,311    24,297
-=================================== ========= =========
+.. include:: tables/plan_cell_kinds.rst
 
-The spine grows by 36% from synthesis and a slice by 14%. The spine's ports
-take 1,241 buffers. The lane, color and readout buses run the full height of the 215 um column, and repair buffers them along
-it. Hold padding sits mostly ahead of the readout buffers, the lane register,
-the crossbar and color station A, whose data come from the slices' outputs or
+The spine's ports take 1,241 buffers. The lane, color and readout buses run
+the full height of the 210.6 um column, and repair buffers them along it.
+Hold padding sits mostly ahead of the readout buffers, the lane register, the
+crossbar and color station A, whose data come from the slices' outputs or
 from input ports and whose clocks come later than the free registers'
 (Section 8).
 
-The plan takes the spine at its synthesized 20,816 cells with that growth of
-44% of an earlier build (29,958 cells), about 30,000 cells, and the slice at
-the requirements' 23,000, which its final count exceeds by 5.6%. The unit is then 30,000 + 4 x 23,000 = 122,000
-cells. The spine's figure is a correction from measured growth and not an
+The plan takes the spine at its synthesized 20,816 cells with the growth of
+44% that the build of commit bdcea17 gave (29,958 cells), about 30,000 cells,
+and the slice at the requirements' 23,000, which its final count exceeds by
+5.6%. The unit is then 30,000 + 4 x 23,000 = 122,000 cells. The spine's figure is a correction from measured growth and not an
 estimate made ahead of the layout.
 
 The cache depth ``CACHE_ENTRIES`` moves the slice size most. It starts at 16

@@ -5,7 +5,7 @@
 # Run in openroad from the project's root with DESIGN naming a database and
 # REPORT the table to write. Signal pins are grouped by interface, and each
 # group's span along its edge is given in um. Supply pins are counted by
-# shape.
+# shape, with the pitch of their centres and their longest shape.
 foreach name {DESIGN REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "pin_sides: $name is not set"
@@ -45,7 +45,11 @@ foreach bterm [$block getBTerms] {
         foreach box [$bpin getBoxes] {
             set layer [[$box getTechLayer] getName]
             if {$signal in {POWER GROUND}} {
-                dict incr supplies [list $name $layer [format %.3f [microns [expr {min([$box getDX], [$box getDY])}]]]]
+                set vertical [expr {[$box getDY] >= [$box getDX]}]
+                set width [format %.3f [microns [expr {min([$box getDX], [$box getDY])}]]]
+                set length [microns [expr {max([$box getDX], [$box getDY])}]]
+                set centre [expr {$vertical ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+                dict lappend supplies [list $name $layer $width] [list [microns $centre] $length]
                 continue
             }
             set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -96,10 +100,21 @@ foreach key [lsort [dict keys $rows]] {
     puts $file [format "%-6s %-10s %-6s %6d %9.3f %9.3f" {*}$key [llength $positions] \
         [tcl::mathfunc::min {*}$positions] [tcl::mathfunc::max {*}$positions]]
 }
-puts $file [format "%-6s %-10s %-6s %6s %9s" supply net layer shapes width]
+puts $file [format "%-6s %-10s %-6s %6s %9s %9s %9s %9s" supply net layer shapes width pitch_min pitch_max length]
 foreach key [lsort [dict keys $supplies]] {
     lassign $key net layer width
-    puts $file [format "%-6s %-10s %-6s %6d %9s" supply $net $layer [dict get $supplies $key] $width]
+    set shapes [dict get $supplies $key]
+    set centres [lsort -real -unique [lmap shape $shapes {lindex $shape 0}]]
+    set pitches {}
+    foreach low [lrange $centres 0 end-1] high [lrange $centres 1 end] {
+        lappend pitches [expr {$high - $low}]
+    }
+    if {[llength $pitches] == 0} {
+        set pitches {0}
+    }
+    puts $file [format "%-6s %-10s %-6s %6d %9s %9.3f %9.3f %9.3f" supply $net $layer [llength $shapes] $width \
+        [tcl::mathfunc::min {*}$pitches] [tcl::mathfunc::max {*}$pitches] \
+        [tcl::mathfunc::max {*}[lmap shape $shapes {lindex $shape 1}]]]
 }
 close $file
 puts [exec cat $::env(REPORT)]

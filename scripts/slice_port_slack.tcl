@@ -107,6 +107,7 @@ proc ps {seconds} {
 file mkdir [file dirname $report]
 set file [open $report w]
 puts $file [format "# %s %s %s" $view $corner $mode]
+puts $file "# [join [lmap input $inputs {file normalize $input}]]"
 puts $file [format "%-12s %-6s %6s %10s %10s" port dir bits setup_ps hold_ps]
 foreach name [lsort [dict keys $ports]] {
     set pins [dict get $ports $name]

@@ -51,8 +51,7 @@ def table(header, rows):
     return "\n".join(lines)
 
 
-def main():
-    folder = pathlib.Path(sys.argv[1])
+def tables(folder):
     reports = {}
     for view in VIEWS:
         for corner in CORNERS:
@@ -67,6 +66,8 @@ def main():
     # Setup at SS and hold at FF, the worse of func and bist. In shift only
     # the test ports have a budget of their own.
     groups = ((("func", "bist"), names), (("shift",), [n for n in names if n.startswith("scan_")]))
+    header = ["Port", "Dir", "Bits", "Slice setup", "Slice hold", "Unit setup", "Unit hold"]
+    result = []
     for modes, ports in groups:
         rows = []
         for name in ports:
@@ -76,7 +77,12 @@ def main():
                 row.append(cell(worst(reports[view, "SS", mode][name][2] for mode in modes)))
                 row.append(cell(worst(reports[view, "FF", mode][name][3] for mode in modes)))
             rows.append(row)
-        header = ["Port", "Dir", "Bits", "Slice setup", "Slice hold", "Unit setup", "Unit hold"]
+        result.append((modes, header, rows))
+    return result
+
+
+def main():
+    for modes, header, rows in tables(pathlib.Path(sys.argv[1])):
         print(f".. {' and '.join(modes)}, setup at SS and hold at FF, in ps")
         print(table(header, rows))
         print()
