@@ -344,7 +344,7 @@ handoff:
 	$(call handoff_step,copy,cp $(HANDOFF_TOP)/7_final.gds $(HANDOFF)/hcu/hcu.gds && \
 	    for level in hcu hcu_slice; do \
 	        cp $(HANDOFF_SIGNOFF)/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
-	        cp build/$$level/scan_chains.txt $(HANDOFF)/$$level/ || exit 1; \
+	        cp $(dir $(HANDOFF_TOP))$$level/scan_chains.txt $(HANDOFF)/$$level/ || exit 1; \
 	        for corner in $(CORNERS); do \
 	            cp $(HANDOFF_SIGNOFF)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
 	        done; \
