@@ -174,3 +174,184 @@ of the release build).
 The trials of Section 2 were judged at the tree stage only. No trial
 re-ran the tree with the routed wires' resistance in its estimate, which is
 the next step for the gated branches. TT was not measured.
+
+
+8. Release 1.1: causes and trials
+=================================
+
+Release 1.0 was built again from an empty folder on commit 70d2d02, whose
+flow is that of commit 2bbd035, to give the extracted wires and databases
+that the trials below start from. Its stages reproduced the release build's
+figures (top route 1,578 s, finish ECO 603 hold cells).
+
+8.1 Clock wires on the extracted top
+------------------------------------
+
+``scripts/clock_wire_lengths.tcl`` measured the routed length of every
+clock net by layer on the routed databases of release 1.0, and
+``scripts/clock_wire_rc.py`` read their resistance and capacitance from the
+route stage's extraction. The tree stage estimates every clock wire at M5's
+19.3 ohm/um and 0.172 fF/um.
+
+======= ======= ======= ========== ========== ===============================
+Level   Nets    Class   ohm/um     fF/um      Layers by length
+======= ======= ======= ========== ========== ===============================
+top     128     tree    29.9       0.174      M4 35%, M5 43%, M6 10%, M7 8%
+top     534     leaf    67.1       0.165      M2 39%, M3 55%
+slice   102     tree    38.7       0.139      M4 51%, M5 44%
+slice   498     leaf    82.1       0.165      M2 47%, M3 52%
+======= ======= ======= ========== ========== ===============================
+
+Leaf nets are short and stay in one routing cell, so the router keeps them
+on M2 and M3 below the clock's layer range, at 3.5 to 4.3 times the
+estimate's resistance. Tree nets run at 1.5 to 2 times it, vias included.
+
+8.2 SRAM clock pins
+-------------------
+
+On the routed slice of release 1.0 the slice's registers came 217.7 to
+256.8 ps after its clock pin at SS (mean 229.5 ps) and the SRAMs' ``rclk``
+pins 259.8 to 284.1 ps, from 30 to 55 ps after the mean and the latest pins
+of the unit. Each macro's ``BUFx12`` was fed from the input of the nearest
+leaf buffer and took 50 ps into the macro's 50 fF (``clkbuf_macro_3``: input
+at 217.8 ps, output at 272.3 ps). The tree stage now feeds each macro buffer
+from the tree level that brings the macro's pins nearest to the registers'
+mean (``balance_macro_buffers`` in ``flow/scripts/clock_gates.tcl``). On the
+same placement:
+
+============================== ================ ================
+Tree stage, placement estimate Release 1.0      Release 1.1 flow
+============================== ================ ================
+SRAM pins from registers' mean +22.7 to +36.7   -4.3 to +2.6
+tree-stage hold cells          1,095            524
+finish ECO hold cells          567              528
+final setup at SS              +7.9 ps          +11.0 ps
+final hold at FF               +4.0 ps          +6.0 ps
+============================== ================ ================
+
+Each macro moved up one buffer. The SRAMs' inputs gained the hold margin
+that the late clock had taken from them, which halved the tree stage's
+hold cells.
+
+8.3 Hold cells of the top at the tree stage
+-------------------------------------------
+
+Each trial ran the top's tree stage alone on the placement of the release
+1.0 rebuild, at four threads, with the release 1.0 slice views. The hold
+cells of the trials were counted by the startpoint of the path they delay
+(a trial script, not committed; ``scripts/hold_groups.tcl`` does the same
+on final databases).
+
+======================================================== ========== ==========
+Trial                                                    Hold cells Setup SS
+======================================================== ========== ==========
+release 1.0 flow                                         1,835      +17 ps
+clock wires at 65 ohm/um and 0.155 fF/um through CTS     3,787      -122 ps
+chains stitched again by clock leaf (C)                  1,067      +17 ps
+C, lane and color A gates aimed at the mean of all
+registers                                                1,298      +18 ps
+C, clock wires after the tree at the top's extracted
+tree nets (29.9 ohm/um, 0.174 fF/um)                     1,671      -45 ps
+C, color port buffers as ``HB4xp67``                     778        +17 ps
+the same with ``repair_design`` after the stitch (taken) 780        +17 ps
+======================================================== ========== ==========
+
+On release 1.0, 890 of the 1,835 cells sat on scan hops, 457 of them
+between the readout queue's gated entries and 284 between the crossbar's
+slots. Stitched by leaf, 522 of the 4,451 hops change leaf, and about 120
+cells stay on scan hops. The lane inputs (433 cells) and the color inputs
+(288) keep one delay cell each. An input with a minimum delay of 0 needs
+about 37 ps of hold delay at FF on release 1.0's tree (24 ps of derates on
+the reference's and the register's clock paths, the 10 ps uncertainty and
+the flop's hold time, less 16 ps of port buffer and wire), and one
+``HB4xp67`` (41 ps) gives it. Aiming the lane register 11 ps earlier, at
+the mean of all registers, left every lane input's cell in place and added
+215 cells on the paths from the lane register to the crossbar, so the gate
+aims stay as in release 1.0. Each ``color_in_data`` pin drives only its
+station A register, so its port buffer is itself the ``HB4xp67``: 288 cells
+fewer, with the same hold delay.
+
+The calibrated clock wires were judged as an estimate for the stages after
+the tree, where they would replace M5's. With the tree nets' figures the
+tree stage added 604 more hold cells and missed setup by 45 ps, against
+603 cells that the finish stage adds on release 1.0's routed wires, and
+with the all-net average it built a slower tree. The calibration was not
+taken into the flow. The tree stage keeps M5, and the finish stage balances
+the gates again on the extracted wires as before.
+
+The stitch left 12 pins over the slew limit at SS (up to 157 ps over, at
+scan_out buffers and at flop outputs with a new hop), so ``repair_design``
+runs after it. Buffers that fed only scan inputs are removed after the
+repair, since the resizer crashed on nets destroyed ahead of it.
+
+8.4 Far clock loads
+-------------------
+
+The finish stage's clock split (``flow/scripts/clock_split.tcl``) moves the
+loads of a clock net whose wire delay exceeds the nearest load's by more
+than 30 ps onto a buffer of their own. On release 1.0 it takes the lane
+intake's four north leaf buffers (61.7 against 27.2 ps from the driver's
+output) and one crossbar slot leaf (36.8 against 6.6 ps). The variants
+were each routed in the clock ECO of the release 1.0 rebuild's routed top
+and extracted, with the lane intake's far registers (28) measured against
+all of the lane register's (448), at SS:
+
+============================================ ============== ============
+Far buffer                                   Far registers  Lane mean
+============================================ ============== ============
+at the centroid, fed from the driver's input 431.3 - 435.0  472.7
+midway, fed from the driver's input          432.1 - 434.9  461.0
+beside the driver, on its output net         534.2 - 536.9  491.1
+at the centroid, on the driver's output net  553.7 - 557.4  493.7
+============================================ ============== ============
+
+The first row is release 1.0. Fed from the input, the far loads lose the
+driver's own delay as well as the long wire's, wherever the buffer stands.
+The flow of release 1.1 keeps the centroid and the input feed and puts a
+``BUFx2`` ahead of the far buffer, which stands for the driver's delay.
+That variant was first routed in the release build of 1.1, whose clock ECO
+split the lane intake's net alone (4 of 8 loads, 51.5 against 20.5 ps out).
+Its far registers came at 459.8 to 462.9 ps at SS against a lane mean of
+487.0 ps and a free mean of 488.3 ps on the clock ECO's extracted wires,
+still 25 ps early: the ``BUFx2`` gives less than the driver's delay. They
+are no longer the unit's earliest registers, since free registers of the
+spine start at 454.5 ps there.
+
+
+9. Release 1.1 build
+====================
+
+``make signoff THREADS=8`` ran from an empty folder on commit eadfe40
+(runs/release.rst, Section 11). The slice's databases equal those of the
+slice trial of Section 8.2 to the byte. The top's hold cells, counted by the
+startpoint of the path they delay on the stage's database (the trial
+script of Section 8.3):
+
+================================= ========== ========== ========== ==========
+Startpoint                        1.0 tree   1.1 tree   1.0 final  1.1 finish
+================================= ========== ========== ========== ==========
+lane inputs                       433        425        787        820
+color inputs                      288        0          288        139
+scan hops                         890        about 100  1,090      145
+lane register to crossbar         14         17         16         218
+slice outputs                     150        13         150        13
+readout queue, crossbar, other    60         about 111  107        102
+total                             1,835      666        2,438      1,437
+================================= ========== ========== ========== ==========
+
+All columns come from the trial script. ``make hold-groups``, whose groups
+follow the register that a scan hop starts at, gives 1,078 lane and color
+inputs and 1,071 scan hops on the final database of the rebuild of release
+1.0. The 1.1 finish column is the finish stage's database, before the
+routed ECO stage.
+
+The tree stage met its aim. The finish stage then added 772 hold cells on
+the extracted wires, against 603 on release 1.0, nearly all at the lane
+and color inputs and behind the lane register. On the routed wires the
+lane register's branch came 47.8 ps after its aim at SS, the color station
+A's 11.1 ps, and the finish stage's gate balance moved the lane gate up one
+buffer (8.4 ps before its aim expected). Every lane input then still took
+about two delay cells, and the lane register, now earlier, took 209 cells
+on its paths to the crossbar. These are the gated branches that the tree
+stage's M5 estimate puts early (Section 8.1), and the top's hold cells stay
+above the aim of 1,200 for that reason.

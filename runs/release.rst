@@ -414,3 +414,47 @@ Release 1.0 is declared on this build. One item stays open, in
 figure 80.5 ps at SS on the final build of commit 68f590c
 (runs/clock_tree.rst, Section 6). The other weaknesses are listed in the
 README.
+
+
+11. Build of release 1.1
+========================
+
+``make signoff THREADS=8`` was started once from an empty build folder on
+commit eadfe40, whose flow adds the changes of runs/clock_tree.rst,
+Section 8: SRAM clock taps at the slice registers' mean, the top's scan
+chains stitched again by clock leaf, color port buffers as delay cells,
+far clock loads behind a delay buffer and the flat reference measured in
+the finish stage. It shared the machine with the end of the rebuild of
+release 1.0 (commit 70d2d02) until the slice's route, and with a sign-off
+run of the slice from the top's placement on.
+
+========================== ========== ==========
+Stage                      hcu_slice  hcu
+========================== ========== ==========
+synthesis                  28 s       25 s
+floorplan                  7 s        7 s
+placement and mirroring    196 s      222 s
+tree and mirroring         112 s      325 s
+route                      1,155 s    1,863 s
+finish                     762 s      1,718 s
+========================== ========== ==========
+
+The slice's stages gave the slice of the trial of runs/clock_tree.rst,
+Section 8.2, to the byte. On it, ``signoff run signoff/hcu_slice.toml
+--release`` ended SIGNOFF PASS (29 checks: setup +10.8 ps at SS, hold +6.0
+ps at FF, power 34.419 mW).
+
+The top's finish stage measured the flat reference on its clock ECO's
+database (``flow/scripts/flat_reference.tcl``, 3.5 minutes):
+
+==== =================================================== ======== =========================== ======== =======
+Side Flat reference                                      Arrival  Top's reference (flow)      Arrival  Offset
+==== =================================================== ======== =========================== ======== =======
+SS   ``u_slice_sw/u_front.u_cache.entry_sum_q[113]_reg`` 508.1 ps ``color_mid_data[252]_reg`` 489.9 ps 18.2 ps
+FF   ``u_slice_ne/read_row[20]_reg``                     262.0 ps ``color_mid_data[252]_reg`` 248.9 ps 13.1 ps
+==== =================================================== ======== =========================== ======== =======
+
+Against the top's sign-off references (one corner a session) the offsets
+were 15.5 ps at SS and 14.3 ps at FF. The finish stage ended with setup
++1 ps at SS in the flow's mode (+9 ps in func) and hold +2 ps at FF on the
+extracted wires, after 772 hold cells (603 on release 1.0).

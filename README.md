@@ -139,8 +139,14 @@ KLayout, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make scan-sim` | shifts a pattern through every chain of the netlists at 100 MHz |
 | `make reset-sim` | four-state reset simulation of the unit in Icarus |
 | `make reset-sim-netlist` | the same on the final netlists of both levels |
-| `make bist-sim` | BIST of the final netlists with a fault in each macro in turn, writes runs/bist_table.rst |
+| `make bist-sim` | BIST of the final netlists with a fault in each macro in turn, writes runs/tables/bist_runs.rst (`bist-sim-bad`: two wrong expectations) |
 | `make targets` | the checks of the targets that `signoff` does not judge |
+| `make flat-reference-check` | measures the flat unit's port reference on sign-off's exports and compares it with the one that the finish stage logged (within 1 ps) |
+| `make hold-groups` | the top's hold cells by the startpoint group of the path each delays, totalled against `make targets` |
+| `make clock-segments` | clock insertion by segment (port, trunk, slice, each top branch) at SS and FF on sign-off's exports |
+| `make power-table` | sign-off's power at the workload's activity by group for both levels, the SRAM view apart |
+| `make record-tables`, `make doc-tables` | write the generated tables of runs/tables and doc/tables from one build (`BUILD`, `BUILD_COMMIT`) |
+| `make unit-picture` | the picture of the placed unit coloured by unit (runs/hcu_units.png) |
 | `make bench` | builds the testbench with Verilator and runs every run |
 | `make model` | checks the two Murphi models (outside CI) |
 | `make ci` | the test command of CI (`.ci/run`): function checks and coverage of both levels, reset simulation, the slice flow through placement with its log checks and scan shift, `signoff run --early` on both levels and the floorplan check |
@@ -158,4 +164,5 @@ that content, since routing repeats exactly only at a fixed count.
 - `doc/design_review.rst`: faults found in the plan and the tests that cover them
 - `doc/integration.rst`: notes for chip integration: pins, budgets, clock insertion, supplies
 - `doc/dft.rst`: scan chains, the test-mode protocol and the BIST sequence for the DFT team
-- `runs/`: the table of runs and a record of each run that decided something
+- `runs/`: the table of runs and a record of each run that decided something;
+  `runs/tables` and `doc/tables` hold the tables that the generators write
