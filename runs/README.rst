@@ -51,6 +51,11 @@ pass 3d, Vt swap         hcu       final        +0.005    0         +0.007 0    
 sign-off, pass 3d (PASS) hcu       final        +0.005    0         +0.003 0         0     4,300      signoff_top.rst
 flat, third pass         unit      final        +0.006    0         -0.017 n/r       n/r   n/r        flat_timing.rst
 hand-off views           unit      hand-off     n/r       n/r       n/r    n/r       n/r   n/r        handoff.rst
+1.0 rebuild, sign-off    hcu       final        +0.024    0         +0.003 0         0     4,214      release.rst
+1.1 slice, --release     hcu_slice final        +0.011    0         +0.006 0         0     3,552      release.rst
+1.1 top, tree            hcu       clock tree   +0.010    0         -0.020 n/r       n/r   n/r        clock_tree.rst
+1.1 top, finish          hcu       final        +0.009    0         +0.002 0         0     4,115      release.rst
+1.1 top, routed ECO      hcu       final        n/r       n/r       n/r    n/r       n/r   n/r        release.rst
 ======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
 
 ``n/r`` marks a figure that the stage does not reach. Hold is the worse of SS

@@ -355,3 +355,27 @@ about two delay cells, and the lane register, now earlier, took 209 cells
 on its paths to the crossbar. These are the gated branches that the tree
 stage's M5 estimate puts early (Section 8.1), and the top's hold cells stay
 above the aim of 1,200 for that reason.
+
+``scripts/clock_spread.tcl`` ran on the top's finish-stage database (its
+netlist written from ``6_final.odb``, with ``6_final.spef``) and the slice's
+final netlist and parasitics, in func mode, in ps. The routed ECO stage,
+which did not run, changes data nets only.
+
+============================ ================ ================ ================ ================
+Group                        1.0, SS          1.1 finish, SS   1.0, FF          1.1 finish, FF
+============================ ================ ================ ================ ================
+top free registers           479.3 to 512.8   454.5 to 514.3   267.7 to 292.4   253.2 to 296.5
+top gated registers          436.1 to 505.0   460.0 to 569.5   249.2 to 294.3   260.3 to 343.5
+slice registers (4 slices)   482.4 to 537.0   496.9 to 553.6   279.1 to 326.5   289.2 to 334.3
+SRAM clock pins              524.6 to 564.3   511.9 to 536.5   309.3 to 342.3   303.7 to 321.4
+unit, spread                 **128.2**        **115.0**        **93.1**         **90.3**
+unit, mean                   497.4            508.6            290.0            297.6
+============================ ================ ================ ================ ================
+
+The SRAM clock pins now lie inside their slices' register range, and the
+lane intake's far registers are no longer the earliest. The latest
+registers are the crossbar's first slot group (508.6 to 569.5 ps at SS,
+mean 521.8 ps, 33 ps after the free registers' mean), which the finish
+stage's gate balance left in place this time; the earliest are free
+registers of the spine (454.5 ps). The spread stays over the aim of 100 ps
+at SS, on a database that sign-off has not judged.

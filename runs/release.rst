@@ -458,3 +458,22 @@ Against the top's sign-off references (one corner a session) the offsets
 were 15.5 ps at SS and 14.3 ps at FF. The finish stage ended with setup
 +1 ps at SS in the flow's mode (+9 ps in func) and hold +2 ps at FF on the
 extracted wires, after 772 hold cells (603 on release 1.0).
+
+The top's routed ECO stage (Vt swaps, then the slew and hold ECOs) stopped
+after 42 minutes, and with it ``make signoff``. The slew step's route kept
+two markers through its 64 iterations, its open-net check then found one
+net without a wire and routed it again, and after that second route the
+clock port's net, from the ``clk`` port to the root buffer that the finish
+stage had put beside it, had no wire::
+
+    eco: _00933_ left without wires, replaced and routed again
+    eco: clk left without wires, replaced and routed again
+    Error: eco.tcl, 210 eco: clk left without wires reaches a port
+
+The check replaced a net left so by a new net with the same pins, and
+refused a net with a port. It now moves the port to the new net as well
+(``flow/scripts/eco.tcl``). No later stage ran, so release 1.1 has no
+sign-off of the top, no flat timing and no ``--record`` or ``--release``
+runs of the top, and is not declared. The figures of the top's
+finish-stage database, measured outside the flow, are in
+runs/clock_tree.rst, Section 9.

@@ -9,82 +9,113 @@ intake, 16-to-4 crossbar, readout merge, registers, color stations) and four
 copies of the hardened partition `hcu_slice`, each with a 16-entry coalescing
 cache, four read-modify-write pipelines and four 128x64 SRAMs with BIST collars.
 
-![hcu routed](runs/hcu_final.png)
+![hcu placed cells by unit](runs/hcu_units.png)
 
-The assembled unit (release build, flow of commit 2bbd035), metals M2 to M7 with the M8 and
-M9 straps: four slices with their SRAM rows along their north edges, the
-west pair mirrored, around the spine column.
+Placed cells of the assembled unit (the final databases of both levels of
+the rebuild of release 1.0, commit 70d2d02, drawn by `make unit-picture`),
+coloured by unit. The spine column runs between four copies of `hcu_slice`,
+each drawn from the slice's own database at its instance's place and
+orientation, the west pair mirrored (MY). Lane intake and color station A
+sit at the south of the spine, the crossbar fills its middle, and the
+readout merge and color station B sit at the north. Each slice has its four
+SRAMs (grey) with their BIST collars along its north edge. A cell without a
+unit in its name takes the unit of the nearest named cells that it feeds,
+or else of those that drive it. The routed layout is in runs/hcu_final.png.
 
 ## Status
 
-**Release 1.0 is commit fcce74a.** Its flow, constraints and
-RTL are those of commit 2bbd035, on which the release build below ran from
-an empty folder; fcce74a adds only run records, documents, pictures,
-`runs/signoff.csv` (from the release build's `--record` run) and
-`signoff/pending`. One item stays open (below).
+**Release 1.0 is commit fcce74a.** Its flow, constraints and RTL are those
+of commit 2bbd035, on which its release build ran from an empty folder
+(runs/release.rst, Sections 8 and 9): both levels SIGNOFF PASS, also with
+`--release`, flat timing passing every mode at SS and FF, `make targets`
+11 of 11, BIST, reset and hand-off runs passing on its netlists. It was
+built again from an empty folder on commit 70d2d02 (same flow) on a new
+machine in this work, with the same figures and every sign-off step
+passing; the generated tables of runs/tables and doc/tables come from that
+rebuild.
 
-- Release build: `make signoff THREADS=8` from an empty build folder on
-  commit 2bbd035, in one uninterrupted invocation, exited 0 after 10,021 s
-  (runs/release.rst, Section 8):
-  - `hcu_slice`: SIGNOFF PASS, 29 checks (setup +7.9 ps at SS, hold +4.1
-    ps at FF, die 9,618 um2 against the goal of 9,700), the slice of the
-    earlier builds to the byte; `signoff run signoff/hcu_slice.toml
-    --release` SIGNOFF PASS in 513 s.
-  - `hcu`: SIGNOFF PASS, 30 checks (setup +24.0 ps at SS, hold +3.5 ps at
-    FF, removal +2.3 ps in shift at FF, port skew 42.6 ps at SS against
-    58.8, IR drop 1.53%); `--record` SIGNOFF PASS in 956 s, which renewed
-    `runs/signoff.csv`; `signoff run signoff/hcu.toml --release` SIGNOFF
-    PASS in 835 s.
-  - `make flat-timing`: every mode passes at SS and FF (setup +7.9 ps at
-    SS in func and bist, hold +3.5 ps at FF, shift hold +4.1 ps at FF).
-  - `make targets` 11 of 11; scan shift of all 60 chains and the reset
-    simulations pass.
-- On the release build's netlists: BIST 21 of 21 runs (1,296 cycles, each
-  corrupted macro flagged alone), the four-state reset simulation, and the
-  hand-off views with their load checks and broken copies
-  (runs/bist.rst, runs/reset_sim.rst, runs/handoff.rst).
-- The top's finish and Vt-swap sessions count input setup from the flat
-  unit's reference (commit 2bbd035): the first release build of commit
-  62113fc had missed flat setup by 6.8 ps at SS on three lane inputs
-  (runs/release.rst, Sections 6 and 7).
-- Open, in `signoff/pending` as `unit:clock_spread`: the unit's registers
-  span 128.2 ps at SS on the release build (93.1 ps at FF), over the aim of
-  100 ps; the best figure was 80.5 ps at SS on the final build of commit
-  68f590c (runs/clock_tree.rst, Sections 5 and 6).
+**Release 1.1 is not declared.** Its flow is that of commit eadfe40
+(runs/clock_tree.rst, Section 8): SRAM clock taps at the slice registers'
+mean, the top's scan chains stitched again by clock leaf, the color port
+buffers as delay cells, far clock loads behind a delay buffer, and the flat
+unit's port reference measured in the finish stage. One `make signoff
+THREADS=8` from an empty folder ran on it (runs/release.rst, Section 11):
+
+- `hcu_slice`: done, and `signoff run signoff/hcu_slice.toml --release`
+  SIGNOFF PASS (setup +10.8 ps at SS, hold +6.0 ps at FF; 1.0: +7.9 and
+  +4.1 ps). Its tree stage's hold cells fell from 1,095 to 524.
+- `hcu`: stopped in the routed ECO stage, whose open-net check found the
+  clock port's net without a wire after a second route and refused to
+  replace a net that reaches a port. The check now replaces such a net with
+  its port (flow/scripts/eco.tcl); a release build on it is the next run.
+- On the top's finish-stage database (not signed off): 1,437 hold cells
+  (2,438 on 1.0), and the unit's clock spread 115.0 ps at SS and 90.3 ps at
+  FF (128.2 and 93.1 ps on 1.0), over the aim of 100 ps at SS. The flat
+  reference lay 18.2 ps after the flow's own at SS and 13.1 ps at FF.
+
+The targets of release 1.1 against 1.0, on the figures measured so far:
+
+| Target of 1.1 | Aim | 1.0 (release build, and its rebuild) | 1.1 flow (finish stage, not signed off) |
+| --- | --- | --- | --- |
+| unit clock spread, every register and SRAM pin | at most 100 ps at SS and FF | 128.2 ps SS, 93.1 ps FF | 115.0 ps SS, 90.3 ps FF |
+| top hold cells, as `make targets` counts them | at most 1,200 | 2,438 | 1,437 (and 288 color port buffers that are delay cells) |
+| hold cells by startpoint | table | runs/clock_tree.rst, Section 9 | same |
+| insertion by segment | table | `make clock-segments` (port to root 179.2 ps SS; trunk 126 to 143 ps; slice pin to registers 176 to 215 ps) | not measured on sign-off exports |
+| top clock-network and standard-cell power | table | 2.445 and 9.864 mW at TT, workload activity (`make power-table`) | not measured |
+
+Open:
+
+- Release 1.1: a release build on the fixed ECO check, its `--record` and
+  `--release` runs, and the BIST, reset and hand-off runs on its netlists.
+- `unit:clock_spread` (signoff/pending): 115.0 ps at SS on the 1.1 flow's
+  finish stage, with the crossbar's first slot gate the latest (569.5 ps,
+  33 ps after the free registers' mean, not moved up by the finish stage's
+  gate balance) and the spine's free registers the earliest (454.5 ps).
+  First of the three attempts of release 1.1.
+- `unit:top_hold_cells` (signoff/pending): 1,437 on the finish stage against
+  1,200. The gated lane branch comes 47.8 ps late on the routed wires, so
+  each lane input still takes about two delay cells and the lane register,
+  moved up one buffer, takes 218 on its paths to the crossbar. First
+  attempt.
 
 Known weaknesses:
 
-- The top's hold cells fell from 4,469 to 2,438 (5.90% of its cell area),
-  not by the large factor aimed at. The input registers still need their
-  reference's derates at FF, and the gated branches still come late on the
-  routed wires.
-- The flat reference's offset that the finish sessions use (16.8 ps at SS)
-  is a figure measured on the first release build, set in
-  `flow/hcu/final.tcl`, not computed by the flow. On the release build the
-  two references lay 16.1 ps apart. A top whose tree changes needs it
-  measured again; an estimate from the slices' own mean arrivals missed it
-  by 9 ps (runs/release.rst, Section 7).
+- The top's gated lane and color branches come late on the routed wires
+  (the lane register's 47.8 ps after its aim at SS on the 1.1 build), since
+  the tree stage estimates every clock wire at M5's resistance while leaf
+  nets run on M2 and M3 at 3.5 to 4.3 times it. Clock wires at the
+  extracted figures made the tree stage worse, and were not taken
+  (runs/clock_tree.rst, Sections 8 and 9).
+- Each of the 288 `color_in_data` port buffers of 1.1 is an `HB4xp67`
+  delay cell, which carries the hold delay of the hold cell that stood
+  behind it; `make targets` counts it as a port buffer, not as a hold cell.
+- The far-load clock split still takes its far registers about 25 ps
+  ahead of their branch on the 1.1 build: the `BUFx2` ahead of the far
+  buffer gives less than the driver's delay.
 - A session with SS and FF loaded picks another port reference than
   sign-off does at FF, so the top's input hold read +8 ps there and -4.0 ps
   in a session at FF alone. The routed ECO stage, which reads FF alone,
   repairs what is left.
-- The far-load clock split (flow/scripts/clock_split.tcl) moves the far
-  registers by the whole wire delay it removes, not to their branch's aim;
-  those registers set the early end of the unit's clock spread.
-- The Murphi model of the cache starts evictions on a simpler rule than the
-  specification's reserve rule.
 - One mutant survives at the top, a redundant term of the lane intake's
   ready logic that no reachable state exercises; the slice has none
   (runs/function_checks.rst).
-- The four-state reset simulation covers a reset from power-up and one in
-  mid-traffic, not a reset during a flush or a BIST (runs/reset_sim.rst).
-- Sign-off reports 137.8 mW for the unit's SRAMs from their view, against
-  1.5 mW a macro in the specification's power estimate.
-- The hand-off record's detailed tables (runs/handoff.rst, Sections 2 to
-  4) and the integration notes' figures other than the clock, the port
-  reference and the model limits (doc/integration.rst) still give the
-  final build of commit 68f590c; the hand-off checks themselves ran again
-  on the release build.
+- The four-state reset simulation does not cover a reset during a
+  command's drain, in a command's acknowledge cycle, or with `test_mode`
+  high (runs/reset_sim.rst). The collar fail flops have no reset, so a
+  miscompare before a reset stays in the collar until the next BIST start;
+  it never reaches the ports. A probe read `STALLS` 139 for a beat held
+  through a 140-cycle clear, which may be one short of the interface
+  specification's wording (Section 4.3); the specification was not changed.
+- The design review's cycle-model figure for a reserve of 5 (case R7,
+  12.8 hot updates a cycle) is not borne out by the RTL, where a reserve
+  of 5 keeps 16.000 hot and drops random traffic to 6.06 (doc/models.rst).
+- Sign-off's power analysis counts each slice at its own run's power
+  (34.4 mW), of which the SRAMs' Liberty view gives 18.8 mW and the
+  specification's estimate of 1.5 mW a macro adds 6.0 mW; the SRAM figures
+  are estimates.
+- The slice's flow view gives a latest clock path shorter than its
+  earliest (207.0 ps at SS on the rebuild of 1.0); the hand-off model,
+  which the checks use, does not (runs/handoff.rst).
 
 RTL freeze: the RTL of commit 3618736 is frozen (`rtl/` has not changed
 since). From here on, an RTL change needs a reason from a report, a review or
