@@ -148,7 +148,7 @@ estimates.
 | size | about 107,000 cells (requirements); plan 122,000 (specification, Section 1) | 125,057 placed: +2.5% of the plan, +16.9% of the requirements' estimate | runs/release.rst |
 | mutants | 85% of 30, 70% of 20 control | top 100% and 95%, slice 100% and 100% | runs/function_checks.rst |
 | coverage | 90% lines and branches | top 99.5% and 98.6%, slice 99.3% and 98.4% | runs/function_checks.rst |
-| reset, four-state | no unknown control output | none after two resets, one in mid-traffic, on RTL and on the release build's netlists | runs/reset_sim.rst |
+| reset, four-state | no unknown control output | none after four resets (power-up, mid-traffic, during a BIST, during a flush with the readout streaming), on RTL and on the netlists of the rebuild of 1.0 | runs/reset_sim.rst |
 
 ## Tools
 
