@@ -63,7 +63,9 @@ proc unrouted_nets {} {
 # open. Taking a pin off the net and putting it back gave it no guide
 # either. A net left so is replaced by a new net of the same name with the
 # same pins, which the incremental global route routes, and the router
-# runs again, up to twice.
+# runs again, up to twice. On the first build of release 1.1 the slew
+# step's second route left the clock port's net so, from the port to the
+# root buffer beside it, and a port's net is replaced with its port.
 proc route_eco {report} {
     set messages [route_detailed $::build/reports/$report.drc.rpt]
     for {set round 1} {[llength [set open [unrouted_nets]]] > 0} {incr round} {
@@ -74,14 +76,14 @@ proc route_eco {report} {
         foreach net $open {
             set name [$net getName]
             puts "eco: $name left without wires, replaced and routed again"
-            if {[llength [$net getBTerms]] > 0} {
-                error "eco: $name left without wires reaches a port"
-            }
             set fresh [odb::dbNet_create [ord::get_db_block] ${name}_unrouted]
             $fresh setSigType [$net getSigType]
             foreach iterm [$net getITerms] {
                 $iterm disconnect
                 $iterm connect $fresh
+            }
+            foreach bterm [$net getBTerms] {
+                $bterm connect $fresh
             }
             odb::dbNet_destroy $net
             $fresh rename $name
