@@ -47,7 +47,9 @@ THREADS=8` from an empty folder ran on it (runs/release.rst, Section 11):
 - `hcu`: stopped in the routed ECO stage, whose open-net check found the
   clock port's net without a wire after a second route and refused to
   replace a net that reaches a port. The check now replaces such a net with
-  its port (flow/scripts/eco.tcl); a release build on it is the next run.
+  its port (flow/scripts/eco.tcl, commit 35116cb), and the flat reference's
+  sessions fail on a SPEF that leaves a loaded driver unannotated (commit
+  07c6d46). A release build on that flow is the next run.
 - On the top's finish-stage database (not signed off): 1,437 hold cells
   (2,438 on 1.0), and the unit's clock spread 115.0 ps at SS and 90.3 ps at
   FF (128.2 and 93.1 ps on 1.0), over the aim of 100 ps at SS. The flat
