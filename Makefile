@@ -200,7 +200,7 @@ top-final: top-route
 	$(call stage,hcu,6_final,6_final.odb,$(OPENROAD) flow/scripts/final.tcl \
 	    && $(OPENROAD) flow/scripts/markers.tcl,\
 	    $(TOP)/5_route.odb $(TOP)/5_route.spef $(SLICE_VIEWS) flow/scripts/final.tcl flow/scripts/finish.tcl flow/scripts/markers.tcl flow/scripts/removal.tcl \
-	    flow/scripts/clock_gates.tcl flow/scripts/clock_split.tcl flow/scripts/slew.tcl flow/common/corners.tcl flow/common/routing.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl \
+	    flow/scripts/clock_gates.tcl flow/scripts/clock_split.tcl flow/scripts/clock_trim.tcl flow/scripts/slew.tcl flow/common/corners.tcl flow/common/routing.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl \
 	    flow/scripts/flat_reference.tcl flow/scripts/port_reference.tcl scripts/flat_design.tcl $(SLICE)/7_final.v $(SLICE)/7_final.spef)
 
 # The Vt swaps, then the hold ECO read at FF alone as sign-off reads it.

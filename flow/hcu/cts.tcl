@@ -37,5 +37,11 @@ set restitch_scan_by_clock 1
 
 # Each color input drives one station A register over no logic, and its
 # port buffer took a hold cell behind it on release 1.0. The buffer itself
-# becomes the delay cell.
-set port_delay_cells {color_in_data* HB4xp67_ASAP7_75t_R}
+# becomes the delay cell. On the first 1.1 build each lane_bin and lane_inc
+# input then held a BUFx2 port buffer and two HB4xp67 hold cells at the
+# finish stage: it needs about 42 ps of hold delay at FF in a session at FF
+# alone, against 36 ps from one HB4xp67. Their port buffers become delay
+# cells too, which leaves one hold cell on each. lane_valid stays a buffer:
+# it feeds the stall logic, whose setup missed by 5 ps at the tree stage
+# behind an HB4xp67.
+set port_delay_cells {color_in_data* HB4xp67_ASAP7_75t_R lane_bin* HB4xp67_ASAP7_75t_R lane_inc* HB4xp67_ASAP7_75t_R}

@@ -36,6 +36,17 @@ set final_far_clock_spread_ps   30
 set final_far_clock_buffer      [cell_name BUFx12]
 set final_far_clock_delay       [cell_name BUFx2]
 set final_root_buffer           [cell_name BUFx12]
+
+# The unit's clock spread on the first 1.1 build's finish database, 115.0
+# ps at SS against the target of 100, came from two ends of the top's tree:
+# two crossbar leaves behind a buffer whose net runs 110 um (569.5 ps), and
+# the lane intake's far buffer, whose BUFx2 delay brought its 28 registers
+# 26 ps ahead of the lane register's mean, with one free register on a
+# tree-level buffer (454.5 ps). The clock trim (clock_trim.tcl) swaps the
+# masters of the buffers above the unit's earliest and latest top registers,
+# timed on the clock ECO's extraction, until the larger of the SS and FF
+# spreads is 8 ps under the target, in at most 12 swaps.
+set final_clock_trim            {100 8 12}
 # Flat timing counts the port budgets from the mean clock arrival over
 # every register of the unit, the slices' included, which on release 1.0
 # lay 16.8 ps after the top's own reference at SS on the routed top, and

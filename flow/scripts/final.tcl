@@ -25,6 +25,22 @@ source flow/scripts/slew.tcl
 # extracted wires (clock_gates.tcl), since routed clock wires can run slower
 # than the tree stage's estimate. The nets whose pins change are routed
 # again, and the design is extracted anew before the timing ECO.
+# The flat unit's port reference, measured on the clock ECO's database and
+# the slice's (flat_reference.tcl), for the timing ECO's port budgets.
+proc measure_flat_reference {} {
+    write_db $::build/6_0_clock.odb
+    file delete $::build/flat_reference.txt
+    set slice_name [lindex $::hardened_blocks 0]
+    set slice_dir build/$slice_name
+    exec -ignorestderr env TOP_DB=$::build/6_0_clock.odb TOP_SPEF_SS=$::build/6_0_clock.spef \
+        TOP_SPEF_FF=$::build/6_0_clock.spef SLICE_NETLIST=$slice_dir/7_final.v \
+        SLICE_SPEF_SS=$slice_dir/7_final.spef SLICE_SPEF_FF=$slice_dir/7_final.spef \
+        SLICE_LIB_SS=$slice_dir/${slice_name}_SS.lib SLICE_LIB_FF=$slice_dir/${slice_name}_FF.lib \
+        REPORT=$::build/flat_reference.txt \
+        openroad -no_splash -exit -threads 1 flow/scripts/flat_reference.tcl >@stdout 2>@stderr
+    read_flat_reference
+}
+
 proc route_changed {report} {
     global_route -end_incremental -allow_congestion
     return [route_detailed $::build/reports/${report}_drc.rpt]
@@ -104,17 +120,74 @@ if {[info exists final_balance_gates] && $final_balance_gates} {
     # on this database and the slice's (flat_reference.tcl), and the timing
     # ECO counts the port budgets from it.
     if {[info exists final_flat_reference] && $final_flat_reference} {
-        write_db $build/6_0_clock.odb
-        file delete $build/flat_reference.txt
-        set slice_name [lindex $hardened_blocks 0]
-        set slice_dir build/$slice_name
-        exec -ignorestderr env TOP_DB=$build/6_0_clock.odb TOP_SPEF_SS=$build/6_0_clock.spef \
-            TOP_SPEF_FF=$build/6_0_clock.spef SLICE_NETLIST=$slice_dir/7_final.v \
-            SLICE_SPEF_SS=$slice_dir/7_final.spef SLICE_SPEF_FF=$slice_dir/7_final.spef \
-            SLICE_LIB_SS=$slice_dir/${slice_name}_SS.lib SLICE_LIB_FF=$slice_dir/${slice_name}_FF.lib \
-            REPORT=$build/flat_reference.txt \
-            openroad -no_splash -exit -threads 1 flow/scripts/flat_reference.tcl >@stdout 2>@stderr
-        read_flat_reference
+        measure_flat_reference
+    }
+
+    # Where a level asks for it, clock buffers at the ends of the unit's
+    # clock range take other masters, timed on this extraction and the flat
+    # reference's slice ranges (clock_trim.tcl). Their nets are routed and
+    # extracted again, and the flat reference measured anew.
+    set trim_swaps 0
+    if {[info exists final_clock_trim] && [llength $final_clock_trim] == 3} {
+        if {![info exists final_flat_reference] || !$final_flat_reference} {
+            error "final: the clock trim needs the flat reference's slice ranges"
+        }
+        lassign $final_clock_trim trim_target_ps trim_margin_ps trim_max_swaps
+        source flow/scripts/clock_trim.tcl
+        read_routed_constraints
+        set masters {}
+        foreach inst [$block getInsts] {
+            dict set masters [$inst getName] [$inst getMaster]
+        }
+        # A master swap drops the wires of the cell's nets through the
+        # global router's callbacks, so the trials run before the
+        # incremental route starts, and the kept swaps are made again inside
+        # it.
+        set swaps [trim_clock_spread [trim_slice_ranges $build/flat_reference.txt] \
+                       $trim_target_ps $trim_margin_ps $trim_max_swaps]
+        foreach {name old new} $swaps {
+            replace_cell [get_cells $name] $old
+        }
+        global_route -start_incremental
+        foreach {name old new} $swaps {
+            replace_cell [get_cells $name] $new
+            puts "final: clock trim $name $old -> $new"
+        }
+        set trim_swaps [expr {[llength $swaps] / 3}]
+        if {$trim_swaps > 0} {
+            set nets {}
+            foreach inst [place_changed $masters] {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        lappend nets $net
+                    }
+                }
+            }
+            check_placement -verbose
+            foreach net [lsort -unique $nets] {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            puts "final: [llength [lsort -unique $nets]] nets of the clock trim rerouted"
+            set messages [route_changed 6_0_trim]
+            set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
+            if {$violations eq "" || $violations > 0} {
+                write_db $build/6_0_trim_failed.odb
+                error "final: clock trim left [expr {$violations eq "" ? "no count of" : $violations}] router violations"
+            }
+            extract_corners $build/6_0_clock.spef
+            measure_flat_reference
+        } else {
+            global_route -end_incremental -allow_congestion
+        }
+        set file [open $build/reports/6_0_clock.rpt a]
+        puts $file [format "%-30s %s" clock_trim_swaps $trim_swaps]
+        dict for {corner spread} $::clock_trim_spreads {
+            puts $file [format "%-30s %.1f" clock_trim_spread_${corner}_ps $spread]
+        }
+        close $file
     }
     # The clock ECO moved the arrivals, so the reference is picked again.
     read_routed_constraints

@@ -73,6 +73,15 @@ proc finish {session} {
     if {$found ne [split $corner +]} {
         error "flat_reference: the $view session at $corner gave readings at {$found}, see $log"
     }
+    if {$view eq "flat"} {
+        set file [open $log]
+        set text [read $file]
+        close $file
+        if {![regexp -line "^slice_range: $corner (-?\\d+\\.\\d+) (-?\\d+\\.\\d+)\$" $text -> low high]} {
+            error "flat_reference: no slice register range in the flat session at $corner, see $log"
+        }
+        set ::slice_range($corner) [list $low $high]
+    }
 }
 
 set flat_command [list SLICE_NETLIST=$::env(SLICE_NETLIST) TOP_NETLIST=$top_netlist \
@@ -129,6 +138,12 @@ foreach corner {SS FF} index {1 2} side {setup hold} {
         puts $file [format "%-30s %s" ${corner}_${label}_reference $top_pin]
         puts $file [format "%-30s %.1f" ${corner}_${label}_arrival_ps $top_arrival]
     }
+}
+# The slices' register range in flat timing, for the clock trim
+foreach corner {SS FF} {
+    lassign $slice_range($corner) low high
+    puts $file [format "%-30s %.1f" ${corner}_slice_low_ps $low]
+    puts $file [format "%-30s %.1f" ${corner}_slice_high_ps $high]
 }
 puts $file [format "%-30s %s" top_db $::env(TOP_DB)]
 puts $file [format "%-30s %s" slice_netlist $::env(SLICE_NETLIST)]

@@ -174,3 +174,35 @@ foreach corner $loaded_corners {
     }
     puts [format "port_reference: %s %s %s %.3f %.3f" $corner $view $reference $arrival(max) $arrival(min)]
 }
+
+# ------------------------------------------------------------------------------
+#  Slice registers
+# ------------------------------------------------------------------------------
+
+# The flat view also gives the earliest and latest late clock arrival over
+# the slices' registers and SRAM clock pins, as scripts/clock_spread.tcl
+# reads them, for the finish stage's clock trim (clock_trim.tcl).
+if {$view eq "flat"} {
+    set low ""
+    set high ""
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        if {[lsearch -exact $slices [lindex [split $name /] 0]] < 0} {
+            continue
+        }
+        set clock_arrival_ps [get_property $pin arrival_max_rise]
+        if {![string is double -strict $clock_arrival_ps] || abs($clock_arrival_ps) > 1e6} {
+            error "port_reference: no clock arrival at $name"
+        }
+        if {$low eq "" || $clock_arrival_ps < $low} {
+            set low $clock_arrival_ps
+        }
+        if {$high eq "" || $clock_arrival_ps > $high} {
+            set high $clock_arrival_ps
+        }
+    }
+    if {$low eq ""} {
+        error "port_reference: no slice register in the flat view"
+    }
+    puts [format "slice_range: %s %.3f %.3f" [lindex $loaded_corners 0] $low $high]
+}
