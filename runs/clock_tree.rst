@@ -379,3 +379,120 @@ mean 521.8 ps, 33 ps after the free registers' mean), which the finish
 stage's gate balance left in place this time; the earliest are free
 registers of the spine (454.5 ps). The spread stays over the aim of 100 ps
 at SS, on a database that sign-off has not judged.
+
+
+10. Release 1.1, second attempt
+===============================
+
+10.1 Causes on the first build
+------------------------------
+
+The figures below were read on the first 1.1 build's finish-stage database
+(commit eadfe40, Section 9), with its extraction, in sessions of the flow's
+scripts; the scripts of these readings were trials and are not committed.
+
+*Spread.* At SS the unit's range was set by few registers at each end.
+Above the slices' latest (553.6 ps) lay 15 registers, all of the crossbar's
+first slot, behind three leaves of one tree buffer
+(``clkbuf_3_3__f_u_crossbar.g_slot[0].u_slot_gate.gated_clk``) whose net
+runs 110 um, from y = 24 to y = 133 um. Its three far leaves took their
+input 15 to 18 ps after the near one, at a slew of 113 ps, and their 15
+registers came at 559.2 to 569.5 ps, 22 to 25 ps after the near leaf's. The
+net's delay spread stayed under the far-load split's bound of 30 ps
+(Section 8.4), so the split did not take it. At the early end lay the lane
+intake's 28 far registers (460.0 to 463.1 ps, against a lane mean of 487.9
+ps), behind the far buffer's ``BUFx2`` delay, and one free register,
+``beat_valid[15]_reg``, on a tree-level buffer of the free tree (454.5
+ps). The next registers lay at 467.3 ps. A master swap keeps a cell's nets
+and their extracted wires, so its effect is timed exactly. Swapping the far
+buffer's delay cell gave these far-register means:
+
+================= ============== ================= ==============
+Delay cell        Far registers  Delay cell        Far registers
+================= ============== ================= ==============
+``BUFx2`` LVT     461.7 ps       ``HB1xp67`` RVT   488.9 ps
+``BUFx2`` RVT     476.5 ps       ``HB2xp67`` LVT   489.5 ps
+``BUFx4`` LVT     471.5 ps       ``HB3xp67`` LVT   506.5 ps
+``HB1xp67`` LVT   471.2 ps       ``HB4xp67`` LVT   522.5 ps
+================= ============== ================= ==============
+
+Upsizing the crossbar's long-net buffer to ``BUFx16f`` brought its far
+leaves' registers 7 ps earlier, and the far leaves themselves as
+``BUFx12f`` 9 ps earlier.
+
+*Hold cells.* In a session at FF alone, as sign-off reads it, each of the
+416 ``lane_bin`` and ``lane_inc`` inputs held a ``BUFx2`` port buffer and
+two ``HB4xp67`` hold cells (394 of them; 38 held one). With both, the
+slack was 25.4 ps or more, and one ``HB4xp67`` gives about 36 ps: each
+input needs about 42 ps of hold delay. The lane register's clock came 26 ps
+after the port reference at FF (``u_sequencer.state[0]_reg``, 260.8 against
+286.8 ps without derates) while it lay on its aim at SS: the finish stage's
+gate balance had fed the lane gate from a long tree net, which costs as
+much wire delay at FF as at SS, in place of a buffer, which costs half as
+much at FF. With the ±5% derates (about 27 ps on these clock paths), the
+10 ps uncertainty and the flop's hold time, less the port buffer and wire,
+that gives the 42 ps.
+
+10.2 Changes (commit 2031f5c)
+-----------------------------
+
+- The ``lane_bin`` and ``lane_inc`` port buffers become ``HB4xp67`` delay
+  cells (``port_delay_cells`` in ``flow/hcu/cts.tcl``), as the color
+  inputs' did in Section 8.3, so that one hold cell gives the rest of the
+  42 ps. ``lane_valid`` keeps its buffer: it feeds the stall logic, whose
+  setup missed by 5 ps at the tree stage behind an ``HB4xp67``.
+- The finish stage trims the clock after the clock ECO's extraction
+  (``flow/scripts/clock_trim.tcl``). The flat reference sessions also
+  report the slices' register range at SS and FF, as
+  ``scripts/clock_spread.tcl`` reads it; the slice's timing view gives a
+  range 20 to 24 ps earlier, since it leaves out the slow slew that the
+  trunk brings to the slice's clock pin. Each round takes the top register
+  at each end of the unit's range, at the corner of the larger spread, and
+  tries other masters for the three buffers above it: larger or faster
+  ones at the late end; at the early end delay cells for a buffer that
+  drives a single buffer, and the RVT flavour of the same size for one
+  that drives registers. The swap that narrows the larger spread most is
+  kept, until it is 8 ps under 100 ps or 12 swaps are made. The trials run
+  before the global router's incremental mode starts, since a swap there
+  drops the wires of the cell's nets; the kept swaps are made again inside
+  it, their nets routed and extracted again, and the flat reference
+  measured anew.
+
+Neither change alters the plan's clock structure or pipeline: no branch,
+gate or register moves, and no register gets a clock of its own; the trim
+changes the masters of existing tree buffers and the lane port buffers'
+master. No review was held for them.
+
+10.3 Trials on the first build
+------------------------------
+
+*Tree stage*, on the first build's placement, four threads:
+
+=========================================== ========== ========== ==========
+Tree stage                                  Hold cells Setup SS   Setup func
+=========================================== ========== ========== ==========
+first 1.1 build                             666        +10 ps     +30 ps
+lane_bin, lane_inc, lane_valid delay cells  242        -23 ps     -4 ps
+lane_bin and lane_inc delay cells (taken)   250        +10 ps     +30 ps
+=========================================== ========== ========== ==========
+
+By startpoint, the lane_bin and lane_inc inputs went from 416 cells to 0;
+the other groups kept their counts.
+
+*Finish stage with the trim*, on the first build's routed database (its
+tree without the lane change), four threads: the clock ECO as in Section 9,
+then the trim on its extraction, which swapped three cells:
+
+=========================================================== ========================== =================
+Cell                                                        Master                     Larger spread
+=========================================================== ========================== =================
+``clkbuf_2_1_0_u_crossbar.g_slot[0].u_slot_gate.gated_clk`` BUFx12 LVT to BUFx12f SLVT 114.7 to 100.3 ps
+``clkbuf_4_3__f_clk_regs`` (feeds ``beat_valid[15]_reg``)   BUFx12 LVT to BUFx12 RVT   100.3 to 95.0 ps
+``clkbuf_far_0`` (the lane intake's far buffer)             BUFx12 LVT to BUFx12 RVT   95.0 to 91.8 ps
+=========================================================== ========================== =================
+
+The trim's six nets routed clean, and the timing ECO then added 781 hold
+cells (772 on the first build). ``scripts/clock_spread.tcl`` on that finish
+database (the flow's extraction and the slice's final netlist and
+parasitics, func mode) read a unit spread of 94.0 ps at SS (462.8 to 556.8
+ps) and 82.5 ps at FF, against 115.0 and 90.3 ps before.
