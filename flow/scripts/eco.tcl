@@ -56,6 +56,62 @@ proc unrouted_nets {} {
     return $nets
 }
 
+# routing.tcl recovers from DRT-1231 (a pin without an access point) by
+# moving the pin's cell and routing again incrementally. On the second 1.1
+# build the slew step's third route stopped so, on
+# u_crossbar.upd_inc[226]_reg/SI, after the detailed router had taken the
+# wires of the whole design off the database: the incremental route that
+# followed routed the 267 nets with new guides alone (661 um of wire) and
+# left 27,994 nets open. In this stage a route that stops with DRT-1231 is
+# followed by a full route instead: the pin's cell moves as in
+# routing.tcl, every signal wire goes, and the design is routed globally
+# anew before the detailed router runs on all of it. Returns the router's
+# messages.
+proc eco_route_detailed {drc_report} {
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report \
+            -drc_report_iter_step 5 -verbose 1} error]
+        set messages [utl::teeStringEnd]
+        if {!$failed} {
+            return $messages
+        }
+        if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin]} {
+            error $error
+        }
+        set name [file dirname $pin]
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: instance $name of the router's pin $pin not found"
+        }
+        set others {}
+        foreach other [[ord::get_db_block] getInsts] {
+            if {$other ne $inst} {
+                dict set others [$other getName] [$other getMaster]
+            }
+        }
+        set_placement_padding -instances [sta::find_instance [$inst getName]] -left $attempt -right $attempt
+        set origin [$inst getLocation]
+        set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+        lassign $origin x y
+        $inst setLocation [expr {$x + $attempt * $site_width}] $y
+        place_changed $others
+        check_placement -verbose
+        set open [llength [unrouted_nets]]
+        foreach net [[ord::get_db_block] getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -congestion_iterations $::eco_congestion_iterations -allow_congestion
+        puts "eco: [$inst getName] moved from $origin to [$inst getLocation] for the access of $pin,\
+              $open nets had no wire; every signal wire routed again from a new global route"
+    }
+}
+
 # The router counts no open net as a violation. On the repeatable top, the
 # slew step split net6332 with insert_buffer on a single load pin
 # (RSZ-0069), and the incremental route then left that net without any
@@ -67,7 +123,7 @@ proc unrouted_nets {} {
 # step's second route left the clock port's net so, from the port to the
 # root buffer beside it, and a port's net is replaced with its port.
 proc route_eco {report} {
-    set messages [route_detailed $::build/reports/$report.drc.rpt]
+    set messages [eco_route_detailed $::build/reports/$report.drc.rpt]
     for {set round 1} {[llength [set open [unrouted_nets]]] > 0} {incr round} {
         if {$round > 2} {
             error "eco: [llength $open] nets left without wires: [lmap net $open {$net getName}]"
@@ -89,7 +145,7 @@ proc route_eco {report} {
             $fresh rename $name
         }
         global_route -end_incremental -allow_congestion
-        set messages [route_detailed $::build/reports/${report}_open_$round.drc.rpt]
+        set messages [eco_route_detailed $::build/reports/${report}_open_$round.drc.rpt]
         file copy -force $::build/reports/${report}_open_$round.drc.rpt $::build/reports/$report.drc.rpt
     }
     file copy -force $::build/reports/$report.drc.rpt $::build/reports/7_eco.drc.rpt
