@@ -496,3 +496,83 @@ cells (772 on the first build). ``scripts/clock_spread.tcl`` on that finish
 database (the flow's extraction and the slice's final netlist and
 parasitics, func mode) read a unit spread of 94.0 ps at SS (462.8 to 556.8
 ps) and 82.5 ps at FF, against 115.0 and 90.3 ps before.
+
+10.4 Build of the second attempt
+--------------------------------
+
+``make signoff THREADS=8`` ran from an empty folder on commit 2031f5c
+(runs/release.rst, Section 12). Its slice and the top's placement equal
+those of the first 1.1 build to the byte. The top's tree stage added 250
+hold cells, and the trim in the finish stage swapped three cells, 126.5 to
+104.5 ps at SS on the clock ECO's extraction, where it found no further
+swap that narrowed the spread:
+
+===================================================================================== ==========================
+Cell                                                                                  Master
+===================================================================================== ==========================
+``clkbuf_3_3__f_u_crossbar.g_slot[0].u_slot_gate.gated_clk``                          BUFx12 LVT to BUFx12f SLVT
+``clkbuf_4_3__f_clk_regs`` (feeds ``beat_valid[15]_reg``)                             BUFx12 LVT to BUFx12 RVT
+``clkbuf_leaf_15_u_crossbar.g_slot[0].u_slot_gate.gated_clk`` BUFx8 LVT to BUFx10 LVT
+===================================================================================== ==========================
+
+After the trim the earliest top registers were ``beat_valid[15]_reg``
+(461.0 ps, on the RVT buffer already) and leaves of the crossbar's second
+slot (463.5 ps), and the latest the leaves 13, 14 and 15 of the first slot
+(557.5 to 565.5 ps), each behind a tree buffer of its own. The trim's
+rounds take one register at each end, and a swap counts only when it
+narrows the spread: with three leaves equally late, speeding one of them
+narrows nothing, so the trim stopped. The gated crossbar trees themselves
+span 34 to 36 ps at SS inside one gate.
+
+The figures below were measured on that build's top as sign-off exported
+it in a ``signoff run --record`` (runs/release.rst, Section 12) and on the
+slice's sign-off exports of the same build, with
+``scripts/clock_spread.tcl`` (runs/clock_spread_2031f5c_SS.rpt and _FF.rpt),
+``make clock-segments`` (runs/tables/clock_segments_2031f5c.rst) and ``make
+hold-groups`` on the top's final database (runs/tables/hold_groups_2031f5c.rst).
+The 1.0 tables are those of the rebuild of release 1.0, commit 70d2d02
+(runs/tables/hold_groups_1_0.rst, clock_segments_1_0.rst, power_1_0.rst).
+
+============================================ ================= =========================
+Figure                                       1.0               second attempt (2031f5c)
+============================================ ================= =========================
+unit clock spread, SS                        128.2 ps          102.2 ps (460.8 to 563.0)
+unit clock spread, FF                        93.1 ps           79.5 ps (259.8 to 339.3)
+top hold cells (``make targets`` rule)       2,438             1,189
+port buffers that are delay cells            0                 704 (288 color, 416 lane)
+hold cell area                               248.8 um2         121.3 um2
+top cell area                                4,213.96 um2      4,103.4 um2
+port to root buffer, SS / FF                 179.2 / 87.4 ps   180.4 / 88.2 ps
+trunk to the slices' pins, SS                126.4 to 142.7 ps 150.6 to 159.6 ps
+top clock network, TT workload               2.445 mW          2.461 mW
+top standard cells, TT workload              9.864 mW          9.855 mW
+============================================ ================= =========================
+
+By startpoint, the 1,189 cells are 776 on lane and color inputs (1.0:
+1,078), 174 on scan hops (1,071), 136 other (174), 65 on the readout queue
+(69), 19 on register and test inputs (21) and 19 in the crossbar (25). The
+704 delay-cell port buffers carry hold delay that hold cells carried on
+1.0; ``make targets`` counts them as port buffers, and with them the top
+has 1,893 delay cells against 2,438. Each lane input holds two cells where
+it held three (a ``BUFx2`` port buffer and two ``HB4xp67``), so 416 cells
+and about 30 um2 of the difference are real; the rest of it lies in the
+scan hops that the stitch by clock leaf of the first attempt took out.
+
+The slices' registers lie 8 ps later on sign-off's extraction (up to 563.0
+ps at SS) than the finish stage's flat sessions read on the flow's (555.6
+ps), and the trunk to the slices' pins is 24 to 26 ps longer than on 1.0,
+since the trunk's delay buffers follow the later spine. The spread on the
+exports is set by the crossbar's second slot at the early end and by the
+south-west slice's latest registers at the late end. Power was read from
+the top's report of that run alone: the run had no slice run of the same
+GDS beside it (its levels check failed), so the top's macro power reads 0
+there and ``make power-table`` refused the pair; the top's own groups are
+given.
+
+Target 1 is missed by 2.2 ps at SS after the second attempt; target 2 is
+met on this build by the ``make targets`` count. Neither stands on a
+signed-off build (runs/release.rst, Section 12). What limits the spread is
+the crossbar gates' internal skew and the trim's rule that a swap must
+narrow the spread by itself; a third attempt would judge swaps by the
+registers beyond the target's window, so that equally late leaves are
+trimmed one by one, and balance the gated crossbar trees at the tree stage.

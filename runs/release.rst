@@ -477,3 +477,96 @@ sign-off of the top, no flat timing and no ``--record`` or ``--release``
 runs of the top, and is not declared. The figures of the top's
 finish-stage database, measured outside the flow, are in
 runs/clock_tree.rst, Section 9.
+
+
+12. Builds of release 1.1, second attempt
+=========================================
+
+Two builds ran side by side from empty folders at eight threads, with
+trials of runs/clock_tree.rst, Section 10, beside them at four. Neither
+ended, and release 1.1 is not declared.
+
+12.1 The first attempt's flow with the ECO fix (commit 13e9840)
+---------------------------------------------------------------
+
+========================== ========== ==========
+Stage                      hcu_slice  hcu
+========================== ========== ==========
+synthesis                  31 s       20 s
+floorplan                  9 s        10 s
+placement and mirroring    154 s      146 s
+tree and mirroring         94 s       206 s
+route                      799 s      1,830 s
+finish                     739 s      1,530 s
+========================== ========== ==========
+
+The top's stages to the finish repeated the first 1.1 build's figures (666
+tree-stage and 772 finish hold cells). The routed ECO stage stopped again
+in its slew step. The step's route kept two markers through 64 iterations;
+its open-net check then found ``_00933_`` without a wire and routed it
+again; that route stopped with DRT-1231 on
+``u_crossbar.upd_inc[226]_reg/SI``. The recovery in
+``flow/common/routing.tcl`` moved the register a site and routed
+incrementally, but the router had already taken every wire off the
+database: the route reported 661 um of wire in all, for the 267 nets with
+new guides, and left 27,994 nets open. The open-net check replaced them
+all, and the router then crashed (signal 11), about 80 minutes into the
+stage. Since commit 26dc7f4 the routed ECO stage follows a DRT-1231 with a
+full route (``eco_route_detailed`` in ``flow/scripts/eco.tcl``); that path
+has not run on any build yet.
+
+12.2 The second attempt's flow (commit 2031f5c)
+-----------------------------------------------
+
+========================== ========== ==========
+Stage                      hcu_slice  hcu
+========================== ========== ==========
+synthesis                  21 s       24 s
+floorplan                  7 s        12 s
+placement and mirroring    136 s      166 s
+tree and mirroring         82 s       183 s
+route                      725 s      1,470 s
+finish                     993 s      3,232 s
+routed ECO                 232 s      1,446 s
+========================== ========== ==========
+
+The slice and the top's placement equal the first 1.1 build's to the byte.
+The top's finish stage ran the clock trim (3 swaps, 104.5 ps at SS on its
+extraction) and added 938 hold cells; the routed ECO stage's slew step
+left one of nine slew misses and its hold step took hold at FF from -19.1
+to +7.7 ps with two cells, setup +22.0 ps at SS in func.
+
+While ``make signoff`` ran the slice's sign-off, ``signoff run
+signoff/hcu.toml --record`` ran on the top's finished layout, with an
+``--out`` of its own, to renew runs/signoff.csv before the build's own
+top run compared it (the top's cell area moved 2.6% from the recorded
+4,213.96 um2, over the record check's 2%). It ended SIGNOFF FAIL:
+
+- ``electrical``: slew at SS over the 320 ps limit at two pins in every
+  mode, ``slew_split_56/A`` at 473 ps and the port ``scan_in[34]`` at 378
+  ps (368 and 321 ps at TT and FF on ``slew_split_56/A``). ``scan_in[34]``
+  enters on the die's west edge, over the west slices, and its only load
+  is that split buffer, which legalisation puts at the spine's west edge,
+  95 um away: the port's driving cell drives the whole wire. The routed
+  ECO stage's slew step counted one miss left and ends with it.
+- ``levels``: no run of the slice had yet judged the slice's GDS, so the
+  top's run counted the slices' power as 0 and wrote a top power of 9.855
+  mW into the checkout's runs/signoff.csv. That file was restored and not
+  committed.
+
+Every other check of that run passed (27), among them slack (setup +22.0
+ps, hold +2.3 ps), drc, lvs and power. The build's checkout was then moved
+to commit 26dc7f4, meant to bring the ECO fix to the top's routed ECO
+stage of a later run. ``flow/scripts/eco.tcl`` is an input of the slice's
+swap stage too, so the build's slice sign-off step ran the slice's swap and
+abstract stages again, and the top's finish stage started again behind
+them. The build was stopped there: no ``make signoff`` completed, and no
+flat timing, BIST, reset or hand-off run read its netlists. The figures of
+runs/clock_tree.rst, Section 10.4, come from its first top layout as that
+record run exported it.
+
+What the next release build needs: the slew of ``scan_in[34]`` (the west
+edge's scan ports drive their first buffer over the slice), the ECO fix
+of 26dc7f4 in a build, a renewed runs/signoff.csv for the top's moved
+cell area, and a third attempt at the spread (runs/clock_tree.rst,
+Section 10.4).

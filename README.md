@@ -34,51 +34,60 @@ machine in this work, with the same figures and every sign-off step
 passing; the generated tables of runs/tables and doc/tables come from that
 rebuild.
 
-**Release 1.1 is not declared.** Its flow is that of commit eadfe40
-(runs/clock_tree.rst, Section 8): SRAM clock taps at the slice registers'
-mean, the top's scan chains stitched again by clock leaf, the color port
-buffers as delay cells, far clock loads behind a delay buffer, and the flat
-unit's port reference measured in the finish stage. One `make signoff
-THREADS=8` from an empty folder ran on it (runs/release.rst, Section 11):
+**Release 1.1 is not declared.** Two attempts at its flow have run; no
+build of either has ended with `make signoff` passing.
 
-- `hcu_slice`: done, and `signoff run signoff/hcu_slice.toml --release`
-  SIGNOFF PASS (setup +10.8 ps at SS, hold +6.0 ps at FF; 1.0: +7.9 and
-  +4.1 ps). Its tree stage's hold cells fell from 1,095 to 524.
-- `hcu`: stopped in the routed ECO stage, whose open-net check found the
-  clock port's net without a wire after a second route and refused to
-  replace a net that reaches a port. The check now replaces such a net with
-  its port (flow/scripts/eco.tcl, commit 35116cb), and the flat reference's
-  sessions fail on a SPEF that leaves a loaded driver unannotated (commit
-  07c6d46). A release build on that flow is the next run.
-- On the top's finish-stage database (not signed off): 1,437 hold cells
-  (2,438 on 1.0), and the unit's clock spread 115.0 ps at SS and 90.3 ps at
-  FF (128.2 and 93.1 ps on 1.0), over the aim of 100 ps at SS. The flat
-  reference lay 18.2 ps after the flow's own at SS and 13.1 ps at FF.
+- First attempt, flow of commit eadfe40 (runs/clock_tree.rst, Sections 8
+  and 9): SRAM clock taps at the slice registers' mean, the top's scan
+  chains stitched again by clock leaf, color port buffers as delay cells,
+  far clock loads behind a delay buffer, the flat reference measured in the
+  finish stage. The slice of its build signs off with `--release` (setup
+  +10.8 ps, hold +6.0 ps). Its top stopped twice in the routed ECO stage:
+  on the clock port's net (fixed in commit 35116cb) and, on the build of
+  commit 13e9840, on a DRT-1231 after which the router had taken every
+  wire off the database (runs/release.rst, Section 12.1; fixed in commit
+  26dc7f4, not yet run on a build).
+- Second attempt, commit 2031f5c (runs/clock_tree.rst, Section 10): the
+  lane_bin and lane_inc port buffers as delay cells, and a clock trim in
+  the finish stage that swaps clock buffer masters at the unit's earliest
+  and latest registers on the extracted wires. Its build finished both
+  levels' layouts; a `signoff run --record` of the top ended SIGNOFF FAIL
+  on slew at SS (the `scan_in[34]` port drives a 95 um wire over the west
+  slice to its split buffer, 473 ps against 320 ps) and on the levels
+  check (the slice's run had not yet judged its GDS); 27 checks passed,
+  among them slack (setup +22.0 ps, hold +2.3 ps). The build was then
+  stopped (runs/release.rst, Section 12.2).
 
-The targets of release 1.1 against 1.0, on the figures measured so far:
+The targets of release 1.1 against 1.0. The 1.0 figures are those of its
+rebuild (commit 70d2d02); the second attempt's come from its build's top
+as the record run exported it and the slice's sign-off exports, a build
+that is not signed off:
 
-| Target of 1.1 | Aim | 1.0 (release build, and its rebuild) | 1.1 flow (finish stage, not signed off) |
+| Target of 1.1 | Aim | 1.0 | Second attempt (commit 2031f5c, not signed off) |
 | --- | --- | --- | --- |
-| unit clock spread, every register and SRAM pin | at most 100 ps at SS and FF | 128.2 ps SS, 93.1 ps FF | 115.0 ps SS, 90.3 ps FF |
-| top hold cells, as `make targets` counts them | at most 1,200 | 2,438 | 1,437 (and 288 color port buffers that are delay cells) |
-| hold cells by startpoint | table | runs/clock_tree.rst, Section 9 | same |
-| insertion by segment | table | `make clock-segments` (port to root 179.2 ps SS; trunk 126 to 143 ps; slice pin to registers 176 to 215 ps) | not measured on sign-off exports |
-| top clock-network and standard-cell power | table | 2.445 and 9.864 mW at TT, workload activity (`make power-table`) | not measured |
+| unit clock spread, every register and SRAM pin (`scripts/clock_spread.tcl`) | at most 100 ps at SS and FF | 128.2 ps SS, 93.1 ps FF | 102.2 ps SS, 79.5 ps FF |
+| top hold cells, as `make targets` counts them | at most 1,200 | 2,438 | 1,189, and 704 port buffers that are `HB4xp67` delay cells (288 color, 416 lane) |
+| hold cells by startpoint | table | runs/tables/hold_groups_1_0.rst | runs/tables/hold_groups_2031f5c.rst |
+| insertion by segment, SS and FF | table | runs/tables/clock_segments_1_0.rst (port to root 179.2 ps SS) | runs/tables/clock_segments_2031f5c.rst (port to root 180.4 ps SS) |
+| top clock-network and standard-cell power, TT workload | table | 2.445 and 9.864 mW (runs/tables/power_1_0.rst) | 2.461 and 9.855 mW, from the top's report alone |
+| nothing of 1.0 given back | both levels SIGNOFF PASS, flat timing | met on 1.0 | not met: slew at SS on `scan_in[34]`; no flat timing run |
 
 Open:
 
-- Release 1.1: a release build on the fixed ECO check, its `--record` and
-  `--release` runs, and the BIST, reset and hand-off runs on its netlists.
-- `unit:clock_spread` (signoff/pending): 115.0 ps at SS on the 1.1 flow's
-  finish stage, with the crossbar's first slot gate the latest (569.5 ps,
-  33 ps after the free registers' mean, not moved up by the finish stage's
-  gate balance) and the spine's free registers the earliest (454.5 ps).
-  First of the three attempts of release 1.1.
-- `unit:top_hold_cells` (signoff/pending): 1,437 on the finish stage against
-  1,200. The gated lane branch comes 47.8 ps late on the routed wires, so
-  each lane input still takes about two delay cells and the lane register,
-  moved up one buffer, takes 218 on its paths to the crossbar. First
-  attempt.
+- Release 1.1: a release build on a flow that passes the top's slew at
+  `scan_in[34]`, with the routed ECO fix of commit 26dc7f4 run, and
+  runs/signoff.csv renewed for the top's cell area, which moved 2.6% from
+  the recorded 4,213.96 um2 (the record check allows 2%).
+- `unit:clock_spread` (signoff/pending): 102.2 ps at SS after the second
+  attempt. The crossbar gates' trees span 34 to 36 ps inside one gate, and
+  the trim, which keeps a swap only if it narrows the spread by itself,
+  stops where several leaves are equally late.
+- `unit:top_hold_cells` (signoff/pending): 1,189 on the second attempt's
+  build, within the aim, but on no signed-off build. With the 704 port
+  buffers that are delay cells, the top holds 1,893 delay cells.
+- The generated tables of runs/tables and doc/tables still come from the
+  rebuild of release 1.0; the hand-off records are to be written again
+  from the 1.1 release build.
 
 Known weaknesses:
 
@@ -88,12 +97,14 @@ Known weaknesses:
   nets run on M2 and M3 at 3.5 to 4.3 times it. Clock wires at the
   extracted figures made the tree stage worse, and were not taken
   (runs/clock_tree.rst, Sections 8 and 9).
-- Each of the 288 `color_in_data` port buffers of 1.1 is an `HB4xp67`
-  delay cell, which carries the hold delay of the hold cell that stood
-  behind it; `make targets` counts it as a port buffer, not as a hold cell.
-- The far-load clock split still takes its far registers about 25 ps
-  ahead of their branch on the 1.1 build: the `BUFx2` ahead of the far
-  buffer gives less than the driver's delay.
+- On the 1.1 flow the 288 `color_in_data` and the 416 `lane_bin` and
+  `lane_inc` port buffers are `HB4xp67` delay cells, which carry hold delay
+  that hold cells carried on 1.0; `make targets` counts them as port
+  buffers, not as hold cells.
+- The far-load clock split took its far registers about 25 ps ahead of
+  their branch on the first 1.1 build, since the `BUFx2` ahead of the far
+  buffer gives less than the driver's delay; the second attempt's clock
+  trim swaps that branch's masters on the extracted wires instead.
 - A session with SS and FF loaded picks another port reference than
   sign-off does at FF, so the top's input hold read +8 ps there and -4.0 ps
   in a session at FF alone. The routed ECO stage, which reads FF alone,
