@@ -518,11 +518,9 @@ Cell                                                                            
 After the trim the earliest top registers were ``beat_valid[15]_reg``
 (461.0 ps, on the RVT buffer already) and leaves of the crossbar's second
 slot (463.5 ps), and the latest the leaves 13, 14 and 15 of the first slot
-(557.5 to 565.5 ps), each behind a tree buffer of its own. The trim's
-rounds take one register at each end, and a swap counts only when it
-narrows the spread: with three leaves equally late, speeding one of them
-narrows nothing, so the trim stopped. The gated crossbar trees themselves
-span 34 to 36 ps at SS inside one gate.
+(557.5 to 565.5 ps), behind the tree buffers ``clkbuf_3_5__f`` and
+``clkbuf_3_1__f`` of that gate. The gated crossbar trees themselves span 34
+to 36 ps at SS inside one gate.
 
 The figures below were measured on that build's top as sign-off exported
 it in a ``signoff run --record`` (runs/release.rst, Section 12) and on the
@@ -571,8 +569,31 @@ given.
 
 Target 1 is missed by 2.2 ps at SS after the second attempt; target 2 is
 met on this build by the ``make targets`` count. Neither stands on a
-signed-off build (runs/release.rst, Section 12). What limits the spread is
-the crossbar gates' internal skew and the trim's rule that a swap must
-narrow the spread by itself; a third attempt would judge swaps by the
-registers beyond the target's window, so that equally late leaves are
-trimmed one by one, and balance the gated crossbar trees at the tree stage.
+signed-off build (runs/release.rst, Section 12).
+
+10.5 A second pass of the trim
+------------------------------
+
+The build's trim ran once, on the clock ECO's extraction, and stopped where
+no swap narrowed the spread (104.5 ps at SS). Run again in a session of its
+own on that build's clock ECO database after the trim's route and
+extraction (101.9 ps at SS on the flow's extraction), the same trim made
+three more swaps:
+
+=============================================================== ========================== =================
+Cell                                                            Master                     Larger spread
+=============================================================== ========================== =================
+``clkbuf_3_1__f_u_crossbar.g_slot[0].u_slot_gate.gated_clk``    BUFx12 LVT to BUFx12 SLVT  101.9 to 97.3 ps
+``clkbuf_3_1_0_clk_regs``                                       BUFx12 LVT to BUFx12 RVT   97.3 to 94.7 ps
+``clkbuf_3_0__f_u_crossbar.g_slot[1].u_slot_gate.gated_clk``    BUFx12 LVT to BUFx12 RVT   94.7 to 91.9 ps
+=============================================================== ========================== =================
+
+That gave 91.9 ps at SS and 76.7 ps at FF before a route. A variant that
+also kept swaps taking registers nearer a window of the target's width,
+for equally late leaves, made the same three swaps on that database, so it
+was not taken: what held the first pass back lay in the arrivals before its
+own swaps were routed (104.5 ps there, 101.9 ps after), not in its rule; why
+the first extraction showed no such swap was not traced. The finish stage now runs the trim again on the
+extraction after each trim route, up to two passes (``final_clock_trim`` in
+``flow/hcu/final.tcl``). This is the third attempt's change; no build has
+run it yet, and the trial's swaps were not routed or extracted.

@@ -45,8 +45,11 @@ set final_root_buffer           [cell_name BUFx12]
 # tree-level buffer (454.5 ps). The clock trim (clock_trim.tcl) swaps the
 # masters of the buffers above the unit's earliest and latest top registers,
 # timed on the clock ECO's extraction, until the larger of the SS and FF
-# spreads is 8 ps under the target, in at most 12 swaps.
-set final_clock_trim            {100 8 12}
+# spreads is 8 ps under the target, in at most 12 swaps. On the build of
+# commit 2031f5c the trim stopped at 104.5 ps with three swaps; on the
+# extraction after their route it read 101.9 ps and found three more swaps
+# (91.9 ps), so it runs a second pass on the new extraction.
+set final_clock_trim            {100 8 12 2}
 # Flat timing counts the port budgets from the mean clock arrival over
 # every register of the unit, the slices' included, which on release 1.0
 # lay 16.8 ps after the top's own reference at SS on the routed top, and

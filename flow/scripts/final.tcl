@@ -126,35 +126,42 @@ if {[info exists final_balance_gates] && $final_balance_gates} {
     # Where a level asks for it, clock buffers at the ends of the unit's
     # clock range take other masters, timed on this extraction and the flat
     # reference's slice ranges (clock_trim.tcl). Their nets are routed and
-    # extracted again, and the flat reference measured anew.
+    # extracted again, and the flat reference measured anew. The trim runs
+    # again on that extraction, up to the passes that the level gives, and
+    # ends at a pass that swaps nothing.
     set trim_swaps 0
-    if {[info exists final_clock_trim] && [llength $final_clock_trim] == 3} {
+    if {[info exists final_clock_trim] && [llength $final_clock_trim] == 4} {
         if {![info exists final_flat_reference] || !$final_flat_reference} {
             error "final: the clock trim needs the flat reference's slice ranges"
         }
-        lassign $final_clock_trim trim_target_ps trim_margin_ps trim_max_swaps
+        lassign $final_clock_trim trim_target_ps trim_margin_ps trim_max_swaps trim_passes
         source flow/scripts/clock_trim.tcl
-        read_routed_constraints
-        set masters {}
-        foreach inst [$block getInsts] {
-            dict set masters [$inst getName] [$inst getMaster]
-        }
-        # A master swap drops the wires of the cell's nets through the
-        # global router's callbacks, so the trials run before the
-        # incremental route starts, and the kept swaps are made again inside
-        # it.
-        set swaps [trim_clock_spread [trim_slice_ranges $build/flat_reference.txt] \
-                       $trim_target_ps $trim_margin_ps $trim_max_swaps]
-        foreach {name old new} $swaps {
-            replace_cell [get_cells $name] $old
-        }
-        global_route -start_incremental
-        foreach {name old new} $swaps {
-            replace_cell [get_cells $name] $new
-            puts "final: clock trim $name $old -> $new"
-        }
-        set trim_swaps [expr {[llength $swaps] / 3}]
-        if {$trim_swaps > 0} {
+        for {set trim_pass 1} {$trim_pass <= $trim_passes} {incr trim_pass} {
+            read_routed_constraints
+            set masters {}
+            foreach inst [$block getInsts] {
+                dict set masters [$inst getName] [$inst getMaster]
+            }
+            # A master swap drops the wires of the cell's nets through the
+            # global router's callbacks, so the trials run before the
+            # incremental route starts, and the kept swaps are made again
+            # inside it.
+            set swaps [trim_clock_spread [trim_slice_ranges $build/flat_reference.txt] \
+                           $trim_target_ps $trim_margin_ps $trim_max_swaps]
+            foreach {name old new} $swaps {
+                replace_cell [get_cells $name] $old
+            }
+            global_route -start_incremental
+            foreach {name old new} $swaps {
+                replace_cell [get_cells $name] $new
+                puts "final: clock trim pass $trim_pass, $name $old -> $new"
+            }
+            set pass_swaps [expr {[llength $swaps] / 3}]
+            incr trim_swaps $pass_swaps
+            if {$pass_swaps == 0} {
+                global_route -end_incremental -allow_congestion
+                break
+            }
             set nets {}
             foreach inst [place_changed $masters] {
                 foreach iterm [$inst getITerms] {
@@ -170,8 +177,8 @@ if {[info exists final_balance_gates] && $final_balance_gates} {
                     odb::dbWire_destroy [$net getWire]
                 }
             }
-            puts "final: [llength [lsort -unique $nets]] nets of the clock trim rerouted"
-            set messages [route_changed 6_0_trim]
+            puts "final: [llength [lsort -unique $nets]] nets of clock trim pass $trim_pass rerouted"
+            set messages [route_changed 6_0_trim_$trim_pass]
             set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
             if {$violations eq "" || $violations > 0} {
                 write_db $build/6_0_trim_failed.odb
@@ -179,8 +186,6 @@ if {[info exists final_balance_gates] && $final_balance_gates} {
             }
             extract_corners $build/6_0_clock.spef
             measure_flat_reference
-        } else {
-            global_route -end_incremental -allow_congestion
         }
         set file [open $build/reports/6_0_clock.rpt a]
         puts $file [format "%-30s %s" clock_trim_swaps $trim_swaps]

@@ -79,9 +79,11 @@ Open:
   runs/signoff.csv renewed for the top's cell area, which moved 2.6% from
   the recorded 4,213.96 um2 (the record check allows 2%).
 - `unit:clock_spread` (signoff/pending): 102.2 ps at SS after the second
-  attempt. The crossbar gates' trees span 34 to 36 ps inside one gate, and
-  the trim, which keeps a swap only if it narrows the spread by itself,
-  stops where several leaves are equally late.
+  attempt. The crossbar gates' trees span 34 to 36 ps inside one gate. The
+  trim ran once; run again on the extraction after its own route it made
+  three more swaps (101.9 to 91.9 ps at SS, before their route), so the
+  finish stage now runs it in up to two passes (runs/clock_tree.rst,
+  Section 10.5): the third attempt, not yet built.
 - `unit:top_hold_cells` (signoff/pending): 1,189 on the second attempt's
   build, within the aim, but on no signed-off build. With the 704 port
   buffers that are delay cells, the top holds 1,893 delay cells.
