@@ -56,6 +56,10 @@ hand-off views           unit      hand-off     n/r       n/r       n/r    n/r  
 1.1 top, tree            hcu       clock tree   +0.010    0         -0.020 n/r       n/r   n/r        clock_tree.rst
 1.1 top, finish          hcu       final        +0.009    0         +0.002 0         0     4,115      release.rst
 1.1 top, routed ECO      hcu       final        n/r       n/r       n/r    n/r       n/r   n/r        release.rst
+2nd attempt top, tree    hcu       clock tree   +0.010    0         -0.020 n/r       n/r   n/r        clock_tree.rst
+2nd attempt top, finish  hcu       final        +0.020    0         -0.004 0         0     4,103      release.rst
+2nd attempt top, record  hcu       final        +0.022    0         +0.002 0         0     4,103      release.rst
+13e9840 top, routed ECO  hcu       final        n/r       n/r       n/r    n/r       n/r   n/r        release.rst
 ======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
 
 ``n/r`` marks a figure that the stage does not reach. Hold is the worse of SS
@@ -76,3 +80,8 @@ their sign-off hold is the worst over modes and corners, removal included
 (``rst_n`` in shift for 3a and 3b). The trial slice's rows and the stopped
 top on it come from a checkout that set the slice's area growth to 1.10;
 its ECO row's DRC is the router's marker count when it was stopped.
+The second attempt's rows come from the build of commit 2031f5c (runs/release.rst,
+Section 12.2); its record row is sign-off's ``--record`` run of the top, which
+ended SIGNOFF FAIL on slew at SS and on the levels check. The 13e9840 row is the
+build of the first attempt's flow with the ECO fix of 35116cb, stopped in the
+routed ECO stage (Section 12.1).
