@@ -547,8 +547,12 @@ top run compared it (the top's cell area moved 2.6% from the recorded
   ps (368 and 321 ps at TT and FF on ``slew_split_56/A``). ``scan_in[34]``
   enters on the die's west edge, over the west slices, and its only load
   is that split buffer, which legalisation puts at the spine's west edge,
-  95 um away: the port's driving cell drives the whole wire. The routed
-  ECO stage's slew step counted one miss left and ends with it.
+  95 um away: the port's driving cell drives the whole wire. On sign-off's
+  extraction that net carries 45.4 fF and 4.1 kohm, against 24.1 fF and
+  2.7 kohm on release 1.0's, where the port drove a ``BUFx12f`` at the same
+  place: the net's route in this build is about twice as long as the
+  straight path. The routed ECO stage's slew step counted one miss left
+  and ended with it, without failing.
 - ``levels``: no run of the slice had yet judged the slice's GDS, so the
   top's run counted the slices' power as 0 and wrote a top power of 9.855
   mW into the checkout's runs/signoff.csv. That file was restored and not
