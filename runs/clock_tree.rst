@@ -597,3 +597,13 @@ the first extraction showed no such swap was not traced. The finish stage now ru
 extraction after each trim route, up to two passes (``final_clock_trim`` in
 ``flow/hcu/final.tcl``). This is the third attempt's change; no build has
 run it yet, and the trial's swaps were not routed or extracted.
+
+The two-pass finish stage was run once on the first 1.1 build's routed
+database (commit eadfe40's tree, without the lane change), at four threads,
+to its timing ECO: the first pass swapped the three cells of Section 10.3
+(91.8 ps at SS before their route); the second pass, on the extraction
+after that route, swapped ``clkbuf_3_1_0_clk_regs`` to RVT; its two nets
+routed clean, and the flat reference was measured again (16.8 ps at SS and
+14.2 ps at FF from the flow's own). The trim ended at 89.4 ps at SS and
+78.3 ps at FF on the flow's extraction, before the timing ECO, which added
+or resized 834 cells. That run was stopped there; sign-off did not read it.
