@@ -13,3 +13,7 @@ set eco_hold_margin_ps 3
 # Iterations of the global router where the ECO routes the whole design
 # again, as in the routing stage
 set eco_congestion_iterations 50
+# A rerouted net whose incremental guides run over twice its pins' half
+# perimeter plus 10 um gets the guides of a global route of the design
+# (flow/scripts/eco.tcl, straighten_detours).
+set eco_detour_limit 2.0

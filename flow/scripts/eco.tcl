@@ -152,6 +152,72 @@ proc route_eco {report} {
     return [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
 }
 
+# Length of a net's global route guides in microns, each guide counted
+# along its layer's direction, against the half perimeter of its pins.
+proc guide_detour {net} {
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[[$guide getLayer] getDirection] eq "HORIZONTAL"} {
+            incr length [$box getDX]
+        } else {
+            incr length [$box getDY]
+        }
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    if {[llength $xs] < 2} {
+        return [list 0 0]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [list [ord::dbu_to_microns $length] [ord::dbu_to_microns $span]]
+}
+
+# The incremental global route can send a rerouted net far round: on the
+# second 1.1 build it took the new net of a west scan port, 95 um from its
+# split buffer, north over the slice to 199 um and back (guides of 277 um
+# of wire, 473 ps at the buffer at SS against 320), where a global route of
+# the whole design gives the same net one straight M6 guide. Where a level
+# sets eco_detour_limit, a rerouted net whose guides exceed that many times
+# its pins' half perimeter plus 10 um gets the guides of a global route of
+# the whole design instead; the other nets keep their wires.
+proc straighten_detours {nets} {
+    if {![info exists ::eco_detour_limit]} {
+        return 0
+    }
+    set detoured {}
+    foreach net $nets {
+        lassign [guide_detour $net] length span
+        if {$length > $::eco_detour_limit * $span + 10.0} {
+            puts [format "eco: %s guides %.1f um over a span of %.1f um" [$net getName] $length $span]
+            lappend detoured $net
+        }
+    }
+    if {[llength $detoured] == 0} {
+        return 0
+    }
+    global_route -congestion_iterations $::eco_congestion_iterations -allow_congestion
+    foreach net $detoured {
+        lassign [guide_detour $net] length span
+        puts [format "eco: %s guides %.1f um over a span of %.1f um from a global route of the design" \
+                  [$net getName] $length $span]
+    }
+    return [llength $detoured]
+}
+
 if {$step eq "slew"} {
     file delete $build/reports/7_eco.rpt
 }
@@ -211,16 +277,19 @@ if {$misses > 0} {
     check_placement -verbose
     puts "eco: [llength $changed] cells added or resized"
 
+    set cleared {}
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
+                lappend cleared $net
                 incr rerouted
             }
         }
     }
     global_route -end_incremental -allow_congestion
+    set straightened [straighten_detours $cleared]
     set violations [route_eco 7_eco_$step]
 
     # The router can leave a short that it repairs in no iteration. The
@@ -284,6 +353,9 @@ report_step after
 set file [open $build/reports/7_eco.rpt a]
 puts $file [format "%-30s %d" ${step}_eco_cells [llength $changed]]
 puts $file [format "%-30s %d" ${step}_rerouted_nets $rerouted]
+if {[info exists straightened]} {
+    puts $file [format "%-30s %d" ${step}_detoured_nets $straightened]
+}
 puts $file [format "%-30s %s" ${step}_router_violations $violations]
 close $file
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
