@@ -129,6 +129,7 @@ proc route_eco {report} {
             error "eco: [llength $open] nets left without wires: [lmap net $open {$net getName}]"
         }
         global_route -start_incremental
+        set fresh_nets {}
         foreach net $open {
             set name [$net getName]
             puts "eco: $name left without wires, replaced and routed again"
@@ -143,8 +144,10 @@ proc route_eco {report} {
             }
             odb::dbNet_destroy $net
             $fresh rename $name
+            lappend fresh_nets $fresh
         }
         global_route -end_incremental -allow_congestion
+        straighten_detours $fresh_nets
         set messages [eco_route_detailed $::build/reports/${report}_open_$round.drc.rpt]
         file copy -force $::build/reports/${report}_open_$round.drc.rpt $::build/reports/$report.drc.rpt
     }
@@ -159,9 +162,9 @@ proc guide_detour {net} {
     foreach guide [$net getGuides] {
         set box [$guide getBox]
         if {[[$guide getLayer] getDirection] eq "HORIZONTAL"} {
-            incr length [$box getDX]
+            incr length [$box dx]
         } else {
-            incr length [$box getDY]
+            incr length [$box dy]
         }
     }
     set xs {}
@@ -191,15 +194,21 @@ proc guide_detour {net} {
 # split buffer, north over the slice to 199 um and back (guides of 277 um
 # of wire, 473 ps at the buffer at SS against 320), where a global route of
 # the whole design gives the same net one straight M6 guide. Where a level
-# sets eco_detour_limit, a rerouted net whose guides exceed that many times
-# its pins' half perimeter plus 10 um gets the guides of a global route of
-# the whole design instead; the other nets keep their wires.
+# sets eco_detour_limit, a rerouted two-pin net whose guides exceed that
+# many times its pins' half perimeter plus 10 um gets the guides of a global
+# route of the whole design instead; the other nets keep their wires. Every
+# incremental route of this stage is judged so.
 proc straighten_detours {nets} {
     if {![info exists ::eco_detour_limit]} {
         return 0
     }
     set detoured {}
     foreach net $nets {
+        # A net of more pins takes a Steiner tree, longer than its half
+        # perimeter, so only two-pin nets are judged.
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+            continue
+        }
         lassign [guide_detour $net] length span
         if {$length > $::eco_detour_limit * $span + 10.0} {
             puts [format "eco: %s guides %.1f um over a span of %.1f um" [$net getName] $length $span]
@@ -297,13 +306,16 @@ if {$misses > 0} {
     for {set round 1} {$round <= 2 && $violations ne "" && $violations > 0} {incr round} {
         set names [lsort -unique [regexp -all -inline {net:\S+} [exec cat $build/reports/7_eco.drc.rpt]]]
         global_route -start_incremental
+        set marked {}
         foreach name $names {
             set net [[ord::get_db_block] findNet [string range $name 4 end]]
             if {$net ne "NULL" && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
+                lappend marked $net
             }
         }
         global_route -end_incremental -allow_congestion
+        incr straightened [straighten_detours $marked]
         puts "eco: [llength $names] nets of the router's markers routed again"
         set violations [route_eco 7_eco_${step}_$round]
     }
