@@ -13,7 +13,96 @@ set eco_hold_margin_ps 3
 # Iterations of the global router where the ECO routes the whole design
 # again, as in the routing stage
 set eco_congestion_iterations 50
-# A rerouted net whose incremental guides run over twice its pins' half
-# perimeter plus 10 um gets the guides of a global route of the design
-# (flow/scripts/eco.tcl, straighten_detours).
 set eco_detour_limit 2.0
+
+# ------------------------------------------------------------------------------
+#  Port nets routed far round
+# ------------------------------------------------------------------------------
+
+# Length of a net's global route guides in microns, each guide counted
+# along its layer's direction, against the half perimeter of its pins.
+proc guide_detour {net} {
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[[$guide getLayer] getDirection] eq "HORIZONTAL"} {
+            incr length [$box dx]
+        } else {
+            incr length [$box dy]
+        }
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    if {[llength $xs] < 2} {
+        return [list 0 0]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [list [ord::dbu_to_microns $length] [ord::dbu_to_microns $span]]
+}
+
+# The incremental global route can send a rerouted net far round: on the
+# second 1.1 build the slew step's routes took the new net of the west scan
+# port scan_in[34], 95 um from its split buffer, north over the slice to
+# 199 um and back (277 um of wire; 473 ps at the buffer at SS against 320).
+# Its guides came out so from every global route made in a session that had
+# routed incrementally, and from an incremental route of the routed design
+# in a new session, while a first, full global route of a new session gave
+# that net one straight M6 guide. A port's driving cell sees all of that
+# wire. So each step's session of this level starts by finding the two-pin
+# nets of a port whose guides exceed eco_detour_limit times their pins'
+# half perimeter plus 10 um; they lose their wires, the design
+# is routed globally anew before any incremental route, and the detailed
+# router routes them, the other nets keeping their wires. Returns how many.
+proc repair_port_detours {} {
+    set detoured {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [llength [$net getBTerms]] == 0 || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+            continue
+        }
+        lassign [guide_detour $net] length span
+        if {$length > $::eco_detour_limit * $span + 10.0} {
+            puts [format "eco: %s guides %.1f um over a span of %.1f um" [$net getName] $length $span]
+            lappend detoured $net
+        }
+    }
+    if {[llength $detoured] == 0} {
+        return 0
+    }
+    foreach net $detoured {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set_routing_layers -signal $::min_layer-$::max_layer -clock $::clock_min_layer-$::max_layer
+    set_global_routing_layer_adjustment $::min_layer-$::max_layer 0.25
+    global_route -congestion_iterations $::eco_congestion_iterations -allow_congestion
+    foreach net $detoured {
+        lassign [guide_detour $net] length span
+        puts [format "eco: %s guides %.1f um over a span of %.1f um from a new global route" \
+                  [$net getName] $length $span]
+    }
+    set violations [route_eco 7_eco_${::step}_detour]
+    if {$violations eq "" || $violations > 0} {
+        write_db $::build/7_eco_failed.odb
+        error "eco: the route of the detoured port nets left [expr {$violations eq "" ? "no count of" : $violations}] violations"
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::build/7_final.spef
+    read_spef $::build/7_final.spef
+    return [llength $detoured]
+}

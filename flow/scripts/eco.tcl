@@ -129,7 +129,6 @@ proc route_eco {report} {
             error "eco: [llength $open] nets left without wires: [lmap net $open {$net getName}]"
         }
         global_route -start_incremental
-        set fresh_nets {}
         foreach net $open {
             set name [$net getName]
             puts "eco: $name left without wires, replaced and routed again"
@@ -144,10 +143,8 @@ proc route_eco {report} {
             }
             odb::dbNet_destroy $net
             $fresh rename $name
-            lappend fresh_nets $fresh
         }
         global_route -end_incremental -allow_congestion
-        straighten_detours $fresh_nets
         set messages [eco_route_detailed $::build/reports/${report}_open_$round.drc.rpt]
         file copy -force $::build/reports/${report}_open_$round.drc.rpt $::build/reports/$report.drc.rpt
     }
@@ -155,81 +152,12 @@ proc route_eco {report} {
     return [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
 }
 
-# Length of a net's global route guides in microns, each guide counted
-# along its layer's direction, against the half perimeter of its pins.
-proc guide_detour {net} {
-    set length 0
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        if {[[$guide getLayer] getDirection] eq "HORIZONTAL"} {
-            incr length [$box dx]
-        } else {
-            incr length [$box dy]
-        }
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {$found} {
-            lappend xs $x
-            lappend ys $y
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [$box xCenter]
-        lappend ys [$box yCenter]
-    }
-    if {[llength $xs] < 2} {
-        return [list 0 0]
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    return [list [ord::dbu_to_microns $length] [ord::dbu_to_microns $span]]
-}
-
-# The incremental global route can send a rerouted net far round: on the
-# second 1.1 build it took the new net of a west scan port, 95 um from its
-# split buffer, north over the slice to 199 um and back (guides of 277 um
-# of wire, 473 ps at the buffer at SS against 320), where a global route of
-# the whole design gives the same net one straight M6 guide. Where a level
-# sets eco_detour_limit, a rerouted two-pin net whose guides exceed that
-# many times its pins' half perimeter plus 10 um gets the guides of a global
-# route of the whole design instead; the other nets keep their wires. Every
-# incremental route of this stage is judged so.
-proc straighten_detours {nets} {
-    if {![info exists ::eco_detour_limit]} {
-        return 0
-    }
-    set detoured {}
-    foreach net $nets {
-        # A net of more pins takes a Steiner tree, longer than its half
-        # perimeter, so only two-pin nets are judged.
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
-            continue
-        }
-        lassign [guide_detour $net] length span
-        if {$length > $::eco_detour_limit * $span + 10.0} {
-            puts [format "eco: %s guides %.1f um over a span of %.1f um" [$net getName] $length $span]
-            lappend detoured $net
-        }
-    }
-    if {[llength $detoured] == 0} {
-        return 0
-    }
-    global_route -congestion_iterations $::eco_congestion_iterations -allow_congestion
-    foreach net $detoured {
-        lassign [guide_detour $net] length span
-        puts [format "eco: %s guides %.1f um over a span of %.1f um from a global route of the design" \
-                  [$net getName] $length $span]
-    }
-    return [llength $detoured]
-}
-
 if {$step eq "slew"} {
     file delete $build/reports/7_eco.rpt
 }
+# A level's settings may define repair_port_detours, which routes again
+# the nets that its routes sent far round; it returns how many.
+set detoured [expr {[llength [info procs repair_port_detours]] ? [repair_port_detours] : 0}]
 set misses [report_step before]
 
 # ------------------------------------------------------------------------------
@@ -286,19 +214,16 @@ if {$misses > 0} {
     check_placement -verbose
     puts "eco: [llength $changed] cells added or resized"
 
-    set cleared {}
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
-                lappend cleared $net
                 incr rerouted
             }
         }
     }
     global_route -end_incremental -allow_congestion
-    set straightened [straighten_detours $cleared]
     set violations [route_eco 7_eco_$step]
 
     # The router can leave a short that it repairs in no iteration. The
@@ -306,16 +231,13 @@ if {$misses > 0} {
     for {set round 1} {$round <= 2 && $violations ne "" && $violations > 0} {incr round} {
         set names [lsort -unique [regexp -all -inline {net:\S+} [exec cat $build/reports/7_eco.drc.rpt]]]
         global_route -start_incremental
-        set marked {}
         foreach name $names {
             set net [[ord::get_db_block] findNet [string range $name 4 end]]
             if {$net ne "NULL" && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
-                lappend marked $net
             }
         }
         global_route -end_incremental -allow_congestion
-        incr straightened [straighten_detours $marked]
         puts "eco: [llength $names] nets of the router's markers routed again"
         set violations [route_eco 7_eco_${step}_$round]
     }
@@ -365,9 +287,7 @@ report_step after
 set file [open $build/reports/7_eco.rpt a]
 puts $file [format "%-30s %d" ${step}_eco_cells [llength $changed]]
 puts $file [format "%-30s %d" ${step}_rerouted_nets $rerouted]
-if {[info exists straightened]} {
-    puts $file [format "%-30s %d" ${step}_detoured_nets $straightened]
-}
+puts $file [format "%-30s %d" ${step}_detoured_port_nets $detoured]
 puts $file [format "%-30s %s" ${step}_router_violations $violations]
 close $file
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
