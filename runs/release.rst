@@ -574,3 +574,43 @@ edge's scan ports drive their first buffer over the slice), the ECO fix
 of 26dc7f4 in a build, a renewed runs/signoff.csv for the top's moved
 cell area, and a third attempt at the spread (runs/clock_tree.rst,
 Section 10.4).
+
+12.3 The port net routed far round (commit b43e95a)
+---------------------------------------------------
+
+The route of ``scan_in[34]`` was read on the second attempt's databases
+(commit 2031f5c). After the finish stage the port drove a placement buffer
+at x = 138 um over 175 um of wire. The routed ECO stage's slew step put its
+split buffer at the port, which legalisation moved to the spine's west
+edge (95.0, 119.9 um), and routed the port's new net over 277.6 um: west
+of the slice's M6 row the wire climbs on M7 to y = 195.5 um, comes down
+near x = 8 um to y = 107 um and crosses under the slices' edge on M6. The
+net's global route guides in the routed database take that path (302.7
+um of guides for a 95.9 um span). In a new session on that database:
+
+- a global route of the whole design, first in the session, with that
+  net's wire removed, gives it one straight M6 guide from the port to the
+  buffer's column;
+- an incremental global route of the same net (``-start_incremental`` on
+  the routed design, then ``-end_incremental``) gives the far path again;
+- in a run of the slew step with a check after its incremental route, the
+  net's guides there were within twice its span, and the global route of
+  the design that the check then started for two other nets, in the same
+  session, gave it the far path; the detailed route followed it to the
+  same 277.6 um.
+
+The top's routed ECO settings (``flow/hcu/eco.tcl``) now start each ECO
+step's session by finding the two-pin port nets whose guides exceed twice
+their span plus 10 um. Those nets lose their wires, the design is routed
+globally anew as the session's first global route, the detailed router
+routes them with every other net keeping its wire, and the wires are
+extracted again before the step's own repair. On the second attempt's
+swapped database at four threads, the slew step followed by the hold
+step with this repair: the hold step's session found ``scan_in[34]``
+(guides 302.7 um, span 95.9 um), its new guides ran 99.8 um and its wire
+96.0 um (y 119.1 to 120.0 um), the router ended with no violation, hold at
+FF went from -20.1 to +7.7 ps with two cells, and a session at SS in func
+mode on the extracted result reported no pin over its slew limit. The
+slew step's own session reads a database written from DEF, which carries
+no guides, so the repair acts from the hold step on. The release build of
+Section 13 runs this flow.
