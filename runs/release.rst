@@ -612,5 +612,68 @@ step with this repair: the hold step's session found ``scan_in[34]``
 FF went from -20.1 to +7.7 ps with two cells, and a session at SS in func
 mode on the extracted result reported no pin over its slew limit. The
 slew step's own session reads a database written from DEF, which carries
-no guides, so the repair acts from the hold step on. The release build of
-Section 13 runs this flow.
+no guides, so the repair acts from the hold step on. The build of
+Section 12.4 ran this flow.
+
+12.4 A build of commit b43e95a
+------------------------------
+
+One ``make signoff THREADS=8`` from an empty folder. It started on commit
+5c884de; the checkout moved to commits 51911bc and b43e95a, which change
+only the routed ECO stage's scripts, before any stage that reads them ran
+(the slice's swap stage hash equals the one of commit b43e95a's inputs).
+
+========================== ========== ==========
+Stage                      hcu_slice  hcu
+========================== ========== ==========
+synthesis                  22 s       28 s
+floorplan                  8 s        7 s
+placement and mirroring    102 s      164 s
+tree and mirroring         81 s       184 s
+route                      749 s      1,793 s
+finish                     942 s      4,696 s
+routed ECO                 224 s      not ended
+========================== ========== ==========
+
+The slice's layout of this build ended SIGNOFF PASS in ``signoff run
+signoff/hcu_slice.toml --release`` (setup +10.8 ps, hold +6.0 ps). The
+top's finish stage ran the two-pass clock trim (3 swaps, 126.5 to 104.5
+ps at SS and 88.2 ps at FF; then 3 swaps, 101.9 to 91.9 ps at SS and 76.7
+ps at FF, on the flow's extraction), added 904 hold cells (92.2 um2) and
+ended with setup +15 ps at SS in func mode (-5 ps in the flow's own
+mode) and 4,099.0 um2 of cells.
+
+The routed ECO stage's slew step found 11 slew misses and added 10 cells,
+among them a split buffer at ``scan_in[34]``. Its detailed route went
+from 474 markers to 4, stayed at 4, then rose to 39, 95 and 409 as its
+later iterations widened, and stopped with DRT-1231 on
+``u_crossbar.upd_inc[182]_reg/D``, a pin that no repair had touched. The
+recovery of commit 26dc7f4 moved that register a site and routed the
+whole design again from a new global route: 409 markers again, as after
+both marker rounds. The markers lay in one window of the spine (x 144 to
+151 um, y 34 to 46 um), end-of-line spacing and shorts on M2 to M5 among
+the crossbar's OA222 and OA22 multiplexers. The stage's last fallback, a
+route of every signal wire from a new global route, was still running
+when the machine was shut down; its outcome was not read, and the build's
+files, logs and databases were lost with the machine.
+
+12.5 Route guides in the routed ECO (this flow)
+-----------------------------------------------
+
+The slew step's database is read from the swapped DEF, which carries no
+route guides: until an incremental global route touches a net, the net
+has wires and no guides. Each slew-step route that went wrong did so in
+its later iterations, where the detailed router widens its windows and
+tears up nets around the markers: two markers kept through 64 iterations
+(Section 12.1), and 4 rising to 409 (Section 12.4). A torn-up net without
+guides has no region to be routed in again. The trial of Section 12.3,
+whose session had routed the design globally in full before its
+incremental route, ended with no violation.
+
+``flow/scripts/eco.tcl`` now makes the first route of each step's
+session a full global route (``eco_global_route``), which leaves the
+wires as they are and gives every net guides; the step's incremental
+routes follow it. The top's port-detour check (``flow/hcu/eco.tcl``)
+measures each two-pin port net's routed wire (``dbWire`` length) in place
+of its guides, so it acts in the slew step too, whose database has none.
+Neither change has run on a full build's routed ECO stage yet.

@@ -19,16 +19,27 @@ set eco_detour_limit 2.0
 #  Port nets routed far round
 # ------------------------------------------------------------------------------
 
-# Length of a net's global route guides in microns, each guide counted
-# along its layer's direction, against the half perimeter of its pins.
-proc guide_detour {net} {
+# Length of a net's routed wire in microns, the segments of its paths
+# summed from the wire's encoding (dbWire's own length is not readable
+# from Tcl), against the half perimeter of its pins.
+proc wire_detour {net} {
     set length 0
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        if {[[$guide getLayer] getDirection] eq "HORIZONTAL"} {
-            incr length [$box dx]
-        } else {
-            incr length [$box dy]
+    if {![info exists ::wire_decoder]} {
+        set ::wire_decoder [odb::new_dbWireDecoder]
+    }
+    set decoder $::wire_decoder
+    $decoder begin [$net getWire]
+    set last {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [expr {$op == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+            if {$last ne {}} {
+                incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                              $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set last {}
         }
     }
     set xs {}
@@ -50,7 +61,23 @@ proc guide_detour {net} {
     }
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    return [list [ord::dbu_to_microns $length] [ord::dbu_to_microns $span]]
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    return [list [expr {$length / $dbu}] [expr {$span / $dbu}]]
+}
+
+# Length of a net's global route guides in microns, each guide counted
+# along its layer's direction.
+proc guide_length {net} {
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[[$guide getLayer] getDirection] eq "HORIZONTAL"} {
+            incr length [$box dx]
+        } else {
+            incr length [$box dy]
+        }
+    }
+    return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
 # The incremental global route can send a rerouted net far round: on the
@@ -62,10 +89,12 @@ proc guide_detour {net} {
 # in a new session, while a first, full global route of a new session gave
 # that net one straight M6 guide. A port's driving cell sees all of that
 # wire. So each step's session of this level starts by finding the two-pin
-# nets of a port whose guides exceed eco_detour_limit times their pins'
-# half perimeter plus 10 um; they lose their wires, the design
-# is routed globally anew before any incremental route, and the detailed
-# router routes them, the other nets keeping their wires. Returns how many.
+# nets of a port whose wire exceeds eco_detour_limit times their pins'
+# half perimeter plus 10 um. The wire is measured, not the guides, since
+# the slew step's database comes from a DEF, which has none. Those nets
+# lose their wires, the design is routed globally anew before any
+# incremental route (eco_global_route), and the detailed router routes
+# them, the other nets keeping their wires. Returns how many.
 proc repair_port_detours {} {
     set detoured {}
     foreach net [[ord::get_db_block] getNets] {
@@ -75,9 +104,9 @@ proc repair_port_detours {} {
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
             continue
         }
-        lassign [guide_detour $net] length span
+        lassign [wire_detour $net] length span
         if {$length > $::eco_detour_limit * $span + 10.0} {
-            puts [format "eco: %s guides %.1f um over a span of %.1f um" [$net getName] $length $span]
+            puts [format "eco: %s wire %.1f um over a span of %.1f um" [$net getName] $length $span]
             lappend detoured $net
         }
     }
@@ -87,13 +116,10 @@ proc repair_port_detours {} {
     foreach net $detoured {
         odb::dbWire_destroy [$net getWire]
     }
-    set_routing_layers -signal $::min_layer-$::max_layer -clock $::clock_min_layer-$::max_layer
-    set_global_routing_layer_adjustment $::min_layer-$::max_layer 0.25
-    global_route -congestion_iterations $::eco_congestion_iterations -allow_congestion
+    eco_global_route
     foreach net $detoured {
-        lassign [guide_detour $net] length span
-        puts [format "eco: %s guides %.1f um over a span of %.1f um from a new global route" \
-                  [$net getName] $length $span]
+        puts [format "eco: %s guides %.1f um from a new global route" \
+                  [$net getName] [guide_length $net]]
     }
     set violations [route_eco 7_eco_${::step}_detour]
     if {$violations eq "" || $violations > 0} {

@@ -152,6 +152,29 @@ proc route_eco {report} {
     return [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
 }
 
+# The step's database comes from the swapped DEF (slew) or from the slew
+# step's database (hold). A DEF carries no route guides, so before this
+# proc the nets that no incremental route touched had wires and no guides;
+# when the detailed router tore such a net up to clear a marker it had
+# nothing to route it in. On the first build of commit b43e95a the top's
+# slew step, with 10 new cells, went from 474 markers to 4, then to 409
+# as its later iterations widened, and stopped with DRT-1231 on an untouched
+# register pin in the crossbar. So the first route of each step's session
+# is a full global route, which leaves the wires as they are and gives
+# every net guides; the incremental routes of the step follow it, as in
+# the trial of the port-detour repair, which routed clean after one.
+set eco_guided 0
+proc eco_global_route {} {
+    if {$::eco_guided} {
+        return
+    }
+    set_routing_layers -signal $::min_layer-$::max_layer -clock $::clock_min_layer-$::max_layer
+    set_global_routing_layer_adjustment $::min_layer-$::max_layer 0.25
+    global_route -congestion_iterations $::eco_congestion_iterations -allow_congestion
+    set ::eco_guided 1
+    puts "eco: every net guided by a full global route of this session"
+}
+
 if {$step eq "slew"} {
     file delete $build/reports/7_eco.rpt
 }
@@ -175,9 +198,9 @@ set violations 0
 if {$misses > 0} {
     # The database comes from the swapped DEF, which does not carry the
     # routing layers: without them the ECO's nets were routed up to M9.
-    set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-    set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+    # eco_global_route sets them.
     remove_fillers
+    eco_global_route
     global_route -start_incremental
     if {$step eq "slew"} {
         split_slow_nets [cell_name BUFx4] [cell_name BUFx6f]
