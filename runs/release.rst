@@ -657,8 +657,8 @@ route of every signal wire from a new global route, was still running
 when the machine was shut down; its outcome was not read, and the build's
 files, logs and databases were lost with the machine.
 
-12.5 Route guides in the routed ECO (this flow)
------------------------------------------------
+12.5 The routed ECO's route (this flow)
+---------------------------------------
 
 The slew step's database is read from the swapped DEF, which carries no
 route guides: until an incremental global route touches a net, the net
@@ -670,10 +670,46 @@ guides has no region to be routed in again. The trial of Section 12.3,
 whose session had routed the design globally in full before its
 incremental route, ended with no violation.
 
-``flow/scripts/eco.tcl`` now makes the first route of each step's
-session a full global route (``eco_global_route``), which leaves the
-wires as they are and gives every net guides; the step's incremental
-routes follow it. The top's port-detour check (``flow/hcu/eco.tcl``)
-measures each two-pin port net's routed wire (``dbWire`` length) in place
-of its guides, so it acts in the slew step too, whose database has none.
-Neither change has run on a full build's routed ECO stage yet.
+Trials on the slice's swapped database of the build of Section 12.6, in
+sessions of four threads, with the hold margin of the slice's ECO raised
+from 3 to 14 ps so that its hold step has work (850 misses, 835 new
+cells):
+
+#. The step as in commit 9e504b7 with a new session after a DRT-1231 and
+   the stopped cell shifted: 2,024 markers, then 305, then DRT-1231 on
+   ``u_front.u_input.slot_data_q[627]_reg/D``; in the new session 2,228,
+   then 171, then DRT-1231 on ``u_bank_1.write_word[13]_reg/SE``. Both pins
+   belong to cells that the repair had not touched. Stopped by hand.
+#. With the wires of the new cells' same-row neighbours taken off too
+   (1,533 nets): no DRT-1231; 1,296 markers, 6 by about the 23rd
+   iteration, 11 after it and 88 from about the 32nd. Stopped by hand.
+#. As the second, with the route stopped after 24 iterations: 6 markers
+   left, and 1,825 nets without wires, among them nets far from any new
+   cell (``bist_fail[1]``). The router had read 14,915 guides, those of
+   the nets without wires: a full global route of the session had given
+   none to a net with wires (0 of 24,069, read on the database), so a net
+   that the router tore up had nothing to be routed in. Stopped by hand.
+
+The routed ECO stage now:
+
+- reads the finish stage's route guides with the swapped DEF
+  (``swap.tcl`` writes them from the finished database, ``swap_apply.tcl``
+  reads them; 24,069 of 24,069 nets guided on the slice);
+- makes the first route of each step's session a full global route
+  (``eco_global_route``), after which the step's incremental routes
+  follow, as in the trial of Section 12.3;
+- takes the wires off the nets of every changed cell and of each cell in
+  the same row within three sites of one (``destroy_neighbour_wires``):
+  the first trial's DRT-1231 stops came on untouched pins beside new
+  cells, and the second, with those nets routed again, had none;
+- stops each detailed route after 24 iterations, and takes markers that
+  are left to a new session on the written database, up to three rounds
+  there, as the finish stage does (``markers.tcl``); a DRT-1231 goes to a
+  new session from the database written before the step's first detailed
+  route, with the stopped cell's and its neighbours' nets routed again;
+  after three such sessions the earlier fallbacks stand (a route of every
+  wire, with the router's whole schedule);
+- measures each two-pin port net's routed wire (``flow/hcu/eco.tcl``) in
+  place of its guides for the port-detour check, so that the check reads
+  what the port drives whatever guides the database carries.
+

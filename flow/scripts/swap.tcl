@@ -8,6 +8,10 @@ source flow/$level/final.tcl
 read_flat_reference
 
 read_db $build/6_final.odb
+# The finish stage's route guides, which the DEF of swap_apply.tcl does not
+# carry: the routed ECO's detailed router needs a guide for every net that
+# it tears up.
+write_guides $build/6_final.guides
 read_corner_views
 read_corner_timing $build/6_final.spef
 

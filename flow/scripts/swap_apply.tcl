@@ -58,6 +58,19 @@ puts "swap: $done cells swapped in the DEF"
 
 read_physical_views
 read_def $build/7_final.def
+# Route guides of the finish stage (written by swap.tcl). Without them the
+# routed ECO's nets had wires and no guides, a full global route gave none
+# to a net that has wires (0 of 24,069 on the slice), and a detailed route
+# of 835 hold cells left 1,825 torn-up nets without wires. Routed nets
+# left without guides are counted in the stage's report.
+read_guides $build/6_final.guides
+set unguided {}
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
+    }
+}
+puts "swap: [llength $unguided] routed nets without guides [lrange $unguided 0 9]"
 write_db $build/7_final.odb
 write_verilog $build/7_final.v
 file copy -force $build/6_final.spef $build/7_final.spef
@@ -71,6 +84,7 @@ read_corner_timing $build/7_final.spef
 
 set file [open $build/reports/7_final.rpt a]
 puts $file [format "%-30s %d" vt_swaps $done]
+puts $file [format "%-30s %d" unguided_nets [llength $unguided]]
 close $file
 foreach mode {flow func} {
     read_routed_constraints $mode
