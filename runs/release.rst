@@ -713,3 +713,60 @@ The routed ECO stage now:
   place of its guides for the port-detour check, so that the check reads
   what the port drives whatever guides the database carries.
 
+
+Trials 4 and 5 ran that flow on the same database. Trial 4, with the
+guides read: 257,849 guides for the router; 5,199 markers, then 591, then
+DRT-1231 on the same two pins as the first trial, each named in the
+router's messages. Trial 5 went on from the database written before the
+route, with both registers shifted a site (legalised at 20.952, 63.720
+um and 60.804, 55.620 um) and the nets of those cells and their
+neighbours routed again (16 nets): 4,680 markers, then 330, 158, 4, 1,
+and none by the 24th iteration. Its hold step then reported 85 misses
+against the raised margin of 14 ps (worst +8.4 ps at FF); the trials
+judged the route, not the repair. No trial of the
+stage's marker session (mode markers) has run.
+
+12.6 A build of this flow on a slower machine
+---------------------------------------------
+
+One ``make signoff THREADS=8`` from an empty folder, started on commit
+15f3580 (the flow of commit b43e95a). Its checkout moved to commit
+9e504b7 before the slice's swap stage, and to commit 233cb50 before the
+top's; both change only the swap and routed ECO stages' scripts and the
+records. The slice's swap stage ran with the scripts of 9e504b7 and found
+no slew or hold miss, so its ECO routed nothing. The machine took 1.7 to
+2.3 times as long as the one of Section 12.4 for each stage:
+
+========================== ========== ==========
+Stage                      hcu_slice  hcu
+========================== ========== ==========
+synthesis                  44 s       41 s
+floorplan                  15 s       12 s
+placement and mirroring    210 s      222 s
+tree and mirroring         170 s      431 s
+route                      1,276 s    3,244 s
+finish                     1,751 s    8,002 s
+routed ECO                 363 s      2,943 s
+GDS and views              106 s      see below
+========================== ========== ==========
+
+Both levels' stages to the finish repeated Section 12.4's figures: the
+slice with setup +10.8 ps and hold +6.0 ps, the top with the same clock
+trim swaps (91.9 ps at SS and 76.7 ps at FF on the flow's extraction),
+904 hold cells, 4,099.0 um2 of cells and setup +15 ps at SS in func mode.
+``signoff run signoff/hcu_slice.toml --release`` on this build's slice
+ended SIGNOFF PASS (29 checks passed; setup +10.8 ps, hold +6.0 ps).
+
+The top's routed ECO stage ran with the flow of commit 233cb50. Its slew
+step's port-detour check found eight two-pin port nets routed far round
+(``reg_rdata[2]`` and seven ``scan_out`` ports, 202 to 238 um of wire over
+spans of 95 to 96 um); the session's full global route gave them 98 to
+100 um of guides and the router routed them with no violation. The step
+then found the 11 slew misses of Section 12.4 and added 10 cells.
+Its route went from 589 markers to 25, 9, 4 and none, where the build of
+Section 12.4 had risen to 409, and the step left no slew miss at SS. The
+hold step found one miss at FF (-19.1 ps), added two cells and routed them
+from 69 markers to none; it ended with hold +8.0 ps at FF and setup +25.1
+ps at SS in func mode, on the stage's own extraction. Neither step needed
+a new session. The stage took 2,943 s, of which the swaps, the port
+nets' route and the two steps' routes took most.

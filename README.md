@@ -34,8 +34,8 @@ machine in this work, with the same figures and every sign-off step
 passing; the generated tables of runs/tables and doc/tables come from that
 rebuild.
 
-**Release 1.1 is not declared.** Two attempts at its flow have run; no
-build of either has ended with `make signoff` passing.
+**Release 1.1 is not declared.** Three attempts at its flow have run; no
+build of any has ended with `make signoff` passing.
 
 - First attempt, flow of commit eadfe40 (runs/clock_tree.rst, Sections 8
   and 9): SRAM clock taps at the slice registers' mean, the top's scan
@@ -57,6 +57,21 @@ build of either has ended with `make signoff` passing.
   check (the slice's run had not yet judged its GDS); 27 checks passed,
   among them slack (setup +22.0 ps, hold +2.3 ps). The build was then
   stopped (runs/release.rst, Section 12.2).
+- Third attempt, the two-pass clock trim (runs/clock_tree.rst, Section
+  10.5) and the routed ECO's port-detour repair. A build of commit b43e95a
+  stopped in the top's routed ECO stage: its slew step's route went from
+  4 markers to 409 and stopped with DRT-1231, and the machine was shut
+  down during its last fallback (runs/release.rst, Section 12.4). The
+  stage's detailed router had no route guides for the nets that it tore
+  up, since the swapped database comes from a DEF. Since commit 233cb50
+  the swapped database carries the finish stage's guides, each route
+  stops after 24 iterations, and markers or a DRT-1231 go on in a new
+  session (Section 12.5). A build on a machine 1.7 to 2.3 times slower
+  (Section 12.6; its checkout moved to that flow before each level's swap
+  stage, so it is no release build) repeated the earlier figures to the
+  finish stage; the top's routed ECO then routed eight far-routed port
+  nets again and its slew step (11 misses, 10 cells) ended with no marker
+  and no slew miss.
 
 The targets of release 1.1 against 1.0. The 1.0 figures are those of its
 rebuild (commit 70d2d02); the second attempt's come from its build's top
@@ -74,10 +89,14 @@ that is not signed off:
 
 Open:
 
-- Release 1.1: a release build on a flow that passes the top's slew at
-  `scan_in[34]`, with the routed ECO fix of commit 26dc7f4 run, and
-  runs/signoff.csv renewed for the top's cell area, which moved 2.6% from
-  the recorded 4,213.96 um2 (the record check allows 2%).
+- Release 1.1: a release build, from an empty folder in one invocation,
+  on the flow of commit 233cb50 or later, then the top's `--record` and
+  `--release` runs and the hand-off records. On the machine of Section
+  12.6 the layout of both levels took about 5 hours 10 minutes and
+  sign-off's steps come on top, so such a build fills most of a session.
+  runs/signoff.csv holds the top's row of the second attempt's build
+  (cell area 4,103.44 um2; the finish stage of the later builds gives
+  4,099.0 um2).
 - `unit:clock_spread` (signoff/pending): 102.2 ps at SS after the second
   attempt. The crossbar gates' trees span 34 to 36 ps inside one gate. The
   trim ran once; run again on the extraction after its own route it made
