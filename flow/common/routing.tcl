@@ -25,6 +25,39 @@ proc place_changed {before} {
     return $changed
 }
 
+# The cell of a pin that the router names, its name as the router writes
+# it (escaped brackets) or as the database holds it.
+proc pin_instance {pin} {
+    set name [file dirname $pin]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "route: instance $name of the router's pin $pin not found"
+    }
+    return $inst
+}
+
+# Shifts a cell by the given number of sites and legalises it among the
+# others, which stay where they are, with as many free sites on either
+# side. Returns its location before.
+proc shift_instance {inst sites} {
+    set others {}
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other ne $inst} {
+            dict set others [$other getName] [$other getMaster]
+        }
+    }
+    set_placement_padding -instances [sta::find_instance [$inst getName]] -left $sites -right $sites
+    set origin [$inst getLocation]
+    set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    lassign $origin x y
+    $inst setLocation [expr {$x + $sites * $site_width}] $y
+    place_changed $others
+    return $origin
+}
+
 # The detailed router can stop with DRT-1231 on a pin without an access
 # point, after a repair that legalised new cells beside it. The top's timing
 # ECO stopped so on a crossbar register's SI pin, in the second iteration of
@@ -46,27 +79,9 @@ proc route_detailed {drc_report} {
         if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin]} {
             error $error
         }
-        set name [file dirname $pin]
-        set inst [[ord::get_db_block] findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
-        }
-        if {$inst eq "NULL"} {
-            error "route: instance $name of the router's pin $pin not found"
-        }
+        set inst [pin_instance $pin]
         global_route -start_incremental
-        set others {}
-        foreach other [[ord::get_db_block] getInsts] {
-            if {$other ne $inst} {
-                dict set others [$other getName] [$other getMaster]
-            }
-        }
-        set_placement_padding -instances [sta::find_instance [$inst getName]] -left $attempt -right $attempt
-        set origin [$inst getLocation]
-        set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
-        lassign $origin x y
-        $inst setLocation [expr {$x + $attempt * $site_width}] $y
-        place_changed $others
+        set origin [shift_instance $inst $attempt]
         check_placement -verbose
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

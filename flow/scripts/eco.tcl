@@ -115,26 +115,8 @@ proc eco_route_detailed {drc_report} {
             }
             eco_restart preroute [lsort -unique $stopped]
         }
-        set name [file dirname $pin]
-        set inst [[ord::get_db_block] findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
-        }
-        if {$inst eq "NULL"} {
-            error "eco: instance $name of the router's pin $pin not found"
-        }
-        set others {}
-        foreach other [[ord::get_db_block] getInsts] {
-            if {$other ne $inst} {
-                dict set others [$other getName] [$other getMaster]
-            }
-        }
-        set_placement_padding -instances [sta::find_instance [$inst getName]] -left $attempt -right $attempt
-        set origin [$inst getLocation]
-        set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
-        lassign $origin x y
-        $inst setLocation [expr {$x + $attempt * $site_width}] $y
-        place_changed $others
+        set inst [pin_instance $pin]
+        set origin [shift_instance $inst $attempt]
         check_placement -verbose
         set open [llength [unrouted_nets]]
         foreach net [[ord::get_db_block] getNets] {
@@ -391,30 +373,15 @@ if {$misses > 0 && $eco_resume == 0} {
     eco_global_route
     global_route -start_incremental
     set shifts {}
+    # Stops counted by cell, each keyed by a pin name of the cell
+    # (pin_instance takes a pin).
     foreach pin [dict get $eco_state pins] {
-        dict incr shifts [file dirname $pin]
+        dict incr shifts [file dirname $pin]/pin
     }
     set stopped {}
-    set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
-    dict for {name sites} $shifts {
-        set inst [[ord::get_db_block] findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
-        }
-        if {$inst eq "NULL"} {
-            error "eco: instance $name of a pin that stopped the router not found"
-        }
-        set others {}
-        foreach other [[ord::get_db_block] getInsts] {
-            if {$other ne $inst} {
-                dict set others [$other getName] [$other getMaster]
-            }
-        }
-        set_placement_padding -instances [sta::find_instance [$inst getName]] -left $sites -right $sites
-        set origin [$inst getLocation]
-        lassign $origin x y
-        $inst setLocation [expr {$x + $sites * $site_width}] $y
-        place_changed $others
+    dict for {pin sites} $shifts {
+        set inst [pin_instance $pin]
+        set origin [shift_instance $inst $sites]
         puts "eco: [$inst getName] moved from $origin to [$inst getLocation], $sites sites asked"
         lappend stopped $inst
     }
