@@ -770,3 +770,29 @@ from 69 markers to none; it ended with hold +8.0 ps at FF and setup +25.1
 ps at SS in func mode, on the stage's own extraction. Neither step needed
 a new session. The stage took 2,943 s, of which the swaps, the port
 nets' route and the two steps' routes took most.
+
+The build's ``make signoff`` then ran the slice's sign-off step, which
+passed. Since the checkout had moved, that step's ``make slice`` ran the
+slice's swap and view stages again with the scripts of commit 233cb50
+(484 s and 76 s; no miss, so no route). The top's sign-off step then found
+its finish stage out of date, since the slice's SPEF, an input of that
+stage, carries the time that it was written in its ``*DATE`` line, and
+started the finish stage again. That run was stopped, and no ``make
+signoff`` of this build completed. A rerun of the slice's swap stage thus
+costs the top its finish stage, however little the slice's results
+change.
+
+Trial 6 ran trial 5's session again after the shift of a stopped cell
+moved into procedures of ``flow/common/routing.tcl`` (``pin_instance``,
+``shift_instance``): the same two placements, and no marker after the
+24th iteration.
+
+``signoff run signoff/hcu.toml`` ran on that build's top layout as the
+routed ECO stage left it (with an ``--out`` of its own, after the slice's
+sign-off step had passed) and ended SIGNOFF PASS: 30 checks passed, among
+them electrical (no slew miss), slack (setup +25.1 ps, hold +3.3 ps),
+drc, lvs, levels and record; cell area 4,100.2 um2, 519,280 um of wire,
+147.53 mW. It is the first top of the 1.1 flow to sign off. It is no
+release result: the build's checkout moved twice, its ``make signoff``
+did not complete, and no ``--release``, flat timing, BIST, reset or
+hand-off run read it.

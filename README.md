@@ -71,7 +71,11 @@ build of any has ended with `make signoff` passing.
   stage, so it is no release build) repeated the earlier figures to the
   finish stage; the top's routed ECO then routed eight far-routed port
   nets again and its slew step (11 misses, 10 cells) ended with no marker
-  and no slew miss.
+  and no slew miss. `signoff run signoff/hcu.toml` on that top ended
+  SIGNOFF PASS (setup +25.1 ps, hold +3.3 ps); its `make signoff` did not
+  complete, since the moved checkout reran the slice's swap stage and
+  with it the top's finish stage (the slice's SPEF carries its write
+  time), and was stopped.
 
 The targets of release 1.1 against 1.0. The 1.0 figures are those of its
 rebuild (commit 70d2d02); the second attempt's come from its build's top
