@@ -60,6 +60,7 @@ hand-off views           unit      hand-off     n/r       n/r       n/r    n/r  
 2nd attempt top, finish  hcu       final        +0.020    0         -0.004 0         0     4,103      release.rst
 2nd attempt top, record  hcu       final        +0.022    0         +0.002 0         0     4,103      release.rst
 13e9840 top, routed ECO  hcu       final        n/r       n/r       n/r    n/r       n/r   n/r        release.rst
+233cb50 top, sign-off   hcu       final        +0.025    0         +0.003 0         0     4,100      signoff_top_233cb50.txt
 ======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
 
 ``n/r`` marks a figure that the stage does not reach. Hold is the worse of SS
