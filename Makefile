@@ -28,10 +28,16 @@ CORNERS      = SS TT FF
 # $(call stage,LEVEL,STAGE,OUTPUT,COMMAND,INPUTS)
 # The checkout is laid anew every session, so file dates mean nothing. A
 # stage runs again only when the hash of its inputs and scripts differs from
-# the one stamped at its last good run.
+# the one stamped at its last good run. A SPEF file's *DATE line holds the
+# time it was written, so it is left out of the file's hash: a stage that
+# writes the same parasitics again leaves the stages that read them up to
+# date.
 define stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
-	@hash=$$( { echo "threads $(THREADS)"; sha256sum $(5); } | sha256sum | cut -c1-16 ); \
+	@hash=$$( { echo "threads $(THREADS)"; for file in $(5); do \
+	    case $$file in *.spef) echo "$$(grep -v '^\*DATE' $$file | sha256sum | cut -c1-64)  $$file";; \
+	                   *) sha256sum $$file;; esac; \
+	    done; } | sha256sum | cut -c1-16 ); \
 	stamp=build/$(1)/$(2).hash; \
 	if [ -f build/$(1)/$(3) ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ]; then \
 	    echo "$(1) $(2): up to date"; \
