@@ -209,12 +209,14 @@ top-final: top-route
 	    flow/scripts/clock_gates.tcl flow/scripts/clock_split.tcl flow/scripts/clock_trim.tcl flow/scripts/slew.tcl flow/common/corners.tcl flow/common/routing.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl \
 	    flow/scripts/flat_reference.tcl flow/scripts/port_reference.tcl scripts/flat_design.tcl $(SLICE)/7_final.v $(SLICE)/7_final.spef)
 
-# The Vt swaps, then the hold ECO read at FF alone as sign-off reads it.
+# The flat reference measured again on the finished database, the Vt swaps,
+# then the hold ECO read at FF alone as sign-off reads it.
 top-swap: top-final
 	$(call stage,hcu,7_final,7_final.odb,$(OPENROAD) flow/scripts/swap.tcl && $(OPENROAD) flow/scripts/swap_apply.tcl \
 	    && ECO_STEP=slew $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=hold $(OPENROAD) flow/scripts/eco.tcl \
 	    && $(OPENROAD) flow/scripts/eco_check.tcl,\
 	    $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef $(TOP)/flat_reference.txt $(SLICE_VIEWS) flow/scripts/swap.tcl \
+	    flow/scripts/flat_reference.tcl flow/scripts/port_reference.tcl scripts/flat_design.tcl $(SLICE)/7_final.v $(SLICE)/7_final.spef \
 	    flow/scripts/swap_apply.tcl flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow/scripts/slew.tcl \
 	    flow/common/corners.tcl flow/common/routing.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl flow/hcu/eco.tcl)
 

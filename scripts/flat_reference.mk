@@ -2,15 +2,16 @@
 #  flat_reference.mk  Flat port reference against sign-off's exports
 # ==============================================================================
 
-FLAT_REFERENCE_LOG     ?= build/hcu/flat_reference.txt
+FLAT_REFERENCE_LOG     ?= build/hcu/flat_reference_final.txt
 FLAT_REFERENCE_VIEWS   ?= $(SLICE)
 FLAT_REFERENCE_EXPORTS ?= $(FLAT_DIR)/flat_reference.txt
 FLAT_REFERENCE_BAD      = tests/cases/flat_reference_bad/flat_reference.txt
 
 .PHONY: flat-reference-check flat-reference-check-bad
 
-# The finish stage logs the flat reference and its offsets from the top's
-# own on the clock ECO's database. The check reads them again on the
+# The routed ECO stage's Vt-swap session logs the flat reference and its
+# offsets from the top's own, measured on the finished database (swap.tcl);
+# the finish stage's log on its clock ECO's database is flat_reference.txt. The check reads them again on the
 # netlists and parasitics that flat timing reads, with the slice's timing
 # models that the top's sign-off reads, and compares the two logs.
 flat-reference-check:

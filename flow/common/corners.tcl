@@ -57,11 +57,13 @@ proc report_corners {report label} {
 # reference on its clock ECO's database and the slice's, as flat timing
 # picks it (flat_reference.tcl), and the flow's sessions from then on take
 # their offsets from it (hcu.sdc).
-proc read_flat_reference {} {
+proc read_flat_reference {{path ""}} {
     if {![info exists ::final_flat_reference] || !$::final_flat_reference} {
         return
     }
-    set path $::build/flat_reference.txt
+    if {$path eq ""} {
+        set path $::build/flat_reference.txt
+    }
     if {![file readable $path]} {
         error "flat reference: $path not found"
     }

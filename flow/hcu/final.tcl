@@ -45,11 +45,16 @@ set final_root_buffer           [cell_name BUFx12]
 # tree-level buffer (454.5 ps). The clock trim (clock_trim.tcl) swaps the
 # masters of the buffers above the unit's earliest and latest top registers,
 # timed on the clock ECO's extraction, until the larger of the SS and FF
-# spreads is 8 ps under the target, in at most 12 swaps. On the build of
-# commit 2031f5c the trim stopped at 104.5 ps with three swaps; on the
-# extraction after their route it read 101.9 ps and found three more swaps
-# (91.9 ps), so it runs a second pass on the new extraction.
-set final_clock_trim            {100 8 12 2}
+# spreads is 16 ps under the target, in at most 12 swaps a pass. On the
+# build of commit 2031f5c the trim stopped at 104.5 ps with three swaps; on
+# the extraction after their route it read 101.9 ps and found three more
+# swaps (91.9 ps), so it runs again on the extraction after each pass's
+# route. With a margin of 8 ps and two passes, the build of commit f749fa2
+# stopped at 91.9 ps and sign-off read 100.1 ps: the routes after the trim
+# move the clock arrivals (runs/clock_tree.rst, Section 10.6). The margin is
+# the old 8 ps and that 8.2 ps overrun, with a third pass; on a trial of the
+# finish stage it ended at 89.2 ps, and the finish database read 89.1 ps.
+set final_clock_trim            {100 16 12 3}
 # Flat timing counts the port budgets from the mean clock arrival over
 # every register of the unit, the slices' included, which on release 1.0
 # lay 16.8 ps after the top's own reference at SS on the routed top, and

@@ -5,7 +5,26 @@
 source flow/common/session.tcl
 source flow/common/corners.tcl
 source flow/$level/final.tcl
-read_flat_reference
+
+# The routes after the finish stage's clock ECO move the clock arrivals
+# (runs/clock_tree.rst, Section 10.6): on the build of commit f749fa2
+# flat timing then missed setup by 1.5 ps at SS at two lane inputs, whose
+# budgets the finish stage had counted from the reference on its clock ECO's
+# database. The swaps count the port budgets from a flat reference measured
+# again on the finished database, which flat-reference-check compares with
+# sign-off's exports.
+if {[info exists final_flat_reference] && $final_flat_reference} {
+    set slice_name [lindex $hardened_blocks 0]
+    set slice_dir build/$slice_name
+    file delete $build/flat_reference_final.txt
+    exec -ignorestderr env TOP_DB=$build/6_final.odb TOP_SPEF_SS=$build/6_final.spef \
+        TOP_SPEF_FF=$build/6_final.spef SLICE_NETLIST=$slice_dir/7_final.v \
+        SLICE_SPEF_SS=$slice_dir/7_final.spef SLICE_SPEF_FF=$slice_dir/7_final.spef \
+        SLICE_LIB_SS=$slice_dir/${slice_name}_SS.lib SLICE_LIB_FF=$slice_dir/${slice_name}_FF.lib \
+        REPORT=$build/flat_reference_final.txt \
+        openroad -no_splash -exit -threads 1 flow/scripts/flat_reference.tcl >@stdout 2>@stderr
+    read_flat_reference $build/flat_reference_final.txt
+}
 
 read_db $build/6_final.odb
 # The finish stage's route guides, which the DEF of swap_apply.tcl does not
