@@ -61,6 +61,9 @@ hand-off views           unit      hand-off     n/r       n/r       n/r    n/r  
 2nd attempt top, record  hcu       final        +0.022    0         +0.002 0         0     4,103      release.rst
 13e9840 top, routed ECO  hcu       final        n/r       n/r       n/r    n/r       n/r   n/r        release.rst
 233cb50 top, sign-off   hcu       final        +0.025    0         +0.003 0         0     4,100      signoff_top_233cb50.txt
+f749fa2 slice, release  hcu_slice final        +0.011    0         +0.006 0         0     3,552      release.rst
+f749fa2 top, sign-off   hcu       final        +0.025    0         +0.003 0         0     4,100      release.rst
+f749fa2 flat unit       unit      final        -0.0015   -0.003    +0.006 n/r       n/r   n/r        release.rst
 ======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
 
 ``n/r`` marks a figure that the stage does not reach. Hold is the worse of SS
@@ -85,4 +88,6 @@ The second attempt's rows come from the build of commit 2031f5c (runs/release.rs
 Section 12.2); its record row is sign-off's ``--record`` run of the top, which
 ended SIGNOFF FAIL on slew at SS and on the levels check. The 13e9840 row is the
 build of the first attempt's flow with the ECO fix of 35116cb, stopped in the
-routed ECO stage (Section 12.1).
+routed ECO stage (Section 12.1). The f749fa2 rows are the build of Section 13, whose
+``make signoff`` failed on flat timing (the flat unit's row, from ``make flat-timing``:
+setup at SS, hold at FF in func mode).

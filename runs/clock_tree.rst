@@ -607,3 +607,111 @@ routed clean, and the flat reference was measured again (16.8 ps at SS and
 14.2 ps at FF from the flow's own). The trim ended at 89.4 ps at SS and
 78.3 ps at FF on the flow's extraction, before the timing ECO, which added
 or resized 834 cells. That run was stopped there; sign-off did not read it.
+
+10.6 The third attempt on sign-off's exports
+--------------------------------------------
+
+``scripts/clock_spread.tcl`` ran on the sign-off exports of the top of the
+build of runs/release.rst, Section 12.6 (flow of commit 233cb50, SIGNOFF
+PASS) and of its slice's ``--release`` run, in func mode
+(runs/clock_spread_233cb50_SS.rpt and _FF.rpt), in ps:
+
+============================ ================ ================
+Group                        SS               FF
+============================ ================ ================
+top free registers           471.9 to 511.1   258.5 to 292.0
+top gated registers          463.4 to 548.4   265.3 to 320.3
+slice registers (4 slices)   510.2 to 563.6   297.2 to 339.5
+SRAM clock pins              525.2 to 546.5   311.8 to 326.6
+unit, spread                 **100.1**        **81.0**
+============================ ================ ================
+
+At SS the unit misses the aim of 100 ps by 0.1 ps, where the
+trim had reckoned 91.9 ps. The ends are the crossbar's second slot gate
+(``u_crossbar.slot_inc[396]_reg``, 463.4 ps) and the south-west slice's
+pipeline registers (``u_slice_sw/u_pipe_3.row_c4[1]_reg``, 563.6 ps). On
+the same netlists with the flow's own parasitics of both levels
+(``7_final.spef``) the script reads the same 100.1 ps at SS, so the gap is
+not in the extraction.
+
+The clock paths to those ends were traced in the flat unit at SS on two of
+the top's databases: the clock ECO database that a second run of the same
+finish stage wrote after the trim's first pass and its route (that run was
+stopped after it), and the finish stage's final database of the build.
+
+================================================ ============== ==============
+Pin, late arrival at SS                          after pass 1   finish
+================================================ ============== ==============
+``clkbuf_root11013/A`` (the clock port's buffer)  90.8 ps        97.6 ps
+``clkbuf_root11013/Y``                            146.0 ps       153.8 ps
+``clkbuf_trunk_south/Y``                          317.1 ps       324.6 ps
+``u_slice_sw/u_pipe_3.row_c4[1]_reg/CLK``         555.6 ps       563.6 ps
+``clkbuf_1_0__f_clk/Y``                           246.1 ps       254.1 ps
+``u_crossbar.g_slot[1].u_slot_gate.u_icg/CLK``    277.6 ps       278.9 ps
+``u_crossbar.slot_inc[396]_reg/CLK``              466.3 ps       463.4 ps
+================================================ ============== ==============
+
+The clock port's net runs from the ``clk`` port on the west edge to its
+buffer 94 um in, at the spine's west edge, between the west slices, and
+the port's driving cell drives that whole wire (203 ps of slew at the
+buffer at SS). Between the two databases the wire kept its route (94.6
+and 94.5 um, 1.21 and 1.20 kohm in the extraction), but its capacitance
+grew from 22.5 to 24.3 fF (coupling 18.3 to 19.2 fF, ground 4.2 to 5.1
+fF) as later routes filled the channel beside it, and every register of
+the unit came 7.8 ps later. The net from ``clkbuf_1_0__f_clk`` to the
+second slot gate was routed again (109.4 to 106.2 um of wire) and came 6.7
+ps faster. The slices' latest register thus moved 8.0 ps later and the
+crossbar's earliest 2.9 ps earlier: these two ends came 10.9 ps further
+apart than on the database that the trim's second pass read.
+
+The finish stage of the build of runs/release.rst, Section 13 (commit
+f749fa2), repeated these swaps and wrote the same final DEF and netlist to the byte. Its
+clock ECO databases were kept after each trim route. After the second
+pass's route the two nets still had 94.59 and 109.44 um of wire; on the
+database written after the timing ECO's route (``6_1_eco.odb``) they had
+94.46 and 106.17 um, and on the finish stage's final database the same.
+None of the five cells on the gate's net had moved. The timing ECO
+takes the wires off the nets of the cells that it adds or resizes and
+routes incrementally, and its detailed route repairs markers by tearing up
+and routing again the nets around them, clock nets among them: the clock
+arrivals that the trim set are moved by a route that runs after it.
+
+10.7 A fourth attempt: a wider trim margin and a third pass
+-----------------------------------------------------------
+
+Section 10.6 shows what the trim's margin must cover: the routes after the
+trim (its own passes' and the timing ECO's) moved the unit's ends by some
+10 ps on the third attempt's build, where the margin was 8 ps (the trim
+stopped at 91.9 ps at SS, sign-off read 100.1 ps). The fourth attempt sets
+the margin to 16 ps, the old 8 ps and the 8.2 ps by which sign-off's figure
+overran the trim's last reckoning, so that the trim aims at 84 ps, and
+allows a third pass, which reads the extraction after the second pass's
+route (``final_clock_trim {100 16 12 3}`` in ``flow/hcu/final.tcl``).
+
+It ran as a trial of the top's finish stage alone, at four threads, on the
+routed top and the slice of the build of runs/release.rst, Section 12.6
+(the same tree and routes as the build of Section 13 there):
+
+======================================== ============================ ============================
+Finish stage                             build of f749fa2 (8 threads) trial (4 threads)
+======================================== ============================ ============================
+trim passes, swaps                       2, 3 + 3                     3, 3 + 5 + 1
+trim's last reckoning at SS              91.9 ps                      89.2 ps
+hold cells of the timing ECO             904 (92.2 um2)               797 (81.3 um2)
+cell area                                4,099.0 um2                  4,088.1 um2
+setup at SS, hold at FF (func, flow)     +15 ps, -3 ps                +14 ps, +2 ps
+unit spread on the finish database, SS   100.2 ps                     89.1 ps
+unit spread on the finish database, FF   81.1 ps                      77.5 ps
+======================================== ============================ ============================
+
+The spreads are ``scripts/clock_spread.tcl`` on the finish stage's netlist
+and parasitics with the slice's final ones. The second pass went on
+past 91.9 ps with two more swaps on the crossbar's gated leaves
+(``clkbuf_leaf_13`` of the first slot gate to ``BUFx10``,
+``clkbuf_leaf_38`` of the second to RVT; 88.8 ps), its route brought the
+reckoning back to 92.5 ps, and the third pass took ``clkbuf_1_0_0_clk_regs``
+to RVT (89.2 ps). The finish database then read 89.1 ps: on this trial the
+routes after the trim moved the ends by less than on the build. The
+trial's routed ECO stage and sign-off did not run, and a trial at four
+threads does not repeat the routes of a build at eight. This change is the
+fourth attempt at ``unit:clock_spread``; no build has run it.

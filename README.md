@@ -34,85 +34,69 @@ machine in this work, with the same figures and every sign-off step
 passing; the generated tables of runs/tables and doc/tables come from that
 rebuild.
 
-**Release 1.1 is not declared.** Three attempts at its flow have run; no
-build of any has ended with `make signoff` passing.
+**Release 1.1 is not declared.** A release build of commit f749fa2 ran
+once from an empty folder in one invocation (runs/release.rst, Section
+13): both levels SIGNOFF PASS, the slice also with `--release` and the top
+with `--record` (runs/signoff.csv now holds its row) and with `--release`. Its `make
+signoff` exited 2 on two steps. Flat timing misses setup by 1.5 ps at SS
+in func and bist mode at two lane inputs (`lane_bin[191]` and
+`lane_bin[16]` to the lane register), whose port budgets the finish stage
+had timed from a flat reference measured before the routes that moved the
+clock arrivals (8.1 ps earlier than on the finished database). `make
+targets` fails the slice's utilization, 52.4% against 53% (band 52.5 to
+53.5%): the 1.1 slice, whose SRAM clock taps sit at its registers' mean,
+needs fewer hold buffers than 1.0's and has less cell area in the same
+core. The unit's clock spread on that build is 100.1 ps at SS (81.0 ps at
+FF), 0.1 ps over the aim.
 
-- First attempt, flow of commit eadfe40 (runs/clock_tree.rst, Sections 8
-  and 9): SRAM clock taps at the slice registers' mean, the top's scan
-  chains stitched again by clock leaf, color port buffers as delay cells,
-  far clock loads behind a delay buffer, the flat reference measured in the
-  finish stage. The slice of its build signs off with `--release` (setup
-  +10.8 ps, hold +6.0 ps). Its top stopped twice in the routed ECO stage:
-  on the clock port's net (fixed in commit 35116cb) and, on the build of
-  commit 13e9840, on a DRT-1231 after which the router had taken every
-  wire off the database (runs/release.rst, Section 12.1; fixed in commit
-  26dc7f4, not yet run on a build).
-- Second attempt, commit 2031f5c (runs/clock_tree.rst, Section 10): the
-  lane_bin and lane_inc port buffers as delay cells, and a clock trim in
-  the finish stage that swaps clock buffer masters at the unit's earliest
-  and latest registers on the extracted wires. Its build finished both
-  levels' layouts; a `signoff run --record` of the top ended SIGNOFF FAIL
-  on slew at SS (the `scan_in[34]` port drives a 95 um wire over the west
-  slice to its split buffer, 473 ps against 320 ps) and on the levels
-  check (the slice's run had not yet judged its GDS); 27 checks passed,
-  among them slack (setup +22.0 ps, hold +2.3 ps). The build was then
-  stopped (runs/release.rst, Section 12.2).
-- Third attempt, the two-pass clock trim (runs/clock_tree.rst, Section
-  10.5) and the routed ECO's port-detour repair. A build of commit b43e95a
-  stopped in the top's routed ECO stage: its slew step's route went from
-  4 markers to 409 and stopped with DRT-1231, and the machine was shut
-  down during its last fallback (runs/release.rst, Section 12.4). The
-  stage's detailed router had no route guides for the nets that it tore
-  up, since the swapped database comes from a DEF. Since commit 233cb50
-  the swapped database carries the finish stage's guides, each route
-  stops after 24 iterations, and markers or a DRT-1231 go on in a new
-  session (Section 12.5). A build on a machine 1.7 to 2.3 times slower
-  (Section 12.6; its checkout moved to that flow before each level's swap
-  stage, so it is no release build) repeated the earlier figures to the
-  finish stage; the top's routed ECO then routed eight far-routed port
-  nets again and its slew step (11 misses, 10 cells) ended with no marker
-  and no slew miss. `signoff run signoff/hcu.toml` on that top ended
-  SIGNOFF PASS (setup +25.1 ps, hold +3.3 ps); its `make signoff` did not
-  complete, since the moved checkout reran the slice's swap stage and
-  with it the top's finish stage (the slice's SPEF carries its write
-  time), and was stopped.
+Earlier attempts at the 1.1 flow (runs/release.rst, Sections 11 and 12):
+the first (commit eadfe40) stopped in the top's routed ECO; the second
+(commit 2031f5c) ended SIGNOFF FAIL on slew at SS at a far-routed scan
+port; a build of the third (commit b43e95a) stopped in the routed ECO on
+route guides, and a build of its fix (commit 233cb50) signed off the top
+(SIGNOFF PASS) but moved its checkout during the build.
 
 The targets of release 1.1 against 1.0. The 1.0 figures are those of its
-rebuild (commit 70d2d02); the second attempt's come from its build's top
-as the record run exported it and the slice's sign-off exports, a build
-that is not signed off:
+rebuild (commit 70d2d02); the others come from the build of commit
+f749fa2, which is not a release:
 
-| Target of 1.1 | Aim | 1.0 | Second attempt (commit 2031f5c, not signed off) |
+| Target of 1.1 | Aim | 1.0 | Build of commit f749fa2 (not a release) |
 | --- | --- | --- | --- |
-| unit clock spread, every register and SRAM pin (`scripts/clock_spread.tcl`) | at most 100 ps at SS and FF | 128.2 ps SS, 93.1 ps FF | 102.2 ps SS, 79.5 ps FF |
-| top hold cells, as `make targets` counts them | at most 1,200 | 2,438 | 1,189, and 704 port buffers that are `HB4xp67` delay cells (288 color, 416 lane) |
-| hold cells by startpoint | table | runs/tables/hold_groups_1_0.rst | runs/tables/hold_groups_2031f5c.rst |
-| insertion by segment, SS and FF | table | runs/tables/clock_segments_1_0.rst (port to root 179.2 ps SS) | runs/tables/clock_segments_2031f5c.rst (port to root 180.4 ps SS) |
-| top clock-network and standard-cell power, TT workload | table | 2.445 and 9.864 mW (runs/tables/power_1_0.rst) | 2.461 and 9.855 mW, from the top's report alone |
-| nothing of 1.0 given back | both levels SIGNOFF PASS, flat timing | met on 1.0 | not met: slew at SS on `scan_in[34]`; no flat timing run |
+| unit clock spread, every register and SRAM pin (`scripts/clock_spread.tcl`) | at most 100 ps at SS and FF | 128.2 ps SS, 93.1 ps FF | 100.1 ps SS, 81.0 ps FF (runs/clock_spread_f749fa2_SS.rpt and _FF.rpt) |
+| top hold cells, as `make targets` counts them | at most 1,200 | 2,438 | 1,155, and 704 port buffers that are `HB4xp67` delay cells (288 color, 416 lane) |
+| hold cells by startpoint | table | runs/tables/hold_groups_1_0.rst | runs/tables/hold_groups_f749fa2.rst |
+| insertion by segment, SS and FF | table | runs/tables/clock_segments_1_0.rst (port to root 179.2 ps SS) | runs/tables/clock_segments_f749fa2.rst (port to root 180.4 ps SS) |
+| top clock-network and standard-cell power, TT workload | table | 2.445 and 9.864 mW (runs/tables/power_1_0.rst) | 2.459 and 9.851 mW (runs/tables/power_f749fa2.rst) |
+| top cell area, sign-off | | 4,213.96 um2 | 4,100.17 um2 |
+| nothing of 1.0 given back | both levels SIGNOFF PASS, flat timing, `make targets` | met on 1.0 | not met: flat timing setup -1.5 ps at SS; `make targets` 10 of 11 (slice utilization 52.4%, band 52.5 to 53.5%); slice setup +10.8 ps, hold +6.0 ps; top setup +25.1 ps, hold +3.3 ps |
 
 Open:
 
 - Release 1.1: a release build, from an empty folder in one invocation,
-  on the flow of commit 233cb50 or later, then the top's `--record` and
-  `--release` runs and the hand-off records. On the machine of Section
-  12.6 the layout of both levels took about 5 hours 10 minutes and
-  sign-off's steps come on top, so such a build fills most of a session.
-  runs/signoff.csv holds the top's row of the second attempt's build
-  (cell area 4,103.44 um2; the finish stage of the later builds gives
-  4,099.0 um2).
-- `unit:clock_spread` (signoff/pending): 102.2 ps at SS after the second
-  attempt. The crossbar gates' trees span 34 to 36 ps inside one gate. The
-  trim ran once; run again on the extraction after its own route it made
-  three more swaps (101.9 to 91.9 ps at SS, before their route), so the
-  finish stage now runs it in up to two passes (runs/clock_tree.rst,
-  Section 10.5): the third attempt, not yet built.
-- `unit:top_hold_cells` (signoff/pending): 1,189 on the second attempt's
-  build, within the aim, but on no signed-off build. With the 704 port
-  buffers that are delay cells, the top holds 1,893 delay cells.
+  on a flow that passes flat timing and `make targets`, then the top's
+  `--record` and `--release` runs and the hand-off records. The slice's
+  core is to be sized for the 1.1 slice's cell area; that change has not
+  been made. The flow after commit f749fa2 measures the flat reference
+  again on the finished database before the routed ECO's Vt swaps count
+  the port budgets from it (`flow/scripts/swap.tcl`), and sets the clock
+  trim's margin to 16 ps with a third pass (runs/clock_tree.rst, Section
+  10.7); neither has run in a full build. On the machine of Section 12.6 the layout of both levels took 5
+  hours 30 minutes and sign-off's steps about 1.5 hours more.
+- `unit:clock_spread` (signoff/pending): 100.1 ps at SS on the build of
+  commit f749fa2, where the trim had reckoned 91.9 ps: the timing ECO's
+  route after the trim routes clock nets again and fills the channel beside
+  the clock port's 94 um wire, which moved the unit's two ends 10.9 ps apart
+  (runs/clock_tree.rst, Section 10.6). A trial of the top's finish stage
+  with the 16 ps margin and a third pass read 89.1 ps at SS and 77.5 ps at
+  FF on its finish database, with 797 hold cells against 904 (Section
+  10.7); it did not run the routed ECO or sign-off.
+- `unit:top_hold_cells` (signoff/pending): 1,155 on the build of commit
+  f749fa2, within the aim, but on no release build. With the 704 port
+  buffers that are delay cells, the top holds 1,859 delay cells.
 - The generated tables of runs/tables and doc/tables still come from the
-  rebuild of release 1.0; the hand-off records are to be written again
-  from the 1.1 release build.
+  rebuild of release 1.0, but for runs/tables/clock_segments_f749fa2.rst,
+  hold_groups_f749fa2.rst and power_f749fa2.rst; the hand-off records are
+  to be written again from a 1.1 release build.
 
 Known weaknesses:
 
