@@ -75,8 +75,13 @@ Open:
 - Release 1.1: a release build, from an empty folder in one invocation,
   on a flow that passes flat timing and `make targets`, then the top's
   `--record` and `--release` runs and the hand-off records. The slice's
-  core is to be sized for the 1.1 slice's cell area; that change has not
-  been made. The flow after commit f749fa2 measures the flat reference
+  area growth is now 1.08 in place of 1.10 (`flow/hcu_slice/setup.tcl`):
+  on that build's netlist the floorplan gives a core of 8,886 um2 against
+  9,011, where its routed cells would fill 53.1%; no layout has run with
+  it, and the top's floorplan around the narrower slice has not been
+  checked. The lane inputs' flat setup needs a repair that the routed
+  ECO's Vt swaps cannot give (runs/release.rst, Section 13.5); none has
+  been written. The flow after commit f749fa2 measures the flat reference
   again on the finished database before the routed ECO's Vt swaps count
   the port budgets from it (`flow/scripts/swap.tcl`), and sets the clock
   trim's margin to 16 ps with a third pass (runs/clock_tree.rst, Section
