@@ -80,10 +80,10 @@ numbered as follows.
 ============
 
 A beat is accepted in a cycle in which ``lane_valid`` is non-zero and
-``lane_ready`` is high. Lanes whose valid bit is low carry nothing. Each valid
-lane adds its increment to its bin. The sum saturates at 2^32 - 1, so a bin that
-has reached the maximum keeps it. An increment of zero is a valid update that
-changes no bin.
+``lane_ready`` is high. A beat that is not accepted may change or be withdrawn.
+Lanes whose valid bit is low carry nothing. Each valid lane adds its increment
+to its bin. The sum saturates at 2^32 - 1, so a bin that has reached the
+maximum keeps it. An increment of zero is a valid update that changes no bin.
 
 ``lane_ready`` is driven from a register. It does not depend on ``lane_valid``
 in the same cycle. It is low
@@ -99,9 +99,10 @@ Their order is free, because saturating addition of non-negative increments give
 the same result in any order.
 
 The unit sustains 16 updates per cycle when the lanes of every beat are spread
-evenly over the slices (four lanes for each slice) and three quarters of the
-updates hit bins resident in the caches. It sustains at least 6 updates per cycle
-for uniformly random bins.
+evenly over the slices (four lanes for each slice) and the hit fraction of
+Section 4.3 is at least 0.75 (a retired entry misses). It sustains at least
+6 updates per cycle for uniformly random bins, with a beat offered in every
+cycle and all 16 lanes valid.
 
 
 3. Readout link
@@ -196,29 +197,30 @@ The five counters are 32 bits wide and wrap. They are zero after reset and after
 beat. An item is the sum of the lanes of one group of up to four lanes, delivered
 to a slice in one cycle, that name the same bin. ``HITS`` and ``MISSES`` count
 items, and ``EVICTIONS`` counts cache entries written into the bins, including
-those of a flush or a BIST start. ``STALLS`` also counts the cycles of the
-clear after reset. An event is included in a read taken eight or more cycles
-after the event. When the counters were zeroed with the caches empty (after
-reset, or after a flush with no update accepted since), ``MISSES`` equals
-``EVICTIONS`` once a later flush is complete, and ``HITS + MISSES`` lies
-between ``ACCEPTED / 4`` and ``ACCEPTED``. The hit fraction
-of a workload is ``HITS / (HITS + MISSES)``.
+those of a flush or a BIST start. ``STALLS`` counts the cycles of the clear
+after reset with ``lane_valid`` non-zero, from the first cycle after release.
+An event is included in a read taken eight or more cycles after the event.
+When the counters were zeroed with the caches empty (after reset, or after a
+flush with no update accepted since), ``MISSES`` equals ``EVICTIONS`` once a
+later flush is complete, and ``HITS + MISSES`` lies between ``ACCEPTED / 4``
+and ``ACCEPTED``. The hit fraction of a workload is
+``HITS / (HITS + MISSES)``.
 
 
 5. Flush
 ========
 
-A write with ``CONTROL.FLUSH`` set starts a flush if none is running and no BIST
-is running. Let the write be acknowledged in cycle ``A``.
+A write with ``CONTROL.FLUSH`` set starts a flush if no flush and no BIST is
+running in its acknowledge cycle. Let the write be acknowledged in cycle ``A``.
 
 * Every update accepted up to and including cycle ``A`` is counted in the
   readout. ``lane_ready`` is low from cycle ``A + 1``.
 * ``STATUS.BUSY`` is set and ``STATUS.FLUSH_DONE`` is cleared in cycle ``A``.
 * The unit streams the 2,048 beats of Section 3 and clears every bin.
-* Let the beat with ``rdo_last`` be transferred in cycle ``F``. ``STATUS.BUSY``
-  is cleared and ``STATUS.FLUSH_DONE`` is set in cycle ``F + 1``, and
-  ``lane_ready`` is high again no later than cycle ``F + 2``. Updates accepted
-  after the flush add to the cleared bins.
+* Let the beat with ``rdo_last`` be transferred in cycle ``F``. The flush runs
+  up to and including cycle ``F + 1``, in which ``STATUS.BUSY`` is cleared and
+  ``STATUS.FLUSH_DONE`` is set. ``lane_ready`` is high again no later than
+  cycle ``F + 2``. Updates accepted after the flush add to the cleared bins.
 
 The readout waits for ``rdo_ready`` without limit. The lane link stays closed
 until the last beat has been transferred.
@@ -228,7 +230,7 @@ until the last beat has been transferred.
 ==============
 
 A write with ``CONTROL.BIST_START`` set starts a BIST if no flush and no BIST is
-running. Let the write be acknowledged in cycle ``A``.
+running in its acknowledge cycle. Let the write be acknowledged in cycle ``A``.
 
 * ``lane_ready`` is low from cycle ``A + 1``. ``STATUS.BUSY`` is set and
   ``STATUS.BIST_DONE`` is cleared in cycle ``A``. ``BIST_FAIL`` reads zero
@@ -236,10 +238,10 @@ running. Let the write be acknowledged in cycle ``A``.
 * The unit drains every accepted update into the bins and then runs March C- on
   all 16 macros together. The march overwrites every bin, so every count held
   before or accepted up to cycle ``A`` is discarded.
-* Let the BIST complete in cycle ``D``. ``BIST_FAIL`` holds one bit for each
-  macro that miscompared, ``STATUS.BUSY`` is cleared and ``STATUS.BIST_DONE`` is
-  set in cycle ``D``, and ``lane_ready`` is high again no later than cycle
-  ``D + 1``. Every bin is zero.
+* Let the BIST complete in cycle ``D``, the last cycle in which it runs. In
+  that cycle ``BIST_FAIL`` holds one bit for each macro that miscompared,
+  ``STATUS.BUSY`` is cleared and ``STATUS.BIST_DONE`` is set. ``lane_ready``
+  is high again no later than cycle ``D + 1``. Every bin is zero.
 * ``D - A`` is at most 3,000 cycles on an idle unit. The testbench reports it as
   ``FIGURE bist_cycles``.
 
@@ -254,7 +256,8 @@ the next address is read.
 
 ``clk`` is the unit's only clock, so a reset of that domain resets the whole
 unit. ``rst_n`` is asserted asynchronously and released synchronously inside the
-unit. It must be held low for at least 8 cycles with ``clk`` running.
+unit. ``clk`` may stop while ``rst_n`` is low, if it runs for at least
+8 cycles before the release.
 
 * While ``rst_n`` is low, ``lane_ready``, ``rdo_valid`` and ``reg_ack`` are low,
   and no transfer is accepted on any port. A readout in progress ends without
@@ -263,10 +266,11 @@ unit. It must be held low for at least 8 cycles with ``clk`` running.
   ``BIST_FAIL`` are zero.
 * After ``rst_n`` is released the unit writes zero to every bin. This takes at
   most 200 cycles. Until it is complete, ``lane_ready`` and ``reg_ack`` stay low.
-  A register request held from the first cycle after release is taken when the
-  clear is complete, and a read returns the state after the clear (``STATUS``
-  and ``BIST_FAIL`` zero). A lane beat held from that cycle is accepted in the
-  first cycle with ``lane_ready`` high and is counted.
+  A register request held from the first cycle after release is acknowledged
+  in the first cycle in which ``lane_ready`` is high, and a read returns the
+  state after the clear (``STATUS`` and ``BIST_FAIL`` zero). A lane beat held
+  from that cycle is accepted in the first cycle with ``lane_ready`` high and
+  is counted.
 * After the clear every bin is zero, whatever the macros held before, and
   whatever counts were in flight when reset was asserted.
 * A flush or a BIST that a reset cuts short is abandoned and does not resume.
@@ -312,13 +316,16 @@ BIST start while a flush runs               ignored, ``BIST_IGNORED`` is set, th
 Flush while a BIST runs                     ignored, ``FLUSH_IGNORED`` is set, the BIST goes on
 Flush while a flush runs                    ignored, ``FLUSH_IGNORED`` is set
 BIST start while a BIST runs                ignored, ``BIST_IGNORED`` is set
+Flush or BIST start acknowledged in cycle   ignored, its ``FLUSH_IGNORED`` or ``BIST_IGNORED``
+``F + 1`` of a flush or ``D`` of a BIST     flag is set (Sections 5 and 6)
 Flush and BIST start in one write           the flush runs, the BIST start is ignored and sets
                                             ``BIST_IGNORED``
 Register requests back to back              ``reg_req`` high in the cycle after ``reg_ack`` is a
                                             new request (Section 4.1)
 Sticky bit set and cleared in one cycle     it is set
 Counter event and ``CLEAR_COUNTERS``        events of the eight cycles before the acknowledge may
-                                            or may not be counted, order free
+                                            or may not be counted, and events from the
+                                            acknowledge cycle on are counted
 Reset in mid-traffic                        every bin is zero after the clear, counters and flags
                                             are zero, a readout in progress is abandoned
 Reset during a flush                        the readout is abandoned, ``FLUSH_DONE`` reads zero and
@@ -385,5 +392,5 @@ The slice obeys these rules.
   ``bist_fail`` then holds until the next BIST command.
 * After reset the slice writes zero to every word of its four macros, and then
   raises ``cmd_done`` once.
-* While the slice is in reset, ``upd_credit``, ``cmd_done`` and ``rdo_valid``
-  are low.
+* ``upd_credit``, ``cmd_done`` and ``rdo_valid`` are low from the fourth cycle
+  in which the slice's ``rst_n`` is low until it rises.

@@ -86,13 +86,18 @@ sustained rate follows the cache depth and is measured again after it is set.
 2.1 Spine
 ---------
 
-The lane inputs are registered at the south edge. The spine computes the slice
-of each lane and holds up to two beats, each with a mask of the lanes not yet
-delivered. In every cycle the crossbar picks, for each slice, up to four pending
-lanes of that slice, oldest beat first and then by lane number, and sends them
-as one group. ``lane_ready`` is driven from a register and is high while a beat
-buffer is free. A register stage sits next to the update pins of each slice,
-and the crossbar decision and the slice edge fall in different cycles.
+The lane inputs are registered at the south edge, and the spine computes the
+slice of each lane. The lane register takes the beat of every cycle in which
+``lane_ready`` is high and holds it ahead of two beat buffers, each of which
+keeps one beat with a mask of the lanes not yet delivered. A beat accepted in
+cycle t enters a buffer in the first cycle from t + 1 in which one is empty,
+and its lanes can be picked from the next cycle on. In every cycle the
+crossbar picks, for each slice, up to four pending lanes of that slice, oldest
+beat first and then by lane number, and sends them as one group.
+``lane_ready`` is driven from a register. While the link is open, it is high
+in the cycles in which the lane register is empty or its beat enters a buffer.
+A register stage sits next to the update pins of each slice, and the crossbar
+decision and the slice edge fall in different cycles.
 
 2.2 Credit loop and input queue depth
 -------------------------------------
@@ -146,18 +151,21 @@ increments below 2^16 give an item below 2^18, which fits in 18 bits.
 3.2 Coalescing cache
 --------------------
 
-The cache holds ``CACHE_ENTRIES`` entries, each with a 10-bit tag, a valid bit, a
-retired bit and a 20-bit partial sum. The least-recently-updated order is kept
-by an age matrix. The merge loop compares each item with every entry, selects,
-adds and writes back in one cycle, so back-to-back hits on one bin never stall.
-An item that matches no entry is written to a free entry.
+The cache holds ``CACHE_ENTRIES`` entries, each with a 10-bit tag, a valid bit
+and a 20-bit partial sum. The sum is kept in carry-save form (a sum word and a
+carry word), and a hit adds one carry-save step. The least-recently-updated
+order is kept by an age matrix. The merge loop compares each item with every
+entry, selects, adds and writes back in one cycle, so back-to-back hits on one
+bin never stall. An item that matches no entry is written to a free entry.
 
-An entry whose sum reaches 2^19 is retired. It stops matching and waits for
-eviction with priority, and a later item of its bin allocates a new entry. A
-sum is below 2^19 before its last add and an item is below 2^18, and every sum
-therefore stays below 2^20. The cache holds deltas only and a hit never reads
-an SRAM. The race between an eviction in flight and new hits of its bin is
-confined to the read-modify-write pipelines (Section 4).
+An entry is retired once its carry-save sum shows 2^19 or more (bit 19 of
+either word set, or bit 18 of both), which happens at the latest when the sum
+reaches 3 x 2^18. It stops matching and waits for eviction with priority, and
+a later item of its bin allocates a new entry. A live sum is below 3 x 2^18
+and an item below 2^18, so every sum stays below 2^20. The cache holds deltas
+only and a hit never reads an SRAM. The race between an eviction in flight and
+new hits of its bin is confined to the read-modify-write pipelines
+(Section 4).
 
 3.3 Free-entry test
 -------------------

@@ -162,7 +162,7 @@ estimates.
 | clock, func and bist | 1.176 ns at SS with OCV | slice: setup +7.9 ps at SS, hold +4.1 ps at FF; top: setup +24.0 ps at SS, hold +3.5 ps at FF; flat unit: setup +7.9 ps at SS, hold +3.5 ps at FF | runs/release.rst, runs/flat_timing.rst |
 | scan shift | 10 ns | flat unit: setup +4.86 ns at SS, hold +4.1 ps at FF; all 60 chains shift in netlist simulation | runs/flat_timing.rst, runs/release.rst |
 | hot rate | 16 updates a cycle | 16.000 (RTL) | bench run `workload` |
-| random rate | at least 6 updates a cycle | 7.62 | bench run `random` |
+| random rate | at least 6 updates a cycle for uniformly random bins, with a beat offered in every cycle and all 16 lanes valid | 7.62 | bench run `random` |
 | BIST on all 16 macros | at most 3,000 cycles | 1,294 (RTL); 1,296 from start write to the `BIST_DONE` read on the release build's netlists of both levels | bench run `bist`, runs/bist.rst |
 | corrupted macro flagged alone | one bit of `BIST_FAIL` | on the release build's netlists a stuck-at in each of the 16 macros and both coupling faults in an R0 and an MY slice, each flagged alone | runs/bist.rst |
 | scan chain length | at most 400 flops | slice 328, top 372, all inside one level | runs/targets.rst |
