@@ -207,7 +207,7 @@ top-final: top-route
 	    && $(OPENROAD) flow/scripts/markers.tcl,\
 	    $(TOP)/5_route.odb $(TOP)/5_route.spef $(SLICE_VIEWS) flow/scripts/final.tcl flow/scripts/finish.tcl flow/scripts/markers.tcl flow/scripts/removal.tcl \
 	    flow/scripts/clock_gates.tcl flow/scripts/clock_split.tcl flow/scripts/clock_trim.tcl flow/scripts/slew.tcl flow/common/corners.tcl flow/common/routing.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl \
-	    flow/scripts/flat_reference.tcl flow/scripts/port_reference.tcl scripts/flat_design.tcl $(SLICE)/7_final.v $(SLICE)/7_final.spef)
+	    flow/scripts/flat_reference.tcl flow/scripts/port_reference.tcl scripts/flat_design.tcl flow/common/annotation.tcl $(SLICE)/7_final.v $(SLICE)/7_final.spef)
 
 # The flat reference measured again on the finished database, the Vt swaps,
 # then the hold ECO read at FF alone as sign-off reads it.
@@ -216,7 +216,7 @@ top-swap: top-final
 	    && ECO_STEP=slew $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=hold $(OPENROAD) flow/scripts/eco.tcl \
 	    && $(OPENROAD) flow/scripts/eco_check.tcl,\
 	    $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef $(TOP)/flat_reference.txt $(SLICE_VIEWS) flow/scripts/swap.tcl \
-	    flow/scripts/flat_reference.tcl flow/scripts/port_reference.tcl scripts/flat_design.tcl $(SLICE)/7_final.v $(SLICE)/7_final.spef \
+	    flow/scripts/flat_reference.tcl flow/scripts/port_reference.tcl scripts/flat_design.tcl flow/common/annotation.tcl $(SLICE)/7_final.v $(SLICE)/7_final.spef \
 	    flow/scripts/swap_apply.tcl flow/scripts/eco.tcl flow/scripts/eco_check.tcl flow/scripts/slew.tcl \
 	    flow/common/corners.tcl flow/common/routing.tcl $(COMMON) $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/final.tcl flow/hcu/eco.tcl)
 
@@ -284,18 +284,39 @@ unit-picture:
 # ------------------------------------------------------------------------------
 
 # Both levels to GDS, the sign-off command on each, then the project's own
-# checks. Every step runs, and the summary fails if any did. SIGNOFF OPEN
-# exits 0, since its misses stand in signoff/pending.
-SIGNOFF_STEPS = signoff-slice signoff-top flat-timing flat-timing-bad scan-sim-unit scan-sim-bad reset-sim reset-sim-bad \
-                targets targets-bad
+# checks on the signed-off netlists. The slice is signed off while the top
+# is laid out, and the checks run in three groups side by side, each group
+# in order (the reset cases share their folders). Every step runs, and the
+# summary fails if any did. SIGNOFF OPEN exits 0, since its misses stand in
+# signoff/pending.
+SIGNOFF_GROUPS = flat-timing,flat-timing-bad,targets,targets-bad \
+                 bist-sim,bist-sim-bad \
+                 scan-sim-unit,scan-sim-bad,reset-sim,reset-sim-bad,reset-sim-netlist,reset-sim-netlist-bad
+SIGNOFF_STEPS  = signoff-slice signoff-top $(subst $(comma), ,$(SIGNOFF_GROUPS))
+comma := ,
+
+# $(call signoff_steps,STEPS)
+define signoff_steps
+for step in $(1); do \
+    if $(MAKE) --no-print-directory $$step > build/logs/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+    echo "$$result $$step" | tee -a build/signoff.summary; \
+done
+endef
 
 .PHONY: signoff signoff-slice signoff-top
 
-signoff: layout
+signoff:
 	@mkdir -p build/logs; rm -f build/signoff.summary
+	@$(MAKE) --no-print-directory slice
+	@( $(call signoff_steps,signoff-slice) ) & slice=$$!; \
+	$(MAKE) --no-print-directory top; status=$$?; wait $$slice; exit $$status
+	@$(MAKE) --no-print-directory $(SCAN_CELLS)
+	@$(call signoff_steps,signoff-top)
+	@for group in $(SIGNOFF_GROUPS); do \
+	    ( $(call signoff_steps,$$(echo $$group | tr $(comma) ' ')) ) & \
+	done; wait
 	@for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step > build/logs/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
-	    echo "$$result $$step" | tee -a build/signoff.summary; \
+	    grep -q " $$step$$" build/signoff.summary || { echo "FAIL $$step: no result" | tee -a build/signoff.summary; }; \
 	done
 	@! grep -q '^FAIL' build/signoff.summary
 
@@ -509,6 +530,7 @@ flat-timing:
 	@for corner in SS FF; do \
 	    for mode in func bist shift; do \
 	        CORNER=$$corner MODE=$$mode REPORT=$(FLAT_DIR)/$${corner}_$$mode.rpt \
+	        ANNOTATION_REPORT=$(FLAT_DIR)/$${corner}_$${mode}_parasitics.rpt \
 	        SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v SLICE_SPEF=$(FLAT_SLICE)/parasitics/$$corner.spef \
 	        TOP_NETLIST=$(FLAT_TOP)/layout/final.v TOP_SPEF=$(FLAT_TOP)/parasitics/$$corner.spef \
 	        timeout 3600 $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${corner}_$$mode.log 2>&1 & \
@@ -524,19 +546,32 @@ flat-timing:
 	    if awk -v s=$$setup -v h=$$hold 'BEGIN {exit !(s < 0 || h < 0)}'; then status=1; fi; \
 	done; exit $$status
 
-# The bad case tightens the clock to 0.9 ns, so the flat run must report a
-# setup miss, and the target passes only on that verdict.
+# Two bad cases, each passing only on flat timing's own verdict: the clock
+# tightened to 0.9 ns must give a setup miss, and one slice copy's
+# parasitics left out (a SPEF with the clock port's net alone) must stop the
+# run at the annotation check.
 flat-timing-bad:
 	@mkdir -p $(FLAT_DIR)/bad; rm -f $(FLAT_DIR)/bad/*
-	@CORNER=SS MODE=func REPORT=$(FLAT_DIR)/bad/SS_func.rpt EXTRA_SDC=tests/cases/flat_bad/tight_clock.sdc \
-	    SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v SLICE_SPEF=$(FLAT_SLICE)/parasitics/SS.spef \
-	    TOP_NETLIST=$(FLAT_TOP)/layout/final.v TOP_SPEF=$(FLAT_TOP)/parasitics/SS.spef \
-	    timeout 3600 $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/bad/SS_func.log 2>&1 || true
-	@setup=$$(awk '$$1 == "setup_wns_ps" {print $$2}' $(FLAT_DIR)/bad/SS_func.rpt 2>/dev/null); \
-	if [ -z "$$setup" ]; then echo "flat-timing-bad did not run, see $(FLAT_DIR)/bad/SS_func.log"; exit 1; fi; \
-	if awk -v s=$$setup 'BEGIN {exit !(s < 0)}'; then \
+	@SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v SLICE_SPEF=$(FLAT_SLICE)/parasitics/SS.spef \
+	    TOP_NETLIST=$(FLAT_TOP)/layout/final.v TOP_SPEF=$(FLAT_TOP)/parasitics/SS.spef CORNER=SS MODE=func; \
+	export SLICE_NETLIST SLICE_SPEF TOP_NETLIST TOP_SPEF CORNER MODE; \
+	REPORT=$(FLAT_DIR)/bad/tight_clock.rpt EXTRA_SDC=tests/cases/flat_bad/tight_clock.sdc \
+	    timeout 3600 $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/bad/tight_clock.log 2>&1 & \
+	REPORT=$(FLAT_DIR)/bad/slice_spef.rpt ANNOTATION_REPORT=$(FLAT_DIR)/bad/slice_spef_parasitics.rpt \
+	    SLICE_SPEF_u_slice_se=tests/cases/flat_bad/slice_no_nets.spef \
+	    timeout 3600 $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/bad/slice_spef.log 2>&1 & \
+	wait
+	@status=0; setup=$$(awk '$$1 == "setup_wns_ps" {print $$2}' $(FLAT_DIR)/bad/tight_clock.rpt 2>/dev/null); \
+	if [ -z "$$setup" ]; then echo "flat-timing-bad: the tightened clock did not run, see $(FLAT_DIR)/bad/tight_clock.log"; status=1; \
+	elif awk -v s=$$setup 'BEGIN {exit !(s < 0)}'; then \
 	    echo "flat timing failed the tightened clock (setup $$setup ps), as it must"; \
-	else echo "flat timing passed a clock of 0.9 ns (setup $$setup ps)"; exit 1; fi
+	else echo "flat timing passed a clock of 0.9 ns (setup $$setup ps)"; status=1; fi; \
+	if grep -q '^setup_wns_ps' $(FLAT_DIR)/bad/slice_spef.rpt 2>/dev/null; then \
+	    echo "flat timing ran with u_slice_se's parasitics left out"; status=1; \
+	elif line=$$(grep -m1 'annotation: [0-9]* drivers \(partly without\|with a load without\) parasitics' $(FLAT_DIR)/bad/slice_spef.log); then \
+	    echo "flat timing stopped with u_slice_se's parasitics left out, as it must: $$line"; \
+	else echo "flat-timing-bad: the case without u_slice_se's parasitics did not run, see $(FLAT_DIR)/bad/slice_spef.log"; status=1; fi; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(SLICE) $(TOP)

@@ -84,14 +84,20 @@ set outside [at_mean_arrival clk]
 # budgets then move on the sides that the flat reference makes harder: a
 # later reference takes the offset from input setup and output hold, an
 # earlier one from output setup and input hold. Sign-off and every other
-# session count from the top's own reference.
+# session count from the top's own reference. The routes that follow a
+# measurement move the reference again, so input setup also takes the
+# guard that the finish settings give (flat_reference_guard_ps).
 set input_max_offset  0
 set input_min_offset  0
 set output_max_offset 0
 set output_min_offset 0
 if {$mode eq "flow" && [info exists ::flat_reference_offset_ps]} {
     lassign $::flat_reference_offset_ps setup_offset hold_offset
-    set input_max_offset  [expr {max(0.0, $setup_offset)}]
+    set setup_guard 0.0
+    if {[info exists ::flat_reference_guard_ps]} {
+        set setup_guard $::flat_reference_guard_ps
+    }
+    set input_max_offset  [expr {max(0.0, $setup_offset + $setup_guard)}]
     set output_max_offset [expr {max(0.0, -$setup_offset)}]
     set input_min_offset  [expr {min(0.0, $hold_offset)}]
     set output_min_offset [expr {-max(0.0, $hold_offset)}]

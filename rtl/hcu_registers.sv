@@ -134,6 +134,7 @@ module hcu_registers
   logic [4:0] miss_sum;
   logic [3:0] evict_sum;
   logic       stall_sum;
+  logic       stall_late;
 
   logic [SLICES-1:0][2:0] hit_q;
   logic [SLICES-1:0][2:0] miss_q;
@@ -151,6 +152,16 @@ module hcu_registers
     hit_sum    <= {2'b00, hit_q[0]} + {2'b00, hit_q[1]} + {2'b00, hit_q[2]} + {2'b00, hit_q[3]};
     miss_sum   <= {2'b00, miss_q[0]} + {2'b00, miss_q[1]} + {2'b00, miss_q[2]} + {2'b00, miss_q[3]};
     evict_sum  <= {2'b00, evict_q[0]} + {2'b00, evict_q[1]} + {2'b00, evict_q[2]} + {2'b00, evict_q[3]};
+  end
+
+  // The counters' reset (the spine reset) rises three cycles after the
+  // port's rst_n. A stall reaches stall_sum two cycles after its own cycle,
+  // so one more register brings the stall of the first cycle after release
+  // to its counter in the cycle in which that reset has risen, and that
+  // cycle is counted. No other counter has an event in those cycles, since
+  // no beat is accepted during the clear.
+  always_ff @(posedge clk) begin
+    stall_late <= stall_sum;
   end
 
   // ---------------------------------------------------------------- counters
@@ -171,7 +182,7 @@ module hcu_registers
   assign count_step[COUNT_HITS]      = hit_sum;
   assign count_step[COUNT_MISSES]    = miss_sum;
   assign count_step[COUNT_EVICTIONS] = {1'b0, evict_sum};
-  assign count_step[COUNT_STALLS]    = {4'd0, stall_sum};
+  assign count_step[COUNT_STALLS]    = {4'd0, stall_late};
 
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
     logic [8:0]  low_sum;

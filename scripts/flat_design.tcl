@@ -3,7 +3,9 @@
 # ==============================================================================
 #
 #  CORNER, MODE, SLICE_NETLIST, TOP_NETLIST, SLICE_SPEF and TOP_SPEF name
-#  what is loaded.
+#  what is loaded. SLICE_SPEF_<instance> names one slice copy's parasitics
+#  in place of SLICE_SPEF, and ANNOTATION_REPORT where the annotation
+#  check writes its report.
 
 foreach name {CORNER MODE SLICE_NETLIST TOP_NETLIST SLICE_SPEF TOP_SPEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -36,12 +38,37 @@ link_design hcu
 # under its instance.
 read_spef $top_spef
 foreach slice $slices {
-    read_spef -path $slice $slice_spef
+    set spef $slice_spef
+    if {[info exists ::env(SLICE_SPEF_$slice)] && $::env(SLICE_SPEF_$slice) ne ""} {
+        set spef $::env(SLICE_SPEF_$slice)
+    }
+    if {![file readable $spef]} {
+        error "flat_design: cannot read $spef"
+    }
+    read_spef -path $slice $spef
+}
+
+source flow/common/annotation.tcl
+if {[info exists ::env(ANNOTATION_REPORT)] && $::env(ANNOTATION_REPORT) ne ""} {
+    check_annotation $::env(ANNOTATION_REPORT)
+} else {
+    close [file tempfile annotation_report]
+    check_annotation $annotation_report
+    file delete $annotation_report
 }
 
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc constraints/hcu.sdc
+
+# The SRAM has a typical view only, so it gets twice the derate of the
+# top's SDC at every corner, as in the slice's own.
+set sram [get_lib_cells */fakeregfile_128x64]
+if {[llength $sram] == 0} {
+    error "flat_design: no library cell fakeregfile_128x64"
+}
+set_timing_derate -early 0.90 -cell_delay $sram
+set_timing_derate -late  1.10 -cell_delay $sram
 
 # A test case may add constraints of its own.
 if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {

@@ -63,6 +63,14 @@ set final_clock_trim            {100 16 12 3}
 # clock ECO's database, and its ECO and the Vt-swap sessions count the port
 # budgets from it.
 set final_flat_reference 1
+
+# The timing ECO's own route moves the clock arrivals again. On the build
+# of commit f749fa2 the setup offset grew from 20.6 to 28.3 ps between the
+# finish stage's measurement and the finished database, and flat timing
+# missed setup by 1.5 ps at two lane inputs, whose fix (a delay cell made a
+# buffer) is no Vt swap. The flow's sessions therefore count input setup
+# from the measured reference plus 10 ps.
+set flat_reference_guard_ps 10
 set final_groute                incremental
 set final_congestion_iterations 50
 set final_hold_margin_ps        5

@@ -32,6 +32,7 @@ set sdc_copy [input SDC_COPY]
 switch $view {
     flat {
         set ::env(MODE) func
+        set ::env(ANNOTATION_REPORT) [file rootname $sdc_copy]_parasitics.rpt
         source scripts/flat_design.tcl
         set loaded_corners [list [input CORNER]]
         set per_corner 0
@@ -74,35 +75,10 @@ switch $view {
 #  Parasitics
 # ------------------------------------------------------------------------------
 
-# A SPEF of another database is read with warnings alone, and the arrivals
-# then come from estimates. Every driver with a load must be annotated,
-# which leaves out only the unread input ports.
-set annotation [file rootname $sdc_copy]_parasitics.rpt
-report_parasitic_annotation -report_unannotated > $annotation
-set file [open $annotation]
-set counts {}
-set unannotated {}
-while {[gets $file line] >= 0} {
-    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
-        dict set counts $kind $count
-    } elseif {[regexp {^\s+(\S+)$} $line -> name] && [info exists kind] && $kind eq "unannotated"} {
-        lappend unannotated $name
-    }
-}
-close $file
-if {![dict exists $counts unannotated] || ![dict exists $counts {partially unannotated}]} {
-    error "port_reference: no annotation counts in $annotation"
-}
-if {[dict get $counts {partially unannotated}] > 0} {
-    error "port_reference: [dict get $counts {partially unannotated}] drivers partly without parasitics, see $annotation"
-}
-foreach name $unannotated {
-    set port [get_ports -quiet $name]
-    set net [get_nets -quiet $name]
-    if {$port eq "" || [get_property $port direction] ne "input"
-            || ($net ne "" && [llength [get_pins -quiet -of_objects $net]] > 0)} {
-        error "port_reference: $name drives a load without parasitics, see $annotation"
-    }
+# The flat view is checked as it is loaded.
+if {$view ne "flat"} {
+    source flow/common/annotation.tcl
+    check_annotation [file rootname $sdc_copy]_parasitics.rpt
 }
 
 # ------------------------------------------------------------------------------
