@@ -464,14 +464,17 @@ over both levels on the final netlists and parasitics by
 ``scripts/clock_spread.tcl``.
 
 Hold is repaired with the ``HB1xp67`` to ``HB4xp67`` delay cells as well as
-buffers. An input pin needs about 35 ps of hold delay at FF, mostly the
-derates on its reference's clock path, which took three ``BUFx2`` cells
-where one delay cell serves. Each of the 288 ``color_in_data`` pins drives
-only its station A register, over no logic and with 590 ps of setup budget,
-so its port buffer is itself an ``HB4xp67``, which carries the hold delay
-that a second cell behind a ``BUFx2`` carried in release 1.0. The lane
-inputs keep a ``BUFx2``, since ``lane_bin`` also feeds the slice hash of
-the lane register, whose setup is the top's tightest.
+buffers. An input pin needs about 35 to 42 ps of hold delay at FF, mostly
+the derates on its reference's clock path, which took three ``BUFx2`` cells
+where one delay cell serves. The port buffer of every ``color_in_data``,
+``lane_bin`` and ``lane_inc`` pin is therefore an ``HB4xp67``, which carries
+that delay alone. The 288 color pins each drive only a station A register,
+over no logic and with 590 ps of setup budget. The 416 lane pins feed the
+lane register, and ``lane_bin`` also feeds the slice hash ahead of it, whose
+setup is the top's tightest. The finish stage's setup repair may make a lane
+pin's delay cell a buffer where that setup needs it. It counts input setup
+from the flat reference plus a guard of 10 ps, because the routes that
+follow the reference's measurement move it by several ps.
 
 8.2 Timing modes
 ----------------
