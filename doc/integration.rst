@@ -124,8 +124,9 @@ mean over every register of the unit, 16.1 ps after the top's own at SS
 (late arrivals, 497.3 against 481.2 ps).
 
 ``rst_n`` is active low. It may be asserted at any time and is released through
-a two-stage synchronizer inside the unit. ``clk`` may stop while ``rst_n`` is
-low, if it runs for at least 8 cycles before the release. After release the
+a two-stage synchronizer inside the unit. It must be held low for at least 8
+cycles with ``clk`` running. ``clk`` may stop while ``rst_n`` is low, if it
+runs for at least 8 cycles before the release. After release the
 unit clears all its bins, which takes at most 200 cycles, and keeps
 ``lane_ready`` and ``reg_ack`` low until the clear is complete. With
 ``test_mode`` high the synchronizer is bypassed and ``rst_n`` is a synchronous

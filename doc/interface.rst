@@ -256,8 +256,9 @@ the next address is read.
 
 ``clk`` is the unit's only clock, so a reset of that domain resets the whole
 unit. ``rst_n`` is asserted asynchronously and released synchronously inside the
-unit. ``clk`` may stop while ``rst_n`` is low, if it runs for at least
-8 cycles before the release.
+unit. It must be held low for at least 8 cycles with ``clk`` running.
+``clk`` may stop while ``rst_n`` is low, if it runs for at least 8 cycles
+before the release.
 
 * While ``rst_n`` is low, ``lane_ready``, ``rdo_valid`` and ``reg_ack`` are low,
   and no transfer is accepted on any port. A readout in progress ends without
