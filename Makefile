@@ -320,8 +320,11 @@ signoff:
 	done
 	@! grep -q '^FAIL' build/signoff.summary
 
+# The slice's run shares the machine with the top's layout.
+SIGNOFF_SLICE_JOBS ?= 6
+
 signoff-slice: slice
-	signoff run signoff/hcu_slice.toml
+	signoff run -j $(SIGNOFF_SLICE_JOBS) signoff/hcu_slice.toml
 
 signoff-top: top
 	signoff run signoff/hcu.toml
