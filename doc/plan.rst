@@ -636,8 +636,9 @@ The north and south slices of a side are separated by a plain channel of at most
 spine at about 1,600 um2 of cells in a column 36 um wide. Its width is set by
 wiring, because the color bus alone takes half of the M7 tracks across 36 um
 (288 wires at 0.064 um). The spine placed at 3,839 um2 of cells, and its column
-is 67.8 um wide and about 26% used, which leaves room for the clock tree and
-hold repair. Its width follows from the die ratio of 1.2 and the slices.
+is 65.2 um wide and about 28% used, which leaves room for the clock tree and
+hold repair. With that width and the slices, the die is about 1.2 times as
+wide as tall.
 
 The top outline follows from the slice outline. Its width is two slices and the
 spine, and its height is two slices and the plain channel. The figures are
@@ -646,10 +647,10 @@ listed below.
 ======================= ========================== ==================
 Item                    Estimate                   Final
 ======================= ========================== ==================
-width                   208 um (2 x 86 + 36)       257.9 um
-height                  172 um (2 x 84 + 4)        214.9 um
+width                   208 um (2 x 86 + 36)       250.1 um
+height                  172 um (2 x 84 + 4)        210.6 um
 plain channel           4 um                       5.4 um
-width over height       1.21                       1.20
+width over height       1.21                       1.19
 ======================= ========================== ==================
 
 The top pins are placed by side as listed below. Top pins over a slice use M6

@@ -9,15 +9,13 @@
 # The slices stand flush with the die's corners, two on each side of the
 # spine, with a plain channel between north and south. The north pair sits on
 # a multiple of 2.16 um, where rows (0.27 um) and M4 tracks (0.048 um) meet,
-# so the slices' pins stay on the top's tracks and the rows fill the die. The
-# die is die_ratio times as wide as tall, which sets the spine's width.
+# so the slices' pins stay on the top's tracks and the rows fill the die.
 set slice_master [[ord::get_db] findMaster hcu_slice]
 set slice_width  [ord::dbu_to_microns [$slice_master getWidth]]
 set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 
 set north_y     [expr {ceil(($slice_height + $slice_channel) / 2.16) * 2.16}]
 set die_height  [expr {$north_y + $slice_height}]
-set spine_width [expr {round(($die_ratio * $die_height - 2 * $slice_width) / 0.432) * 0.432}]
 set die_width   [expr {2 * $slice_width + $spine_width}]
 set spine_x     $slice_width
 set east_x      [expr {$slice_width + $spine_width}]

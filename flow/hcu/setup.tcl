@@ -16,7 +16,10 @@ set hardened_parameters {CACHE_ENTRIES}
 #  Floorplan
 # ------------------------------------------------------------------------------
 
-set die_ratio     1.20
+# The spine's column keeps the width at which the top was closed on the
+# slice of release 1.0. The die is then about 1.2 times as wide as tall
+# (250.128 x 210.6 um on the slice of 92.448 x 102.6 um).
+set spine_width   65.232
 set slice_channel 4.32
 set macro_halo    {1.08 1.08}
 
