@@ -124,7 +124,7 @@ slice-cts: slice-place
 
 slice-route: slice-cts
 	$(call stage,hcu_slice,5_route,5_route.odb,$(OPENROAD) flow/scripts/route.tcl,\
-	    $(SLICE)/4_cts.odb flow/scripts/route.tcl flow/common/corners.tcl $(COMMON) $(SDC_DIR)/hcu_slice.sdc \
+	    $(SLICE)/4_cts.odb flow/scripts/route.tcl flow/common/corners.tcl flow/common/routing.tcl $(COMMON) $(SDC_DIR)/hcu_slice.sdc \
 	    flow/hcu_slice/setup.tcl flow/hcu_slice/route.tcl)
 
 # Hold ECO on the extracted wires, fill, and the final database, DEF,
@@ -199,7 +199,7 @@ top-cts: top-place
 
 top-route: top-cts
 	$(call stage,hcu,5_route,5_route.odb,$(OPENROAD) flow/scripts/route.tcl,\
-	    $(TOP)/4_cts.odb $(SLICE_VIEWS) flow/scripts/route.tcl flow/common/corners.tcl $(COMMON) $(SDC_DIR)/hcu.sdc \
+	    $(TOP)/4_cts.odb $(SLICE_VIEWS) flow/scripts/route.tcl flow/common/corners.tcl flow/common/routing.tcl $(COMMON) $(SDC_DIR)/hcu.sdc \
 	    flow/hcu/setup.tcl flow/hcu/route.tcl)
 
 top-final: top-route

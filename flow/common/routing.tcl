@@ -94,6 +94,41 @@ proc route_detailed {drc_report} {
     }
 }
 
+# The nets that the router's markers name lose their wires and are routed
+# again, up to the given rounds or until no marker is left. Appends each
+# round's count to the named list and returns the last route's messages.
+proc route_markers {drc_report count rounds counts_var} {
+    upvar $counts_var counts
+    set messages ""
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set names [lsort -unique [regexp -all -inline {net:\S+} [exec cat $drc_report]]]
+        if {[llength $names] == 0} {
+            error "markers: no net named in $drc_report for its $count markers"
+        }
+        global_route -start_incremental
+        set rerouted 0
+        foreach name $names {
+            set net [[ord::get_db_block] findNet [string range $name 4 end]]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
+        global_route -end_incremental -allow_congestion
+        puts "markers: round $round, $count markers, $rerouted of their nets routed again"
+        set messages [route_detailed $drc_report]
+        set count [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
+        if {$count eq ""} {
+            error "markers: the router gave no count of violations in round $round"
+        }
+        lappend counts $count
+        if {$count == 0} {
+            break
+        }
+    }
+    return $messages
+}
+
 # Parasitics of the routed design, read at each corner loaded.
 proc extract_corners {spef} {
     define_process_corner -ext_model_index 0 X

@@ -40,35 +40,14 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 
 set drc_report $build/reports/6_final_drc.rpt
-set messages ""
-for {set round 1} {$round <= 3} {incr round} {
-    set names [lsort -unique [regexp -all -inline {net:\S+} [exec cat $drc_report]]]
-    if {[llength $names] == 0} {
-        error "markers: no net named in $drc_report for its $count markers"
-    }
-    global_route -start_incremental
-    set rerouted 0
-    foreach name $names {
-        set net [[ord::get_db_block] findNet [string range $name 4 end]]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-    global_route -end_incremental -allow_congestion
-    puts "markers: round $round, $count markers, $rerouted of their nets routed again"
-    set messages [route_detailed $drc_report]
-    set count [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
-    if {$count eq ""} {
-        error "markers: the router gave no count of violations in round $round"
-    }
-    set file [open $build/reports/6_final.rpt a]
-    puts $file [format "%-30s %s" marker_round_${round}_violations $count]
-    close $file
-    if {$count == 0} {
-        break
-    }
+set counts {}
+set messages [route_markers $drc_report $count 3 counts]
+set file [open $build/reports/6_final.rpt a]
+set round 0
+foreach count $counts {
+    puts $file [format "%-30s %s" marker_round_[incr round]_violations $count]
 }
+close $file
 write_db $build/6_1_markers.odb
 
 # Views for the stage's reports; finish.tcl reads the SDC on the extracted

@@ -4,6 +4,7 @@
 
 source flow/common/session.tcl
 source flow/common/corners.tcl
+source flow/common/routing.tcl
 source flow/$level/route.tcl
 
 read_db $build/4_cts.odb
@@ -92,6 +93,15 @@ detailed_route \
     -verbose 1
 set messages [utl::teeStringEnd]
 
+# Markers that the router leaves have their nets routed again, up to three
+# rounds, as in the finish stage. The slice of commit 7e590a2 ended its
+# route with one short at an SRAM's read data pin, which one round cleared.
+set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
+set marker_counts {}
+if {$violations ne "" && $violations > 0} {
+    set messages [route_markers $build/reports/5_route_drc.rpt $violations 3 marker_counts]
+}
+
 # The database is written before extraction, which drops the router's
 # patches.
 write_db $build/5_route.odb
@@ -103,6 +113,10 @@ write_db $build/5_route.odb
 report_stage 5_route
 set file [open $build/reports/5_route.rpt a]
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
+set round 0
+foreach count $marker_counts {
+    puts $file [format "%-30s %s" marker_round_[incr round]_violations $count]
+}
 puts $file [format "%-30s %s" router_violations $violations]
 set length [lindex [regexp -all -inline {Total wire length = ([\d.]+) um} $messages] end]
 puts $file [format "%-30s %s" wire_length_um $length]
