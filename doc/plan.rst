@@ -403,7 +403,10 @@ given in the *Chindwin-HCU port budgets*, Section 2.3.
 runs in the plain channel between the north and south slices to the spine, and
 drives the spine's registers and the ``clk`` pin of each slice at mid-height of
 its spine edge. Each slice builds its own tree from that pin. Closure is judged
-on flat timing of the assembled unit with the parasitics of both levels.
+on flat timing of the assembled unit with the parasitics of both levels. Flat
+timing stops unless every driver with a load is annotated at both levels, and
+it gives the SRAM's cells the derate of 10% that the slice's own SDC gives
+them, since the macro has a typical view only.
 
 Clock gates are ``ICGx*`` cells behind a wrapper. Their test enable is
 ``scan_en | test_mode``, which lets every flop shift. The 288 data bits of each
