@@ -15,6 +15,8 @@ KLAYOUT  ?= klayout
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 SOURCES      = $(shell grep -v '^\s*\(#\|$$\)' $(FILE_LIST) 2>/dev/null)
 COMMON       = flow/common/platform.tcl flow/common/session.tcl flow/common/scan.tcl
+ROUTE_SCRIPTS = flow/scripts/route.tcl flow/scripts/route_markers.tcl flow/scripts/route_reports.tcl \
+                flow/common/corners.tcl flow/common/routing.tcl
 SLICE        = build/hcu_slice
 TOP          = build/hcu
 CORNERS      = SS TT FF
@@ -123,8 +125,8 @@ slice-cts: slice-place
 	    $(SDC_DIR)/hcu_slice.sdc flow/hcu_slice/setup.tcl flow/hcu_slice/cts.tcl)
 
 slice-route: slice-cts
-	$(call stage,hcu_slice,5_route,5_route.odb,$(OPENROAD) flow/scripts/route.tcl,\
-	    $(SLICE)/4_cts.odb flow/scripts/route.tcl flow/common/corners.tcl flow/common/routing.tcl $(COMMON) $(SDC_DIR)/hcu_slice.sdc \
+	$(call stage,hcu_slice,5_route,5_route.odb,$(OPENROAD) flow/scripts/route.tcl && $(OPENROAD) flow/scripts/route_markers.tcl,\
+	    $(SLICE)/4_cts.odb $(ROUTE_SCRIPTS) $(COMMON) $(SDC_DIR)/hcu_slice.sdc \
 	    flow/hcu_slice/setup.tcl flow/hcu_slice/route.tcl)
 
 # Hold ECO on the extracted wires, fill, and the final database, DEF,
@@ -198,8 +200,8 @@ top-cts: top-place
 	    $(SDC_DIR)/hcu.sdc flow/hcu/setup.tcl flow/hcu/cts.tcl)
 
 top-route: top-cts
-	$(call stage,hcu,5_route,5_route.odb,$(OPENROAD) flow/scripts/route.tcl,\
-	    $(TOP)/4_cts.odb $(SLICE_VIEWS) flow/scripts/route.tcl flow/common/corners.tcl flow/common/routing.tcl $(COMMON) $(SDC_DIR)/hcu.sdc \
+	$(call stage,hcu,5_route,5_route.odb,$(OPENROAD) flow/scripts/route.tcl && $(OPENROAD) flow/scripts/route_markers.tcl,\
+	    $(TOP)/4_cts.odb $(SLICE_VIEWS) $(ROUTE_SCRIPTS) $(COMMON) $(SDC_DIR)/hcu.sdc \
 	    flow/hcu/setup.tcl flow/hcu/route.tcl)
 
 top-final: top-route

@@ -4,7 +4,6 @@
 
 source flow/common/session.tcl
 source flow/common/corners.tcl
-source flow/common/routing.tcl
 source flow/$level/route.tcl
 
 read_db $build/4_cts.odb
@@ -93,63 +92,25 @@ detailed_route \
     -verbose 1
 set messages [utl::teeStringEnd]
 
-# Markers that the router leaves have their nets routed again, up to three
-# rounds, as in the finish stage. The slice of commit 7e590a2 ended its
-# route with one short at an SRAM's read data pin, which one round cleared.
-set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
-set marker_counts {}
-if {$violations ne "" && $violations > 0} {
-    set messages [route_markers $build/reports/5_route_drc.rpt $violations 3 marker_counts]
-}
-
 # The database is written before extraction, which drops the router's
 # patches.
 write_db $build/5_route.odb
 
-# ------------------------------------------------------------------------------
-#  Reports
-# ------------------------------------------------------------------------------
-
-report_stage 5_route
-set file [open $build/reports/5_route.rpt a]
+# Markers that the router leaves have their nets routed again in a session of
+# their own (route_markers.tcl), as in the finish stage, which then writes
+# the stage's reports. The slice on 1.08 area growth ended its route with
+# one short at an SRAM's read data pin. Routed again in this session the
+# net came back with the same short three times; in a new session one round
+# cleared it.
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
-set round 0
-foreach count $marker_counts {
-    puts $file [format "%-30s %s" marker_round_[incr round]_violations $count]
-}
-puts $file [format "%-30s %s" router_violations $violations]
-set length [lindex [regexp -all -inline {Total wire length = ([\d.]+) um} $messages] end]
-puts $file [format "%-30s %s" wire_length_um $length]
-set vias [lindex [regexp -all -inline {Total number of vias = (\d+)} $messages] end]
-puts $file [format "%-30s %s" vias $vias]
-close $file
-
-estimate_parasitics -global_routing
-report_corners 5_route estimate
-
-# The platform gives one set of extraction rules, used at both corners. The
-# SDC is read again after the parasitics, since its port reference comes
-# from the clock arrivals that it measures when it is read.
-if {[catch {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build/5_route.spef
-    read_corner_timing $build/5_route.spef
-} message]} {
-    puts "route: extraction failed, slack stays estimated: $message"
-} else {
-    report_corners 5_route extracted
+file delete $build/5_route_markers.rpt
+if {$violations ne "" && $violations > 0} {
+    set file [open $build/5_route_markers.rpt w]
+    puts $file [format "%-30s %s" router_violations $violations]
+    close $file
+    puts "route: $violations markers left for route_markers.tcl"
+    exit
 }
 
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $build/reports/5_route_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $build/reports/5_route_hold.rpt
-report_clock_skew -setup -digits 1 > $build/reports/5_route_clock.rpt
-report_clock_skew -hold -digits 1 >> $build/reports/5_route_clock.rpt
-report_clock_latency -digits 1 >> $build/reports/5_route_clock.rpt
-
-puts [exec cat $build/reports/5_route.rpt]
-if {$violations eq "" || $violations > 0} {
-    error "route: [expr {$violations eq "" ? "no" : $violations}] router violations, see $build/reports/5_route_drc.rpt"
-}
+set marker_counts {}
+source flow/scripts/route_reports.tcl
