@@ -130,9 +130,7 @@ Known weaknesses:
   command's drain, in a command's acknowledge cycle, or with `test_mode`
   high (runs/reset_sim.rst). The collar fail flops have no reset, so a
   miscompare before a reset stays in the collar until the next BIST start;
-  it never reaches the ports. A probe read `STALLS` 139 for a beat held
-  through a 140-cycle clear, which may be one short of the interface
-  specification's wording (Section 4.3); the specification was not changed.
+  it never reaches the ports.
 - The design review's cycle-model figure for a reserve of 5 (case R7,
   12.8 hot updates a cycle) is not borne out by the RTL, where a reserve
   of 5 keeps 16.000 hot and drops random traffic to 6.06 (doc/models.rst).
@@ -144,9 +142,11 @@ Known weaknesses:
   earliest (207.0 ps at SS on the rebuild of 1.0); the hand-off model,
   which the checks use, does not (runs/handoff.rst).
 
-RTL freeze: the RTL of commit 3618736 is frozen (`rtl/` has not changed
-since). From here on, an RTL change needs a reason from a report, a review or
-a failing test, named in its commit message.
+RTL freeze: the RTL of commit 3618736 was frozen. Since then `rtl/` has
+changed once, at commit 35cb2c2, where `STALLS` missed the first cycle of
+the clear after reset (139 where 140 cycles stalled), found by a failing
+test that the bench's reset run now holds. An RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.
 
 The table below gives each target of the requirements against the figure
 measured. Layout, timing and size figures come from the release build (flow
@@ -190,10 +190,10 @@ KLayout, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in
 | Command | What it does |
 | --- | --- |
 | `make` | builds both levels to GDS and views (`make slice`, `make top`) |
-| `make signoff` | builds both levels, runs `signoff` on each, flat timing, scan shift, reset and target checks with their bad cases |
+| `make signoff` | builds both levels, runs `signoff` on each (the slice's beside the top's layout), then flat timing, target checks, BIST and reset on the netlists, scan shift and reset on RTL, with their bad cases, in three groups side by side |
 | `make handoff` | writes GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff` from sign-off's outputs (after `make signoff`) |
 | `make handoff-check` | reads every hand-off view back and compares the `hcu` model with flat timing (`handoff-check-bad`: each check on a broken copy) |
-| `make flat-timing` | times the assembled unit flat in `sta`, every mode at SS and FF |
+| `make flat-timing` | times the assembled unit flat in `sta`, every mode at SS and FF, with every loaded driver annotated at both levels and the SRAM's 10% derate (`flat-timing-bad`: a tightened clock, and one slice copy's parasitics left out) |
 | `make scan-sim` | shifts a pattern through every chain of the netlists at 100 MHz |
 | `make reset-sim` | four-state reset simulation of the unit in Icarus |
 | `make reset-sim-netlist` | the same on the final netlists of both levels |
