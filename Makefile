@@ -3,6 +3,9 @@
 # ==============================================================================
 
 THREADS   ?= 8
+# The top's stages run alone on the machine's 15 cores, but for the slice's
+# sign-off run beside its first stages.
+TOP_THREADS ?= 14
 FILE_LIST ?= rtl/files.f
 SDC_DIR   ?= constraints
 FLOW_HOME ?= /opt/orfs/flow
@@ -28,15 +31,19 @@ CORNERS      = SS TT FF
 # ------------------------------------------------------------------------------
 
 # $(call stage,LEVEL,STAGE,OUTPUT,COMMAND,INPUTS)
+# The level's thread count is part of the hash, since routing repeats
+# exactly only at a fixed count.
 # The checkout is laid anew every session, so file dates mean nothing. A
 # stage runs again only when the hash of its inputs and scripts differs from
 # the one stamped at its last good run. A SPEF file's *DATE line holds the
 # time it was written, so it is left out of the file's hash: a stage that
 # writes the same parasitics again leaves the stages that read them up to
 # date.
+threads = $(if $(filter hcu,$(1)),$(TOP_THREADS),$(THREADS))
+
 define stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
-	@hash=$$( { echo "threads $(THREADS)"; for file in $(5); do \
+	@hash=$$( { echo "threads $(call threads,$(1))"; for file in $(5); do \
 	    case $$file in *.spef) echo "$$(grep -v '^\*DATE' $$file | sha256sum | cut -c1-64)  $$file";; \
 	                   *) sha256sum $$file;; esac; \
 	    done; } | sha256sum | cut -c1-16 ); \
@@ -45,7 +52,7 @@ define stage
 	    echo "$(1) $(2): up to date"; \
 	else \
 	    rm -f $$stamp; start=$$(date +%s); echo "$(1) $(2): running"; \
-	    if ( export LEVEL=$(1); $(4) ) > build/$(1)/logs/$(2).log 2>&1; then \
+	    if ( export LEVEL=$(1) THREADS=$(call threads,$(1)); $(4) ) > build/$(1)/logs/$(2).log 2>&1; then \
 	        echo "$$hash" > $$stamp; \
 	        echo "$(1) $(2) $$(( $$(date +%s) - start )) s" | tee -a build/$(1)/times.txt; \
 	    else \

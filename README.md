@@ -210,7 +210,7 @@ KLayout, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | the test command of CI (`.ci/run`): function checks and coverage of both levels, reset simulation, the slice flow through placement with its log checks and scan shift, `signoff run --early` on both levels and the floorplan check |
 
 `build/` holds every result and is rebuilt by `make`. A stage reruns when the
-content of its inputs changes, and its thread count (`THREADS`, 8) is part of
+content of its inputs changes, and its thread count (`THREADS`, 8, for the slice and `TOP_THREADS`, 14, for the top) is part of
 that content, since routing repeats exactly only at a fixed count.
 
 ## Documents
