@@ -22,15 +22,15 @@ hcu_slice,bench_hot_updates_per_cycle,16
 hcu_slice,bench_hot_window_end_ns,4060.1
 hcu_slice,bench_hot_window_start_ns,532.1
 hcu_slice,bench_random_updates_per_cycle,7.624
-hcu_slice,cell_area_um2,3596.45
-hcu_slice,core_area_um2,9010.67
-hcu_slice,die_area_um2,9618.13
+hcu_slice,cell_area_um2,3552.74
+hcu_slice,core_area_um2,8886.1
+hcu_slice,die_area_um2,9485.16
 hcu_slice,excepted_endpoints,0
 hcu_slice,exceptions,4
-hcu_slice,hold_slack_ns,0.004084
+hcu_slice,hold_slack_ns,0.00539
 hcu_slice,period_ns,1.176
-hcu_slice,power_mw,34.4425
-hcu_slice,setup_slack_ns,0.007924
+hcu_slice,power_mw,34.4227
+hcu_slice,setup_slack_ns,0.006043
 hcu_slice,synth_cells,21389
 hcu_slice,timed_endpoints,25568
-hcu_slice,wire_length_um,167774
+hcu_slice,wire_length_um,174317
