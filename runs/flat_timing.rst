@@ -211,7 +211,50 @@ at 481.2 ps, late arrivals at SS), 0.7 ps less than the offset that the
 finish sessions used.
 
 
-8. Not checked
+8. Annotation and the SRAM's derate
+===================================
+
+From commit 35cb2c2 flat timing stops unless every driver with a load is
+annotated at both levels, and it gives ``fakeregfile_128x64`` the derate
+of 10% (0.90 early, 1.10 late, on its cell delays) that the slice's own SDC
+gives it; before, it read only the top's SDC with its 5%. The build of
+commit 208a473 (runs/release.rst, Section 14) was read with both, on
+sign-off's exports of both levels. Each session's annotation report lists
+27 unannotated drivers, all of them ``reg_wdata`` inputs that nothing
+reads, and no driver partly annotated. The figures are in ps.
+
+====== ====== ========== ========= ========== ========= ========
+Corner Mode   Setup WNS  Setup TNS Hold WNS   Hold TNS  Hold
+                                                        misses
+====== ====== ========== ========= ========== ========= ========
+SS     func   +6.1       0         +26.9      0         0
+SS     bist   +6.1       0         +26.9      0         0
+SS     shift  +4,860.9   0         +26.9      0         0
+FF     func   +249.0     0         +5.4       0         0
+FF     bist   +249.0     0         +5.4       0         0
+FF     shift  +5,099.0   0         +5.4       0         0
+====== ====== ========== ========= ========== ========= ========
+
+The worst setup path lies inside each slice, from ``u_pipe_3.from_c3_reg``
+(+6.1 ps, the slice's own sign-off reads +6.0 ps), and the worst hold path
+ends at an SRAM's write data pin (``u_slice_sw/u_bank_3.write_word[3]_reg``
+to ``wdata_in[3]``, +5.4 ps at FF). The lane inputs that missed on the
+build of commit f749fa2 now read +15.4 ps at SS (``lane_bin[173]`` to
+``beat_slice[28]_reg``) and hold +16.3 ps at FF.
+
+The derate moves the paths that leave an SRAM by 10.9 ps, and no path
+into one, since it acts on the macro's delays and not on its checks. In a
+session of the same exports with the macro's derate set back to 5%, the
+worst read path (``rdata_out`` to a ``read_word`` register) read 846.8 ps
+of setup at SS against 835.9 ps with it, and 183.2 ps of hold at FF
+against 172.3 ps. The worst write path read the same either way.
+
+``make flat-timing-bad`` now also runs flat timing with ``u_slice_se``'s
+parasitics replaced by a file that holds the clock port's net alone, and
+passes only on the annotation check's own stop.
+
+
+9. Not checked
 ==============
 
 Paths that touch the SRAMs rest on their typical-only view.
