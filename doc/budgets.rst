@@ -22,14 +22,17 @@ only at the shift period, and ``rst_n`` is bounded as in ``func``.
 
 Flat timing of the unit counts the top's port budgets from the register
 nearest the mean over every register of the unit, the slices' included,
-which came 16.8 ps after the top's own reference at SS on the first release
-build (flow of commit 62113fc). The top's finish settings give that offset
-to the SDC's ``flow`` mode (``flat_reference_offset_ps``, 16.8 ps at SS and
-0 at FF), which then takes it from the inputs' setup budget; a negative
-offset would take it from the outputs' setup budget, and an offset at FF
-from the outputs' or, if negative, the inputs' hold budget. Only the
-finish and Vt-swap sessions read ``flow`` with it; sign-off's modes count
-from the top's own reference, unchanged.
+which lies after the top's own reference (14.2 ps at SS on the sign-off
+exports of the build of commit 208a473). The top's finish stage measures
+that reference on its own database and the slice's, and again after its
+routes, and gives the offset to the SDC's ``flow`` mode
+(``flat_reference_offset_ps``), which takes a later reference from the
+inputs' setup budget and the outputs' hold budget, and an earlier one from
+the outputs' setup budget and the inputs' hold budget. Input setup also
+takes a guard of 10 ps (``flat_reference_guard_ps``), because the routes
+that follow a measurement move the reference. Only the finish and Vt-swap
+sessions read ``flow`` with these offsets; sign-off's modes count from the
+top's own reference, unchanged.
 
 
 1. Modes

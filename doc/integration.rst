@@ -120,8 +120,8 @@ applies the 5% derate, so its mean at SS lies above the model's latest path.
 .. include:: tables/integration_clock.rst
 
 Flat timing of the same build puts its reference, the register nearest the
-mean over every register of the unit, 16.1 ps after the top's own at SS
-(late arrivals, 497.3 against 481.2 ps).
+mean over every register of the unit, 17.2 ps after the top's own at SS
+(late arrivals, 509.8 against 492.6 ps).
 
 ``rst_n`` is active low. It may be asserted at any time and is released through
 a two-stage synchronizer inside the unit. It must be held low for at least 8
@@ -150,9 +150,9 @@ lets the data arrive up to 530 ps after the clock edge reaches that register,
 or, counted from the edge at the ``clk`` pin, up to sign-off's mean of
 Section 3 plus 530 ps. The hold margin of the inputs is met against that
 reference. Timed flat, with the slices' registers counted in the mean, the
-reference lies 16.1 ps after the top's own at SS, and every input meets
-setup and hold (``make flat-timing`` of the same build, setup +7.9 ps at SS,
-hold +3.5 ps at FF). The flow's finish and Vt-swap sessions count input
+reference lies 17.2 ps after the top's own at SS, and every input meets
+setup and hold (``make flat-timing`` of the same build, setup +6.1 ps at SS,
+hold +5.4 ps at FF). The flow's finish and Vt-swap sessions count input
 setup from the later of the two (*Chindwin-HCU port budgets*,
 introduction). A chip that times the unit's inputs from another point of
 its tree must budget the difference.

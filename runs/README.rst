@@ -64,6 +64,9 @@ hand-off views           unit      hand-off     n/r       n/r       n/r    n/r  
 f749fa2 slice, release  hcu_slice final        +0.011    0         +0.006 0         0     3,552      release.rst
 f749fa2 top, sign-off   hcu       final        +0.025    0         +0.003 0         0     4,100      release.rst
 f749fa2 flat unit       unit      final        -0.0015   -0.003    +0.006 n/r       n/r   n/r        release.rst
+208a473 slice, sign-off  hcu_slice final        +0.006    0         +0.005 0         0     3,553      release.rst
+208a473 top, sign-off    hcu       final        +0.033    0         +0.005 0         0     4,128      release.rst
+208a473 flat unit        unit      final        +0.006    0         +0.005 n/r       n/r   n/r        flat_timing.rst
 ======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
 
 ``n/r`` marks a figure that the stage does not reach. Hold is the worse of SS
@@ -90,4 +93,6 @@ ended SIGNOFF FAIL on slew at SS and on the levels check. The 13e9840 row is the
 build of the first attempt's flow with the ECO fix of 35116cb, stopped in the
 routed ECO stage (Section 12.1). The f749fa2 rows are the build of Section 13, whose
 ``make signoff`` failed on flat timing (the flat unit's row, from ``make flat-timing``:
-setup at SS, hold at FF in func mode).
+setup at SS, hold at FF in func mode). The 208a473 rows are the build of Section 14, whose second ``make signoff`` passed
+every step; their slice and top rows are its sign-off steps, and the flat unit's row is
+its ``make flat-timing`` (setup at SS, hold at FF in func mode).

@@ -21,7 +21,7 @@ set block [ord::get_db_block]
 set kinds {
     synthesized {{^_\d+_$} {_reg$} {_reg\[} {^u_}}
     port        {{^input\d+$} {^output\d+$}}
-    repair      {{^place\d+$} {^fanout\d+$} {^wire\d+$} {^slew\d+$} {^load\d+$} {^load_slew\d+$} {^rebuffer\d+$} {^clone\d+$} {^split\d+$} {^slew_split_\d+$}}
+    repair      {{^place\d+$} {^fanout\d+$} {^wire\d+$} {^slew\d+$} {^load\d+$} {^load_slew\d+$} {^rebuffer\d+$} {^clone\d+$} {^split\d*$} {^slew_split_\d+$}}
     clock       {{^clkbuf_} {^clkload\d+$} {^delaybuf_\d+_}}
     hold        {{^hold\d+$} {^removal_}}
 }

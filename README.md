@@ -12,7 +12,7 @@ cache, four read-modify-write pipelines and four 128x64 SRAMs with BIST collars.
 ![hcu placed cells by unit](runs/hcu_units.png)
 
 Placed cells of the assembled unit (the final databases of both levels of
-the rebuild of release 1.0, commit 70d2d02, drawn by `make unit-picture`),
+the build of commit 208a473, drawn by `make unit-picture`),
 coloured by unit. The spine column runs between four copies of `hcu_slice`,
 each drawn from the slice's own database at its instance's place and
 orientation, the west pair mirrored (MY). Lane intake and color station A
@@ -31,77 +31,66 @@ of commit 2bbd035, on which its release build ran from an empty folder
 11 of 11, BIST, reset and hand-off runs passing on its netlists. It was
 built again from an empty folder on commit 70d2d02 (same flow) on a new
 machine in this work, with the same figures and every sign-off step
-passing; the generated tables of runs/tables and doc/tables come from that
-rebuild.
+passing.
 
-**Release 1.1 is not declared.** A release build of commit f749fa2 ran
-once from an empty folder in one invocation (runs/release.rst, Section
-13): both levels SIGNOFF PASS, the slice also with `--release` and the top
-with `--record` (runs/signoff.csv now holds its row) and with `--release`. Its `make
-signoff` exited 2 on two steps. Flat timing misses setup by 1.5 ps at SS
-in func and bist mode at two lane inputs (`lane_bin[191]` and
-`lane_bin[16]` to the lane register), whose port budgets the finish stage
-had timed from a flat reference measured before the routes that moved the
-clock arrivals (8.1 ps earlier than on the finished database). `make
-targets` fails the slice's utilization, 52.4% against 53% (band 52.5 to
-53.5%): the 1.1 slice, whose SRAM clock taps sit at its registers' mean,
-needs fewer hold buffers than 1.0's and has less cell area in the same
-core. The unit's clock spread on that build is 100.1 ps at SS (81.0 ps at
-FF), 0.1 ps over the aim.
+**The signed-off build is that of commit 208a473** (runs/release.rst,
+Section 14). It carries the `STALLS` repair (commit 35cb2c2), flat timing
+that stops on a driver without parasitics and gives the SRAM its 10%
+derate, and `make signoff` with BIST and reset on the netlists. Its layout
+began in an empty build folder and ran to the end uninterrupted. `make
+signoff THREADS=8` then exited 0 on commit 208a473 with every stage of that
+layout up to date, and every step passing:
 
-Earlier attempts at the 1.1 flow (runs/release.rst, Sections 11 and 12):
-the first (commit eadfe40) stopped in the top's routed ECO; the second
-(commit 2031f5c) ended SIGNOFF FAIL on slew at SS at a far-routed scan
-port; a build of the third (commit b43e95a) stopped in the routed ECO on
-route guides, and a build of its fix (commit 233cb50) signed off the top
-(SIGNOFF PASS) but moved its checkout during the build.
+- both levels SIGNOFF PASS: slice setup +6.0 ps at SS, hold +5.4 ps at FF
+  (also with `--release`); top setup +32.6 ps at SS, hold +4.8 ps at FF, 30
+  checks with the record (also with `--record` and `--release`);
+- flat timing in every mode at SS and FF with every loaded driver
+  annotated: setup +6.1 ps at SS, hold +5.4 ps at FF, shift +4.86 ns and
+  +5.4 ps, the lane inputs that missed on the build of commit f749fa2 at
+  +15.4 ps; both bad cases fail as they must;
+- `make targets` 11 of 11, scan shift through all 60 chains, BIST of all 16
+  macros on the netlists (21 runs, 1,296 cycles), and the four-state reset
+  simulations on RTL and netlists, each with its bad case.
 
-The targets of release 1.1 against 1.0. The 1.0 figures are those of its
-rebuild (commit 70d2d02); the others come from the build of commit
-f749fa2, which is not a release:
+That `make signoff` was the build's second. The first invocation, on
+commit 06126f0 with the same flow, laid the build out, and its sign-off of
+the slice failed the record check alone: runs/signoff.csv held the rows of
+the build of commit f749fa2, and the slice of 1.08 area growth has 3.9%
+more wire; the top's came out 2.7% over its row too. With the layout left
+as it was, `signoff run --record` renewed both rows (SIGNOFF PASS each;
+commits f489ffa and 208a473), the first invocation was ended, and the
+second ran every sign-off step. A `make signoff` that lays out and signs
+off in one invocation has not run on commit 208a473.
 
-| Target of 1.1 | Aim | 1.0 | Build of commit f749fa2 (not a release) |
+**Release 1.1 is not declared.** The targets of release 1.1 against 1.0.
+The 1.0 figures are those of its rebuild (commit 70d2d02); the others come
+from the build of commit 208a473:
+
+| Target of 1.1 | Aim | 1.0 | Build of commit 208a473 |
 | --- | --- | --- | --- |
-| unit clock spread, every register and SRAM pin (`scripts/clock_spread.tcl`) | at most 100 ps at SS and FF | 128.2 ps SS, 93.1 ps FF | 100.1 ps SS, 81.0 ps FF (runs/clock_spread_f749fa2_SS.rpt and _FF.rpt) |
-| top hold cells, as `make targets` counts them | at most 1,200 | 2,438 | 1,155, and 704 port buffers that are `HB4xp67` delay cells (288 color, 416 lane) |
-| hold cells by startpoint | table | runs/tables/hold_groups_1_0.rst | runs/tables/hold_groups_f749fa2.rst |
-| insertion by segment, SS and FF | table | runs/tables/clock_segments_1_0.rst (port to root 179.2 ps SS) | runs/tables/clock_segments_f749fa2.rst (port to root 180.4 ps SS) |
-| top clock-network and standard-cell power, TT workload | table | 2.445 and 9.864 mW (runs/tables/power_1_0.rst) | 2.459 and 9.851 mW (runs/tables/power_f749fa2.rst) |
-| top cell area, sign-off | | 4,213.96 um2 | 4,100.17 um2 |
-| nothing of 1.0 given back | both levels SIGNOFF PASS, flat timing, `make targets` | met on 1.0 | not met: flat timing setup -1.5 ps at SS; `make targets` 10 of 11 (slice utilization 52.4%, band 52.5 to 53.5%); slice setup +10.8 ps, hold +6.0 ps; top setup +25.1 ps, hold +3.3 ps |
+| unit clock spread, every register and SRAM pin (`scripts/clock_spread.tcl`) | at most 100 ps at SS and FF | 128.2 ps SS, 93.1 ps FF | 85.0 ps SS, 83.5 ps FF (runs/clock_spread_208a473_SS.rpt and _FF.rpt) |
+| top hold cells, as `make targets` counts them | at most 1,200 | 2,438 | 1,392, and 704 port buffers that are `HB4xp67` delay cells (288 color, 416 lane); not met |
+| hold cells by startpoint | table | runs/tables/hold_groups_1_0.rst | runs/tables/hold_groups_208a473.rst |
+| insertion by segment, SS and FF | table | runs/tables/clock_segments_1_0.rst (port to root 179.2 ps SS) | runs/tables/clock_segments_208a473.rst (port to root 177.3 ps SS) |
+| top clock-network and standard-cell power, TT workload | table | 2.445 and 9.864 mW (runs/tables/power_1_0.rst) | 2.487 and 10.001 mW (runs/tables/power_208a473.rst) |
+| top cell area, sign-off | | 4,213.96 um2 | 4,127.96 um2 |
+| nothing of 1.0 given back | both levels SIGNOFF PASS, flat timing, `make targets` | met on 1.0 | met |
 
 Open:
 
-- Release 1.1: a release build, from an empty folder in one invocation,
-  on a flow that passes flat timing and `make targets`, then the top's
-  `--record` and `--release` runs and the hand-off records. The slice's
-  area growth is now 1.08 in place of 1.10 (`flow/hcu_slice/setup.tcl`):
-  on that build's netlist the floorplan gives a core of 8,886 um2 against
-  9,011, where its routed cells would fill 53.1%; no layout has run with
-  it, and the top's floorplan around the narrower slice has not been
-  checked. The lane inputs' flat setup needs a repair that the routed
-  ECO's Vt swaps cannot give (runs/release.rst, Section 13.5); none has
-  been written. The flow after commit f749fa2 measures the flat reference
-  again on the finished database before the routed ECO's Vt swaps count
-  the port budgets from it (`flow/scripts/swap.tcl`), and sets the clock
-  trim's margin to 16 ps with a third pass (runs/clock_tree.rst, Section
-  10.7); neither has run in a full build. On the machine of Section 12.6 the layout of both levels took 5
-  hours 30 minutes and sign-off's steps about 1.5 hours more.
-- `unit:clock_spread` (signoff/pending): 100.1 ps at SS on the build of
-  commit f749fa2, where the trim had reckoned 91.9 ps: the timing ECO's
-  route after the trim routes clock nets again and fills the channel beside
-  the clock port's 94 um wire, which moved the unit's two ends 10.9 ps apart
-  (runs/clock_tree.rst, Section 10.6). A trial of the top's finish stage
-  with the 16 ps margin and a third pass read 89.1 ps at SS and 77.5 ps at
-  FF on its finish database, with 797 hold cells against 904 (Section
-  10.7); it did not run the routed ECO or sign-off.
-- `unit:top_hold_cells` (signoff/pending): 1,155 on the build of commit
-  f749fa2, within the aim, but on no release build. With the 704 port
-  buffers that are delay cells, the top holds 1,859 delay cells.
-- The generated tables of runs/tables and doc/tables still come from the
-  rebuild of release 1.0, but for runs/tables/clock_segments_f749fa2.rst,
-  hold_groups_f749fa2.rst and power_f749fa2.rst; the hand-off records are
-  to be written again from a 1.1 release build.
+- `unit:top_hold_cells` (signoff/pending): 1,392 on the build of commit
+  208a473 against the aim of 1,200 (1,155 on the build of commit f749fa2).
+  497 of them delay paths that start at the lane intake's own registers,
+  whose gated branch spans 62.6 ps at SS; on the build of commit f749fa2
+  every such path outside the named groups took 129 in all. The cause has
+  not been traced (runs/release.rst, Section 14.5).
+- Release 1.1 is not declared: its build ran its `make signoff` twice, as
+  said above, and the hold cells miss their aim.
+- The generated tables of runs/tables and doc/tables come from the build of
+  commit 208a473 where that build's `make record-tables` and `make
+  doc-tables` wrote them (runs/release.rst, Section 14.4); the clock tree
+  record (runs/clock_tree.rst) and the 1.0 tables keep the figures of the
+  builds they name.
 
 Known weaknesses:
 
@@ -149,33 +138,31 @@ test that the bench's reset run now holds. An RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
 
 The table below gives each target of the requirements against the figure
-measured. Layout, timing and size figures come from the release build (flow
-of commit 2bbd035, `make signoff` from an empty folder) with its sign-off
-runs, `make targets` and `make flat-timing`; BIST from the netlists of that
-build; function figures from the RTL of commit 3618736 with the bench of
-commit 2f4e4f8 (mutants with that of commit f116141, which gives the same
-rates and coverage). Figures that rest on the SRAM's typical-only view are
-estimates.
+measured. Layout, timing, size, function and BIST figures come from the
+build of commit 208a473 (its `make signoff` with the sign-off runs of both
+levels, `make targets`, `make flat-timing`, `make bist-sim` and the reset
+simulations on its netlists; runs/release.rst, Section 14). Figures that
+rest on the SRAM's typical-only view are estimates.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| clock, func and bist | 1.176 ns at SS with OCV | slice: setup +7.9 ps at SS, hold +4.1 ps at FF; top: setup +24.0 ps at SS, hold +3.5 ps at FF; flat unit: setup +7.9 ps at SS, hold +3.5 ps at FF | runs/release.rst, runs/flat_timing.rst |
-| scan shift | 10 ns | flat unit: setup +4.86 ns at SS, hold +4.1 ps at FF; all 60 chains shift in netlist simulation | runs/flat_timing.rst, runs/release.rst |
+| clock, func and bist | 1.176 ns at SS with OCV | slice: setup +6.0 ps at SS, hold +5.4 ps at FF; top: setup +32.6 ps at SS, hold +4.8 ps at FF; flat unit: setup +6.1 ps at SS, hold +5.4 ps at FF | runs/release.rst, runs/flat_timing.rst |
+| scan shift | 10 ns | flat unit: setup +4.86 ns at SS, hold +5.4 ps at FF; all 60 chains shift in netlist simulation | runs/flat_timing.rst, runs/release.rst |
 | hot rate | 16 updates a cycle | 16.000 (RTL) | bench run `workload` |
 | random rate | at least 6 updates a cycle for uniformly random bins, with a beat offered in every cycle and all 16 lanes valid | 7.62 | bench run `random` |
-| BIST on all 16 macros | at most 3,000 cycles | 1,294 (RTL); 1,296 from start write to the `BIST_DONE` read on the release build's netlists of both levels | bench run `bist`, runs/bist.rst |
-| corrupted macro flagged alone | one bit of `BIST_FAIL` | on the release build's netlists a stuck-at in each of the 16 macros and both coupling faults in an R0 and an MY slice, each flagged alone | runs/bist.rst |
-| scan chain length | at most 400 flops | slice 328, top 372, all inside one level | runs/targets.rst |
-| SLVT share | at most 35% of cells | slice 3.6%, top 6.1% | runs/release.rst |
-| slice utilization | 53% on the routed database | 52.9%, die 9,618 um2 (goal at most 9,700) | runs/targets.rst |
-| plain channel | at most 12 um | 5.4 um | runs/targets.rst |
+| BIST on all 16 macros | at most 3,000 cycles | 1,294 (RTL); 1,296 from start write to the `BIST_DONE` read on the build's netlists of both levels | bench run `bist`, runs/tables/bist_runs.rst |
+| corrupted macro flagged alone | one bit of `BIST_FAIL` | on the build's netlists a stuck-at in each of the 16 macros and both coupling faults in an R0 and an MY slice, each flagged alone | runs/tables/bist_runs.rst |
+| scan chain length | at most 400 flops | slice 328, top 372, all inside one level | runs/release.rst |
+| SLVT share | at most 35% of cells | slice 3.6%, top 6.4% | runs/release.rst |
+| slice utilization | 53% on the routed database | 53.2%, die 9,485 um2 (goal at most 9,700) | runs/release.rst |
+| plain channel | at most 12 um | 5.4 um | runs/release.rst |
 | routing layers | slice M1 to M5, top to M7, M8 and M9 power | slice M2 to M5, top M2 to M7 with M8 and M9 straps, no router marker | runs/release.rst, runs/top_route.rst |
-| static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.37%, top 1.53%, unit 1.90% | runs/targets.rst |
-| hold buffers | under 10% of cell area | slice 3.37%, top 5.90% (2,438 cells) | runs/release.rst, runs/clock_tree.rst |
-| size | about 107,000 cells (requirements); plan 122,000 (specification, Section 1) | 125,057 placed: +2.5% of the plan, +16.9% of the requirements' estimate | runs/release.rst |
-| mutants | 85% of 30, 70% of 20 control | top 100% and 95%, slice 100% and 100% | runs/function_checks.rst |
-| coverage | 90% lines and branches | top 99.5% and 98.6%, slice 99.3% and 98.4% | runs/function_checks.rst |
-| reset, four-state | no unknown control output | none after four resets (power-up, mid-traffic, during a BIST, during a flush with the readout streaming), on RTL and on the netlists of the rebuild of 1.0 | runs/reset_sim.rst |
+| static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.32%, top 1.54%, unit 1.86% | runs/release.rst |
+| hold buffers | under 10% of cell area | slice 2.00%, top 3.44% (1,392 cells) | runs/release.rst, runs/tables/hold_groups_208a473.rst |
+| size | about 107,000 cells (requirements); plan 122,000 (specification, Section 1) | 121,673 placed: -0.3% of the plan, +13.7% of the requirements' estimate | runs/release.rst |
+| mutants | 85% of 30, 70% of 20 control | top 100% and 95%, slice 100% and 100% | sign-off reports of the build |
+| coverage | 90% lines and branches | top 99.5% and 98.6%, slice 99.3% and 98.4% | sign-off reports of the build |
+| reset, four-state | no unknown control output | none after four resets (power-up, mid-traffic, during a BIST, during a flush with the readout streaming), on RTL and on the build's netlists | runs/release.rst |
 
 ## Tools
 
