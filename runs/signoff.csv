@@ -4,19 +4,19 @@ hcu,bench_hot_updates_per_cycle,16
 hcu,bench_hot_window_end_ns,4060.1
 hcu,bench_hot_window_start_ns,532.1
 hcu,bench_random_updates_per_cycle,7.624
-hcu,cell_area_um2,4127.96
+hcu,cell_area_um2,4124.36
 hcu,core_area_um2,13702.6
 hcu,die_area_um2,52677
 hcu,excepted_endpoints,12
 hcu,exceptions,8
-hcu,hold_slack_ns,0.004775
+hcu,hold_slack_ns,0.008027
 hcu,max_delays_ns,1.176
 hcu,period_ns,1.176
-hcu,power_mw,147.692
-hcu,setup_slack_ns,0.032634
+hcu,power_mw,147.687
+hcu,setup_slack_ns,0.033056
 hcu,synth_cells,20910
 hcu,timed_endpoints,29693
-hcu,wire_length_um,533267
+hcu,wire_length_um,533364
 hcu_slice,bench_bist_cycles,1294
 hcu_slice,bench_hot_updates_per_cycle,16
 hcu_slice,bench_hot_window_end_ns,4060.1
