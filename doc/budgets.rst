@@ -22,8 +22,8 @@ only at the shift period, and ``rst_n`` is bounded as in ``func``.
 
 Flat timing of the unit counts the top's port budgets from the register
 nearest the mean over every register of the unit, the slices' included,
-which lies after the top's own reference (14.2 ps at SS on the sign-off
-exports of the build of commit 208a473). The top's finish stage measures
+which lies after the top's own reference (13.8 ps at SS on the sign-off
+exports of the build of commit 2ac039f). The top's finish stage measures
 that reference on its own database and the slice's, and again after its
 routes, and gives the offset to the SDC's ``flow`` mode
 (``flat_reference_offset_ps``), which takes a later reference from the

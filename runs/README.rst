@@ -67,6 +67,9 @@ f749fa2 flat unit       unit      final        -0.0015   -0.003    +0.006 n/r   
 208a473 slice, sign-off  hcu_slice final        +0.006    0         +0.005 0         0     3,553      release.rst
 208a473 top, sign-off    hcu       final        +0.033    0         +0.005 0         0     4,128      release.rst
 208a473 flat unit        unit      final        +0.006    0         +0.005 n/r       n/r   n/r        flat_timing.rst
+2ac039f slice, sign-off  hcu_slice final        +0.006    0         +0.005 0         0     3,553      release.rst
+2ac039f top, sign-off    hcu       final        +0.033    0         +0.008 0         0     4,124      release.rst
+2ac039f flat unit        unit      final        +0.006    0         +0.005 n/r       n/r   n/r        release.rst
 ======================== ========= ============ ========= ========= ====== ========= ===== ========== ===============================
 
 ``n/r`` marks a figure that the stage does not reach. Hold is the worse of SS
@@ -95,4 +98,5 @@ routed ECO stage (Section 12.1). The f749fa2 rows are the build of Section 13, w
 ``make signoff`` failed on flat timing (the flat unit's row, from ``make flat-timing``:
 setup at SS, hold at FF in func mode). The 208a473 rows are the build of Section 14, whose second ``make signoff`` passed
 every step; their slice and top rows are its sign-off steps, and the flat unit's row is
-its ``make flat-timing`` (setup at SS, hold at FF in func mode).
+its ``make flat-timing`` (setup at SS, hold at FF in func mode). The 2ac039f rows are the build of Section 15, whose one
+``make signoff`` from an empty build folder passed every step; their rows come from the same steps.

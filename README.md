@@ -12,7 +12,7 @@ cache, four read-modify-write pipelines and four 128x64 SRAMs with BIST collars.
 ![hcu placed cells by unit](runs/hcu_units.png)
 
 Placed cells of the assembled unit (the final databases of both levels of
-the build of commit 208a473, drawn by `make unit-picture`),
+the build of commit 2ac039f, drawn by `make unit-picture`),
 coloured by unit. The spine column runs between four copies of `hcu_slice`,
 each drawn from the slice's own database at its instance's place and
 orientation, the west pair mirrored (MY). Lane intake and color station A
@@ -33,67 +33,65 @@ built again from an empty folder on commit 70d2d02 (same flow) on a new
 machine in this work, with the same figures and every sign-off step
 passing.
 
-**The signed-off build is that of commit 208a473** (runs/release.rst,
-Section 14). It carries the `STALLS` repair (commit 35cb2c2), flat timing
+**The signed-off build is that of commit 2ac039f** (runs/release.rst,
+Section 15). It carries the `STALLS` repair (commit 35cb2c2), flat timing
 that stops on a driver without parasitics and gives the SRAM its 10%
-derate, and `make signoff` with BIST and reset on the netlists. Its layout
-began in an empty build folder and ran to the end uninterrupted. `make
-signoff THREADS=8` then exited 0 on commit 208a473 with every stage of that
-layout up to date, and every step passing:
+derate, and `make signoff` with BIST and reset on the netlists (Section
+14). One invocation of `make signoff THREADS=8` on commit 2ac039f laid
+out both levels from an empty build folder, ran every sign-off step, and
+exited 0 after 9,695 s, every step passing:
 
 - both levels SIGNOFF PASS: slice setup +6.0 ps at SS, hold +5.4 ps at FF
-  (also with `--release`); top setup +32.6 ps at SS, hold +4.8 ps at FF, 30
+  (also with `--release`); top setup +33.1 ps at SS, hold +8.0 ps at FF, 30
   checks with the record (also with `--record` and `--release`);
 - flat timing in every mode at SS and FF with every loaded driver
   annotated: setup +6.1 ps at SS, hold +5.4 ps at FF, shift +4.86 ns and
-  +5.4 ps, the lane inputs that missed on the build of commit f749fa2 at
-  +15.4 ps; both bad cases fail as they must;
+  +5.4 ps, the lane inputs at +15.2 ps of setup and +23.2 ps of hold; both
+  bad cases fail as they must;
 - `make targets` 11 of 11, scan shift through all 60 chains, BIST of all 16
   macros on the netlists (21 runs, 1,296 cycles), and the four-state reset
   simulations on RTL and netlists, each with its bad case.
 
-That `make signoff` was the build's second. The first invocation, on
-commit 06126f0 with the same flow, laid the build out, and its sign-off of
-the slice failed the record check alone: runs/signoff.csv held the rows of
-the build of commit f749fa2, and the slice of 1.08 area growth has 3.9%
-more wire; the top's came out 2.7% over its row too. With the layout left
-as it was, `signoff run --record` renewed both rows (SIGNOFF PASS each;
-commits f489ffa and 208a473), the first invocation was ended, and the
-second ran every sign-off step. A `make signoff` that lays out and signs
-off in one invocation has not run on commit 208a473.
+Its slice equals that of the build of commit 208a473 to the byte. Its top
+does not: the detailed router's track assignment at 14 threads came out
+otherwise on the same guides, so the top's figures differ a little from
+that build's (Section 15.1).
 
 **Release 1.1 is not declared.** The targets of release 1.1 against 1.0.
 The 1.0 figures are those of its rebuild (commit 70d2d02); the others come
-from the build of commit 208a473:
+from the build of commit 2ac039f:
 
-| Target of 1.1 | Aim | 1.0 | Build of commit 208a473 |
+| Target of 1.1 | Aim | 1.0 | Build of commit 2ac039f |
 | --- | --- | --- | --- |
-| unit clock spread, every register and SRAM pin (`scripts/clock_spread.tcl`) | at most 100 ps at SS and FF | 128.2 ps SS, 93.1 ps FF | 85.0 ps SS, 83.5 ps FF (runs/clock_spread_208a473_SS.rpt and _FF.rpt) |
-| top hold cells, as `make targets` counts them | at most 1,200 | 2,438 | 1,392, and 704 port buffers that are `HB4xp67` delay cells (288 color, 416 lane); not met |
-| hold cells by startpoint | table | runs/tables/hold_groups_1_0.rst | runs/tables/hold_groups_208a473.rst |
-| insertion by segment, SS and FF | table | runs/tables/clock_segments_1_0.rst (port to root 179.2 ps SS) | runs/tables/clock_segments_208a473.rst (port to root 177.3 ps SS) |
-| top clock-network and standard-cell power, TT workload | table | 2.445 and 9.864 mW (runs/tables/power_1_0.rst) | 2.487 and 10.001 mW (runs/tables/power_208a473.rst) |
-| top cell area, sign-off | | 4,213.96 um2 | 4,127.96 um2 |
+| unit clock spread, every register and SRAM pin (`scripts/clock_spread.tcl`) | at most 100 ps at SS and FF | 128.2 ps SS, 93.1 ps FF | 80.2 ps SS, 77.7 ps FF (runs/clock_spread_2ac039f_SS.rpt and _FF.rpt) |
+| top hold cells, as `make targets` counts them | at most 1,200 | 2,438 | 1,364, and 704 port buffers that are `HB4xp67` delay cells (288 color, 416 lane); not met |
+| hold cells by startpoint | table | runs/tables/hold_groups_1_0.rst | runs/tables/hold_groups_2ac039f.rst |
+| insertion by segment, SS and FF | table | runs/tables/clock_segments_1_0.rst (port to root 179.2 ps SS) | runs/tables/clock_segments_2ac039f.rst (port to root 179.9 ps SS) |
+| top clock-network and standard-cell power, TT workload | table | 2.445 and 9.864 mW (runs/tables/power_1_0.rst) | 2.484 and 9.996 mW (runs/tables/power_2ac039f.rst) |
+| top cell area, sign-off | | 4,213.96 um2 | 4,124.36 um2 |
 | nothing of 1.0 given back | both levels SIGNOFF PASS, flat timing, `make targets` | met on 1.0 | met |
 
 Open:
 
-- `unit:top_hold_cells` (signoff/pending): 1,392 on the build of commit
-  208a473 against the aim of 1,200 (1,155 on the build of commit f749fa2).
-  497 of them delay paths that start at the lane intake's own registers,
-  whose gated branch spans 62.6 ps at SS; on the build of commit f749fa2
-  every such path outside the named groups took 129 in all. The cause has
-  not been traced (runs/release.rst, Section 14.5).
-- Release 1.1 is not declared: its build ran its `make signoff` twice, as
-  said above, and the hold cells miss their aim.
+- `unit:top_hold_cells` (signoff/pending): 1,364 on the build of commit
+  2ac039f against the aim of 1,200 (1,392 on the build of commit 208a473,
+  1,155 on that of commit f749fa2). 425 of them delay paths that start at
+  the lane intake's own registers, whose gated branch spans 63.9 ps at SS.
+  The cause has not been traced (runs/release.rst, Section 15.4).
+- Release 1.1 is not declared: the hold cells miss their aim.
 - The generated tables of runs/tables and doc/tables come from the build of
-  commit 208a473 where that build's `make record-tables` and `make
-  doc-tables` wrote them (runs/release.rst, Section 14.4); the clock tree
-  record (runs/clock_tree.rst) and the 1.0 tables keep the figures of the
-  builds they name.
+  commit 2ac039f where that build's `make record-tables` and `make
+  doc-tables` wrote them (runs/release.rst, Section 15.3); the clock tree
+  record (runs/clock_tree.rst), the flat timing record (runs/flat_timing.rst)
+  and the tables that name another build keep the figures of the builds
+  they name.
 
 Known weaknesses:
 
+- The top's detailed route did not repeat at 14 threads: on the same global
+  route, its track assignment differed from that of the build of commit
+  208a473 (runs/release.rst, Section 15.1). Builds that repeated to the byte
+  ran at 8 threads; the slice, at 8, repeated again.
 - The top's gated lane and color branches come late on the routed wires
   (the lane register's 47.8 ps after its aim at SS on the 1.1 build), since
   the tree stage estimates every clock wire at M5's resistance while leaf
@@ -139,27 +137,27 @@ from a report, a review or a failing test, named in its commit message.
 
 The table below gives each target of the requirements against the figure
 measured. Layout, timing, size, function and BIST figures come from the
-build of commit 208a473 (its `make signoff` with the sign-off runs of both
+build of commit 2ac039f (its `make signoff` with the sign-off runs of both
 levels, `make targets`, `make flat-timing`, `make bist-sim` and the reset
-simulations on its netlists; runs/release.rst, Section 14). Figures that
+simulations on its netlists; runs/release.rst, Section 15). Figures that
 rest on the SRAM's typical-only view are estimates.
 
 | Target | Limit | Measured | Where |
 | --- | --- | --- | --- |
-| clock, func and bist | 1.176 ns at SS with OCV | slice: setup +6.0 ps at SS, hold +5.4 ps at FF; top: setup +32.6 ps at SS, hold +4.8 ps at FF; flat unit: setup +6.1 ps at SS, hold +5.4 ps at FF | runs/release.rst, runs/flat_timing.rst |
+| clock, func and bist | 1.176 ns at SS with OCV | slice: setup +6.0 ps at SS, hold +5.4 ps at FF; top: setup +33.1 ps at SS, hold +8.0 ps at FF; flat unit: setup +6.1 ps at SS, hold +5.4 ps at FF | runs/release.rst, runs/flat_timing.rst |
 | scan shift | 10 ns | flat unit: setup +4.86 ns at SS, hold +5.4 ps at FF; all 60 chains shift in netlist simulation | runs/flat_timing.rst, runs/release.rst |
 | hot rate | 16 updates a cycle | 16.000 (RTL) | bench run `workload` |
 | random rate | at least 6 updates a cycle for uniformly random bins, with a beat offered in every cycle and all 16 lanes valid | 7.62 | bench run `random` |
 | BIST on all 16 macros | at most 3,000 cycles | 1,294 (RTL); 1,296 from start write to the `BIST_DONE` read on the build's netlists of both levels | bench run `bist`, runs/tables/bist_runs.rst |
 | corrupted macro flagged alone | one bit of `BIST_FAIL` | on the build's netlists a stuck-at in each of the 16 macros and both coupling faults in an R0 and an MY slice, each flagged alone | runs/tables/bist_runs.rst |
 | scan chain length | at most 400 flops | slice 328, top 372, all inside one level | runs/release.rst |
-| SLVT share | at most 35% of cells | slice 3.6%, top 6.4% | runs/release.rst |
+| SLVT share | at most 35% of cells | slice 3.6%, top 6.3% | runs/release.rst |
 | slice utilization | 53% on the routed database | 53.2%, die 9,485 um2 (goal at most 9,700) | runs/release.rst |
 | plain channel | at most 12 um | 5.4 um | runs/release.rst |
 | routing layers | slice M1 to M5, top to M7, M8 and M9 power | slice M2 to M5, top M2 to M7 with M8 and M9 straps, no router marker | runs/release.rst, runs/top_route.rst |
 | static IR drop | 3% per rail (slice 1%, top 2%) | slice 0.32%, top 1.54%, unit 1.86% | runs/release.rst |
-| hold buffers | under 10% of cell area | slice 2.00%, top 3.44% (1,392 cells) | runs/release.rst, runs/tables/hold_groups_208a473.rst |
-| size | about 107,000 cells (requirements); plan 122,000 (specification, Section 1) | 121,673 placed: -0.3% of the plan, +13.7% of the requirements' estimate | runs/release.rst |
+| hold buffers | under 10% of cell area | slice 2.00%, top 3.37% (1,364 cells) | runs/release.rst, runs/tables/hold_groups_2ac039f.rst |
+| size | about 107,000 cells (requirements); plan 122,000 (specification, Section 1) | 121,636 placed: -0.3% of the plan, +13.7% of the requirements' estimate | runs/release.rst |
 | mutants | 85% of 30, 70% of 20 control | top 100% and 95%, slice 100% and 100% | sign-off reports of the build |
 | coverage | 90% lines and branches | top 99.5% and 98.6%, slice 99.3% and 98.4% | sign-off reports of the build |
 | reset, four-state | no unknown control output | none after four resets (power-up, mid-traffic, during a BIST, during a flush with the readout streaming), on RTL and on the build's netlists | runs/release.rst |
