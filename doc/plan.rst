@@ -94,8 +94,10 @@ cycle t enters a buffer in the first cycle from t + 1 in which one is empty,
 and its lanes can be picked from the next cycle on. In every cycle the
 crossbar picks, for each slice, up to four pending lanes of that slice, oldest
 beat first and then by lane number, and sends them as one group.
-``lane_ready`` is driven from a register. While the link is open, it is high
-in the cycles in which the lane register is empty or its beat enters a buffer.
+``lane_ready`` is driven from a register. While the link is open,
+``lane_ready`` is high in a cycle in which a beat buffer is empty, and in a
+cycle in which the lane register is empty and ``lane_ready`` was low in the
+cycle before. It is low otherwise.
 A register stage sits next to the update pins of each slice, and the crossbar
 decision and the slice edge fall in different cycles.
 
