@@ -5,7 +5,8 @@ Run record: testbench, coverage and mutants on RTL
 The function checks of ``signoff`` ran on the RTL of both levels:
 ``signoff run signoff/hcu.toml --only lock,design,bench,mutants,coverage`` and
 the same for ``signoff/hcu_slice.toml``, whose bench is the top's, with the
-slice tested where it stands.
+slice tested where it stands. The slice's coverage and mutants also take the
+slice's own bench (see Slice bench below).
 
 Bench
 =====
@@ -133,6 +134,77 @@ these.
 The record before this round spoke of four survivors and listed three. The
 same sign-off runs on the earlier bench show exactly those three, two at the
 top (numbers 103 and 108) and one in the slice (number 12).
+
+Slice bench
+===========
+
+A one-line fault in ``hcu_slice_input.sv`` passed every run of both levels:
+the write enable of the input queue's last slot inverted, so that slot takes
+the port register in every cycle except the one in which a group is written
+to it. A copy of the top's bench with a monitor in each slice's queue (not
+committed) ran all twelve runs. No queue ever held more than six groups, and
+no merge hold lasted more than three cycles. With the spine's six-cycle
+credit loop the seventh slot fills only behind a longer hold, so the fault
+changed no output in any of those runs.
+
+The slice therefore has a bench of its own, ``tb/hcu_slice_tb.sv``, which
+drives ``hcu_slice`` at its ports by the rules of the *Chindwin-HCU interface
+specification*, Section 10. Its sender spends a credit in the cycle after
+``upd_credit`` returns it, which closes the loop in three cycles. It checks
+every readout word against reference counts, that hits and misses add up to
+the items sent, that evictions equal misses after each flush, that every
+credit comes back, and that ``cmd_done`` rises once a command. The queue's
+content follows from the ports, because the slice registers a group at its
+port and writes the queue one edge later, and raises ``upd_credit`` in the
+cycle after the group leaves. A ``queue_full`` run fails unless the queue
+held seven groups. An instrumented copy compared this figure with the
+queue's valid bits in every cycle of the four runs and found no difference
+in 21,720 cycles.
+
+=============================== ================= =========================
+Run                             Deepest queue     Cycles with seven groups
+=============================== ================= =========================
+``test=queue_full``             7                 401
+``test=queue_full,seed=2``      7                 395
+``test=random,seed=1``          4                 0
+``test=random,seed=2``          5                 0
+=============================== ================= =========================
+
+``queue_full`` sends groups of four new indices of one bank, which leave the
+cache one a cycle, so the merge stage holds for three cycles in four.
+``random`` mixes lane masks, repeated indices within a group, a few hot
+indices and credits spent after random delays, in two rounds with a flush
+after each.
+
+``make slice-bench`` runs the bench at ``CACHE_ENTRIES`` 16 and 32, the
+second from a copy that sets the parameter, since a sign-off bench may not
+override one. ``make slice-bench-bad`` patches the fault into a copy of the
+RTL (``tests/cases/slice_queue_bad``), and both ``queue_full`` runs must fail
+at both depths. They do:
+
+.. code-block:: text
+
+   CACHE_ENTRIES=16  queue_full           failed, as it must: BENCH FAIL: word 0 read 0000b0ac0000da57, expected 0002d5570002294d (cycle 1188)
+   CACHE_ENTRIES=16  queue_full_seed2     failed, as it must: BENCH FAIL: word 2 read 000189c000023729, expected 0004172f0003d3cc (cycle 1191)
+   CACHE_ENTRIES=32  queue_full           failed, as it must: BENCH FAIL: word 0 read 0000b0ac0000da57, expected 0002d5570002294d (cycle 1199)
+   CACHE_ENTRIES=32  queue_full_seed2     failed, as it must: BENCH FAIL: word 2 read 000247740001fcfd, expected 0004172f0003d3cc (cycle 1202)
+
+The ``random`` runs pass on the faulty copy, because their queue never
+fills. On the good RTL all eight runs pass, and at 32 entries the
+``queue_full`` runs also reach seven groups (388 and 386 cycles).
+
+``signoff/hcu_slice.toml`` names the bench under ``[[extra_bench]]``, so it
+counts for the slice's coverage and mutants. ``signoff run
+signoff/hcu_slice.toml --only lock,design,bench,coverage,mutants`` on the RTL
+of commit 44ce80e with this bench passed. Coverage rose to 399 of 400 lines
+and 121 of 122 branches, the one miss being the unreachable ``default`` of
+the control state machine. By the top's bench alone, which is what binds at
+a release, it stays at 99.2% of lines and 98.4% of branches. The mutants stay
+at 30 of 30 and 20 of 20, since the fixed draw holds no mutant of the last
+slot's write.
+
+The bench ran on RTL only, and not on the netlists. The sign-off bench
+check runs the top's bench alone.
 
 Not run
 =======

@@ -77,6 +77,18 @@ input_ns  = [0.0, 4.3]
 output_ns = [0.0, 4.3]
 
 # ============================================================================
+# Slice bench
+# ============================================================================
+
+# The top's bench feeds the slice through the spine's six-cycle credit loop,
+# and none of its runs fills the last slot of the input queue. This bench
+# spends each credit in the cycle after it returns.
+[[extra_bench]]
+top      = "hcu_slice_tb"
+files    = ["tb/fakeregfile_128x64.sv", "tb/hcu_slice_tb.sv"]
+plusargs = ["+test=queue_full", "+test=queue_full +seed=2", "+test=random +seed=1", "+test=random +seed=2"]
+
+# ============================================================================
 # Macros
 # ============================================================================
 

@@ -11,7 +11,7 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants,goals
 # its function run leaves goals to sign-off.
 CI_SLICE_FUNCTION ?= lock,design,bench,coverage,mutants
 
-CI_STEPS = function slice-function reset-sim reset-sim-bad \
+CI_STEPS = function slice-function slice-bench slice-bench-bad reset-sim reset-sim-bad \
            slice-flow slice-flow-reports slice-early slice-scan slice-floorplan slice-floorplan-bad \
            top-synth top-early
 
@@ -54,6 +54,8 @@ ci:
 ci-function:
 	$(call ci_step,function,$(SIGNOFF) run signoff/hcu.toml --only $(CI_FUNCTION) --out $(CI_OUT)/signoff_function)
 	$(call ci_step,slice-function,$(SIGNOFF) run signoff/hcu_slice.toml --only $(CI_SLICE_FUNCTION) --out $(CI_OUT)/signoff_slice_function)
+	$(call ci_step,slice-bench,$(MAKE) --no-print-directory slice-bench SLICE_BENCH_DIR=$(CI_OUT)/slice_bench)
+	$(call ci_step,slice-bench-bad,$(MAKE) --no-print-directory slice-bench-bad SLICE_BENCH_DIR=$(CI_OUT)/slice_bench)
 	$(call ci_step,reset-sim,$(MAKE) --no-print-directory reset-sim)
 	$(call ci_step,reset-sim-bad,$(MAKE) --no-print-directory reset-sim-bad)
 

@@ -110,6 +110,11 @@ Known weaknesses:
   sign-off does at FF, so the top's input hold read +8 ps there and -4.0 ps
   in a session at FF alone. The routed ECO stage, which reads FF alone,
   repairs what is left.
+- No run of the top's bench fills the last slot of a slice's input queue.
+  The slice's own bench (`make slice-bench`) does, and counts for the
+  slice's coverage and mutants, but sign-off binds only the top's bench at
+  a release, and the slice bench has not run on the netlists
+  (runs/function_checks.rst, Slice bench).
 - One mutant survives at the top, a redundant term of the lane intake's
   ready logic that no reachable state exercises; the slice has none
   (runs/function_checks.rst).
@@ -191,8 +196,9 @@ KLayout, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make record-tables`, `make doc-tables` | write the generated tables of runs/tables and doc/tables from one build (`BUILD`, `BUILD_COMMIT`) |
 | `make unit-picture` | the picture of the placed unit coloured by unit (runs/hcu_units.png) |
 | `make bench` | builds the testbench with Verilator and runs every run |
+| `make slice-bench` | builds the slice's own testbench, which drives `hcu_slice` at its ports and fills its input queue, and runs it at `CACHE_ENTRIES` 16 and 32 (`slice-bench-bad`: a queue that loses the write of its last slot) |
 | `make model` | checks the two Murphi models (outside CI) |
-| `make ci` | the test command of CI (`.ci/run`): function checks and coverage of both levels, reset simulation, the slice flow through placement with its log checks and scan shift, `signoff run --early` on both levels and the floorplan check |
+| `make ci` | the test command of CI (`.ci/run`): function checks and coverage of both levels, the slice bench and its bad case, reset simulation, the slice flow through placement with its log checks and scan shift, `signoff run --early` on both levels and the floorplan check |
 
 `build/` holds every result and is rebuilt by `make`. A stage reruns when the
 content of its inputs changes, and its thread count (`THREADS`, 8, for the slice and `TOP_THREADS`, 14, for the top) is part of
